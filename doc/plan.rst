@@ -1,0 +1,448 @@
+====================
+Peppermint-RX design
+====================
+
+Peppermint-RX is the 802.15.4 (2.4 GHz O-QPSK) receive baseband of the coexistence IoT chip. It takes 10-bit
+I/Q samples from the radio's ADC, measures adjacent Wi-Fi energy, cancels the blocker with an adaptive
+prediction-error filter, despreads the chips, stores received frames and presents them over APB3. It is one
+flat sky130hd block, ``peppermint_rx``, with seven 1RW+1R SRAM macros. It closes at 80 MHz in high-rate mode
+(``func_hi``), at 32 MHz in low-rate mode (``func_lo``) and at 25 MHz in scan shift (``scan_shift``).
+
+This document is the specification. Ports, registers and the behaviour seen from outside are in
+*Peppermint-RX interface* (doc/interface.rst), which is written to verify from. The reference model in
+``model/`` follows this document bit for bit.
+
+Data path
+=========
+
+All sample processing runs on the core clock ``core_clk``. Rates are complex samples per second.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Rate in (high / low)
+     - Function
+   * - ADC interface
+     - ``rx_adc_if``
+     - 16 / 8 Msps
+     - port registers for ``adc_i``, ``adc_q`` and ``adc_valid``, strobe count
+   * - Wideband monitor
+     - ``rx_monitor``
+     - 16 Msps, high rate only
+     - 8-band windowed DFT, band energies, blocker and burst flags, one record each 2 us
+   * - Half-band decimator
+     - ``rx_halfband``
+     - 16 / 8 Msps
+     - 15-tap half-band low-pass, decimation by 2, 12-bit output
+   * - Canceller
+     - ``rx_canceller``
+     - 8 / 4 Msps
+     - two-entry input buffer, ``TAPS``-tap complex prediction-error filter, complex LMS
+   * - Channel filter
+     - ``rx_chan_filter``
+     - 8 / 4 Msps
+     - low-pass to the 2 MHz channel, decimation by 2 in high-rate mode, 16-bit output at 4 Msps
+   * - Ring control
+     - ``rx_ring_ctrl``
+     - 4 Msps
+     - writes the 2,048-sample ring and the energy history, counts written samples
+   * - Despreader
+     - ``rx_despreader``
+     - 4 Msps
+     - differential soft chips, erasure weights, live search and re-search, PHR and PSDU bytes
+   * - Frame store
+     - ``rx_frame_ctrl``
+     - bytes
+     - eight 128-byte slots, descriptors, frame pointers to ``clk_sys``
+   * - APB registers
+     - ``rx_apb_regs``
+     - ``clk_sys``
+     - APB3 slave, register file, handshakes into the core domain, interrupt
+   * - Pass-through
+     - ``rx_passthru``
+     - ``clk_sys``
+     - two flop stages on the 72-bit DMA bus
+   * - Clock and reset control
+     - ``rx_clock_ctrl``
+     - every clock
+     - glitch-free core clock mux, test muxes, reset synchronizers
+
+Sample timing
+-------------
+
+The ADC launches its samples from ``adc_clk``, which is the core clock as it leaves the block, and spaces its
+strobes by ``adc_rate``: one strobe every 5 core cycles when ``adc_rate`` is 1 (16 Msps at 80 MHz), every 4 when
+it is 0 (8 Msps at 32 MHz). The strobe is one core cycle wide. While the core clock is switched there are no
+``adc_clk`` edges, so the ADC holds its samples and no strobe can fall into the gap.
+
+.. list-table:: Core cycles between outputs
+   :header-rows: 1
+
+   * - Stage
+     - High rate (80 MHz)
+     - Low rate (32 MHz)
+   * - ADC strobe
+     - 5
+     - 4
+   * - Half-band output, canceller sample
+     - 10
+     - 8
+   * - Canceller schedule
+     - 8, then 2 idle
+     - 8
+   * - Channel filter output, ring write
+     - 20
+     - 8
+
+Every stream between units is a one-cycle ``valid`` pulse with data held until the next pulse. No unit can
+stall the one before it.
+
+Rate changes
+------------
+
+A rate change is seen in the core domain when the registered running rate (``adc_rate``) changes, on the first
+core edge after the switch. At that edge the half-band, the canceller's reference delay line and the channel
+filter are cleared to zero, their decimation phases restart at 0, and the canceller starts a coefficient load.
+The ring write count, the energy history and the despreader's state are kept. The model applies the same rule at
+the sample boundary.
+
+Half-band decimator
+-------------------
+
+The input ``x(n)`` is the 10-bit two's-complement ADC sample. The coefficients are::
+
+   h = [-2, 0, 18, 0, -71, 0, 311, 512, 311, 0, -71, 0, 18, 0, -2]    (sum 1024)
+
+Output ``m`` is produced when input ``2m+1`` arrives (inputs counted from 0 after reset or a rate change, with
+``x`` before input 0 taken as 0)::
+
+   acc(m) = sum over j = 0..14 of h[j] * x(2m+1-j)
+   y(m)   = sat12((acc(m) + 128) >>> 8)
+
+``>>>`` is an arithmetic shift and ``satN`` clamps to the N-bit two's-complement range. The gain is 4, so a
+full-scale ADC input uses the 12-bit range. The response is flat to 2 MHz and -19.5 dB at 5 MHz at 16 Msps.
+
+Canceller
+---------
+
+The canceller is a one-step linear predictor. With ``x(n)`` the 12-bit half-band output, the reference vector is
+the input delayed by one sample, ``u(n, k) = x(n-1-k)`` for ``k = 0 .. TAPS-1``. The output is the prediction
+error::
+
+   acc_re(n) = sum over k of ( wr_k(n) * re u(n,k) - wi_k(n) * im u(n,k) )
+   acc_im(n) = sum over k of ( wr_k(n) * im u(n,k) + wi_k(n) * re u(n,k) )
+   e(n)      = sat12( x(n) - ((acc(n) + 8192) >>> 14) )        (real and imaginary parts alike)
+
+Each coefficient is held in a 26-bit accumulator ``W_k`` (real and imaginary) in Q2.24. Its top 16 bits
+``w_k = W_k >>> 10`` (Q2.14, range -2 to +2) feed the multipliers and are what a load writes. The LMS update uses
+the error of sample ``n`` and the reference vector of that same sample::
+
+   d_re = re e(n) * re u(n,k) + im e(n) * im u(n,k)
+   d_im = im e(n) * re u(n,k) - re e(n) * im u(n,k)
+   W_k  = sat26( W_k + ((d + r) >>> s) )      with r = 2^(s-1) for s > 0, else 0
+
+``s`` is ``CTRL.MU_SHIFT`` (0 to 15) and sets ``mu = 2^-(s+2)`` for unit-power signals at full scale, so the
+plan's ``mu = 2^-6`` is ``s = 4`` and ``2^-8`` is ``s = 6``. An update from ``e(n)`` first acts on sample
+``n+2``: ``w_k(n+2)`` includes the updates from ``e(0)`` to ``e(n)``. This adaptation delay of exactly two samples
+is fixed by the schedule below and checked by an assertion in ``rx_canceller``.
+
+Adaptation runs only while the blocker dominates, because a one-step predictor also cancels the wanted
+O-QPSK signal when that signal is the larger. ``CTRL.ADAPT`` selects off (0), automatic (1), in which an update is
+applied only while the monitor's blocker flag is set, and always (2). In low-rate mode the monitor is stopped, so
+automatic mode holds the coefficients. A one-sample delay leaves the blocker predictable. The plan's first
+version used a 1 us delay, which leaves about 1 dB of cancellation for a 2 MHz wide Wi-Fi blocker.
+
+Schedule
+~~~~~~~~
+
+``TAPS`` real multipliers of 16 x 12 bits are shared in a fixed 8-cycle schedule. ``TAPS`` is a multiple of 4
+(12 or 16). The taps form four groups of ``G = TAPS/4``. Cycle ``g`` (0 to 3) forms the four filter products of
+each tap of group ``g`` for the new sample. Cycle ``4+g`` forms the four update products of group ``g`` from the
+previous sample's error. A product takes two pipeline stages and the coefficient add one more, so the update of
+group ``g`` is in place at cycle ``7+g``, before the next schedule reads that group at cycle ``8+g``. The error
+of sample ``n`` is ready by cycle 10, in time for the update cycles of the schedule of sample ``n+1``.
+
+A schedule starts when a sample waits in the two-entry input buffer and the previous schedule has finished. In
+low-rate mode the schedule fills all 8 cycles of each sample period. In high-rate mode it runs 8 cycles and
+waits 2. Across a rate change a half-band output can follow the previous one after 5 to 7 cycles. The buffer
+absorbs it, so no sample is lost and no schedule is shortened.
+
+Coefficient load
+~~~~~~~~~~~~~~~~
+
+A load copies the channel's starting coefficients from the coefficient memory (word ``16 * CTRL.CHANNEL + k``
+for tap ``k``, real part in bits 15:0, imaginary in 31:16, both Q2.14) into ``W_k`` with the low 10 bits
+cleared. It starts on ``CMD.LOAD``, on a write that changes ``CTRL.CHANNEL``, and on a rate change. The load uses
+the update cycles of ``G`` consecutive schedules in place of LMS updates: schedule ``j`` (0 to ``G-1``) writes
+tap ``g*G + j`` in its update cycle ``4+g``. No LMS update is applied during the load. The first update after it
+uses the error of the last sample of the load.
+
+Convergence
+~~~~~~~~~~~
+
+Two magnitude averages follow the input and the error. With ``mag(v) = max(|re v|, |im v|) + (min(|re v|,
+|im v|) >> 1)``::
+
+   A(n) = A(n-1) + mag(v(n)) - (A(n-1) >> 4)        (17 bits, cleared by a load)
+
+``count`` is the number of samples since the load ended, saturating at 4095. The canceller signals
+convergence once per load, on the first sample for which ``count >= CONV.MIN`` and either
+``A_e <= (A_x >> CONV.SHIFT)`` or ``count = 4095``.
+
+Channel filter
+--------------
+
+The channel filter takes the 12-bit error ``e``. In high-rate mode it decimates by 2 with 31 taps; in low-rate
+mode it filters at the same rate with 15 taps. Both have unity gain at DC (sum 2048) and a -3 dB point near
+1.1 MHz::
+
+   h_hi = [1, 1, -1, -6, -9, 0, 20, 34, 15, -41, -95, -79, 60, 295, 521, 616,
+           521, 295, 60, -79, -95, -41, 15, 34, 20, 0, -9, -6, -1, 1, 1]
+   h_lo = [2, -13, 0, 70, -83, -159, 593, 1228, 593, -159, -83, 70, 0, -13, 2]
+
+High rate, output ``m`` when input ``2m+1`` arrives: ``y(m) = sat16((sum h_hi[j] * e(2m+1-j) + 64) >>> 7)``.
+Low rate, one output per input: ``y(n) = sat16((sum h_lo[j] * e(n-j) + 64) >>> 7)``. The output is 16-bit at
+4 Msps, two samples per chip.
+
+Ring and energy history
+-----------------------
+
+Ring control writes each channel-filter output into the ring as one 32-bit word, the real part in bits 15:0 and
+the imaginary part in 31:16. ``W`` counts the samples written since the core reset (24 bits, wrapping). Sample
+``W`` goes to bank ``W[1:0]`` at address ``W[10:2]``, so the four 512-word banks hold the last 2,048 samples
+(512 us). A flag records that ``W`` has reached 2,048 at least once.
+
+The energy history holds one 32-bit record for each ring slot of 8 samples (2 us), at address ``W[10:3]``. Ring
+control is the only writer. When the monitor delivers a record, ring control writes it at the slot of the sample
+being written, and keeps that slot. When the monitor asks to set the burst flag of its previous record, ring
+control writes that record again, with the flag set, at the kept slot. When a slot ends (``W[2:0]`` wraps) without
+a monitor record, because the monitor is stopped or refilling, ring control writes the neutral record (bit 25
+set, every other bit 0) in that slot. Every slot written since the reset therefore holds a defined record.
+
+Wideband monitor
+----------------
+
+The monitor runs while high-rate mode, ``CTRL.RX_EN`` and ``CTRL.MON_EN`` are all set, on a gated copy of the core
+clock. When it starts it clears its state and counts input samples ``c`` from 0. A frame is computed for every
+``c = 31 + 8f`` from the 32 newest samples ``y_j = x(c-31+j)``, ``j = 0..31``::
+
+   win_j = round(255 * sin(pi * (j + 0.5) / 32))                   (8-bit, unsigned)
+   v_b   = (sum over t = 0..3 of win_(b+8t) * y_(b+8t) + 128) >>> 8        b = 0..7, per part
+   X_k   = sum over b of v_b * T[(k*b) mod 8]                        k = 0..7, exact
+   T[r]  = C_r - j S_r,   C = [256, 181, 0, -181, -256, -181, 0, 181],   S = [0, 181, 256, 181, 0, -181, -256, -181]
+   M_k   = max(|re X_k|, |im X_k|) + (min(|re X_k|, |im X_k|) >> 1)
+
+Band ``k`` is centred at ``2k`` MHz, so bands 4 to 7 are the negative frequencies. Four frames (32 samples, 2 us)
+make one record: ``A_k`` is the sum of ``M_k`` over the record's frames and the band level is
+``E_k = min(7, max(0, msb(A_k) - 16))``, where ``msb(a)`` is the index of the highest set bit (-1 for 0).
+
+.. list-table:: Energy record
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 23:0
+     - ``E_k`` of band ``k`` in bits ``3k+2 .. 3k``
+   * - 24
+     - burst flag
+   * - 25
+     - neutral (written by ring control only)
+   * - 26
+     - blocker: ``max(E_1, E_2, E_6, E_7) >= E_0 + MON.MARGIN``
+   * - 31:27
+     - record sequence number since the monitor started, modulo 32
+
+A record is a burst candidate when ``max(E_1 .. E_7) >= MON.BURST``. It is written with the burst flag set when it
+and the record before it are both candidates. When a record confirms a burst in this way and the record before it
+was written without the flag, the monitor asks ring control to rewrite that record with the flag set. The first
+record is ready after 56 samples (``c = 55``), which is the monitor's refill time. The blocker flag of the last
+record drives the canceller's automatic adaptation.
+
+Despreader
+----------
+
+The despreader reads every sample from the ring through one search datapath, at most one sample a cycle. Two
+contexts share it. The live context reads each new sample 16 samples (4 us) behind the write position, in a
+cycle reserved for it, so that a slot's record is written before its first chip is weighted. The re-search
+context uses the other cycles.
+
+Soft chips
+~~~~~~~~~~
+
+For ring sample ``s(n)`` the datapath forms, with ``q = SEARCH.SAMPLE_SHIFT``, ``z = sat8(s >>> q)`` per part,
+then the differential product over one chip (two samples) and a soft chip::
+
+   d(n) = im z(n) * re z(n-2) - re z(n) * im z(n-2)
+   c(n) = clamp(d(n) >>> SEARCH.CHIP_SHIFT, -7, 7)
+   cw(n) = c(n) * weight(n)
+
+``weight`` comes from the energy record of the sample's slot, read at the time the sample is processed: 0 when
+the burst flag is set (an erasure), 1 when the record is neutral or its blocker bit is set, 2 otherwise.
+
+For the O-QPSK chip sequence ``C_s`` of symbol ``s`` (IEEE 802.15.4, O-QPSK PHY, symbol-to-chip mapping), the
+matching differential pattern is ``M_s[k] = C_s[k] xor C_s[k-1] xor (k mod 2)`` for ``k = 1 .. 31``, with
+``+1`` for a 1. Chip 0 depends on the previous symbol and is not used. As 32-bit words with ``M_s[k]`` in bit ``k``
+(bit 0 shown as produced by a previous chip of 1 for symbols 0 to 7 and 0 for symbols 8 to 15, and never used)::
+
+   0x3675ee07 0x675ee073 0x75ee0736 0x5ee07366 0xee073675 0xe073675f 0x073675ef 0x73675ee0
+   0xc98a11f8 0x98a11f8c 0x8a11f8c9 0xa11f8c99 0x11f8c98a 0x1f8c98a0 0xf8c98a10 0x8c98a11f
+
+A symbol that ends at sample ``n`` has chip ``k`` at sample ``n - 62 + 2k``. Its correlation with symbol ``s``
+is::
+
+   R_s(n) = sum over k = 1..31 of cw(n - 62 + 2k) * (2 M_s[k] - 1)
+
+Live search
+~~~~~~~~~~~
+
+An idle context computes ``R_0(n)`` at each sample. When it reaches ``SEARCH.LIVE_THRESHOLD`` the context locks,
+with the symbol end at ``n``. For the next two samples it moves the symbol end to any sample with a larger
+``R_0``. From then on a symbol ends every 64 samples and is decided as the ``s`` with the largest ``R_s``, the
+lowest ``s`` on a tie. The preamble is a run of symbol 0 and ends with the start-of-frame delimiter, symbols 7
+then 10. A symbol other than 0 or 7 in the preamble, a 7 not followed by 10, or more than 12 preamble symbols
+returns the context to idle. After the delimiter, two symbols give the PHR (low nibble first) and the frame length
+``L = PHR[6:0]``. A length of 0 returns the context to idle. Then ``2L`` symbols give the PSDU bytes, low nibble
+first. For every symbol from the PHR on, the winning ``R_s`` lowers the frame's quality to the smallest seen, and
+chips with weight 0 add to its erasure count. The FCS is checked with the ITU-T CRC-16 of IEEE 802.15.4 over the
+PSDU.
+
+Re-search
+~~~~~~~~~
+
+A coefficient load makes the ring's earlier samples look different from the ones the live search saw. The
+re-search runs once for each convergence signal of the canceller while ``CTRL.RESEARCH_EN`` is set, and on
+``CMD.RESEARCH``. It waits until the live context is idle, then covers the samples from
+
+* the oldest sample still in the ring plus 32 (0 before the ring is full),
+* the sample after the end of the last stored frame, and
+* the first sample after the last channel change that came wholly from the new channel (the write position at
+  the change plus 16),
+
+whichever is latest, up to the live position. It differs from the live search only in the evidence it uses. It
+locks at the lower ``SEARCH.RE_THRESHOLD``, adds up ``R_0`` over every preamble symbol, and accepts the delimiter
+only when that sum reaches ``SEARCH.RE_SUM``. It reads the energy records as they are then, after any burst
+rewrite. When it reaches the live position while locked, it goes on at the live rate in the live context's
+reserved cycles, and the live context resumes at the sample after the re-search's frame ends. When it reaches the
+live position while idle, it stops. A frame found by the re-search is stored once and marked as such.
+
+A channel change (a write that changes ``CTRL.CHANNEL``) abandons any frame in progress in either context.
+
+Frames
+------
+
+Each frame goes to one of eight 128-byte slots in the frame memory, byte ``i`` of slot ``t`` at address
+``128t + i``. The despreader claims the next free slot when the PHR is decided. If all eight slots are full, the
+frame is decoded and dropped, and ``DROP_COUNT`` counts it. When the last byte is written, the slot's descriptor
+is set and the slot is published to ``clk_sys`` through the frame write pointer. An abandoned frame releases its
+slot unpublished.
+
+Memories
+========
+
+All seven are sky130 OpenRAM macros with a read-write port 0 and a read port 1, each behind a wrapper that
+registers read data at the first rising edge after it arrives, next to the macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port 0 (RW)
+     - Port 1 (R)
+   * - ``u_ring0`` .. ``u_ring3``
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ring control writes, ``core_clk``
+     - despreader reads, ``core_clk``
+   * - ``u_coef_ram``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - APB, ``sys_clk``
+     - canceller loads, ``core_clk``
+   * - ``u_energy_ram``
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ring control writes and despreader reads, ``core_clk``
+     - APB reads, ``sys_clk``
+   * - ``u_frame_ram``
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - despreader writes, ``core_clk``
+     - APB reads, ``sys_clk``
+
+Read data arrives after the falling edge (3 ns after it in simulation). Where a macro's ports run on different
+clocks, data crosses inside the macro and only pointers and handshakes cross in logic.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk_hi``
+     - radio PLL, north
+     - 12.5 ns
+     - core clock in high-rate mode
+   * - ``clk_lo``
+     - crystal, north, asynchronous to ``clk_hi``
+     - 31.25 ns
+     - core clock in low-rate mode
+   * - ``clk_sys``
+     - system fabric, south, asynchronous to both
+     - 20.833 ns
+     - APB, register file, pass-through, the ``clk_sys`` ports of three macros
+   * - ``clk_scan``
+     - test pin, south
+     - 40 ns
+     - every scan flop in scan shift
+
+``rx_clock_ctrl`` builds ``core_clk`` next to the north clock pins. Each source has a two-flop synchronizer in its
+own clock, fed by the select and by the enable of the other side, followed by a falling-edge enable flop. The core
+reset clears all six flops asynchronously. Each clock is ANDed with its enable and the two are ORed, so one clock is
+off before the other starts, and a source that stops high cannot hold the core clock once the core reset is
+asserted. A test mux then selects ``clk_scan`` when ``test_mode`` is high. A second test mux does the same for
+``clk_sys`` and gives ``sys_clk``. ``adc_clk`` is ``core_clk`` buffered to the north edge.
+
+The SDC names every clock after its port. Each mode is a separate SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Core clock
+   * - ``func_hi``
+     - ``test_mode`` 0, low-side enable 0, high-side enable 1
+     - ``clk_hi``
+   * - ``func_lo``
+     - ``test_mode`` 0, high-side enable 0, low-side enable 1
+     - ``clk_lo``
+   * - ``scan_shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``clk_scan``, also on ``sys_clk``
+
+Clock uncertainty is 3% of the period for setup and 50 ps for hold. Crossings between the core clock, ``clk_sys``
+and the mux's own flops are asynchronous. They are bounded by ``set_max_delay -ignore_clock_latency`` at the
+destination period with ``set_false_path -hold``, never by a clock group.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_sys_n`` are active low, asserted asynchronously and released through a synchronizer on
+every clock they feed. ``rst_core_n`` clears the core domain, the clock mux, ``RATE_SEL`` and the ``clk_sys`` side of
+every core handshake. ``rst_sys_n`` clears the rest of the ``clk_sys`` domain. The pass-through has no reset. The
+core reset releases the mux first, which restarts on ``clk_lo``, and then the ``core_clk`` logic. In test mode the
+synchronizers are bypassed, so the reset ports reach the flops directly. Minimum lengths and the effect of each
+reset alone are in the interface document.
+
+Scan
+====
+
+Every flop is a scan flop except the synchronizers and enable flops of the clock mux, which run on ``clk_hi`` and
+``clk_lo``. Eight chains run at 25 MHz: seven on ``core_clk`` and one on ``sys_clk``, so no chain crosses between the
+two trees. Flops are swapped after the floorplan and stitched by location after the first global placement. No
+chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. The scan design
+follows the scan-path chapter of *Logic Circuit Testing* (Min Yinghua, 1986) and the test-bus discussion in
+*Research on Test Methods for Embedded-Core System Chips*.
