@@ -248,17 +248,17 @@ Register map
    * - 0x108
      - ``SEARCH``
      - RW
-     - 0x00A000C8
+     - 0x00640082
      - core
    * - 0x10C
      - ``SEARCH2``
      - RW
-     - 0x08070258
+     - 0x08050258
      - core
    * - 0x110
      - ``MON``
      - RW
-     - 0x00000025
+     - 0x00000026
      - core
    * - 0x114
      - ``CONV``
@@ -417,11 +417,11 @@ Fields
    * - ``SEARCH``
      - 9:0
      - ``LIVE_THRESHOLD``
-     - live lock threshold on ``R_0`` (200)
+     - live lock threshold on ``R_0`` (130)
    * - 
      - 25:16
      - ``RE_THRESHOLD``
-     - re-search lock threshold on ``R_0`` (160)
+     - re-search lock threshold on ``R_0`` (100)
    * - ``SEARCH2``
      - 12:0
      - ``RE_SUM``
@@ -429,7 +429,7 @@ Fields
    * - 
      - 19:16
      - ``SAMPLE_SHIFT``
-     - ring sample shift before the 8-bit products (7)
+     - ring sample shift before the 8-bit products (5)
    * - 
      - 27:24
      - ``CHIP_SHIFT``
@@ -437,7 +437,7 @@ Fields
    * - ``MON``
      - 2:0
      - ``BURST``
-     - burst candidate level (5)
+     - burst candidate level (6)
    * - 
      - 6:4
      - ``MARGIN``

@@ -284,10 +284,10 @@ the burst flag is set (an erasure), 1 when the record is neutral or its blocker 
 For the O-QPSK chip sequence ``C_s`` of symbol ``s`` (IEEE 802.15.4, O-QPSK PHY, symbol-to-chip mapping), the
 matching differential pattern is ``M_s[k] = C_s[k] xor C_s[k-1] xor (k mod 2)`` for ``k = 1 .. 31``, with
 ``+1`` for a 1. Chip 0 depends on the previous symbol and is not used. As 32-bit words with ``M_s[k]`` in bit ``k``
-(bit 0 shown as produced by a previous chip of 1 for symbols 0 to 7 and 0 for symbols 8 to 15, and never used)::
+and bit 0 cleared::
 
-   0x3675ee07 0x675ee073 0x75ee0736 0x5ee07366 0xee073675 0xe073675f 0x073675ef 0x73675ee0
-   0xc98a11f8 0x98a11f8c 0x8a11f8c9 0xa11f8c99 0x11f8c98a 0x1f8c98a0 0xf8c98a10 0x8c98a11f
+   0x3675ee06 0x675ee072 0x75ee0736 0x5ee07366 0xee073674 0xe073675e 0x073675ee 0x73675ee0
+   0xc98a11f8 0x98a11f8c 0x8a11f8c8 0xa11f8c98 0x11f8c98a 0x1f8c98a0 0xf8c98a10 0x8c98a11e
 
 A symbol that ends at sample ``n`` has chip ``k`` at sample ``n - 62 + 2k``. Its correlation with symbol ``s``
 is::

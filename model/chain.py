@@ -1,0 +1,149 @@
+from dataclasses import dataclass
+
+from model.despreader import Despreader, Registers, Ring
+from model.units import Canceller, ChannelFilter, HalfBand, Monitor
+
+
+@dataclass
+class Settings:
+    ctrl: int = 0x00004107
+    search: int = 0x00640082
+    search2: int = 0x08050258
+    mon: int = 0x00000026
+    conv: int = 0x00020200
+
+    @property
+    def rx_enable(self):
+        return bool(self.ctrl & 1)
+
+    @property
+    def monitor_enable(self):
+        return bool(self.ctrl & 2)
+
+    @property
+    def research_enable(self):
+        return bool(self.ctrl & 4)
+
+    @property
+    def channel(self):
+        return (self.ctrl >> 4) & 0xF
+
+    @property
+    def adapt(self):
+        return (self.ctrl >> 8) & 3
+
+    @property
+    def mu_shift(self):
+        return (self.ctrl >> 12) & 0xF
+
+
+class Chain:
+    def __init__(self, settings=None, high_rate=True, taps=16, flag_lead=False):
+        self.settings = settings or Settings()
+        self.flag_lead = flag_lead
+        self.high_rate = high_rate
+        self.taps = taps
+        conv = self.settings.conv
+        self.coefficient_memory = [(0, 0)] * 256
+        self.halfband = HalfBand()
+        self.canceller = Canceller(taps, self.settings.mu_shift, None, conv & 0xFFF, (conv >> 16) & 0xF)
+        self.channel_filter = ChannelFilter(high_rate)
+        mon = self.settings.mon
+        self.monitor = Monitor(mon & 7, (mon >> 4) & 7)
+        self.monitor_running = False
+        self.ring = Ring()
+        self.despreader = Despreader(Registers.from_words(self.settings.search, self.settings.search2),
+                                     self.ring, high_rate)
+        self.adc_count = 0
+        self.canceller_count = 0
+        self.records = []
+        self.convergence = []
+        self.loads = []
+        self.update_monitor()
+
+    @property
+    def frames(self):
+        return self.despreader.frames
+
+    def update_monitor(self):
+        running = self.high_rate and self.settings.rx_enable and self.settings.monitor_enable
+        if running and not self.monitor_running:
+            self.monitor.start()
+            self.ring.forget_records()
+        self.monitor_running = running
+
+    def write_coefficients(self, channel, words):
+        for k, word in enumerate(words):
+            self.coefficient_memory[16 * channel + k] = tuple(word)
+
+    def cmd_load(self):
+        channel = self.settings.channel
+        self.canceller.start_load(self.coefficient_memory[16 * channel:16 * channel + self.taps])
+        self.loads.append(self.canceller_count)
+
+    def cmd_research(self):
+        self.despreader.request_research()
+
+    def write_ctrl(self, value):
+        old_channel = self.settings.channel
+        self.settings.ctrl = value
+        self.canceller.mu_shift = self.settings.mu_shift
+        if self.settings.channel != old_channel:
+            self.despreader.channel_change()
+            self.cmd_load()
+        self.update_monitor()
+
+    def set_rate(self, high_rate):
+        if high_rate == self.high_rate:
+            return
+        self.high_rate = high_rate
+        self.halfband.clear()
+        self.canceller.clear_delay_line()
+        self.channel_filter.set_rate(high_rate)
+        self.despreader.set_rate(high_rate)
+        self.cmd_load()
+        self.update_monitor()
+
+    def adapt_enable(self):
+        mode = self.settings.adapt
+        if mode == 0:
+            return False
+        if mode == 1:
+            return self.monitor_running and bool(self.monitor.blocker)
+        return True
+
+    def step(self, sample):
+        if not self.settings.rx_enable:
+            return
+        index = self.adc_count
+        self.adc_count += 1
+
+        # monitor first, so that flag_lead can let this sample's record gate this schedule
+        previous_flag = self.adapt_enable()
+        record = self.monitor.step(sample) if self.monitor_running else None
+        adapt = self.adapt_enable() if self.flag_lead else previous_flag
+
+        written = False
+        decimated = self.halfband.step(sample)
+        if decimated is not None:
+            error, converged = self.canceller.step(decimated, adapt)
+            self.canceller_count += 1
+            if converged:
+                self.convergence.append((self.canceller_count - 1, index))
+                if self.settings.research_enable:
+                    self.despreader.request_research()
+            filtered = self.channel_filter.step(error)
+            if filtered is not None:
+                self.ring.write(filtered)
+                written = True
+
+        if record is not None:
+            self.ring.deliver(record["word"], record["rewrite"])
+            record = dict(record, adc=index, slot=self.ring.write_count >> 3)
+            if record["rewrite"] and self.records:
+                self.records[-1]["burst"] = 1
+                self.records[-1]["word"] |= 1 << 24
+            self.records.append(record)
+
+        if written:
+            self.despreader.written()
