@@ -1,0 +1,62 @@
+module rx_adc_if (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [9:0]  adc_i,
+  input  logic [9:0]  adc_q,
+  input  logic        adc_valid,
+  input  logic        rx_enable,
+  input  logic        clear_counts,
+  output logic        sample_valid,
+  output logic [9:0]  sample_i,
+  output logic [9:0]  sample_q,
+  output logic [31:0] adc_count
+);
+
+  logic [9:0] port_i;
+  logic [9:0] port_q;
+  logic       port_valid;
+  logic       accept;
+
+  // port registers
+  always_ff @(posedge clk) begin
+    port_i <= adc_i;
+    port_q <= adc_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= adc_valid;
+    end
+  end
+
+  assign accept = port_valid & rx_enable;
+
+  // accepted sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_i     <= '0;
+      sample_q     <= '0;
+    end else begin
+      sample_valid <= accept;
+      if (accept) begin
+        sample_i <= port_i;
+        sample_q <= port_q;
+      end
+    end
+  end
+
+  // a strobe in the clearing cycle is counted after the clear
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adc_count <= '0;
+    end else if (clear_counts) begin
+      adc_count <= {31'b0, accept};
+    end else if (accept) begin
+      adc_count <= adc_count + 32'd1;
+    end
+  end
+
+endmodule

@@ -1,0 +1,52 @@
+#!/usr/bin/env bash
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+module=rx_adc_if
+mode=${1:-all}
+build=build/unit/$module
+mkdir -p "$build"
+
+check() {
+  local log=$1
+  grep -E '^[0-9]+ passed, 0 failed$' "$log" > /dev/null
+}
+
+status=0
+
+verilator --lint-only -Wall -Wno-SYNCASYNCNET "rtl/$module.sv" > "$build/lint.log" 2>&1 || {
+  echo "$module lint: FAIL"
+  cat "$build/lint.log"
+  exit 1
+}
+
+if [ "$mode" = verilator ] || [ "$mode" = all ]; then
+  verilator --binary --timing --assert --timescale 1ns/1ps --build-jobs 4 -Wno-fatal \
+    -f "tests/unit/$module.f" --top-module "${module}_tb" -Mdir "$build/verilator" -o sim \
+    > "$build/verilator.build.log" 2>&1 || { tail -20 "$build/verilator.build.log"; exit 1; }
+  if timeout 300 "$build/verilator/sim" > "$build/verilator.log" 2>&1 && check "$build/verilator.log"; then
+    echo "$module verilator: $(grep -E '^[0-9]+ passed' "$build/verilator.log")"
+  else
+    echo "$module verilator: FAIL"
+    tail -20 "$build/verilator.log"
+    status=1
+  fi
+fi
+
+if [ "$mode" = fourstate ] || [ "$mode" = all ]; then
+  # the four-state simulator's command comes from the environment and takes Verilator's file options
+  if [ -z "${FOUR_STATE_SIM:-}" ]; then
+    echo "$module fourstate: FAIL, FOUR_STATE_SIM is not set"
+    exit 1
+  fi
+  if timeout 300 $FOUR_STATE_SIM -f "tests/unit/$module.f" --timescale 1ns/1ps --top "${module}_tb" \
+       > "$build/fourstate.log" 2>&1 && check "$build/fourstate.log"; then
+    echo "$module fourstate: $(grep -E '^[0-9]+ passed' "$build/fourstate.log")"
+  else
+    echo "$module fourstate: FAIL"
+    tail -20 "$build/fourstate.log"
+    status=1
+  fi
+fi
+
+exit $status

@@ -1,0 +1,2 @@
+rtl/rx_adc_if.sv
+tests/unit/rx_adc_if_tb.sv

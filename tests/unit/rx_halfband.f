@@ -1,0 +1,2 @@
+rtl/rx_halfband.sv
+tests/unit/rx_halfband_tb.sv

@@ -1,0 +1,154 @@
+module rx_halfband_tb;
+
+  localparam int MAX_EVENTS  = 4096;
+  localparam int MAX_OUTPUTS = 2048;
+
+  localparam logic [2:0] RESTART_WITH_INPUT  = 3'd1;
+  localparam logic [2:0] RESTART_IN_GAP      = 3'd2;
+  localparam logic [2:0] RESTART_AFTER_INPUT = 3'd3;
+  localparam logic [2:0] RESET_IN_GAP        = 3'd4;
+  localparam logic [2:0] END                 = 3'd7;
+
+  logic        clk;
+  logic        rst_n;
+  logic        restart;
+  logic        in_valid;
+  logic [9:0]  in_i;
+  logic [9:0]  in_q;
+  logic        out_valid;
+  logic [11:0] out_i;
+  logic [11:0] out_q;
+
+  logic [31:0] stimulus [MAX_EVENTS];
+  logic [24:0] expected [MAX_OUTPUTS];
+  string       cases;
+  int          outputs_seen;
+  int          passed;
+  int          failed;
+  int          unknown_cycles;
+
+  rx_halfband dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .restart   (restart),
+    .in_valid  (in_valid),
+    .in_i      (in_i),
+    .in_q      (in_q),
+    .out_valid (out_valid),
+    .out_i     (out_i),
+    .out_q     (out_q)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #5 clk = ~clk;
+  end
+
+  // output check
+  always @(negedge clk) begin
+    if (rst_n) begin
+      if ($isunknown({out_valid, out_i, out_q})) begin
+        unknown_cycles++;
+      end
+      if (out_valid === 1'b1) begin
+        if (outputs_seen < MAX_OUTPUTS && expected[outputs_seen][24] === 1'b1
+            && {out_i, out_q} === expected[outputs_seen][23:0]) begin
+          passed++;
+        end else begin
+          failed++;
+          if (failed <= 10) begin
+            $display("output %0d: got %h %h, expected %h", outputs_seen, out_i, out_q, expected[outputs_seen]);
+          end
+        end
+        outputs_seen++;
+      end
+    end
+  end
+
+  task automatic idle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  initial begin
+    int          index;
+    int          expected_count;
+    logic [2:0]  mode;
+    int          gap;
+
+    if (!$value$plusargs("cases=%s", cases)) begin
+      cases = "tests/cases/unit";
+    end
+    for (int k = 0; k < MAX_EVENTS; k++) begin
+      stimulus[k] = {END, 29'b0};
+    end
+    for (int k = 0; k < MAX_OUTPUTS; k++) begin
+      expected[k] = '0;
+    end
+    $readmemh({cases, "/halfband_stimulus.hex"}, stimulus);
+    $readmemh({cases, "/halfband_expected.hex"}, expected);
+    expected_count = 0;
+    while (expected_count < MAX_OUTPUTS && expected[expected_count][24] === 1'b1) begin
+      expected_count++;
+    end
+
+    outputs_seen   = 0;
+    passed         = 0;
+    failed         = 0;
+    unknown_cycles = 0;
+    restart        = 1'b0;
+    in_valid       = 1'b0;
+    in_i           = '0;
+    in_q           = '0;
+
+    // a short high pulse gives the flops a reset edge whatever state they start in
+    rst_n = 1'b0;
+    #1;
+    rst_n = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    idle(4);
+    rst_n = 1'b1;
+    idle(3);
+
+    index = 0;
+    while (stimulus[index][31:29] != END) begin
+      mode = stimulus[index][31:29];
+      gap  = int'(stimulus[index][28:20]);
+
+      // gap before the input, with the restart or reset placed in it
+      for (int cycle = 0; cycle < gap; cycle++) begin
+        restart = (mode == RESTART_IN_GAP && cycle == gap / 2)
+               || (mode == RESTART_AFTER_INPUT && cycle == 0);
+        rst_n   = !(mode == RESET_IN_GAP && cycle >= gap - 4 && cycle < gap - 2);
+        idle(1);
+      end
+      restart  = (mode == RESTART_WITH_INPUT);
+      rst_n    = 1'b1;
+      in_valid = 1'b1;
+      in_i     = stimulus[index][19:10];
+      in_q     = stimulus[index][9:0];
+      idle(1);
+      restart  = 1'b0;
+      in_valid = 1'b0;
+      in_i     = 'x;
+      in_q     = 'x;
+      index++;
+    end
+    idle(20);
+
+    if (outputs_seen != expected_count) begin
+      $display("saw %0d outputs, expected %0d", outputs_seen, expected_count);
+      failed++;
+    end
+    if (unknown_cycles != 0) begin
+      $display("outputs unknown in %0d cycles after reset", unknown_cycles);
+      failed++;
+    end
+    $display("%0d passed, %0d failed", passed, failed);
+    if (failed != 0 || passed == 0) begin
+      $fatal(1, "half-band unit test failed");
+    end
+    $finish;
+  end
+
+endmodule
