@@ -1,0 +1,40 @@
+module rx_sram_256x32 (
+  input  logic        clk0,
+  input  logic        en0,
+  input  logic        we0,
+  input  logic [7:0]  addr0,
+  input  logic [31:0] wdata0,
+  output logic [31:0] rdata0,
+  input  logic        clk1,
+  input  logic        en1,
+  input  logic [7:0]  addr1,
+  output logic [31:0] rdata1
+);
+
+  logic [31:0] macro_rdata0;
+  logic [31:0] macro_rdata1;
+
+  sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
+    .clk0   (clk0),
+    .csb0   (~en0),
+    .web0   (~we0),
+    .wmask0 (4'hf),
+    .addr0  (addr0),
+    .din0   (wdata0),
+    .dout0  (macro_rdata0),
+    .clk1   (clk1),
+    .csb1   (~en1),
+    .addr1  (addr1),
+    .dout1  (macro_rdata1)
+  );
+
+  // read data arrives after the falling edge
+  always_ff @(posedge clk0) begin
+    rdata0 <= macro_rdata0;
+  end
+
+  always_ff @(posedge clk1) begin
+    rdata1 <= macro_rdata1;
+  end
+
+endmodule
