@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Usage: tests/unit/run_rx_ring_ctrl.sh
+# Runs the ring control's unit test in the four-state simulator ($FOUR_STATE_SIM, set by tools/tools.mk)
+# and in Verilator. Either run failing, or not running at all, fails the script.
+set -euo pipefail
+
+cd "$(dirname "$0")/../.."
+bench=rx_ring_ctrl_tb
+build=build/unit_back/rx_ring_ctrl
+: "${FOUR_STATE_SIM:?FOUR_STATE_SIM must name the four-state simulator command}"
+command -v verilator >/dev/null || { echo "missing tool: verilator"; exit 1; }
+
+passed() {
+  grep -q '^PASS rx_ring_ctrl' "$1" && ! grep -q -E 'FAIL|^%?Error|^ERROR' "$1"
+}
+
+rm -rf "$build"
+mkdir -p "$build"
+status=0
+
+if timeout 300 $FOUR_STATE_SIM -f tests/unit/rx_ring_ctrl.f --top "$bench" > "$build/four_state.log" 2>&1 \
+   && passed "$build/four_state.log"; then
+  echo "rx_ring_ctrl four-state: pass"
+else
+  echo "rx_ring_ctrl four-state: FAIL (see $build/four_state.log)"
+  status=1
+fi
+
+if timeout 300 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -f tests/unit/rx_ring_ctrl.f \
+     --top-module "$bench" -Mdir "$build/verilator" > "$build/verilator_build.log" 2>&1 \
+   && timeout 300 "$build/verilator/V$bench" > "$build/verilator.log" 2>&1 \
+   && passed "$build/verilator.log"; then
+  echo "rx_ring_ctrl verilator: pass"
+else
+  echo "rx_ring_ctrl verilator: FAIL (see $build/verilator.log)"
+  status=1
+fi
+
+exit $status

@@ -1,0 +1,2 @@
+rtl/rx_chan_filter.sv
+tests/unit/rx_chan_filter_tb.sv

@@ -1,0 +1,4 @@
+rtl/rx_ring_ctrl.sv
+rtl/rx_despreader_context.sv
+rtl/rx_despreader.sv
+tests/unit/rx_despreader_tb.sv

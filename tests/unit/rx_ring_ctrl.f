@@ -1,0 +1,2 @@
+rtl/rx_ring_ctrl.sv
+tests/unit/rx_ring_ctrl_tb.sv
