@@ -102,11 +102,16 @@ stall the one before it.
 Rate changes
 ------------
 
-A rate change is seen in the core domain when the registered running rate (``adc_rate``) changes, on the first
-core edge after the switch. At that edge the half-band, the canceller's reference delay line and the channel
-filter are cleared to zero, their decimation phases restart at 0, and the canceller starts a coefficient load.
-The ring write count, the energy history and the despreader's state are kept. The model applies the same rule at
-the sample boundary.
+A rate change takes effect at a sample boundary. The running rate (``adc_rate``) changes on the first core edge
+of the new clock, and the first ADC sample that the port registers capture at or after that edge is the first
+sample of the new rate. A strobe captured before that edge belongs to the old rate, even when it is accepted
+after it. The ADC interface tags the first new-rate sample, and the tag travels with the stream: the half-band
+passes it on with its first output made only from new-rate samples, and the canceller with the error of that
+output. Each unit clears its state when the tagged sample reaches it. The half-band and the channel filter take
+it as input 0 with earlier inputs read as 0, the canceller's reference delay line reads zero and a coefficient
+load starts with its schedule, and the channel filter takes the new rate. Samples accepted before the change are
+still processed at the old rate, and every output made only from them comes out. An output that would need a
+new-rate input as well is dropped. The ring write count, the energy history and the despreader's state are kept.
 
 Half-band decimator
 -------------------
@@ -325,7 +330,10 @@ locks at the lower ``SEARCH.RE_THRESHOLD``, adds up ``R_0`` over every preamble 
 only when that sum reaches ``SEARCH.RE_SUM``. It reads the energy records as they are then, after any burst
 rewrite. When it reaches the live position while locked, it goes on at the live rate in the live context's
 reserved cycles, and the live context resumes at the sample after the re-search's frame ends. When it reaches the
-live position while idle, it stops. A frame found by the re-search is stored once and marked as such.
+live position while idle, it stops. While the live context is locked, the re-search ends instead at the first
+sample of the symbol on which the live context locked (that symbol's end minus 63), where it stops if it is idle
+and goes on if it is locked, in which case the live context drops its lock. A frame found by the re-search is
+stored once and marked as such.
 
 A channel change (a write that changes ``CTRL.CHANNEL``) abandons any frame in progress in either context.
 
@@ -337,6 +345,24 @@ Each frame goes to one of eight 128-byte slots in the frame memory, byte ``i`` o
 frame is decoded and dropped, and ``DROP_COUNT`` counts it. When the last byte is written, the slot's descriptor
 is set and the slot is published to ``clk_sys`` through the frame write pointer. An abandoned frame releases its
 slot unpublished.
+
+Timing rules
+------------
+
+The RTL fixes the following orders, and the reference model follows them.
+
+* A monitor record goes to the ring slot of the write count, counting a sample written in the same cycle.
+* The monitor's rewrite of the previous record is written before its new record.
+* The energy memory's port serves a monitor record or rewrite first, then a neutral record, then a despreader
+  read.
+* When ring sample ``p`` is written, the live context processes sample ``p - 16``.
+* The re-search processes at most one sample in each cycle that the live context does not use.
+* The slot interface holds one claim at a time, and a frame whose PHR is decided while the other context holds a
+  claim is decoded and counted as dropped.
+* ``FCS_OK`` needs a length of at least 2.
+* A monitor record and its blocker flag take effect 20 core cycles after the ADC sample that completes the
+  record, so in high-rate mode the canceller schedule of the first half-band output after that sample still uses
+  the previous flag and the schedule of the second uses the new one.
 
 Memories
 ========

@@ -38,9 +38,11 @@ class Settings:
 
 
 class Chain:
-    def __init__(self, settings=None, high_rate=True, taps=16, flag_lead=False):
+    def __init__(self, settings=None, high_rate=True, taps=16, flag_delay=3):
         self.settings = settings or Settings()
-        self.flag_lead = flag_lead
+        self.flag_delay = flag_delay
+        self.flag_changes = []
+        self.blocker = 0
         self.high_rate = high_rate
         self.taps = taps
         conv = self.settings.conv
@@ -70,6 +72,9 @@ class Chain:
         if running and not self.monitor_running:
             self.monitor.start()
             self.ring.forget_records()
+        if running != self.monitor_running:
+            self.flag_changes = []
+            self.blocker = 0
         self.monitor_running = running
 
     def write_coefficients(self, channel, words):
@@ -109,7 +114,7 @@ class Chain:
         if mode == 0:
             return False
         if mode == 1:
-            return self.monitor_running and bool(self.monitor.blocker)
+            return self.monitor_running and bool(self.blocker)
         return True
 
     def step(self, sample):
@@ -118,10 +123,13 @@ class Chain:
         index = self.adc_count
         self.adc_count += 1
 
-        # monitor first, so that flag_lead can let this sample's record gate this schedule
-        previous_flag = self.adapt_enable()
+        # a record delivered at sample c gates the half-band outputs made from sample c + flag_delay on
         record = self.monitor.step(sample) if self.monitor_running else None
-        adapt = self.adapt_enable() if self.flag_lead else previous_flag
+        if record is not None:
+            self.flag_changes.append((index + self.flag_delay, record["blocker"]))
+        while self.flag_changes and self.flag_changes[0][0] <= index:
+            self.blocker = self.flag_changes.pop(0)[1]
+        adapt = self.adapt_enable()
 
         written = False
         decimated = self.halfband.step(sample)

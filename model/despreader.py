@@ -368,16 +368,31 @@ class Despreader:
 
         if self.research_running:
             steps = self.research_rate
-            while steps and self.research_next < self.live_next:
-                self.searcher.process(self.research_next)
-                self.research_next += 1
-                steps -= 1
-            if self.research_next >= self.live_next:
+            while True:
+                end = self.research_end()
+                if self.research_next < end:
+                    if not steps:
+                        break
+                    self.searcher.process(self.research_next)
+                    self.research_next += 1
+                    steps -= 1
+                    continue
                 if self.searcher.state == IDLE:
                     self.stop_research()
-                else:
+                elif end == self.live_next:
                     self.live.abandon()
                     self.takeover = True
+                else:
+                    # locked on a frame at the end below a live lock: the live context drops its lock
+                    self.live.abandon()
+                    continue
+                break
+
+    def research_end(self):
+        """The live position, or while the live context is locked, the first sample of its locked symbol."""
+        if self.live.state == IDLE:
+            return self.live_next
+        return min(self.live_next, self.live.best - 63)
 
     def search_span(self, first, last):
         """Re-search ring samples first..last (inclusive) at once, as an isolated pass, and return its frames."""

@@ -106,9 +106,9 @@ def setup_writes(case):
     return writes
 
 
-def simulate(case, samples, taps, flag_lead=False):
+def simulate(case, samples, taps, flag_delay=3):
     settings = Settings(ctrl=CTRL) if case.search is None else Settings(ctrl=CTRL, search=case.search)
-    chain = Chain(settings, high_rate=case.high_rate, taps=taps, flag_lead=flag_lead)
+    chain = Chain(settings, high_rate=case.high_rate, taps=taps, flag_delay=flag_delay)
     chain.write_coefficients(0, START_WORDS)
     chain.cmd_load()
     for sample in samples:
@@ -191,7 +191,7 @@ def write_case(case):
             problems.append(f"TAPS {taps} decodes other bytes")
 
     # the same case with the blocker flag acting one schedule earlier
-    lead = simulate(case, samples, 16, flag_lead=True) if adaptive else chain
+    lead = simulate(case, samples, 16, flag_delay=1) if adaptive else chain
     sensitive = [(f.quality, f.erasures) for f in lead.frames] != [(f.quality, f.erasures) for f in chain.frames]
 
     return chain, problems, sensitive

@@ -6,7 +6,9 @@ module rx_adc_if (
   input  logic        adc_valid,
   input  logic        rx_enable,
   input  logic        clear_counts,
+  input  logic        restart,
   output logic        sample_valid,
+  output logic        sample_first,
   output logic [9:0]  sample_i,
   output logic [9:0]  sample_q,
   output logic [31:0] adc_count
@@ -16,6 +18,7 @@ module rx_adc_if (
   logic [9:0] port_q;
   logic       port_valid;
   logic       accept;
+  logic       restart_pending;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -33,14 +36,28 @@ module rx_adc_if (
 
   assign accept = port_valid & rx_enable;
 
+  // a strobe already in the port register when the rate changes was captured at the old rate, so the tag
+  // goes with the next accepted strobe
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_pending <= 1'b0;
+    end else if (restart) begin
+      restart_pending <= 1'b1;
+    end else if (accept) begin
+      restart_pending <= 1'b0;
+    end
+  end
+
   // accepted sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid <= 1'b0;
+      sample_first <= 1'b0;
       sample_i     <= '0;
       sample_q     <= '0;
     end else begin
       sample_valid <= accept;
+      sample_first <= accept & restart_pending;
       if (accept) begin
         sample_i <= port_i;
         sample_q <= port_q;

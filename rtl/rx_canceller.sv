@@ -19,6 +19,7 @@ module rx_canceller #(
   output logic [7:0]  coef_rd_addr,
   input  logic [31:0] coef_rd_data,
   output logic        out_valid,
+  output logic        out_first,
   output logic [11:0] out_i,
   output logic [11:0] out_q,
   output logic [31:0] sample_count,
@@ -79,31 +80,6 @@ module rx_canceller #(
     end
   end
 
-  // restart marking
-  // the half-band still delivers old-rate samples up to six cycles after a restart, so the first sample of the
-  // new rate is looked for only from the eighth cycle on
-  logic [2:0] restart_delay;
-  logic       restart_pending;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      restart_delay   <= '0;
-      restart_pending <= 1'b0;
-    end else begin
-      if (restart) begin
-        restart_delay <= 3'd7;
-      end else if (restart_delay != 3'd0) begin
-        restart_delay <= restart_delay - 3'd1;
-      end
-
-      if (restart_delay == 3'd1) begin
-        restart_pending <= 1'b1;
-      end else if (in_valid) begin
-        restart_pending <= 1'b0;
-      end
-    end
-  end
-
   // input buffer
   logic               arrival_adapt;
   logic               start_fresh;
@@ -120,14 +96,14 @@ module rx_canceller #(
 
   assign arrival_adapt = adapt_mode[1] | (adapt_mode[0] & blocker);
   assign start         = (waiting_valid | in_valid) & (~active | (phase == 3'd7));
-  assign start_fresh   = waiting_valid ? waiting_fresh : restart_pending;
+  assign start_fresh   = waiting_valid ? waiting_fresh : restart;
 
   always_ff @(posedge clk) begin
     if (in_valid & (waiting_valid | ~start)) begin
       waiting_i     <= in_i;
       waiting_q     <= in_q;
       waiting_adapt <= arrival_adapt;
-      waiting_fresh <= restart_pending;
+      waiting_fresh <= restart;
     end
 
     if (start) begin
@@ -158,7 +134,7 @@ module rx_canceller #(
   end
 
   // reference delay line
-  // entries not written since the reset or the last restart read as zero
+  // entries not written since the reset or before a fresh sample read as zero
   logic signed [11:0] line_i [TAPS+1];
   logic signed [11:0] line_q [TAPS+1];
   logic [TAPS:0]      line_filled;
@@ -450,11 +426,13 @@ module rx_canceller #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid  <= 1'b0;
+      out_first  <= 1'b0;
       out_i      <= '0;
       out_q      <= '0;
       error_load <= 1'b0;
     end else begin
       out_valid <= acc_done;
+      out_first <= acc_done & current_fresh;
       if (acc_done) begin
         out_i      <= saturate12(difference_re);
         out_q      <= saturate12(difference_im);
@@ -562,8 +540,8 @@ module rx_canceller #(
     if (!rst_n) begin
       loading <= 1'b0;
     end else begin
-      loading <= load_pending | restart_pending | (restart_delay != 3'd0) | (waiting_valid & waiting_fresh)
-               | (active & current_fresh) | (update_load & ((update_step != LAST_STEP) | update_in_flight));
+      loading <= load_pending | (waiting_valid & waiting_fresh) | (active & current_fresh)
+               | (update_load & ((update_step != LAST_STEP) | update_in_flight));
     end
   end
 
@@ -606,6 +584,9 @@ module rx_canceller #(
     active && phase != 3'd7 |=> active && phase == $past(phase) + 3'd1);
   schedule_ends : assert property (@(posedge clk) disable iff (!rst_n)
     active && phase == 3'd7 && !start |=> !active);
+
+  restart_with_input : assert property (@(posedge clk) disable iff (!rst_n)
+    restart |-> in_valid);
 
   // a schedule starts only after the previous one ends, and no sample finds the buffer full
   start_after_end : assert property (@(posedge clk) disable iff (!rst_n)

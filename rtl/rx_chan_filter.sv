@@ -59,6 +59,8 @@ module rx_chan_filter (
   logic signed [11:0] line_q [LENGTH];
   logic [4:0]         filled;
   logic [4:0]         filled_next;
+  logic               stream_high;
+  logic               input_high;
   logic               odd_next;
   logic               odd_input;
   logic               start;
@@ -100,26 +102,32 @@ module rx_chan_filter (
   logic signed [23:0] sum_q;
   logic               done;
 
-  // input parity and line fill since the last restart
+  // rate, input parity and line fill of the run
+  // The rate is taken when the first sample of a run arrives, not from the running rate, because samples of
+  // the old rate are still on their way from the canceller after the switch.
+  assign input_high  = restart ? high_rate : stream_high;
   assign odd_input   = in_valid & odd_next & ~restart;
-  assign start       = in_valid & ~(high_rate & odd_input);
+  assign start       = in_valid & ~(input_high & odd_input);
   assign filled_next = restart ? 5'd1 : (filled == 5'd31 ? filled : filled + 5'd1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      odd_next <= 1'b0;
-      filled   <= '0;
+      stream_high <= 1'b0;
+      odd_next    <= 1'b0;
+      filled      <= '0;
     end else begin
       if (restart) begin
-        odd_next <= in_valid;
+        stream_high <= high_rate;
+      end
+
+      if (restart) begin
+        odd_next <= 1'b1;
       end else if (in_valid) begin
         odd_next <= ~odd_next;
       end
 
       if (in_valid) begin
         filled <= filled_next;
-      end else if (restart) begin
-        filled <= '0;
       end
     end
   end
@@ -141,8 +149,8 @@ module rx_chan_filter (
   assign centre_step = mode_high ? step == HIGH_CENTRE : step == LOW_LAST;
   assign issue       = busy & (~mode_high | step != HIGH_LAST | have_odd);
 
-  // a restart drops a high-rate output whose odd input has not arrived and lets every other output finish
-  // from the line as it was, because all of its inputs came before the restart
+  // the first sample of a run drops a high-rate output whose odd input has not arrived, and every other
+  // output has finished by then
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy      <= 1'b0;
@@ -154,16 +162,14 @@ module rx_chan_filter (
       span      <= '0;
     end else if (start) begin
       busy      <= 1'b1;
-      mode_high <= high_rate;
+      mode_high <= input_high;
       have_odd  <= 1'b0;
       step      <= '0;
       front     <= '0;
-      back      <= high_rate ? 5'd28 : 5'd14;
+      back      <= input_high ? 5'd28 : 5'd14;
       span      <= filled_next;
     end else begin
-      if (restart & mode_high & ~have_odd) begin
-        busy <= 1'b0;
-      end else if (issue & last_step) begin
+      if (issue & last_step) begin
         busy <= 1'b0;
       end
 
@@ -285,5 +291,8 @@ module rx_chan_filter (
 
   start_when_free : assert property (@(posedge clk) disable iff (!rst_n)
     start |-> !busy || (issue && last_step) || (restart && mode_high && !have_odd));
+
+  restart_with_input : assert property (@(posedge clk) disable iff (!rst_n)
+    restart |-> in_valid);
 
 endmodule

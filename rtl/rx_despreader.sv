@@ -102,6 +102,7 @@ module rx_despreader (
   logic [12:0]  start_sample;
   logic         settle;
   logic         takeover;
+  logic         yield_lock;
   logic [1:0]   abandon;
   logic [1:0]   begin_search;
   logic [1:0]   in_flight;
@@ -121,9 +122,12 @@ module rx_despreader (
   logic [12:0]  search_next;
   logic [12:0]  live_lag;
   logic [12:0]  search_gap;
+  logic [12:0]  search_end;
+  logic [12:0]  end_gap;
   logic [12:0]  record_lag;
   logic         live_due;
   logic         reached;
+  logic         ended;
   logic         frozen;
   logic         live_go;
   logic         search_go;
@@ -142,6 +146,7 @@ module rx_despreader (
 
   // context ports
   logic [1:0]         locked;
+  logic [12:0]        lock_start [2];
   logic [1:0]         deciding;
   logic [1:0]         claim_held;
   logic [12:0]        next_sample [2];
@@ -223,8 +228,14 @@ module rx_despreader (
   assign reached        = search_gap[12] | search_gap == 13'd0;
   assign frozen         = running & reached;
 
+  // while the live context is locked the re-search ends at the first sample of the live context's locked
+  // symbol, so that a frame is never found by both
+  assign search_end = locked[live_index] ? lock_start[live_index] : live_next;
+  assign end_gap    = search_end - search_next;
+  assign ended      = end_gap[12] | end_gap == 13'd0;
+
   assign live_go       = active[live_index] & live_due & ready[live_index] & ~frozen;
-  assign search_go     = running & ~reached & ready[search_index] & ~live_go;
+  assign search_go     = running & ~ended & ready[search_index] & ~live_go;
   assign issue_any     = live_go | search_go;
   assign issue_context = live_go ? live_index : search_index;
   assign issue_sample  = next_sample[issue_context];
@@ -386,6 +397,7 @@ module rx_despreader (
       .begin_sample         (start_sample),
       .abandon              (abandon[x]),
       .locked               (locked[x]),
+      .lock_start           (lock_start[x]),
       .deciding             (deciding[x]),
       .claim_held           (claim_held[x]),
       .issue                (issue[x]),
@@ -479,7 +491,7 @@ module rx_despreader (
           energy_rd_req   <= 1'b1;
           energy_rd_addr  <= live_next[10:3];
           request_context <= live_index;
-        end else if (running & ~reached & record_missing[search_index]) begin
+        end else if (running & ~ended & record_missing[search_index]) begin
           energy_rd_req   <= 1'b1;
           energy_rd_addr  <= search_next[10:3];
           request_context <= search_index;
@@ -523,9 +535,11 @@ module rx_despreader (
                               |(stage_valid & ~stage_context) | deciding[0]};
   assign start             = research_pending != 3'd0 & ~running & ~trailing & ~locked[live_index]
                            & ~in_flight[search_index] & ~request_busy;
-  assign settle            = frozen & ~in_flight[search_index];
-  assign takeover          = settle & locked[search_index];
-  assign abandon           = {2{channel_change}} | {takeover & live_index, takeover & ~live_index};
+  assign settle            = running & ended & ~in_flight[search_index];
+  assign takeover          = settle & locked[search_index] & reached;
+  assign yield_lock        = settle & locked[search_index] & ~reached;
+  assign abandon           = {2{channel_change}}
+                           | {(takeover | yield_lock) & live_index, (takeover | yield_lock) & ~live_index};
   assign begin_search      = {start & search_index, start & ~search_index};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -539,7 +553,8 @@ module rx_despreader (
       research_pending <= pending_sum[3] ? 3'd7 : pending_sum[2:0];
 
       // a re-search that reaches the live position in a frame becomes the live context with its chip
-      // history, and the former live context drops its frame
+      // history, and the former live context drops its frame; one that reaches the end below a live lock
+      // while in a frame goes on and the live context drops its lock instead
       if (start) begin
         running              <= 1'b1;
         active[search_index] <= 1'b1;
@@ -548,7 +563,7 @@ module rx_despreader (
         trailing           <= 1'b1;
         live_index         <= search_index;
         active[live_index] <= 1'b0;
-      end else if (settle) begin
+      end else if (settle & ~locked[search_index]) begin
         running              <= 1'b0;
         active[search_index] <= 1'b0;
       end else if (trailing & ~locked[live_index]) begin
@@ -570,6 +585,10 @@ module rx_despreader (
 
   one_claim : assert property (@(posedge clk) disable iff (!rst_n)
     !(claim_held[0] && claim_held[1]));
+
+  // a live lock starts behind the live position
+  end_within_live : assert property (@(posedge clk) disable iff (!rst_n)
+    running && locked[live_index] |-> $signed(13'(live_next - search_end)) > 13'sd0);
 
   claim_alone : assert property (@(posedge clk) disable iff (!rst_n)
     slot_claim |-> !slot_commit && !slot_abort);

@@ -7,6 +7,7 @@ module rx_despreader_context (
   input  logic [12:0]       begin_sample,
   input  logic              abandon,
   output logic              locked,
+  output logic [12:0]       lock_start,
   output logic              deciding,
   output logic              claim_held,
 
@@ -81,7 +82,6 @@ module rx_despreader_context (
   logic [12:0]        position;
   logic [5:0]         phase;
   logic [5:0]         phase_next;
-  logic [5:0]         end_low;
   logic signed [9:0]  best;
   logic               refine_second;
   logic [3:0]         preamble_count;
@@ -152,7 +152,7 @@ module rx_despreader_context (
     end else begin
       next_sample <= sample_after;
 
-      if (issue & locked & next_sample[5:0] == end_low) begin
+      if (issue & locked & 6'(next_sample[5:0] + 6'd1) == lock_start[5:0]) begin
         hold <= 2'd3;
       end else if (hold != 2'd0) begin
         hold <= hold - 2'd1;
@@ -259,7 +259,7 @@ module rx_despreader_context (
     if (!rst_n) begin
       state          <= IDLE;
       phase          <= '0;
-      end_low        <= '0;
+      lock_start     <= '0;
       best           <= '0;
       refine_second  <= 1'b0;
       preamble_count <= '0;
@@ -354,7 +354,7 @@ module rx_despreader_context (
             state          <= REFINE;
             best           <= correlation;
             phase          <= '0;
-            end_low        <= position[5:0];
+            lock_start     <= position - 13'd63;
             refine_second  <= 1'b0;
             research_frame <= ~live;
           end
@@ -364,9 +364,9 @@ module rx_despreader_context (
         REFINE: begin
           refine_second <= 1'b1;
           if (better) begin
-            best    <= correlation;
-            phase   <= '0;
-            end_low <= position[5:0];
+            best       <= correlation;
+            phase      <= '0;
+            lock_start <= position - 13'd63;
           end else begin
             phase <= phase_next;
           end

@@ -6,6 +6,7 @@ module rx_halfband (
   input  logic [9:0]  in_i,
   input  logic [9:0]  in_q,
   output logic        out_valid,
+  output logic        out_first,
   output logic [11:0] out_i,
   output logic [11:0] out_q
 );
@@ -18,6 +19,7 @@ module rx_halfband (
   logic               phase;
   logic               odd_input;
   logic               restart_pending;
+  logic               run_first;
   logic [7:0]         filled;
   logic [4:0]         busy;
 
@@ -55,16 +57,18 @@ module rx_halfband (
     end
   end
 
-  // decimation phase and line fill; a restart masks the old taps instead of clearing the lines,
-  // and the mask changes only with an odd input, so the q read one cycle after the i read sees the same taps
+  // decimation phase and line fill; the input that comes with a restart is input 0 of a new run, and the
+  // restart masks the old taps instead of clearing the lines. The mask changes only with an odd input, so the
+  // q read one cycle after the i read sees the same taps.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase           <= 1'b0;
       restart_pending <= 1'b0;
+      run_first       <= 1'b0;
       filled          <= '0;
     end else begin
       if (restart) begin
-        phase <= in_valid;
+        phase <= 1'b1;
       end else if (in_valid) begin
         phase <= ~phase;
       end
@@ -76,7 +80,8 @@ module rx_halfband (
       end
 
       if (odd_input) begin
-        filled <= restart_pending ? 8'b1 : {filled[6:0], 1'b1};
+        filled    <= restart_pending ? 8'b1 : {filled[6:0], 1'b1};
+        run_first <= restart_pending;
       end
     end
   end
@@ -141,10 +146,12 @@ module rx_halfband (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
+      out_first <= 1'b0;
       out_i     <= '0;
       out_q     <= '0;
     end else begin
       out_valid <= busy[4];
+      out_first <= busy[4] & run_first;
       if (busy[4]) begin
         out_i <= held_i;
         out_q <= limited;
@@ -155,5 +162,12 @@ module rx_halfband (
   // the q rail is read one cycle after the i rail, so the lines must hold for it
   input_spacing : assert property (@(posedge clk) disable iff (!rst_n)
     ($past(in_valid, 1) | $past(in_valid, 2) | $past(in_valid, 3)) |-> !in_valid);
+
+  restart_with_input : assert property (@(posedge clk) disable iff (!rst_n)
+    restart |-> in_valid);
+
+  // an output reads its run flag five cycles after its odd input, so the next odd input must not come sooner
+  first_held : assert property (@(posedge clk) disable iff (!rst_n)
+    odd_input |-> busy[3:0] == 4'b0);
 
 endmodule

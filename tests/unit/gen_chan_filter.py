@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Write the stimulus and expected output of the channel filter's unit test.
 
-The expected outputs come from the reference model's ChannelFilter, which is cleared
-at every restart and reset as the specification's "Rate changes" section says.
+The expected outputs come from the reference model's ChannelFilter, which is cleared at every restart and
+reset as the specification's "Rate changes" section says. A restart comes with the first input of a run at
+the new rate, and the testbench presents that rate on high_rate from two inputs earlier, as the running rate
+changes before the last samples of the old rate have left the canceller. A reset returns to low rate.
 """
 
 import argparse
@@ -17,21 +19,21 @@ from model.units import CHANNEL_TAPS_HIGH, CHANNEL_TAPS_LOW, ChannelFilter  # no
 
 NONE = 0
 RESTART_WITH_INPUT = 1
-RESTART_IN_GAP = 2
 RESET_IN_GAP = 3
 END = 7
+RATE_LEAD = 2
 
 
 def build_events(rng):
     events = []
     state = {"high": True}
 
-    def add(i, q, kind=NONE, gap=None, restart_at=0, high=None):
+    def add(i, q, kind=NONE, gap=None, reset_at=0, high=None):
         if high is not None:
             state["high"] = high
         if gap is None:
             gap = rng.choice([8, 8, 9, 10, 10, 10, 12, 17])
-        events.append((kind, state["high"], restart_at, gap, i, q))
+        events.append((kind, state["high"], reset_at, gap, i, q))
 
     def random_run(count, scale=2047):
         for _ in range(count):
@@ -39,7 +41,7 @@ def build_events(rng):
 
     # impulses at both rates
     for high in (True, False):
-        add(0, 0, RESTART_IN_GAP, 12, 5, high)
+        add(0, 0, RESTART_WITH_INPUT, 12, high=high)
         for value in (1000, -1000):
             add(value, -value)
             for _ in range(34):
@@ -48,7 +50,7 @@ def build_events(rng):
     # worst-case sums of both signs saturate
     for high in (True, False):
         taps = CHANNEL_TAPS_HIGH if high else CHANNEL_TAPS_LOW
-        add(0, 0, RESTART_IN_GAP, 12, 3, high)
+        add(0, 0, RESTART_WITH_INPUT, 12, high=high)
         for sign in (1, -1):
             for _ in range(2):
                 for weight in reversed(taps):
@@ -57,39 +59,53 @@ def build_events(rng):
 
     # random data at both rates, full scale and small
     for high in (True, False, True):
-        add(rng.randint(-2048, 2047), rng.randint(-2048, 2047), RESTART_IN_GAP, 14, 6, high)
+        add(rng.randint(-2048, 2047), rng.randint(-2048, 2047), RESTART_WITH_INPUT, 14, high=high)
         random_run(150)
         random_run(60, 15)
 
-    # restarts at every input parity, in the gap and with an input, with and without a rate change
-    for repeat in range(4):
-        for kind in (RESTART_WITH_INPUT, RESTART_IN_GAP):
-            for high_after in (True, False):
-                for length in (40 + repeat, 41 + repeat):
-                    random_run(length)
-                    gap = rng.choice([8, 9, 10, 20])
-                    add(rng.randint(-2048, 2047), rng.randint(-2048, 2047), kind, gap,
-                        rng.randrange(gap), high_after)
+    # restarts after both input parities, with and without a rate change
+    for repeat in range(8):
+        for high_after in (True, False):
+            for length in (40 + repeat, 41 + repeat):
+                random_run(length)
+                add(rng.randint(-2048, 2047), rng.randint(-2048, 2047), RESTART_WITH_INPUT,
+                    rng.choice([8, 9, 10, 20]), high=high_after)
 
-    # a restart while the odd input is awaited drops that output, one just after it keeps it
+    # a restart at the shortest spacing while the odd input is awaited drops that output
+    random_run(4)
     for high_before in (True, False):
-        add(1, 1, RESTART_IN_GAP, 10, 4, high_before)
-        random_run(33)
-        add(rng.randint(-2048, 2047), rng.randint(-2048, 2047), RESTART_IN_GAP, 8, 0, True)
-        random_run(3)
+        for length in (32, 33):
+            add(1, 1, RESTART_WITH_INPUT, 10, high=high_before)
+            random_run(length)
+            add(rng.randint(-2048, 2047), rng.randint(-2048, 2047), RESTART_WITH_INPUT, 8, high=True)
+            random_run(3)
 
-    # resets once the pipeline is empty
+    # resets once the pipeline is empty, then low rate until the next restart
     for high in (True, False):
         random_run(25)
-        add(rng.randint(-2048, 2047), rng.randint(-2048, 2047), RESET_IN_GAP, 40, 30, high)
+        add(rng.randint(-2048, 2047), rng.randint(-2048, 2047), RESET_IN_GAP, 40, 30, False)
+        random_run(40)
+        add(rng.randint(-2048, 2047), rng.randint(-2048, 2047), RESTART_WITH_INPUT, high=high)
         random_run(40)
     return events
 
 
+def presented_rates(events):
+    """high_rate as the testbench drives it with each input: the rate of the run two inputs later."""
+    rates = []
+    for index in range(len(events)):
+        ahead = events[min(index + RATE_LEAD, len(events) - 1)]
+        rates.append(ahead[1])
+    for index, event in enumerate(events):
+        if event[0] == RESTART_WITH_INPUT and rates[index] != event[1]:
+            raise SystemExit(f"input {index}: another restart follows too closely for the rate to be right")
+    return rates
+
+
 def expected_outputs(events):
     outputs = []
-    unit = ChannelFilter(True)
-    for kind, high, _restart_at, _gap, i, q in events:
+    unit = ChannelFilter(False)
+    for kind, high, _reset_at, _gap, i, q in events:
         if kind != NONE:
             unit.set_rate(high)
         result = unit.step((i, q))
@@ -107,15 +123,16 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     events = build_events(random.Random(args.seed))
+    rates = presented_rates(events)
     outputs = expected_outputs(events)
     header = (f"// generated by tests/unit/gen_chan_filter.py --seed {args.seed} "
               f"from model/units.py; do not edit\n")
 
     with open(out / "chan_stimulus.hex", "w") as stimulus:
         stimulus.write(header)
-        stimulus.write("// kind[39:37] high_rate[36] restart_at[35:30] gap[29:24] i[23:12] q[11:0]\n")
-        for kind, high, restart_at, gap, i, q in events:
-            word = ((kind << 37) | (int(high) << 36) | (restart_at << 30) | (gap << 24)
+        stimulus.write("// kind[39:37] high_rate[36] reset_at[35:30] gap[29:24] i[23:12] q[11:0]\n")
+        for (kind, _high, reset_at, gap, i, q), rate in zip(events, rates):
+            word = ((kind << 37) | (int(rate) << 36) | (reset_at << 30) | (gap << 24)
                     | ((i & 0xFFF) << 12) | (q & 0xFFF))
             stimulus.write(f"{word:010x}\n")
         stimulus.write(f"{END << 37:010x}\n")

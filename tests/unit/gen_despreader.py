@@ -19,7 +19,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT))
 
-from model.despreader import Despreader, FrameStore, Registers, Ring, chip_sequence, crc16  # noqa: E402
+from model.despreader import IDLE, Despreader, FrameStore, Registers, Ring, chip_sequence, crc16  # noqa: E402
 
 RECORD_PLAIN = 0x0000_0000
 RECORD_BURST = 0x0100_0000
@@ -118,6 +118,15 @@ class LoggedDespreader(Despreader):
     def __init__(self, *arguments, **keywords):
         super().__init__(*arguments, **keywords)
         self.starts = []
+        self.yields = 0
+        abandon = self.live.abandon
+
+        def logged_abandon():
+            if self.research_running and self.live.state != IDLE and self.research_end() < self.live_next:
+                self.yields += 1
+            abandon()
+
+        self.live.abandon = logged_abandon
 
     def start_research(self):
         super().start_research()
@@ -213,7 +222,34 @@ def research_run(rng):
     return stream, registers, 8, None, 20
 
 
-RUNS = {"live": live_run, "research": research_run}
+def overlap_run(rng):
+    """Live frames that arrive while a re-search runs far behind. The first is locked by the live context
+    alone, so the re-search stops at its first symbol and the live context stores it. The first two symbols
+    of the second are mostly erased, so only the re-search locks on them, and the live context drops its
+    later lock each time the re-search reaches it."""
+    stream = Stream(rng, 300)
+    stream.gap(2200)
+    stream.event(len(stream.samples) - 1, FLAG_RESEARCH)
+    stream.gap(40)
+    stream.frame(symbols_of(psdu_with_fcs([0x5C, 0x21, 0xE4])), 9000)
+    stream.gap(2200)
+    stream.event(len(stream.samples) - 1, FLAG_RESEARCH)
+    stream.gap(20 + (-(len(stream.samples) + 20)) % 64)
+    weak_from = stream.frame(symbols_of(psdu_with_fcs([0x3A, 0x0F, 0x77])), 9000)
+    stream.gap(600)
+
+    # 6 of the 8 slots of each of the two weak symbols are under a burst, which leaves a correlation of 112
+    slots = (len(stream.samples) + 7) // 8
+    records = [RECORD_PLAIN] * slots
+    for p in range(weak_from, weak_from + 128, 8):
+        if (p - weak_from) % 64 < 48:
+            records[p >> 3] = RECORD_BURST
+    for p in range(0, len(stream.samples), 8):
+        stream.event(p, FLAG_RECORD)
+    return stream, Registers(), 8, records, 8
+
+
+RUNS = {"live": live_run, "research": research_run, "overlap": overlap_run}
 
 
 def write_run(out, name, seed, stream, registers, capacity, records, spacing):
@@ -258,7 +294,9 @@ def write_run(out, name, seed, stream, registers, capacity, records, spacing):
 
     for frame in frames:
         print(f"{name}: {frame.line()}")
-    print(f"{name}: {len(stream.samples)} samples, {len(frames)} frames, re-searches from {despreader.starts}")
+    print(f"{name}: {len(stream.samples)} samples, {len(frames)} frames, re-searches from {despreader.starts}, "
+          f"{despreader.yields} live locks dropped below the live position")
+    return frames, despreader
 
 
 def main():
@@ -270,7 +308,10 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     for index, (name, build) in enumerate(RUNS.items()):
         stream, registers, capacity, records, spacing = build(random.Random(args.seed + index))
-        write_run(out, name, args.seed, stream, registers, capacity, records, spacing)
+        frames, despreader = write_run(out, name, args.seed, stream, registers, capacity, records, spacing)
+        if name == "overlap" and ([frame.research for frame in frames] != [False, True]
+                                  or despreader.yields == 0):
+            raise SystemExit("overlap run: the frames are not stored once each by the intended context")
 
 
 if __name__ == "__main__":

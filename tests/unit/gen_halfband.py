@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Write the stimulus and expected output of the half-band decimator's unit test.
 
-The expected values come from the reference model's half-band decimator.
+The expected values come from the reference model's half-band decimator. A restart comes with the first
+input of a new run, and the first output of that run is marked.
 """
 
 import argparse
@@ -16,8 +17,6 @@ from model.units import HALFBAND_TAPS, halfband  # noqa: E402
 
 NONE = 0
 RESTART_WITH_INPUT = 1
-RESTART_IN_GAP = 2
-RESTART_AFTER_INPUT = 3
 RESET_IN_GAP = 4
 END = 7
 
@@ -54,10 +53,9 @@ def build_events(rng):
     for _ in range(200):
         add(rng.randint(-8, 7), rng.randint(-8, 7))
 
-    # restarts of every kind at both phases and early in a run
-    kinds = [RESTART_WITH_INPUT, RESTART_IN_GAP, RESTART_AFTER_INPUT, RESET_IN_GAP]
+    # restarts and resets after both input phases, at the shortest spacing and early in a run
     for repeat in range(3):
-        for kind in kinds:
+        for kind in (RESTART_WITH_INPUT, RESET_IN_GAP):
             for offset in range(2):
                 for _ in range(15 + offset + repeat * 2):
                     add(rng.randint(-512, 511), rng.randint(-512, 511))
@@ -66,21 +64,33 @@ def build_events(rng):
     for _ in range(3):
         add(rng.randint(-512, 511), rng.randint(-512, 511), RESTART_WITH_INPUT)
         add(rng.randint(-512, 511), rng.randint(-512, 511))
+
+    # a run of one input makes no output, so its mark is lost
+    add(rng.randint(-512, 511), rng.randint(-512, 511), RESTART_WITH_INPUT, 3)
+    add(rng.randint(-512, 511), rng.randint(-512, 511), RESTART_WITH_INPUT, 3)
     for _ in range(40):
         add(rng.randint(-512, 511), rng.randint(-512, 511))
     return events
 
 
 def expected_outputs(events):
-    """Every restart or reset starts a new run, and the outputs of a run all come out."""
+    """Every restart or reset starts a new run, and the outputs of a run all come out. The first output of a
+    run that a restart began is marked."""
     outputs = []
     run = []
+    marked = False
+
+    def finish():
+        for index, (i, q) in enumerate(halfband(run)):
+            outputs.append((i, q, int(marked and index == 0)))
+
     for mode, _gap, i, q in events:
         if mode != NONE:
-            outputs += halfband(run)
+            finish()
             run = []
+            marked = mode == RESTART_WITH_INPUT
         run.append((i, q))
-    outputs += halfband(run)
+    finish()
     return outputs
 
 
@@ -106,9 +116,9 @@ def main():
 
     with open(out / "halfband_expected.hex", "w") as expected:
         expected.write(header)
-        expected.write("// valid[24] i[23:12] q[11:0]\n")
-        for i, q in outputs:
-            expected.write(f"{(1 << 24) | ((i & 0xFFF) << 12) | (q & 0xFFF):07x}\n")
+        expected.write("// first[25] valid[24] i[23:12] q[11:0]\n")
+        for i, q, first in outputs:
+            expected.write(f"{(first << 25) | (1 << 24) | ((i & 0xFFF) << 12) | (q & 0xFFF):07x}\n")
         expected.write(f"{0:07x}\n")
 
     print(f"{len(events)} inputs, {len(outputs)} outputs")

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tests/unit/run_rx_despreader.sh
-# Runs the despreader's unit test, the live and the re-search run, in the four-state simulator
+# Runs the despreader's unit test, the live, the re-search and the overlap run, in the four-state simulator
 # ($FOUR_STATE_SIM, set by tools/tools.mk) and in Verilator. A run failing, or not running at all,
 # fails the script.
 set -euo pipefail
@@ -19,7 +19,7 @@ rm -rf "$build"
 mkdir -p "$build"
 status=0
 
-for run in live research; do
+for run in live research overlap; do
   if timeout 300 $FOUR_STATE_SIM -f tests/unit/rx_despreader.f --top "$bench" "+run=$run" \
        > "$build/four_state_$run.log" 2>&1 && passed "$build/four_state_$run.log" "$run"; then
     echo "rx_despreader $run four-state: pass"
@@ -34,7 +34,7 @@ if ! timeout 300 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-styl
   echo "rx_despreader verilator: FAIL to build (see $build/verilator_build.log)"
   exit 1
 fi
-for run in live research; do
+for run in live research overlap; do
   if timeout 300 "$build/verilator/V$bench" "+run=$run" > "$build/verilator_$run.log" 2>&1 \
      && passed "$build/verilator_$run.log" "$run"; then
     echo "rx_despreader $run verilator: pass"

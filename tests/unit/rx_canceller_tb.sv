@@ -24,6 +24,7 @@ module rx_canceller_tb #(
   logic [7:0]  coef_rd_addr;
   logic [31:0] coef_rd_data;
   logic        out_valid;
+  logic        out_first;
   logic [11:0] out_i;
   logic [11:0] out_q;
   logic [31:0] sample_count;
@@ -37,7 +38,6 @@ module rx_canceller_tb #(
   logic [23:0] stimulus    [MAX_SAMPLES];
   logic [23:0] expected    [MAX_SAMPLES];
   int          arrival     [MAX_SAMPLES];
-  logic        restart_at  [MAX_CYCLES];
   logic        pulse_seen  [MAX_SAMPLES];
   string       cases;
   int          count;
@@ -73,6 +73,7 @@ module rx_canceller_tb #(
     .coef_rd_addr   (coef_rd_addr),
     .coef_rd_data   (coef_rd_data),
     .out_valid      (out_valid),
+    .out_first      (out_first),
     .out_i          (out_i),
     .out_q          (out_q),
     .sample_count   (sample_count),
@@ -117,7 +118,8 @@ module rx_canceller_tb #(
       load_request = 1'b0;
       clear_counts = 1'b0;
 
-      if ($isunknown({out_valid, out_i, out_q, sample_count, converged, converged_flag, loading, coef_rd_en})) begin
+      if ($isunknown({out_valid, out_first, out_i, out_q, sample_count, converged, converged_flag, loading,
+                      coef_rd_en})) begin
         unknown_cycles++;
       end
 
@@ -130,6 +132,11 @@ module rx_canceller_tb #(
         end
       end
 
+      if (out_first === 1'b1 && out_valid !== 1'b1) begin
+        failed++;
+        $display("cycle %0d: out_first without out_valid", cycle);
+      end
+
       if (out_valid === 1'b1) begin
         if (outputs_seen >= count) begin
           failed++;
@@ -137,14 +144,15 @@ module rx_canceller_tb #(
         end else begin
           if ({out_i, out_q} === expected[outputs_seen]
               && converged_flag === control[outputs_seen][25]
-              && loading === control[outputs_seen][26]) begin
+              && loading === control[outputs_seen][26]
+              && out_first === control[outputs_seen][27]) begin
             passed++;
           end else begin
             failed++;
             if (failed <= 10) begin
-              $display("sample %0d: got %h %h flag %b loading %b, expected %h flag %b loading %b",
-                       outputs_seen, out_i, out_q, converged_flag, loading, expected[outputs_seen],
-                       control[outputs_seen][25], control[outputs_seen][26]);
+              $display("sample %0d: got %h %h flag %b loading %b first %b, expected %h flag %b loading %b first %b",
+                       outputs_seen, out_i, out_q, converged_flag, loading, out_first, expected[outputs_seen],
+                       control[outputs_seen][25], control[outputs_seen][26], control[outputs_seen][27]);
             end
           end
           latency_min = (cycle - arrival[outputs_seen] < latency_min) ? cycle - arrival[outputs_seen] : latency_min;
@@ -178,9 +186,6 @@ module rx_canceller_tb #(
       $fatal(1, "cannot use the vectors for TAPS=%0d", TAPS);
     end
 
-    for (int k = 0; k < MAX_CYCLES; k++) begin
-      restart_at[k] = 1'b0;
-    end
     time_base = 0;
     for (int n = 0; n < count; n++) begin
       control[n]    = vectors[HEADER + 3 * n];
@@ -189,9 +194,6 @@ module rx_canceller_tb #(
       pulse_seen[n] = 1'b0;
       time_base    += int'(control[n][7:0]);
       arrival[n]    = time_base;
-      if (control[n][8]) begin
-        restart_at[time_base - 9] = 1'b1;
-      end
     end
     if (time_base + 100 >= MAX_CYCLES) begin
       $fatal(1, "stimulus longer than %0d cycles", MAX_CYCLES);
@@ -221,11 +223,12 @@ module rx_canceller_tb #(
 
     next = 0;
     for (cycle = 0; cycle < time_base + 40; cycle++) begin
-      restart  = restart_at[cycle];
+      restart  = 1'b0;
       in_valid = 1'b0;
       in_i     = 'x;
       in_q     = 'x;
       if (next < count && cycle == arrival[next]) begin
+        restart  = control[next][8];
         in_valid = 1'b1;
         in_i     = stimulus[next][23:12];
         in_q     = stimulus[next][11:0];

@@ -4,7 +4,6 @@ module rx_chan_filter_tb;
   localparam int MAX_OUTPUTS = 4096;
 
   localparam logic [2:0] RESTART_WITH_INPUT = 3'd1;
-  localparam logic [2:0] RESTART_IN_GAP     = 3'd2;
   localparam logic [2:0] RESET_IN_GAP       = 3'd3;
   localparam logic [2:0] END                = 3'd7;
 
@@ -75,7 +74,7 @@ module rx_chan_filter_tb;
     int          expected_count;
     logic [2:0]  kind;
     logic        rate;
-    int          restart_at;
+    int          reset_at;
     int          gap;
 
     if (!$value$plusargs("cases=%s", cases)) begin
@@ -110,22 +109,16 @@ module rx_chan_filter_tb;
 
     index = 0;
     while (stimulus[index][39:37] != END) begin
-      kind       = stimulus[index][39:37];
-      rate       = stimulus[index][36];
-      restart_at = int'(stimulus[index][35:30]);
-      gap        = int'(stimulus[index][29:24]);
+      kind     = stimulus[index][39:37];
+      rate     = stimulus[index][36];
+      reset_at = int'(stimulus[index][35:30]);
+      gap      = int'(stimulus[index][29:24]);
 
-      // the rate changes with the restart or reset that the gap holds
+      // the running rate changes ahead of the restart, and a reset may fall in the gap
+      high_rate = rate;
       for (int cycle = 0; cycle < gap; cycle++) begin
-        restart = (kind == RESTART_IN_GAP && cycle == restart_at);
-        rst_n   = !(kind == RESET_IN_GAP && (cycle == restart_at || cycle == restart_at + 1));
-        if ((kind == RESTART_IN_GAP || kind == RESET_IN_GAP) && cycle == restart_at) begin
-          high_rate = rate;
-        end
+        rst_n = !(kind == RESET_IN_GAP && (cycle == reset_at || cycle == reset_at + 1));
         idle(1);
-      end
-      if (kind == RESTART_WITH_INPUT) begin
-        high_rate = rate;
       end
       restart  = (kind == RESTART_WITH_INPUT);
       rst_n    = 1'b1;

@@ -3,11 +3,9 @@ module rx_halfband_tb;
   localparam int MAX_EVENTS  = 4096;
   localparam int MAX_OUTPUTS = 2048;
 
-  localparam logic [2:0] RESTART_WITH_INPUT  = 3'd1;
-  localparam logic [2:0] RESTART_IN_GAP      = 3'd2;
-  localparam logic [2:0] RESTART_AFTER_INPUT = 3'd3;
-  localparam logic [2:0] RESET_IN_GAP        = 3'd4;
-  localparam logic [2:0] END                 = 3'd7;
+  localparam logic [2:0] RESTART_WITH_INPUT = 3'd1;
+  localparam logic [2:0] RESET_IN_GAP       = 3'd4;
+  localparam logic [2:0] END                = 3'd7;
 
   logic        clk;
   logic        rst_n;
@@ -16,11 +14,12 @@ module rx_halfband_tb;
   logic [9:0]  in_i;
   logic [9:0]  in_q;
   logic        out_valid;
+  logic        out_first;
   logic [11:0] out_i;
   logic [11:0] out_q;
 
   logic [31:0] stimulus [MAX_EVENTS];
-  logic [24:0] expected [MAX_OUTPUTS];
+  logic [25:0] expected [MAX_OUTPUTS];
   string       cases;
   int          outputs_seen;
   int          passed;
@@ -35,6 +34,7 @@ module rx_halfband_tb;
     .in_i      (in_i),
     .in_q      (in_q),
     .out_valid (out_valid),
+    .out_first (out_first),
     .out_i     (out_i),
     .out_q     (out_q)
   );
@@ -47,20 +47,24 @@ module rx_halfband_tb;
   // output check
   always @(negedge clk) begin
     if (rst_n) begin
-      if ($isunknown({out_valid, out_i, out_q})) begin
+      if ($isunknown({out_valid, out_first, out_i, out_q})) begin
         unknown_cycles++;
       end
       if (out_valid === 1'b1) begin
         if (outputs_seen < MAX_OUTPUTS && expected[outputs_seen][24] === 1'b1
-            && {out_i, out_q} === expected[outputs_seen][23:0]) begin
+            && {out_first, out_i, out_q} === {expected[outputs_seen][25], expected[outputs_seen][23:0]}) begin
           passed++;
         end else begin
           failed++;
           if (failed <= 10) begin
-            $display("output %0d: got %h %h, expected %h", outputs_seen, out_i, out_q, expected[outputs_seen]);
+            $display("output %0d: got %b %h %h, expected %h", outputs_seen, out_first, out_i, out_q,
+                     expected[outputs_seen]);
           end
         end
         outputs_seen++;
+      end else if (out_first !== 1'b0) begin
+        failed++;
+        $display("out_first without out_valid after output %0d", outputs_seen);
       end
     end
   end
@@ -115,11 +119,9 @@ module rx_halfband_tb;
       mode = stimulus[index][31:29];
       gap  = int'(stimulus[index][28:20]);
 
-      // gap before the input, with the restart or reset placed in it
+      // gap before the input, with a reset placed in it
       for (int cycle = 0; cycle < gap; cycle++) begin
-        restart = (mode == RESTART_IN_GAP && cycle == gap / 2)
-               || (mode == RESTART_AFTER_INPUT && cycle == 0);
-        rst_n   = !(mode == RESET_IN_GAP && cycle >= gap - 4 && cycle < gap - 2);
+        rst_n = !(mode == RESET_IN_GAP && cycle >= gap - 4 && cycle < gap - 2);
         idle(1);
       end
       restart  = (mode == RESTART_WITH_INPUT);
