@@ -71,6 +71,7 @@ module peppermint_rx #(
 
   // sample path
   logic        adc_sample_valid;
+  logic        adc_sample_high;
   logic        adc_sample_first;
   logic [9:0]  adc_sample_i;
   logic [9:0]  adc_sample_q;
@@ -192,14 +193,17 @@ module peppermint_rx #(
     .rx_enable    (ctrl_rx_en),
     .clear_counts (cmd_clear),
     .restart      (rate_change),
+    .high_rate    (running_rate),
     .sample_valid (adc_sample_valid),
     .sample_first (adc_sample_first),
+    .sample_high  (adc_sample_high),
     .sample_i     (adc_sample_i),
     .sample_q     (adc_sample_q),
     .adc_count    (adc_count)
   );
 
-  assign monitor_active = running_rate & ctrl_rx_en & ctrl_mon_en;
+  // the monitor starts with the first sample of a high-rate run
+  assign monitor_active = adc_sample_high & ctrl_rx_en & ctrl_mon_en;
 
   rx_clock_gate u_monitor_gate (
     .clk         (core_clk),

@@ -7,8 +7,10 @@ module rx_adc_if (
   input  logic        rx_enable,
   input  logic        clear_counts,
   input  logic        restart,
+  input  logic        high_rate,
   output logic        sample_valid,
   output logic        sample_first,
+  output logic        sample_high,
   output logic [9:0]  sample_i,
   output logic [9:0]  sample_q,
   output logic [31:0] adc_count
@@ -53,11 +55,15 @@ module rx_adc_if (
     if (!rst_n) begin
       sample_valid <= 1'b0;
       sample_first <= 1'b0;
+      sample_high  <= 1'b0;
       sample_i     <= '0;
       sample_q     <= '0;
     end else begin
       sample_valid <= accept;
       sample_first <= accept & restart_pending;
+      if (accept & restart_pending) begin
+        sample_high <= high_rate;
+      end
       if (accept) begin
         sample_i <= port_i;
         sample_q <= port_q;

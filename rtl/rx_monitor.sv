@@ -18,7 +18,7 @@ module rx_monitor (
   logic clear;
   logic accept;
 
-  // a sample in the start cycle is written but lost to the clear
+  // a sample in the start cycle is the first of the new run
   assign clear  = active ^ running;
   assign accept = sample_valid & active;
 
@@ -36,24 +36,27 @@ module rx_monitor (
   logic [4:0] write_index;
   logic       primed;
   logic       bin_start;
+  logic [4:0] write_address;
+
+  assign write_address = clear ? 5'd0 : write_index;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      buffer_i[write_index] <= sample_i;
-      buffer_q[write_index] <= sample_q;
+      buffer_i[write_address] <= sample_i;
+      buffer_q[write_address] <= sample_q;
     end
   end
 
   // from sample 24 on, every sample s completes bin s mod 8 of the frame that ends at the next
   // sample 7 mod 8, whose four samples are s - 24, s - 16, s - 8 and s
-  assign bin_start = accept & (primed | (write_index[4:3] == 2'd3));
+  assign bin_start = accept & ~clear & (primed | (write_index[4:3] == 2'd3));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_index <= '0;
       primed      <= 1'b0;
     end else if (clear) begin
-      write_index <= '0;
+      write_index <= {4'd0, accept};
       primed      <= 1'b0;
     end else if (accept) begin
       write_index <= write_index + 5'd1;

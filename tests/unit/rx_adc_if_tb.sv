@@ -10,8 +10,10 @@ module rx_adc_if_tb;
   logic        rx_enable;
   logic        clear_counts;
   logic        restart;
+  logic        high_rate;
   logic        sample_valid;
   logic        sample_first;
+  logic        sample_high;
   logic [9:0]  sample_i;
   logic [9:0]  sample_q;
   logic [31:0] adc_count;
@@ -21,6 +23,8 @@ module rx_adc_if_tb;
   logic [1:0]  enable_history;
   logic        clear_history;
   logic [1:0]  restart_history;
+  logic        high_history;
+  logic        expected_high;
   logic        tag_pending;
   logic [31:0] expected_count;
   int          passed;
@@ -38,8 +42,10 @@ module rx_adc_if_tb;
     .rx_enable    (rx_enable),
     .clear_counts (clear_counts),
     .restart      (restart),
+    .high_rate    (high_rate),
     .sample_valid (sample_valid),
     .sample_first (sample_first),
+    .sample_high  (sample_high),
     .sample_i     (sample_i),
     .sample_q     (sample_q),
     .adc_count    (adc_count)
@@ -59,6 +65,7 @@ module rx_adc_if_tb;
     enable_history    <= {enable_history[0], rx_enable};
     clear_history     <= clear_counts;
     restart_history   <= {restart_history[0], restart};
+    high_history      <= high_rate;
   end
 
   always @(negedge clk) begin
@@ -74,12 +81,16 @@ module rx_adc_if_tb;
       if (taken) begin
         tag_pending = 1'b0;
       end
+      if (first) begin
+        expected_high = high_history;
+      end
       if (clear_history) begin
         expected_count = 32'(taken);
       end else if (taken) begin
         expected_count = expected_count + 32'd1;
       end
       if (sample_valid !== taken || sample_first !== first || adc_count !== expected_count
+          || sample_high !== expected_high
           || (taken && {sample_i, sample_q} !== strobe_history[1][19:0])) begin
         failed++;
         if (failed <= 10) begin
@@ -106,6 +117,9 @@ module rx_adc_if_tb;
     expected_count  = '0;
     restart         = 1'b0;
     restart_history = '0;
+    high_rate       = 1'b0;
+    high_history    = 1'b0;
+    expected_high   = 1'b0;
     tag_pending     = 1'b0;
     adc_valid       = 1'b0;
     adc_i           = 'x;
@@ -149,6 +163,9 @@ module rx_adc_if_tb;
       end
       clear_counts = ($urandom_range(300) == 0) || (cycle % 997 == 5);
       restart      = ($urandom_range(50) == 0);
+      if (restart) begin
+        high_rate = 1'($urandom);
+      end
 
       // a core reset alone between strobes
       if (cycle == CYCLES / 2) begin
@@ -165,6 +182,7 @@ module rx_adc_if_tb;
         expected_count  = '0;
         enable_history  = '0;
         restart_history = '0;
+        expected_high   = 1'b0;
         tag_pending     = 1'b0;
         gap             = 0;
       end
