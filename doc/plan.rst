@@ -229,8 +229,9 @@ set, every other bit 0) in that slot. Every slot written since the reset therefo
 Wideband monitor
 ----------------
 
-The monitor runs while high-rate mode, ``CTRL.RX_EN`` and ``CTRL.MON_EN`` are all set, on a gated copy of the core
-clock. When it starts it clears its state and counts input samples ``c`` from 0. A frame is computed for every
+The monitor runs on a gated copy of the core clock while ``CTRL.RX_EN`` and ``CTRL.MON_EN`` are set and the samples
+belong to a high-rate run, from the tagged first sample of that run on. When it starts it clears its state and
+counts input samples ``c`` from 0, the sample in its start cycle included. A frame is computed for every
 ``c = 31 + 8f`` from the 32 newest samples ``y_j = x(c-31+j)``, ``j = 0..31``::
 
    win_j = round(255 * sin(pi * (j + 0.5) / 32))                   (8-bit, unsigned)
