@@ -1,0 +1,62 @@
+# floorplan
+set utilization 0.46
+set aspect_ratio 1.40
+set aspect_ratio_limit 1.45
+set die_margin 10.0
+set site unithd
+
+# kit cells of the RTL, kept as written
+set kept_cells {u_clock_ctrl.u_core_mux.* u_clock_ctrl.u_core_test_mux u_clock_ctrl.u_sys_test_mux u_monitor_gate.u_cell}
+
+# macros
+set macro_rows {north {u_energy_ram u_ring0 u_ring1 u_frame_ram} south {u_coef_ram u_ring2 u_ring3}}
+set macro_channel 60.0
+set macro_gap 60.0
+set macro_halo 10.0
+# Each macro's top edge stands 0.8 um above a multiple of 6.9 um, where the SRAMs' top pins have been seen to
+# route on sky130hd.
+set macro_top_pitch 6.9
+set macro_top_offset 0.8
+set macro_orientations {R0 MX}
+
+# pins
+set pin_sides {
+    top {clk_hi clk_lo adc_*}
+    bottom {clk_sys clk_scan rst_* apb_* irq test_mode scan_*}
+    left {dma_in_*}
+    right {dma_out_*}
+}
+set pin_hor_layer met3
+set pin_ver_layer met2
+set clock_region_size 40.0
+
+# power grid
+set rail_width 0.48
+set strap_width 1.6
+set met4_pitch 27.14
+set met5_pitch 27.2
+
+# taps
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# placement
+set place_density 0.60
+set max_fanout 16
+set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+
+# scan
+set scan_chains 8
+set scan_sys_chain 7
+set scan_unswapped {u_clock_ctrl.u_core_mux.*}
+set scan_band 30.0
+
+# clock tree
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_max_skew 0.3
+set cts_cluster_size 30
+set cts_cluster_diameter 120
+
+# routing
+set signal_layers met1-met4
+set clock_layers met3-met4

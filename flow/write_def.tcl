@@ -1,0 +1,2 @@
+read_db $::env(IN_DB)
+write_def $::env(OUT)/$::env(DESIGN_TOP).def
