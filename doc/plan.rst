@@ -473,3 +473,111 @@ two trees. Flops are swapped after the floorplan and stitched by location after 
 chain ends on a synchronizer's first stage. Clock gates take ``scan_en`` on their test enable. The scan design
 follows the scan-path chapter of *Logic Circuit Testing* (Min Yinghua, 1986) and the test-bus discussion in
 *Research on Test Methods for Embedded-Core System Chips*.
+
+Size
+====
+
+The first synthesis of the full RTL at the slow corner, with every register kept, gave 36,049 cells at
+``TAPS = 16`` and about 32,000 at ``TAPS = 12``. ``TAPS`` stays at 16, which comes nearest to the planned 38,000
+cells. Counts by unit come from a synthesis that keeps each unit apart (``make synth-units``), which inflates
+them because nothing is optimized across unit borders. The canceller, counted in the flat netlist by the
+registers that each gate feeds, takes about 19,300 cells.
+
+.. list-table:: Cells by unit, units synthesized apart
+   :header-rows: 1
+
+   * - Unit
+     - Plan
+     - Synthesized
+   * - ``rx_adc_if``
+     - 300
+     - 222
+   * - ``rx_monitor``
+     - 5,500
+     - 5,213
+   * - ``rx_halfband``
+     - 2,500
+     - 1,090
+   * - ``rx_canceller``
+     - 18,500
+     - 29,916
+   * - ``rx_chan_filter``
+     - 3,500
+     - 3,240
+   * - ``rx_ring_ctrl``
+     - 700
+     - 285
+   * - ``rx_despreader``
+     - 6,500
+     - 6,767
+   * - ``rx_frame_ctrl``
+     - 700
+     - 943
+   * - ``rx_apb_regs`` with ``rx_core_regs``
+     - 2,000
+     - 985
+   * - ``rx_passthru``
+     - 300
+     - 144
+   * - ``rx_clock_ctrl``
+     - 100
+     - 32
+
+Floorplan
+=========
+
+Utilization is standard-cell area at the floorplan, scan flops included, plus macro area, over core area. The
+seven macros take 1,722,852 um2 and the cells 463,351 um2, so 46% needs a core of 4.75 mm2. The north row of four
+macros with 60 um gaps and row ends is 2,602 um long, which sets the core width. The core is therefore
+2,602.7 um by 1,827.8 um (1.42:1) inside a 10 um margin, and the die is 2,622.9 um by 1,849.6 um.
+
+.. list-table:: Macro rows
+   :header-rows: 1
+
+   * - Row
+     - Macros, west to east
+     - Facing the band
+   * - north
+     - ``u_energy_ram``, ``u_ring0``, ``u_ring1``, ``u_frame_ram``
+     - port 0 of ``u_energy_ram``, port 1 of the others
+   * - south
+     - ``u_coef_ram``, ``u_ring2``, ``u_ring3``
+     - port 1
+   
+Each row stands about 60 um inside the core edge, with a channel of placement rows between it and the edge,
+because every macro has used pins on both long edges. Macros are mirrored about the x axis where needed and never
+rotated. The south row leaves a wide gap between ``u_ring2`` and ``u_ring3`` for the APB pin window. The DMA band
+runs west to east between the rows, with both pass-through stages near its centre. The clock pins and
+``rx_clock_ctrl`` sit in the gap between ``u_energy_ram`` and ``u_ring0``.
+
+The grid uses met1 rails, met4 straps that stop at the macro halos and met5 straps that cross the macros and drop
+onto their met4 supply stripes. Signals use met1 to met4.
+
+Clock budgets
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion delay
+     - Skew
+     - Split
+   * - core clock, from ``clk_hi`` and from ``clk_lo``
+     - 3.5 ns
+     - 0.6 ns
+     - 1.2 ns from the pins to the mux output, 2.3 ns for the tree
+   * - ``clk_sys``
+     - 3.0 ns
+     - 0.5 ns
+     - one tree from the test mux, which must reach three macros at the corners of the core
+
+SRAM read data arrives 3 ns after the falling edge in simulation. The mux and tree delay the falling edge more
+than the rising one, which leaves about 5.8 ns at 80 MHz for the read and its wire to the capture register next to
+the macro.
+
+Three clocks are generated in the SDC, all on a single source. ``adc_clk`` is a generated clock on its output port
+in every mode, because the timer otherwise treats it as an unconstrained output. In ``scan_shift`` the clocks
+``scan_core`` and ``scan_sys`` stand at the two test-mux outputs. ``clk_scan`` reaches the core tree at the north
+pins and the ``clk_sys`` tree at the south, about 2 ns apart, and the two generated clocks let each tree be timed
+from its own root.
