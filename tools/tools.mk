@@ -21,7 +21,7 @@ EQUIV_WALL_S = 1800
 EQUIV_RUN    = $(EQUIV) --config
 
 # simulation: the unit test runners read this
-FOUR_STATE_SIM = $(SIM) sim
+FOUR_STATE_SIM = $(SIM) sim --threads $(THREADS)
 export FOUR_STATE_SIM
 
 .PHONY: tools-check
