@@ -5,7 +5,7 @@ BUILD ?= build
 include tools/tools.mk
 include flow/flow.mk
 
-.PHONY: all ci test lock bench cases model signoff early-check clean
+.PHONY: all ci test lock bench cases model signoff early-check clean unit scan-test reset-test switch-test netsim-faults own-checks
 
 all: place
 
@@ -28,6 +28,29 @@ early-check: early
 
 signoff: gds
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+
+# unit tests of the RTL against the reference model
+unit:
+	@for runner in tests/unit/run_rx_*.sh; do bash $$runner || exit 1; done
+
+# the project's own netlist checks
+SIM_NETLIST ?= $(BUILD)/global/$(TOP).v
+
+scan-test: $(GLOBAL)
+	python3 scripts/scan_shift.py $(SIM_NETLIST)
+
+reset-test: $(GLOBAL)
+	scripts/reset_xcheck.sh $(SIM_NETLIST)
+
+switch-test: $(GLOBAL)
+	scripts/switch_test.sh --seed 1 $(SIM_NETLIST)
+
+netsim-faults: $(GLOBAL)
+	tests/netlist/faults/run_open_scan_link.sh $(SIM_NETLIST)
+	tests/netlist/faults/run_rate_sel_reset.sh
+	tests/netlist/faults/run_cut_interlock.sh $(SIM_NETLIST)
+
+own-checks: scan-test reset-test switch-test netsim-faults
 
 clean:
 	rm -rf $(BUILD)/*
