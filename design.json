@@ -77,7 +77,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lowrate",
+      "+test=registers",
+      "+test=resets",
+      "+test=switch",
+      "+test=research",
+      "+test=overflow",
+      "+test=burst",
+      "+test=canceller"
     ]
   },
   "spec": "doc/plan.rst",
