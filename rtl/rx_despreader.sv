@@ -193,7 +193,8 @@ module rx_despreader (
   logic signed [4:0]  chip_7;
   logic               erased_7;
   logic [29:0][4:0]   chip_window;
-  logic signed [4:0]  term [1:31];
+  logic signed [7:0]  chip_wide [1:31];
+  logic signed [7:0]  term [1:31];
   logic signed [7:0]  group_8 [4];
   logic signed [4:0]  chip_8;
   logic               erased_8;
@@ -307,20 +308,19 @@ module rx_despreader (
 
   always_comb begin
     for (int k = 1; k <= 30; k++) begin
-      term[k] = ZERO_PATTERN[k] ? $signed(chip_window[30 - k]) : -$signed(chip_window[30 - k]);
+      chip_wide[k] = {{3{chip_window[30 - k][4]}}, chip_window[30 - k]};
     end
-    term[31] = ZERO_PATTERN[31] ? chip_7 : -chip_7;
+    chip_wide[31] = {{3{chip_7[4]}}, chip_7};
+    for (int k = 1; k <= 31; k++) begin
+      term[k] = ZERO_PATTERN[k] ? chip_wide[k] : -chip_wide[k];
+    end
   end
 
   always_ff @(posedge clk) begin
-    group_8[0] <= 8'(term[1]) + 8'(term[2]) + 8'(term[3]) + 8'(term[4])
-                + 8'(term[5]) + 8'(term[6]) + 8'(term[7]) + 8'(term[8]);
-    group_8[1] <= 8'(term[9]) + 8'(term[10]) + 8'(term[11]) + 8'(term[12])
-                + 8'(term[13]) + 8'(term[14]) + 8'(term[15]) + 8'(term[16]);
-    group_8[2] <= 8'(term[17]) + 8'(term[18]) + 8'(term[19]) + 8'(term[20])
-                + 8'(term[21]) + 8'(term[22]) + 8'(term[23]) + 8'(term[24]);
-    group_8[3] <= 8'(term[25]) + 8'(term[26]) + 8'(term[27]) + 8'(term[28])
-                + 8'(term[29]) + 8'(term[30]) + 8'(term[31]);
+    group_8[0] <= term[1] + term[2] + term[3] + term[4] + term[5] + term[6] + term[7] + term[8];
+    group_8[1] <= term[9] + term[10] + term[11] + term[12] + term[13] + term[14] + term[15] + term[16];
+    group_8[2] <= term[17] + term[18] + term[19] + term[20] + term[21] + term[22] + term[23] + term[24];
+    group_8[3] <= term[25] + term[26] + term[27] + term[28] + term[29] + term[30] + term[31];
     chip_8     <= chip_7;
     erased_8   <= erased_7;
   end
