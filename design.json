@@ -85,7 +85,8 @@
       "+test=research",
       "+test=overflow",
       "+test=burst",
-      "+test=canceller"
+      "+test=canceller",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

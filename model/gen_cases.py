@@ -46,6 +46,7 @@ class Case:
     bursts: list = field(default_factory=list)
     expect_research: tuple = ()
     search: int = None
+    steps: list = field(default_factory=list)
 
 
 CASE_LIST = [
@@ -59,7 +60,13 @@ CASE_LIST = [
          [Frame(60, -7, 10, -60e3)]),
     Case("hi_research", 4404, True, 650,
          [Frame(60, -30, 6)], expect_research=(True,), search=0x006400FA),
+    Case("hi_full_scale", 5505, True, 700,
+         [Frame(60, -24, 6)], steps=[120, 170, 220, 270, 320, 370]),
 ]
+
+# A step from the negative to the positive rail overshoots the half-band's 12-bit output range, so its saturation
+# is exercised inside a frame whose soft chips stay below their limit.
+STEP_SAMPLES = 10
 
 
 def make_signal(case):
@@ -91,7 +98,12 @@ def make_signal(case):
         noise = signals.scale_to(signals.band_noise(generator, total, 2e6, 4e6, rate), burst.level_dbfs)
         x += noise * signals.gate(total, int(burst.start_us * per_us), int(burst.stop_us * per_us))
 
-    return signals.quantize(x), payloads
+    samples = signals.quantize(x)
+    for start_us in case.steps:
+        start = int(start_us * per_us)
+        samples[start:start + STEP_SAMPLES] = [(-512, -512)] * STEP_SAMPLES
+        samples[start + STEP_SAMPLES:start + 2 * STEP_SAMPLES] = [(511, 511)] * STEP_SAMPLES
+    return samples, payloads
 
 
 def setup_writes(case):
