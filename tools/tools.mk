@@ -14,6 +14,7 @@ SYNTH_SUMMARY = grep -E "FLOW-04[0-6]"
 PNR_RUN    = $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log
 PNR_REPORT = $(PNR) -no_init -no_splash -exit -threads 1 -log
 PNR_UNMATCHED = STA-[0-9]+\].*(not found|does nothing)
+PNR_OVERFLOW  = GRT-9010
 
 # equivalence
 EQUIV_JOB    = tools/equiv_job.py
