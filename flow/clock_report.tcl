@@ -15,7 +15,7 @@ proc edge_arrivals {pin clock} {
     return $found
 }
 
-set latency_file [open $::env(OUT)/latency_$mode.tsv w]
+set latency_file [open $::env(OUT)/latency_$tag.tsv w]
 puts $latency_file "clock\tsink\tearly_ns\tlate_ns"
 puts $report "\nclock latency by tree (ns):"
 foreach clock [all_clocks] {

@@ -15,6 +15,8 @@ SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
 
 CELL_LIB   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+FAST_LIB   = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+TYPICAL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 TECH_LEF   = $(PLATFORM)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF   = $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
 MACRO_LIBS = $(SRAM_MACROS:%=$(BUILD)/views/%.lib)
@@ -26,14 +28,20 @@ FLOORPLAN   = $(BUILD)/floorplan/$(TOP).odb
 GLOBAL      = $(BUILD)/global/$(TOP).odb
 PLACED      = $(BUILD)/place/$(TOP).odb
 CTS_TRIAL   = $(BUILD)/cts/$(TOP).odb
-FLOW_SCRIPTS = $(wildcard flow/*.tcl)
+CLOCKED     = $(BUILD)/clock/$(TOP).odb
+ROUTED      = $(BUILD)/route/$(TOP).odb
+FINAL       = $(BUILD)/final/$(TOP).odb
+FINAL_DEF   = $(BUILD)/final/$(TOP).def
+GDS         = $(BUILD)/final/$(TOP).gds
+FLOW_SCRIPTS = flow/settings.tcl flow/libraries.tcl flow/floorplan.tcl flow/unit_cells.tcl flow/pdn.tcl flow/scan_swap.tcl
 
 export DESIGN_TOP = $(TOP)
-export TAPS PLATFORM TECH_LEF CELL_LEF CELL_LIB
+export TAPS PLATFORM TECH_LEF CELL_LEF CELL_LIB FAST_LIB
 export MACRO_LIBS MACRO_LEFS
 export DONT_USE_CELLS = $(DONT_USE)
 
-.PHONY: synth synth-units floorplan global place cts_trial ci-flow flow-check floorplan-test equivalence early timing-place
+.PHONY: synth synth-units floorplan global place cts_trial ci-flow flow-check floorplan-test equivalence early timing-place \
+        cts route eco final gds handoff clock-check timing-final picture script-tests
 
 # run-time macro views
 $(BUILD)/views/%.lib: $(SRAM_VIEWS)/lib/%_TT_1p8V_25C.lib flow/macro_views.py
@@ -71,7 +79,7 @@ $(FLOORPLAN): $(NETLIST) $(FLOW_SCRIPTS) $(SDC_FILES)
 # global placement and scan chains
 global: $(GLOBAL)
 
-$(GLOBAL): $(FLOORPLAN)
+$(GLOBAL): $(FLOORPLAN) flow/global.tcl flow/scan_stitch.tcl
 	mkdir -p $(@D)
 	IN_DB=$(FLOORPLAN) FLOW_SDC=constraints/func_hi.sdc OUT=$(@D) \
 	  $(PNR_RUN) $(@D)/global.log flow/global.tcl > /dev/null
@@ -80,7 +88,7 @@ $(GLOBAL): $(FLOORPLAN)
 place: $(PLACED) timing-place $(BUILD)/place/$(TOP).def
 	$(FLOORPLAN_CHECK) --legal --def $(BUILD)/place/$(TOP).def
 
-$(PLACED): $(GLOBAL)
+$(PLACED): $(GLOBAL) flow/place.tcl flow/port_buffers.tcl
 	mkdir -p $(@D)
 	IN_DB=$(GLOBAL) FLOW_SDC=constraints/func_hi.sdc OUT=$(@D) \
 	  $(PNR_RUN) $(@D)/place.log flow/place.tcl > /dev/null
@@ -94,7 +102,7 @@ $(BUILD)/place/timing_%.rpt: $(PLACED) constraints/%.sdc
 # trial clock tree
 cts_trial: $(CTS_TRIAL) $(MODES:%=$(BUILD)/cts/timing_%.rpt)
 
-$(CTS_TRIAL): $(PLACED)
+$(CTS_TRIAL): $(PLACED) flow/cts_trial.tcl
 	mkdir -p $(@D)
 	IN_DB=$(PLACED) FLOW_SDC=constraints/func_hi.sdc OUT=$(@D) \
 	  $(PNR_RUN) $(@D)/cts.log flow/cts_trial.tcl > /dev/null
@@ -140,3 +148,128 @@ $(BUILD)/equivalence/result.txt: $(GLOBAL) $(RTL_FILES) $(EQUIV_JOB)
 	  --folder $(BUILD)/equivalence --wall $(EQUIV_WALL_S) --threads $(THREADS)
 	cd $$(realpath $(BUILD)/equivalence) && $(EQUIV_RUN) job.yaml > run.log 2>&1; \
 	  status=$$?; tail -1 run.log; if [ $$status -eq 0 ]; then echo equivalent > result.txt; fi; exit $$status
+
+# corners: the slow one is read with the maximum RC rules and the fast one with the minimum, as at sign-off
+CORNERS    = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+RCX_RULES  = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$1.calibre
+corner_lib = $(if $(filter ss_%,$1),$(CELL_LIB),$(if $(filter tt_%,$1),$(TYPICAL_LIB),$(FAST_LIB)))
+corner_rc  = $(call RCX_RULES,$(if $(filter ss_%,$1),max,$(if $(filter tt_%,$1),nom,min)))
+FUNCTIONAL = func_hi func_lo
+
+# the specification's limits on the trees: clock, skew and insertion delay in ns
+CLOCK_LIMITS = clk_hi:0.6:3.5 clk_lo:0.6:3.5 clk_sys:0.5:3.0
+# the mux's own flops are clocked at the ports, ahead of either tree
+CLOCK_REPORT = python3 scripts/clock_report.py $(CLOCK_LIMITS:%=--clock %) --exclude 'u_clock_ctrl.u_core_mux.*'
+
+# clock tree, then repair at both corners
+cts: $(CLOCKED) $(MODES:%=$(BUILD)/clock/timing_%.rpt)
+	$(CLOCK_REPORT) $(FUNCTIONAL:%=$(BUILD)/clock/latency_%.tsv)
+
+$(CLOCKED): $(PLACED) flow/cts.tcl flow/clock_tree.tcl flow/corners.tcl flow/settings.tcl
+	mkdir -p $(@D)
+	IN_DB=$(PLACED) FLOW_SDC=constraints/func_hi.sdc OUT=$(@D) \
+	  $(PNR_RUN) $(@D)/cts.log flow/cts.tcl > /dev/null
+
+$(BUILD)/clock/timing_%.rpt: $(CLOCKED) constraints/%.sdc
+	IN_DB=$(CLOCKED) FLOW_SDC=constraints/$*.sdc OUT=$(@D) MODE=$* CLOCK_TREE=1 \
+	  $(PNR_REPORT) $(@D)/timing_$*.log flow/timing.tcl > /dev/null
+
+# global and detailed route
+route: $(ROUTED)
+
+$(ROUTED): $(CLOCKED) flow/route.tcl
+	mkdir -p $(@D)
+	IN_DB=$(CLOCKED) FLOW_SDC=constraints/func_hi.sdc OUT=$(@D) \
+	  $(PNR_RUN) $(@D)/route.log flow/route.tcl > /dev/null
+	! grep -E "$(PNR_OVERFLOW)" $(@D)/route.log || (rm -f $@; exit 1)
+
+# parasitics of a routed stage at one corner
+define corner_spef
+$(BUILD)/$(1)/$(2).spef: $(BUILD)/$(1)/$(TOP).odb flow/spef.tcl
+	IN_DB=$$< CELL_LIB=$(call corner_lib,$(2)) RCX_RULES=$(call corner_rc,$(2)) SPEF=$$@ \
+	  $(PNR_RUN) $$(@D)/spef_$(2).log flow/spef.tcl > /dev/null
+endef
+$(foreach stage,route eco final,$(foreach corner,$(CORNERS),$(eval $(call corner_spef,$(stage),$(corner)))))
+
+# eco on the routed database: a round in func_hi with the flow's parasitics or, given ECO_PARASITICS, sign-off's,
+# then a round in scan_shift at the fast corner, whose tester ports the flow's repair does not see
+ECO_PARASITICS ?= $(BUILD)/route
+ECO = $(BUILD)/eco/$(TOP).odb
+eco final: $(FINAL)
+
+$(ECO): $(ROUTED) flow/eco.tcl $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
+	mkdir -p $(@D)
+	IN_DB=$(ROUTED) FLOW_SDC=constraints/func_hi.sdc OUT=$(@D) \
+	  SLOW_SPEF=$(ECO_PARASITICS)/ss_100C_1v60.spef FAST_SPEF=$(ECO_PARASITICS)/ff_n40C_1v95.spef \
+	  $(PNR_RUN) $(@D)/eco.log flow/eco.tcl > /dev/null
+
+$(FINAL) $(FINAL_DEF) &: $(ECO) $(BUILD)/eco/ff_n40C_1v95.spef
+	mkdir -p $(@D)
+	IN_DB=$(ECO) FLOW_SDC=constraints/scan_shift.sdc OUT=$(@D) \
+	  CELL_LIB=$(FAST_LIB) FAST_SPEF=$(BUILD)/eco/ff_n40C_1v95.spef \
+	  $(PNR_RUN) $(@D)/eco.log flow/eco.tcl > /dev/null
+
+# timing of the final layout in every mode at every corner, and the clock trees
+define final_timing
+$(BUILD)/final/timing_$(1)_$(2).rpt: $(FINAL) $(BUILD)/final/$(2).spef constraints/$(1).sdc
+	IN_DB=$(FINAL) FLOW_SDC=constraints/$(1).sdc OUT=$$(@D) MODE=$(1) CORNER=$(2) CLOCK_TREE=1 \
+	  CELL_LIB=$(call corner_lib,$(2)) SPEF=$(BUILD)/final/$(2).spef \
+	  $(PNR_REPORT) $$(@D)/timing_$(1)_$(2).log flow/timing.tcl > /dev/null
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call final_timing,$(mode),$(corner)))))
+
+timing-final: $(foreach mode,$(MODES),$(CORNERS:%=$(BUILD)/final/timing_$(mode)_%.rpt))
+	grep -H "design setup" $^
+
+clock-check: $(foreach mode,$(FUNCTIONAL),$(CORNERS:%=$(BUILD)/final/timing_$(mode)_%.rpt))
+	$(CLOCK_REPORT) $(foreach mode,$(FUNCTIONAL),$(CORNERS:%=$(BUILD)/final/latency_$(mode)_%.tsv))
+
+# gds: the kit's cell layouts and the SRAM layouts merged into the final layout
+SRAM_GDS = $(SRAM_MACROS:%=$(SRAM_VIEWS)/gds/%.gds)
+CELL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+PYTHON_EXE ?= python3
+
+gds: $(GDS) $(NETLIST) $(MACRO_LEFS) $(MACRO_LIBS)
+
+$(GDS): $(FINAL_DEF) flow/gds.py $(MACRO_LEFS)
+	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --lyt $(PLATFORM)/sky130hd.lyt --top $(TOP) --out $@ \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %) --gds $(CELL_GDS) $(SRAM_GDS:%=--gds %)
+
+# hand-off views: abstract, timing view and parasitics per corner, netlist, constraints per mode
+HANDOFF = $(BUILD)/handoff
+handoff: $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(MODES:%=$(HANDOFF)/$(TOP)_%.sdc) $(HANDOFF)/$(TOP).gds
+
+# a copy of the constraints without driving cells, which the timing views must not carry
+$(HANDOFF)/constraints/func_hi.sdc: $(SDC_FILES)
+	mkdir -p $(@D)
+	for file in $(SDC_FILES); do grep -v "set_driving_cell" $$file > $(@D)/$$(basename $$file); done
+
+$(HANDOFF)/$(TOP)_%.lib: $(FINAL) $(BUILD)/final/%.spef $(HANDOFF)/constraints/func_hi.sdc flow/handoff.tcl
+	IN_DB=$(FINAL) FLOW_SDC=$(HANDOFF)/constraints/func_hi.sdc OUT=$(@D) CORNER=$* VIEWS=$(if $(filter tt_%,$*),1,0) \
+	  CELL_LIB=$(call corner_lib,$*) SPEF=$(BUILD)/final/$*.spef \
+	  $(PNR_RUN) $(@D)/handoff_$*.log flow/handoff.tcl > /dev/null
+	cp $(BUILD)/final/$*.spef $(@D)/$(TOP)_$*.spef
+
+$(HANDOFF)/$(TOP)_%.sdc: $(FINAL) constraints/%.sdc
+	mkdir -p $(@D)
+	IN_DB=$(FINAL) FLOW_SDC=constraints/$*.sdc OUT=$(@D) MODE=$* \
+	  $(PNR_REPORT) $(@D)/sdc_$*.log flow/write_sdc.tcl > /dev/null
+
+$(HANDOFF)/$(TOP).gds: $(GDS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# layout picture, drawn by OpenROAD's own viewer
+OPENROAD ?= openroad
+picture: runs/layout.png
+
+runs/layout.png: $(FINAL_DEF) flow/picture.tcl
+	mkdir -p $(@D)
+	DEF=$(FINAL_DEF) PICTURE=$@ WIDTH=700 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+
+# the clock report and the utilization check, each on an input that must fail
+script-tests: $(GLOBAL)
+	python3 tests/clock/run_clock_report.py
+	python3 tests/floorplan/run_low_utilization.py --def $(BUILD)/global/$(TOP).def \
+	  --floorplan $(BUILD)/floorplan/$(TOP).def -- $(FLOORPLAN_CHECK)

@@ -6,15 +6,32 @@ source $::env(PLATFORM)/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# port buffers
+# The clock inputs meet the clock muxes at once and adc_clk hangs on the core test mux, so these get buffers of
+# their own; the clock input buffers stay as they are, like the muxes. Any other port left bare by synthesis
+# or repair gets a plain buffer.
+source [file join [file dirname [info script]] port_buffers.tcl]
+foreach {ports master} $port_buffers {
+    foreach port [get_ports $ports] {
+        set buffer [buffer_port [get_name $port] $master]
+        if {[get_property $port direction] eq "input"} {
+            $buffer setDoNotTouch 1
+            [[$buffer findITerm A] getNet] setDoNotTouch 1
+        }
+    }
+}
+
 # repair
 # The fanout limit gives scan_en and the other wide nets their buffer trees.
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 improve_placement
+buffer_bare_ports $port_buffer
+detailed_placement
 check_placement -verbose
 global_connect
 check_power_grid -net VDD -error_file $::env(OUT)/grid_VDD.rpt

@@ -41,8 +41,16 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 
 # placement
+set port_buffers {{clk_hi clk_lo clk_sys clk_scan} sky130_fd_sc_hd__buf_8 {adc_clk} sky130_fd_sc_hd__clkbuf_4}
+set port_buffer sky130_fd_sc_hd__buf_2
 set place_density 0.60
 set max_fanout 16
+# conb_1 and and2_0 break npc.2 beside some cells, so each keeps a site free on both sides until the fill goes in.
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
+# Longer wires, such as the select of the core test mux from the south test_mode pin, failed the slew limit at
+# sign-off while the flow's extraction saw a third of it.
+set max_wire_length 600
+set slew_margin 20
 set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # scan
@@ -51,12 +59,34 @@ set scan_sys_chain 7
 set scan_unswapped {u_clock_ctrl.u_core_mux.*}
 set scan_band 30.0
 
-# clock tree
+# trial clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_max_skew 0.3
 set cts_cluster_size 30
 set cts_cluster_diameter 120
 
+# clock tree
+# Inverters carry the long wires at about half the delay of a buffer at the slow corner. An SRAM further than
+# the leaf reach from its nearest register leaf gets a copy of that leaf's driver as well.
+set clock_tree_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.15
+set clock_cluster_size 30
+set clock_cluster_diameter 120
+set clock_leaf_reach 400.0
+set clock_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set hold_margin 0.1
+
 # routing
 set signal_layers met1-met4
 set clock_layers met3-met4
+# Any reduction of the routing layers left one to six gcell edges over capacity in the canceller's densest
+# area, while detailed routing ended clean at every setting, so the global router sees every track.
+set layer_adjustments {met1 0 met2 0 met3 0 met4 0}
+set antenna_diode sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+# Decaps are left out: beside and2_0 their npc layer broke npc.2 in 34 places.
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# eco
+set eco_hold_floor 0.0

@@ -6,16 +6,28 @@ set clock_tree [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
 if {$clock_tree} {
     set ::clock_tree_built 1
 }
+# a report at another corner than the slow one carries the corner in its file names
+set tag [expr {[info exists ::env(CORNER)] ? "${mode}_$::env(CORNER)" : $mode}]
 source $::env(PLATFORM)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
-read_sdc $::env(FLOW_SDC)
+
+# parasitics
+# A routed layout is timed from the SPEF of its corner, read after the SDC so that the SDC's loads are in place.
+if {[info exists ::env(SPEF)]} {
+    read_sdc $::env(FLOW_SDC)
+    read_spef $::env(SPEF)
+    set parasitics "parasitics of [file tail $::env(SPEF)]"
+} else {
+    estimate_parasitics -placement
+    read_sdc $::env(FLOW_SDC)
+    set parasitics "placement parasitics"
+}
 if {$clock_tree} {
     set_propagated_clock [all_clocks]
 }
 
-set report [open $::env(OUT)/timing_$mode.rpt w]
-puts $report "mode $mode, [expr {$clock_tree ? {propagated clocks} : {ideal clocks}}], placement parasitics"
+set report [open $::env(OUT)/timing_$tag.rpt w]
+puts $report "mode $mode, [expr {$clock_tree ? {propagated clocks} : {ideal clocks}}], $parasitics, [file tail $::env(CELL_LIB)]"
 
 # slack by clock
 # A clock forwarded from an output port captures nothing and is left out.
@@ -75,8 +87,8 @@ foreach line $open_ends {
 }
 
 # worst paths
-report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $::env(OUT)/paths_$mode.rpt
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $::env(OUT)/paths_$mode.rpt
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $::env(OUT)/paths_$tag.rpt
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $::env(OUT)/paths_$tag.rpt
 
 # clock arrival at the sinks
 if {$clock_tree} {
@@ -85,6 +97,6 @@ if {$clock_tree} {
 close $report
 
 if {[info exists ::env(CHECK)] && $::env(CHECK) && [llength $open_ends]} {
-    puts stderr "timing check failed in $mode: unconstrained endpoints or unclocked registers, see $::env(OUT)/timing_$mode.rpt"
+    puts stderr "timing check failed in $mode: unconstrained endpoints or unclocked registers, see $::env(OUT)/timing_$tag.rpt"
     exit 1
 }

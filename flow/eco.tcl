@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] settings.tcl]
+# A round on the fast corner alone gets no SLOW_SPEF. In a session with both corners, generated clocks such as
+# scan_shift's take the slow corner's latency at the fast one too.
+set both_corners [info exists ::env(SLOW_SPEF)]
+source [file join [file dirname [info script]] [expr {$both_corners ? "corners.tcl" : "libraries.tcl"}]]
+source [file join [file dirname [info script]] port_buffers.tcl]
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM)/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# parasitics
+# The SPEF files are read, never extracted here, since extraction drops the router's patches from the
+# database that this stage writes.
+if {$both_corners} {
+    read_spef -corner slow $::env(SLOW_SPEF)
+    read_spef -corner fast $::env(FAST_SPEF)
+} else {
+    read_spef $::env(FAST_SPEF)
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "eco in %s: setup WNS %.3f, hold WNS %.3f at %s, from %s" [file rootname [file tail $::env(FLOW_SDC)]] \
+    $setup $hold [expr {$both_corners ? "both corners" : "the fast corner"}] [file dirname $::env(FAST_SPEF)]]
+
+# repair
+# ECO_HOLD_FLOOR raises the hold slack under which a round runs, to force one.
+if {[info exists ::env(ECO_HOLD_FLOOR)]} {
+    set eco_hold_floor $::env(ECO_HOLD_FLOOR)
+}
+if {$setup < 0 || $hold < $eco_hold_floor} {
+    set block [ord::get_db_block]
+
+    # The fill goes by its masters, which would take decaps too; they are core cells, not spacers.
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $fill_cells} {
+            odb::dbInst_destroy $inst
+        }
+    }
+    set masters [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    global_route -start_incremental
+    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+    repair_timing -setup
+    repair_timing -hold -hold_margin $hold_margin
+    buffer_bare_ports $port_buffer
+
+    # Cells that kept their size are locked, so that only new and resized cells move.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+            && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $padded_cells -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    set_placement_padding -masters $padded_cells -left 0 -right 0
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    detailed_route -output_drc $::env(OUT)/eco_drc.rpt -verbose 1
+    check_antennas -report_file $::env(OUT)/eco_antenna.rpt
+} else {
+    puts "eco: nothing to repair"
+}
+
+write_db $::env(OUT)/$::env(DESIGN_TOP).odb
+write_def $::env(OUT)/$::env(DESIGN_TOP).def
+write_verilog $::env(OUT)/$::env(DESIGN_TOP).v

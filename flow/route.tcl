@@ -1,0 +1,55 @@
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] port_buffers.tcl]
+read_db $::env(IN_DB)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM)/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $padded_cells -left 1 -right 1
+
+# global route
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::env(OUT)/congestion.rpt -verbose
+
+# repair on global routes
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# antennas
+# The margin keeps nets clear of the limit, since the SRAM inputs count only the gate area that their run-time
+# LEF gives them.
+global_route -start_incremental
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_placement
+global_route -end_incremental
+
+# fill cells
+# The padding is lifted first, since fill cells may abut any cell.
+set_placement_padding -masters $padded_cells -left 0 -right 0
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $::env(OUT)/route_drc.rpt -verbose 1
+check_antennas -report_file $::env(OUT)/antenna.rpt
+
+write_db $::env(OUT)/$::env(DESIGN_TOP).odb
+write_def $::env(OUT)/$::env(DESIGN_TOP).def
+write_verilog $::env(OUT)/$::env(DESIGN_TOP).v

@@ -1,0 +1,230 @@
+====
+Runs
+====
+
+Each run of the layout flow that decided something, in order. Setup WNS and TNS are at ss_100C_1v60 in
+``func_hi``. Hold is the worst over the modes and corners that the run timed: the slow corner alone up to cts-3,
+every mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 from route-3 on. Runs up to cts-3 use placement
+parasitics, later ones the SPEF of their corner. Overflow counts the gcell edges over capacity after global
+routing, and DRC the detailed router's violations. Area is the standard-cell area without taps and fill. A dash
+marks a figure that the run did not reach, and n.r. one that was not recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - place-1
+     - global placement, before repair
+     - -2.29
+     - n.r.
+     - n.r.
+     - \-
+     - \-
+     - n.r.
+     -
+   * - place-2
+     - detailed placement
+     - 0.65
+     - 0
+     - n.r.
+     - \-
+     - \-
+     - n.r.
+     -
+   * - cts-trial
+     - trial clock tree
+     - 0.46
+     - 0
+     - 0.30
+     - \-
+     - \-
+     - 528,985
+     - ``clock_tree.rst``
+   * - cts-1
+     - clock tree, builder options only
+     - met
+     - 0
+     - 0.27
+     - \-
+     - \-
+     - n.r.
+     - ``clock_tree.rst``
+   * - cts-2
+     - clock tree built level by level
+     - met
+     - 0
+     - 0.05
+     - \-
+     - \-
+     - n.r.
+     - ``clock_tree.rst``
+   * - cts-3
+     - clock tree, repaired
+     - 0.82
+     - 0
+     - 0.10
+     - \-
+     - \-
+     - 528,935
+     - ``clock_tree.rst``
+   * - route-1
+     - global route, stopped at the fill cells
+     - 0.60
+     - 0
+     - 0.11
+     - 241
+     - \-
+     - n.r.
+     - ``route_overflow.rst``
+   * - route-2
+     - detailed route
+     - n.r.
+     - n.r.
+     - n.r.
+     - 5
+     - 0
+     - 535,428
+     - ``route_overflow.rst``
+   * - route-3
+     - final layout, GDS
+     - 0.47
+     - 0
+     - 0.04
+     - 0
+     - 0
+     - n.r.
+     - ``port_buffers.rst``
+   * - route-4
+     - final layout with port buffers
+     - 0.44
+     - 0
+     - 0.08
+     - 0
+     - 0
+     - n.r.
+     - ``port_buffers.rst``
+   * - route-5
+     - final layout, skew limit 0.15 ns
+     - 0.72
+     - 0
+     - 0.06
+     - 0
+     - 0
+     - 538,436
+     - ``port_buffers.rst``
+   * - eco-trial
+     - forced ECO round on route-5
+     - n.r.
+     - n.r.
+     - n.r.
+     - 0
+     - 0
+     - n.r.
+     - ``eco_trial.rst``
+   * - route-6
+     - final layout, net names
+     - 0.72
+     - 0
+     - 0.06
+     - 0
+     - 0
+     - 538,436
+     - ``port_buffers.rst``
+   * - route-7
+     - final layout, fill without decaps, new RTL
+     - n.r.
+     - n.r.
+     - n.r.
+     - 0
+     - 0
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-8
+     - final layout, gated tree balanced
+     - 0.79
+     - 0
+     - 0.08
+     - 0
+     - 0
+     - 536,209
+     - ``signoff_full.rst``
+   * - route-9
+     - every bare port buffered, and2_0 padded, wires cut at 600 um
+     - 0.62
+     - 0
+     - -0.01
+     - 0
+     - 0
+     - 545,063
+     - ``signoff_full.rst``
+   * - route-10
+     - ECO round in scan_shift at the fast corner
+     - 0.81
+     - 0
+     - 0.16
+     - 0
+     - 0
+     - 545,416
+     - ``signoff_full.rst``
+
+The clock figures of each run, against the specification's limits, are in ``clock_tree.rst``. The figures of
+cts-1 and cts-2 are before timing repair. Route-2 was timed without wire parasitics, so its slacks were not
+used. Route-7 was built from the RTL after the despreader's sign extension, which every later run keeps; its
+clock check failed, and its slacks were not kept. The hold miss of route-9 is in ``scan_shift`` at the fast
+corner, which the repair in ``func_hi`` does not see. Route-10 is the layout of the last full sign-off
+(``signoff_full.rst``).
+
+Sign-off runs
+=============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Checks
+     - Verdict
+     - Record
+   * - signoff-t1
+     - route-3
+     - slack, electrical, clocks
+     - electrical failed on 11 unbuffered ports
+     - ``port_buffers.rst``
+   * - signoff-t2
+     - route-4 or route-5
+     - slack, electrical, clocks
+     - all passed: setup 0.635 ns, hold 0.073 ns
+     - ``port_buffers.rst``
+   * - signoff-full-1
+     - route-5
+     - all
+     - stopped, the netlist reader refused a net named like a cell
+     - ``port_buffers.rst``
+   * - signoff-full-2
+     - route-6
+     - all
+     - failed: rtl (12 registers), drc (34 npc.2 markers), mutants (23 of 30 caught)
+     - ``signoff_full.rst``
+   * - signoff-drc
+     - route-7, with a GDS of route-6
+     - drc
+     - failed: the GDS was older than the DEF, after the netlist was synthesized again
+     - ``signoff_full.rst``
+   * - signoff-full-3
+     - route-8
+     - all
+     - failed: drc (3 npc.2 markers), electrical (one slew of 0.759 ns, two bare ports); mutants open
+     - ``signoff_full.rst``
+   * - signoff-full-4
+     - route-10
+     - all
+     - see the record
+     - ``signoff_full.rst``

@@ -1,0 +1,101 @@
+=============
+Full sign-off
+=============
+
+Each full run was ``signoff run signoff/peppermint_rx.toml --out build/signoff/full -j 8 --record`` on the layout
+that ``make gds`` left, after ``make clock-check`` and ``make timing-final`` had passed.
+
+Signoff-full-2 (route-6)
+========================
+
+The run took 29 minutes and 10.8 GB. 26 checks passed, among them slack, clocks, electrical, routing, antenna,
+lvs, grid, ir, equiv and crossings, and three failed:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 1370 s
+           fail registers: 12 of 7767 registers' next states differ from the RTL: u_despreader.group_8[0][5], ...
+   FAIL  mutants      1 of 2 items passed, 1583 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+   FAIL  drc          3 of 4 items passed, 1709 s
+           fail rule/npc.2: 34 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at
+           (1154.06, 1067.76) in peppermint_rx, (1020.66, 1318.00) in peppermint_rx, ...
+
+Every npc.2 marker lay where an ``and2_0`` abutted a ``decap_3`` or ``decap_4`` of the fill. The fill now uses
+the kit's ``fill_1`` to ``fill_8`` alone, which have no npc layer. The rtl failure came from the despreader's
+correlation terms, which the RTL now sign-extends explicitly, and the mutant score is the testbench's. Neither
+is a layout matter.
+
+A drc-only run on the next layout (signoff-drc) failed with 786,712 shapes of the database missing from the GDS:
+``make timing-final`` had synthesized the new RTL and rebuilt the DEF, and the GDS of the run before was still in
+place. ``make signoff`` cannot meet this, since the GDS depends on the DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-full-2
+   * - setup slack (ns)
+     - 0.791
+   * - hold slack (ns)
+     - 0.071
+   * - cell area (um2)
+     - 538,474
+   * - wire length (um)
+     - 2,487,800
+   * - power (mW)
+     - 108.6
+
+Signoff-full-3 (route-8)
+========================
+
+The run took 45 minutes beside other sign-off runs on the machine. The rtl check passed on the new RTL, and
+slack, clocks, routing, lvs and the rest passed again. Two checks failed, and the mutant score of the testbench
+was listed as open:
+
+.. code-block:: text
+
+   FAIL  electrical   24 of 28 items passed, 1716 s
+           fail slew/func_hi/ss_100C_1v60: 1 pins over; worst u_clock_ctrl.u_core_test_mux/S 0.7588 ns (at most 0.75)
+           fail port_buffers: 2 ports meet logic with no buffer or pad between: apb_penable, apb_pwrite
+   FAIL  drc          3 of 4 items passed, 2015 s
+           fail rule/npc.2: 3 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at
+           (637.02, 629.55) in peppermint_rx, (1222.14, 792.68) in peppermint_rx, (841.26, 959.06) in peppermint_rx
+
+- Each npc.2 marker lay on the right edge of an ``and2_0`` that abutted a ``buf_1``, an ``o21ai_0`` or an
+  ``a21boi_1``. ``and2_0`` is now padded by a site on each side, like ``conb_1``, until the fill goes in.
+- The select of the core test mux was driven by a ``buf_8`` 1,150 um away, which repair had placed among the
+  other ``test_mode`` loads. The flow's extraction gave the pin 0.27 ns, sign-off 0.759 ns. Repair now cuts wires
+  at 600 um and keeps 20% of each slew limit in hand.
+- Timing repair had removed the buffers that synthesis put on ``apb_penable`` and ``apb_pwrite``. Every port
+  whose net meets a cell that is no buffer or delay cell now gets a ``buf_2`` after placement, after the repair on
+  global routes and after each ECO round.
+
+These changes (route-9) left a hold miss of 0.014 ns at the fast corner in ``scan_shift``, on the tester inputs
+``adc_i`` and ``adc_q``, which the repair in ``func_hi`` does not time. The ECO stage now runs a second round in
+``scan_shift`` on the fast corner alone, since with both corners loaded its generated clocks took the slow
+corner's latency and the round saw 0.019 ns instead of -0.014 ns. The round put in 28 hold buffers (route-10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, from the flow's reports
+     - route-8
+     - route-9
+     - route-10
+   * - setup WNS, ``func_hi`` at ss (ns)
+     - 0.792
+     - 0.624
+     - 0.810
+   * - hold WNS, all modes and corners (ns)
+     - 0.082
+     - -0.014
+     - 0.156
+   * - core insertion, skew at ss (ns)
+     - 3.356, 0.552
+     - 3.377, 0.568
+     - 3.360, 0.566
+   * - ``clk_sys`` insertion, skew at ss (ns)
+     - 2.284, 0.450
+     - 2.592, 0.396
+     - 2.566, 0.387
