@@ -1,6 +1,7 @@
 TOP   ?= peppermint_rx
 TAPS  ?= 16
 BUILD ?= build
+SIGNOFF_CORES ?= 12
 
 include tools/tools.mk
 include flow/flow.mk
@@ -18,7 +19,7 @@ lock:
 	signoff lock
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
 
 cases:
 	python3 model/gen_cases.py
@@ -26,8 +27,10 @@ cases:
 early-check: early
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
 
+# the whole sign-off from a clean checkout, then the project's own checks
 signoff: gds
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/$(TOP)
+	$(MAKE) clock-check own-checks SIM_NETLIST=$(BUILD)/final/$(TOP).v
 
 # unit tests of the RTL against the reference model
 unit:

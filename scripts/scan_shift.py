@@ -118,8 +118,27 @@ def is_scan_flop(cells, inst):
     return "SCD" in cells[inst][1]
 
 
+def buffered(cells, loads, aliases, net):
+    """The net and every net that it drives through buffers alone, such as a port buffer on test_mode."""
+    nets = set()
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        if net in nets:
+            continue
+        nets.add(net)
+        if net in aliases:
+            pending.append(aliases[net])
+        for inst, pin in loads.get(net, []):
+            cell, connections = cells[inst]
+            if BUFFER.match(cell) and pin == "A" and "X" in connections:
+                pending.append(connections["X"])
+    return nets
+
+
 def successors(cells, loads, aliases, net, inverted):
     """Scan inputs and ports that a net reaches through buffers, inverters and the scan-out gates."""
+    test_nets = buffered(cells, loads, aliases, "test_mode")
     found = []
     pending = [(net, inverted)]
     seen = set()
@@ -142,7 +161,7 @@ def successors(cells, loads, aliases, net, inverted):
                 pending.append((connections["Y"], not inverted))
             elif AND2.match(cell) and "X" in connections:
                 other = connections.get("B" if pin == "A" else "A")
-                if other == "test_mode":
+                if other in test_nets:
                     pending.append((connections["X"], inverted))
     return found
 
