@@ -581,3 +581,12 @@ in every mode, because the timer otherwise treats it as an unconstrained output.
 ``scan_core`` and ``scan_sys`` stand at the two test-mux outputs. ``clk_scan`` reaches the core tree at the north
 pins and the ``clk_sys`` tree at the south, about 2 ns apart, and the two generated clocks let each tree be timed
 from its own root.
+
+RTL freeze
+==========
+
+The RTL is ready to freeze at ``TAPS = 16``. The last synthesis gave 36,175 logic cells (36,185 in all), and the
+placed design holds 44,732 cells with scan flops, clock tree and repair buffers, beside the taps. At the floorplan
+the standard cells take 463,351 um2 and the macros 1,722,852 um2, so 46% utilization gives a core of 2,602.7 um
+by 1,827.8 um (1.42:1) and a die of 2,622.9 um by 1,849.6 um. From here on an RTL change needs a reason from a
+report, a review or a failing test.
