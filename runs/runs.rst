@@ -226,5 +226,5 @@ Sign-off runs
    * - signoff-full-4
      - route-10
      - all
-     - see the record
+     - failed: electrical (12 pins over the 0.75 ns slew limit); mutants open; DRC clean
      - ``signoff_full.rst``

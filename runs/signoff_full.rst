@@ -99,3 +99,41 @@ corner's latency and the round saw 0.019 ns instead of -0.014 ns. The round put 
      - 2.284, 0.450
      - 2.592, 0.396
      - 2.566, 0.387
+
+Signoff-full-4 (route-10)
+=========================
+
+Every check passed but two. DRC and LVS were clean, the port buffers were back, and setup and hold passed in every
+mode and corner (setup 1.005 ns, hold 0.154 ns). Electrical failed on slew, and the mutant score stayed open:
+
+.. code-block:: text
+
+   FAIL  electrical
+           fail slew/func_hi/ss_100C_1v60: 12 pins over; worst _37283_/A 0.9846 ns (at most 0.75), _37077_/A 0.9846 ns (at most 0.75)
+   OPEN  mutants
+           all: 83.333 % (at least 85), 25 of 30 caught
+
+The 0.75 ns limit is the constraints' design-wide slew bound, which stands in for the SRAMs' address and mask pin
+limit that no cell meets. The 12 pins were not yet traced to their drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-full-3
+     - signoff-full-4
+   * - setup slack (ns)
+     - 0.976
+     - 1.005
+   * - hold slack (ns)
+     - 0.098
+     - 0.154
+   * - DRC markers
+     - 3
+     - 0
+   * - placed cells
+     - 44,732
+     - 47,158
+   * - power (mW)
+     - 109.8
+     - 108.9
