@@ -23,15 +23,21 @@ if {$both_corners} {
 }
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "eco in %s: setup WNS %.3f, hold WNS %.3f at %s, from %s" [file rootname [file tail $::env(FLOW_SDC)]] \
-    $setup $hold [expr {$both_corners ? "both corners" : "the fast corner"}] [file dirname $::env(FAST_SPEF)]]
+# A slew or load within the repair margin of its limit counts as a miss, since sign-off's extraction reads up to a
+# tenth more wire capacitance than the flow's.
+set slew_room [sta::max_slew_check_slack_limit]
+set load_room [sta::max_capacitance_check_slack_limit]
+set electrical [expr {min($slew_room, $load_room) < $slew_margin / 100.0}]
+puts [format "eco in %s: setup WNS %.3f, hold WNS %.3f, slew %.0f%% and load %.0f%% below their limits at %s, from %s" \
+    [file rootname [file tail $::env(FLOW_SDC)]] $setup $hold [expr {100 * $slew_room}] [expr {100 * $load_room}] \
+    [expr {$both_corners ? "both corners" : "the fast corner"}] [file dirname $::env(FAST_SPEF)]]
 
 # repair
 # ECO_HOLD_FLOOR raises the hold slack under which a round runs, to force one.
 if {[info exists ::env(ECO_HOLD_FLOOR)]} {
     set eco_hold_floor $::env(ECO_HOLD_FLOOR)
 }
-if {$setup < 0 || $hold < $eco_hold_floor} {
+if {$setup < 0 || $hold < $eco_hold_floor || $electrical} {
     set block [ord::get_db_block]
 
     # The fill goes by its masters, which would take decaps too; they are core cells, not spacers.
@@ -50,6 +56,7 @@ if {$setup < 0 || $hold < $eco_hold_floor} {
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
     buffer_bare_ports $port_buffer
+    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 
     # Cells that kept their size are locked, so that only new and resized cells move.
     set locked {}

@@ -191,22 +191,23 @@ $(BUILD)/$(1)/$(2).spef: $(BUILD)/$(1)/$(TOP).odb flow/spef.tcl
 endef
 $(foreach stage,route eco final,$(foreach corner,$(CORNERS),$(eval $(call corner_spef,$(stage),$(corner)))))
 
-# eco on the routed database: a round in func_hi with the flow's parasitics or, given ECO_PARASITICS, sign-off's,
-# then a round in scan_shift at the fast corner, whose tester ports the flow's repair does not see
+# eco on the routed database: a round in scan_shift at the fast corner, whose tester ports the flow's repair does
+# not see, with the flow's parasitics or, given ECO_PARASITICS, sign-off's; then a round in func_hi at both corners,
+# last, so that it judges the slews of every cell that the rounds put in
 ECO_PARASITICS ?= $(BUILD)/route
 ECO = $(BUILD)/eco/$(TOP).odb
 eco final: $(FINAL)
 
-$(ECO): $(ROUTED) flow/eco.tcl $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
+$(ECO): $(ROUTED) flow/eco.tcl $(ECO_PARASITICS)/ff_n40C_1v95.spef
 	mkdir -p $(@D)
-	IN_DB=$(ROUTED) FLOW_SDC=constraints/func_hi.sdc OUT=$(@D) \
-	  SLOW_SPEF=$(ECO_PARASITICS)/ss_100C_1v60.spef FAST_SPEF=$(ECO_PARASITICS)/ff_n40C_1v95.spef \
+	IN_DB=$(ROUTED) FLOW_SDC=constraints/scan_shift.sdc OUT=$(@D) \
+	  CELL_LIB=$(FAST_LIB) FAST_SPEF=$(ECO_PARASITICS)/ff_n40C_1v95.spef \
 	  $(PNR_RUN) $(@D)/eco.log flow/eco.tcl > /dev/null
 
-$(FINAL) $(FINAL_DEF) &: $(ECO) $(BUILD)/eco/ff_n40C_1v95.spef
+$(FINAL) $(FINAL_DEF) &: $(ECO) $(BUILD)/eco/ss_100C_1v60.spef $(BUILD)/eco/ff_n40C_1v95.spef
 	mkdir -p $(@D)
-	IN_DB=$(ECO) FLOW_SDC=constraints/scan_shift.sdc OUT=$(@D) \
-	  CELL_LIB=$(FAST_LIB) FAST_SPEF=$(BUILD)/eco/ff_n40C_1v95.spef \
+	IN_DB=$(ECO) FLOW_SDC=constraints/func_hi.sdc OUT=$(@D) \
+	  SLOW_SPEF=$(BUILD)/eco/ss_100C_1v60.spef FAST_SPEF=$(BUILD)/eco/ff_n40C_1v95.spef \
 	  $(PNR_RUN) $(@D)/eco.log flow/eco.tcl > /dev/null
 
 # timing of the final layout in every mode at every corner, and the clock trees
@@ -219,7 +220,8 @@ endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call final_timing,$(mode),$(corner)))))
 
 timing-final: $(foreach mode,$(MODES),$(CORNERS:%=$(BUILD)/final/timing_$(mode)_%.rpt))
-	grep -H "design setup" $^
+	grep -H "^design" $^
+	! grep -E "^design .*(WNS -|violations [1-9])" $^
 
 clock-check: $(foreach mode,$(FUNCTIONAL),$(CORNERS:%=$(BUILD)/final/timing_$(mode)_%.rpt))
 	$(CLOCK_REPORT) $(foreach mode,$(FUNCTIONAL),$(CORNERS:%=$(BUILD)/final/latency_$(mode)_%.tsv))

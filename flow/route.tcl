@@ -25,6 +25,8 @@ repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_ports $port_buffer
+# Timing repair sizes cells down and hold repair adds weak delay cells, which can break slew limits again.
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt
 estimate_parasitics -global_routing

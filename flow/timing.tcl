@@ -62,6 +62,8 @@ foreach clock [all_clocks] {
 puts $report [format "design setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
     [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $report [format "design slew violations %d, capacitance violations %d, fanout violations %d" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
 # constraints that leave paths open
 # A clock's own source port, such as the forwarded adc_clk, is no open endpoint.

@@ -2,7 +2,7 @@
 Clock tree and its delay
 ========================
 
-Runs cts-trial to cts-3 and route-7 to route-10 built the clock trees and decided the structure of
+Runs cts-trial to cts-3 and route-7 to route-12 built the clock trees and decided the structure of
 ``flow/cts.tcl``. Figures are at ss_100C_1v60 in ``func_hi``, from the flow's own timing reports, with the
 parasitics that the table gives. Insertion delay is the latest late arrival at a sink. Skew is the latest late
 arrival less the earliest early arrival, so that the 5% derates count against it. The clock mux's own five flops are clocked at
@@ -109,6 +109,12 @@ Results
      - 0.566
      - 2.566
      - 0.387
+   * - route-12
+     - extracted, max RC
+     - 3.357
+     - 0.567
+     - 2.566
+     - 0.388
    * - limit
      -
      - 3.5
@@ -117,8 +123,8 @@ Results
      - 0.5
 
 The ``clk_sys`` skew of cts-trial counts the SRAMs (2.880 to 3.369). The clock input buffers of route-9 put
-0.3 ns on ``clk_sys``. With the flow's extraction the core tree of route-10 reaches its latest sink at 3.360 ns
-from ``clk_hi`` and 3.339 ns from ``clk_lo`` at the slow corner, 1.86 ns at the typical one and 1.27 ns at the
-fast one (``make clock-check``). The margins left are 0.14 ns of insertion and 0.034 ns of skew on the core tree
+0.3 ns on ``clk_sys``. With the flow's extraction the core tree of route-12 reaches its latest sink at 3.357 ns
+from ``clk_hi`` and 3.337 ns from ``clk_lo`` at the slow corner, 1.86 ns at the typical one and 1.26 ns at the
+fast one (``make clock-check``). The margins left are 0.14 ns of insertion and 0.033 ns of skew on the core tree
 and 0.11 ns of skew on ``clk_sys``, all at the slow corner. The rising edge reaches the SRAMs with at least
 5.49 ns of low phase at 80 MHz.

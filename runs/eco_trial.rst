@@ -19,9 +19,9 @@ The first version of the round removed only the spacer cells. The kit's decaps a
 counted as movable, and legalization moved fill cells up to 773 um and tore up the wires of 5,125 nets. The
 round now removes the fill by its masters and locks every cell that kept its size while the new ones are placed.
 
-The stage now runs two rounds, one in ``func_hi`` at both corners and one in ``scan_shift`` at the fast corner.
-The second made the first real repair, on route-9 (``signoff_full.rst``): 28 hold buffers and 11 port buffers,
-with detailed routing clean after three passes.
+The stage now runs two rounds, one in ``scan_shift`` at the fast corner and then one in ``func_hi`` at both
+corners. The ``scan_shift`` round made the first real repair, on route-9 (``signoff_full.rst``): 28 hold buffers
+and 11 port buffers, with detailed routing clean after three passes.
 
 Not checked: a round from sign-off's own parasitics (``make eco ECO_PARASITICS=build/signoff/NAME/parasitics``),
 since no sign-off run has failed on slack yet, and the timing of the trial's result, which was not kept.

@@ -172,15 +172,33 @@ marks a figure that the run did not reach, and n.r. one that was not recorded.
      - 0.16
      - 0
      - 0
-     - 545,416
+     - 545,490
+     - ``signoff_full.rst``
+   * - route-11
+     - slew repaired after timing repair
+     - 0.80
+     - 0
+     - 0.16
+     - 0
+     - 0
+     - n.r.
+     - ``signoff_full.rst``
+   * - route-12
+     - ECO rounds with slew margin, func_hi last
+     - 0.80
+     - 0
+     - 0.06
+     - 0
+     - 0
+     - 545,532
      - ``signoff_full.rst``
 
 The clock figures of each run, against the specification's limits, are in ``clock_tree.rst``. The figures of
 cts-1 and cts-2 are before timing repair. Route-2 was timed without wire parasitics, so its slacks were not
 used. Route-7 was built from the RTL after the despreader's sign extension, which every later run keeps; its
 clock check failed, and its slacks were not kept. The hold miss of route-9 is in ``scan_shift`` at the fast
-corner, which the repair in ``func_hi`` does not see. Route-10 is the layout of the last full sign-off
-(``signoff_full.rst``).
+corner, which the repair in ``func_hi`` does not see. The area of route-10 is sign-off's. Route-12 is the layout
+of the last full sign-off (``signoff_full.rst``).
 
 Sign-off runs
 =============
@@ -227,4 +245,15 @@ Sign-off runs
      - route-10
      - all
      - failed: electrical (12 pins over the 0.75 ns slew limit); mutants open; DRC clean
+     - ``signoff_full.rst``
+   * - signoff-full-5
+     - route-11
+     - all, stopped after slack
+     - electrical failed: 6 pins over the slew limit (0.796 ns); the run was stopped when route-12 was built
+     - ``signoff_full.rst``
+   * - signoff-full-6
+     - route-12
+     - all
+     - every design check passed; electrical failed only on its pending slew row, which no longer matches; mutants
+       open
      - ``signoff_full.rst``

@@ -114,7 +114,16 @@ mode and corner (setup 1.005 ns, hold 0.154 ns). Electrical failed on slew, and 
            all: 83.333 % (at least 85), 25 of 30 caught
 
 The 0.75 ns limit is the constraints' design-wide slew bound, which stands in for the SRAMs' address and mask pin
-limit that no cell meets. The 12 pins were not yet traced to their drivers.
+limit that no cell meets. The 12 pins sat on three nets. Nine were the loads of ``max_length18221``, a ``buf_2``
+that the wire-length repair had put in and setup repair had then left driving 0.12 pF (0.98 ns). Three were on
+the ADC port paths, behind hold cells that the ``scan_shift`` round of the ECO had added (0.94 ns at
+``hold18249``). The flow's own timing showed the same pins over the limit (1.02 and 0.90 ns), but no step
+looked: the slew repair ran only ahead of timing repair, and the ECO judged slack alone.
+
+The route stage and each ECO round now repair slew and load again after timing repair, the ECO also runs a round
+for slew and load violations, and ``make timing-final`` fails on any slew, capacitance or fanout violation as
+well as on negative slack (route-11). Route-11 had none in any mode or corner, with setup WNS 0.799 ns and hold
+WNS 0.156 ns.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +146,88 @@ limit that no cell meets. The 12 pins were not yet traced to their drivers.
    * - power (mW)
      - 109.8
      - 108.9
+
+Signoff-full-5 (route-11)
+=========================
+
+The run passed every check up to slack, and electrical failed again, on fewer pins:
+
+.. code-block:: text
+
+   fail slew/func_hi/ss_100C_1v60: 6 pins over; worst u_adc_if.port_i[0]$_DFF_P_/D 0.7956 ns (at most 0.75),
+   rebuffer9800/X 0.7956 ns (at most 0.75)
+
+``rebuffer9800`` is a ``dlygate4sd3_1`` that drives 270 um of wire to an ADC port register. The flow's extraction
+gave the net 0.046 pF and the pin 0.73 ns, sign-off's 0.051 pF and 0.80 ns, so the flow counted no violation.
+Every delay cell of the kit has the drive of a ``buf_1`` and reaches 0.75 ns at about 0.05 pF. Two changes
+followed (route-12):
+
+- The ECO stage runs its ``scan_shift`` round first and its ``func_hi`` round at both corners last, so that the
+  slow corner judges every cell that either round puts in.
+- A round also runs when the worst slew or load lies within the repair margin of 20% of its limit, since sign-off's
+  extraction reads up to a tenth more wire capacitance than the flow's.
+
+The ``func_hi`` round of route-12 found the worst slew 3% below its limit, repaired it and left 21% of room at
+the slow corner. The run was stopped once route-12 was built, so that the rest of its checks would not read a
+layout that changed under them.
+
+Signoff-full-6 (route-12)
+=========================
+
+The run took 34 minutes and 9.9 GB. Every check of the design passed, DRC, LVS, routing, antennas, slack in all
+nine modes and corners, clocks and slew among them. Electrical failed on one item alone, the pending row that
+earlier runs needed and that now matches nothing, and the mutant score of the testbench stays open:
+
+.. code-block:: text
+
+   FAIL  electrical   28 of 29 items passed, 980 s
+           fail pending/slew/*: nothing fails under the pending row peppermint_rx:electrical:slew/*: remove the row
+   OPEN  mutants      1 of 2 items passed, 2043 s
+   SIGNOFF FAIL peppermint_rx (not signed off): 27 passed; failed: electrical; open: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-full-4
+     - signoff-full-6
+   * - setup slack, ``func_hi`` at ss (ns)
+     - 1.005
+     - 0.985
+   * - hold slack, worst (ns)
+     - 0.154
+     - 0.120, ``func_hi`` at ff
+   * - pins over the slew limit
+     - 12
+     - 0
+   * - mean register clock arrival at ss, ``clk_hi``, ``clk_sys`` (ns)
+     - n.r.
+     - 3.11, 2.40
+   * - register clock slew at tt (ps)
+     - n.r.
+     - 124
+   * - port register skew (ns)
+     - n.r.
+     - 0.134
+   * - cell area (um2)
+     - 545,490
+     - 545,532
+   * - utilization (%)
+     - n.r.
+     - 48.7
+   * - wire length (um), vias
+     - 2,527,000
+     - 2,526,774, 404,668
+   * - static IR drop (%)
+     - n.r.
+     - 0.037
+   * - power (mW)
+     - 108.9
+     - 108.9
+
+Sign-off's own clock figures are no measure of the specification's trees: its latency of 5.64 ns is that of
+``scan_core`` in ``scan_shift``, whose clock crosses the die from the south ``clk_scan`` pin to the north test
+mux, and its skew of 2.95 ns counts the clock mux's own flops at the pins. The trees are judged by
+``make clock-check`` (``clock_tree.rst``). The IR figure is with ideal supplies over all 201 met5 pin shapes of
+each net, since ``[power]`` names no feed points.
+
