@@ -1,4 +1,4 @@
-include = "signoff/peppermint_rx.limits.toml"
+include = ["signoff/peppermint_rx.limits.toml", "signoff/peppermint_rx.sources.toml"]
 design = "design.json"
 patience = 4
 
