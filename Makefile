@@ -57,3 +57,17 @@ own-checks: scan-test reset-test switch-test netsim-faults
 
 clean:
 	rm -rf $(BUILD)/*
+
+# feed points of the IR analysis, checked against the routed layout
+SOURCES_DEF ?= $(BUILD)/final/$(TOP).def
+SOURCES_FRESH ?= $(BUILD)/power/$(TOP).sources.toml
+
+.PHONY: power-sources power-sources-test
+power-sources:
+	@mkdir -p $(dir $(SOURCES_FRESH))
+	python3 scripts/power_sources.py $(SOURCES_DEF) -o $(SOURCES_FRESH)
+	@diff -u signoff/$(TOP).sources.toml $(SOURCES_FRESH) || \
+	    { echo "signoff/$(TOP).sources.toml differs from the layout: copy $(SOURCES_FRESH) over it"; exit 1; }
+
+power-sources-test:
+	python3 tests/power/run_bad_straps.py --def $(SOURCES_DEF) --build $(BUILD)/power/faults
