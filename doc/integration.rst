@@ -58,10 +58,16 @@ Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, which feeds the cells' ``VPWR`` and ``VGND`` and the macros'
-``vccd1`` and ``vssd1``. The top supply layer is met5, with horizontal straps across the whole block. The top connects to the met5 straps at
-the west and east edges. Sign-off analyses static IR drop with feeds at both ends of every met5 strap on those edges,
-with 3 mW for each SRAM macro. The drop limit of 3% per rail is the block's own share. A top that adds its own
-drop must count both.
+``vccd1`` and ``vssd1``. The top supply layer is met5, with horizontal straps 1.6 um wide that run from the west
+edge to the east edge, 67 for each net at a pitch of 27.2 um. The top must join every strap at both edges.
+
+Static IR drop was analysed with each net held at its supply at both ends of every strap, 134 feed points per
+net on the straps' centre lines at the two edges, and nowhere else. At the workload's 108.9 mW at tt_025C_1v80,
+with 3 mW added to each SRAM macro, run signoff-ir-1 on layout route-12 gave a worst drop of 5.61 mV (0.31%) on
+``VDD`` and 5.53 mV (0.31%) on ``VSS``, both near x = 1,026 um, y = 1,146 um. The block therefore uses about a
+tenth of its 3% per rail. The figures are estimates, because the SRAM power comes from their typical Liberty and
+the added 3 mW. The limit of 3% is the block's own share, and the drop in the top's grid and package comes on top
+of it.
 
 Clocks
 ======
