@@ -1,0 +1,384 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import hashlib
+import json
+import re
+import sys
+from pathlib import Path
+
+# ports that a timing view carries without a data arc, with the reason
+# A clock port must still be the related pin of some other port's arc in the same view.
+NO_ARC = [
+    ("clk_hi", "*", "clock", "core clock source, related pin of the core ports' checks and arcs"),
+    ("clk_lo", "*", "clock", "core clock source, related pin of the core ports' checks and arcs"),
+    ("clk_sys", "*", "clock", "system clock, related pin of the APB, pass-through and reset checks"),
+    ("clk_scan", "func_*", "static", "test_mode is 0, so both test muxes pass the functional clocks and clk_scan "
+                                     "reaches no register"),
+    ("test_mode", "func_*", "static", "held at 0 by case analysis in the functional modes"),
+    ("scan_out[*]", "func_*", "static", "driven low while test_mode is 0"),
+    ("apb_paddr[0]", "*", "static", "bits 1:0 of the byte address are ignored"),
+    ("apb_paddr[1]", "*", "static", "bits 1:0 of the byte address are ignored"),
+]
+
+# entries that describe the cell rather than a path between two of its ports
+NOT_DATA = {"min_pulse_width", "minimum_period", "max_clock_tree_path", "min_clock_tree_path"}
+
+# process, supply and temperature of each corner name, and the order of the processes from fast to slow
+PROCESS_ORDER = {"ff": 0, "tt": 1, "ss": 2}
+CORNER_PATTERN = re.compile(r"^(ss|tt|ff)_(n?)(\d+)C_(\d)v(\d+)$")
+
+# The hand-off constraints, timed again, must give the flow's own figures to the rounding of its reports at the
+# corner where they were written. They fix each port budget's reference register as chosen there, while the flow
+# chooses it again at every corner, and at the other corners the two registers' arrivals were seen up to 32 ps
+# apart, so those corners get a wider tolerance.
+FLOW_TOLERANCE_NS = 0.005
+OTHER_CORNER_TOLERANCE_NS = 0.040
+# Sign-off extracts its own parasitics, and its worst slack was seen up to 0.23 ns away from the flow's own
+# on the same layout, so the comparison with it is looser.
+SIGNOFF_TOLERANCE_NS = 0.25
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def bits(name, width):
+    if width is None:
+        return [name]
+    high, low = width
+    step = 1 if high >= low else -1
+    return [f"{name}[{index}]" for index in range(low, high + step, step)]
+
+
+def netlist_ports(path, top):
+    text = Path(path).read_text()
+    module = re.search(rf"^module {re.escape(top)}\b(.*?)^endmodule", text, re.M | re.S)
+    if not module:
+        sys.exit(f"{path}: no module {top}")
+    ports = {}
+    for direction, high, low, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?([^;]+);", module.group(1), re.M):
+        width = (int(high), int(low)) if high else None
+        for name in names.split(","):
+            for bit in bits(name.strip(), width):
+                ports[bit] = direction
+    if not ports:
+        sys.exit(f"{path}: module {top} has no ports")
+    return ports
+
+
+def specified_edges(path):
+    text = Path(path).read_text()
+    section = re.search(r"^Ports\n=+\n(.*?)(?:^\S[^\n]*\n=+\n)", text, re.M | re.S)
+    if not section:
+        sys.exit(f"{path}: no Ports section")
+    rows = re.split(r"^\s*\* - ", section.group(1), flags=re.M)[1:]
+    header = None
+    edges = {}
+    for row in rows:
+        cells = [cell.strip() for cell in re.split(r"^\s*-(?: |$)", row, flags=re.M)]
+        if header is None:
+            header = cells
+            continue
+        cell = dict(zip(header, cells))
+        for name in re.findall(r"``([^`]+)``", cell["Port"]):
+            edges[name] = cell["Edge"]
+    if not edges:
+        sys.exit(f"{path}: the port table gives no edges")
+    return edges
+
+
+def lef_pins(path, top):
+    text = Path(path).read_text()
+    macro = re.search(rf"^MACRO {re.escape(top)}\n(.*?)^END {re.escape(top)}", text, re.M | re.S)
+    if not macro:
+        sys.exit(f"{path}: no MACRO {top}")
+    size = re.search(r"SIZE (\S+) BY (\S+) ;", macro.group(1))
+    width, height = float(size.group(1)), float(size.group(2))
+    pins = {}
+    for name, body in re.findall(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\n", macro.group(1), re.M | re.S):
+        direction = re.search(r"DIRECTION (\w+)", body)
+        use = re.search(r"USE (\w+)", body)
+        shapes = []
+        layer = None
+        for line in body.splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"]:
+                shapes.append((layer, *[float(value) for value in words[1:5]]))
+        pins[name] = {"direction": direction.group(1).lower() if direction else "",
+                      "use": use.group(1).lower() if use else "signal", "shapes": shapes}
+    return width, height, pins
+
+
+def pin_edges(shapes, width, height):
+    found = set()
+    for _, x1, y1, x2, y2 in shapes:
+        if abs(y2 - height) < 0.001:
+            found.add("north")
+        if abs(y1) < 0.001:
+            found.add("south")
+        if abs(x1) < 0.001:
+            found.add("west")
+        if abs(x2 - width) < 0.001:
+            found.add("east")
+    return found
+
+
+def liberty_groups(text):
+    for match in re.finditer(r"(\w+)\s*\(\s*\"?([^\"()]*)\"?\s*\)\s*\{", text):
+        depth = 1
+        index = match.end()
+        while depth and index < len(text):
+            if text[index] == "{":
+                depth += 1
+            elif text[index] == "}":
+                depth -= 1
+            index += 1
+        yield match.group(1), match.group(2), text[match.end():index - 1]
+
+
+def liberty_view(path, top):
+    text = Path(path).read_text()
+    library = re.search(r"^library\s*\(\s*\"?([^\"()]+)\"?\s*\)", text, re.M)
+    attributes = {key: float(value) for key, value in
+                  re.findall(r"^\s*(nom_voltage|nom_temperature)\s*:\s*(\S+?)\s*;", text, re.M)}
+    cell = re.search(rf"^\s*cell\s*\(\s*\"?{re.escape(top)}\"?\s*\)\s*\{{", text, re.M)
+    if not cell:
+        sys.exit(f"{path}: no cell {top}")
+    pins = {}
+    for kind, name, body in liberty_groups(text[cell.end():]):
+        if kind != "pin":
+            continue
+        direction = re.search(r"^\s*direction\s*:\s*(\w+)", body, re.M)
+        arcs = []
+        for timing_kind, _, timing in liberty_groups(body):
+            if timing_kind != "timing":
+                continue
+            related = re.search(r"related_pin\s*:\s*\"([^\"]+)\"", timing)
+            arc_type = re.search(r"timing_type\s*:\s*(\w+)", timing)
+            first = re.search(r"cell_rise\s*\([^)]*\)\s*\{\s*values\s*\(\s*\"([-\d.eE]+)", timing)
+            arcs.append({"related": related.group(1) if related else "",
+                         "type": arc_type.group(1) if arc_type else "combinational",
+                         "delay": float(first.group(1)) if first else None})
+        pins[name] = {"direction": direction.group(1) if direction else "", "arcs": arcs}
+    return (library.group(1) if library else ""), attributes, pins
+
+
+def check_lef(folder, top, ports, edges):
+    width, height, pins = lef_pins(folder / f"{top}.lef", top)
+    print(f"abstract: {top}.lef, {width:g} um by {height:g} um, {len(pins)} pins")
+    for port, direction in ports.items():
+        base = port.split("[")[0]
+        if base not in edges:
+            fail(f"{port}: no edge in the port table of the interface specification")
+            continue
+        if port not in pins:
+            fail(f"{port}: missing from {top}.lef")
+            continue
+        pin = pins[port]
+        if pin["direction"] != direction:
+            fail(f"{port}: {pin['direction']} in {top}.lef, {direction} in the netlist")
+        found = pin_edges(pin["shapes"], width, height)
+        if found != {edges[base]}:
+            fail(f"{port}: on the {' and '.join(sorted(found)) or 'no'} edge in {top}.lef, "
+                 f"the specification puts it on the {edges[base]} edge")
+    for name, pin in pins.items():
+        if name not in ports and pin["use"] not in ("power", "ground"):
+            fail(f"{name}: in {top}.lef but not a port of the netlist")
+    if not any(pin["use"] == "power" for pin in pins.values()) or not any(pin["use"] == "ground" for pin in pins.values()):
+        fail(f"{top}.lef has no power or no ground pin")
+
+
+def corner_figures(corner):
+    match = CORNER_PATTERN.match(corner)
+    if not match:
+        sys.exit(f"corner {corner}: name not understood")
+    process, negative, temperature, volts, fraction = match.groups()
+    return process, float(f"{volts}.{fraction}"), -float(temperature) if negative else float(temperature)
+
+
+def check_views(folder, top, ports, view_modes, corners):
+    used = set()
+    for mode in view_modes:
+        output_delay = {}
+        for corner in corners:
+            name = f"{top}_{mode}_{corner}.lib"
+            path = folder / name
+            if not path.exists():
+                fail(f"{name}: missing")
+                continue
+            library, attributes, pins = liberty_view(path, top)
+            _, voltage, temperature = corner_figures(corner)
+            if library != f"{top}_{mode}_{corner}":
+                fail(f"{name}: library is named {library}")
+            if attributes.get("nom_voltage") != voltage or attributes.get("nom_temperature") != temperature:
+                fail(f"{name}: written at {attributes.get('nom_voltage')} V and {attributes.get('nom_temperature')} C, "
+                     f"not at {voltage:g} V and {temperature:g} C")
+            related = {arc["related"] for pin in pins.values() for arc in pin["arcs"] if arc["type"] not in NOT_DATA}
+            exempt = 0
+            for port, direction in ports.items():
+                if port not in pins:
+                    fail(f"{name}: port {port} is missing")
+                    continue
+                pin = pins[port]
+                if pin["direction"] != direction:
+                    fail(f"{name}: {port} is {pin['direction']}, the netlist has {direction}")
+                data = [arc for arc in pin["arcs"] if arc["type"] not in NOT_DATA and arc["related"] != port]
+                reasons = [entry for entry in NO_ARC
+                           if fnmatch.fnmatchcase(port, entry[0].replace("[", "[[]")) and fnmatch.fnmatchcase(mode, entry[1])]
+                if data and reasons:
+                    fail(f"{name}: {port} has {len(data)} arcs but is listed without one ({reasons[0][3]})")
+                elif not data and not reasons:
+                    fail(f"{name}: {port} has no timing arc and no listed reason")
+                elif reasons:
+                    used.add(reasons[0])
+                    exempt += 1
+                    if reasons[0][2] == "clock" and port not in related:
+                        fail(f"{name}: clock {port} is the related pin of no arc")
+            for pin in pins.values():
+                for arc in pin["arcs"]:
+                    if arc["type"] in ("rising_edge", "falling_edge") and arc["delay"] is not None:
+                        output_delay.setdefault(corner, []).append(arc["delay"])
+            print(f"timing view: {name}, {len(ports)} ports, {exempt} without arcs for a listed reason")
+        # the fast view must not carry the slow corner's clock-to-output delays
+        means = {corner: sum(values) / len(values) for corner, values in output_delay.items() if values}
+        ranked = sorted(means, key=lambda corner: means[corner])
+        expected = sorted(means, key=lambda corner: PROCESS_ORDER[corner_figures(corner)[0]])
+        figures = ", ".join(f"{corner} {means[corner]:.3f}" for corner in expected)
+        if len(means) != len(corners) or ranked != expected:
+            fail(f"{mode}: mean clock-to-output delay by corner out of order ({figures} ns)")
+        else:
+            print(f"timing views of {mode}: mean clock-to-output {figures} ns")
+    for entry in NO_ARC:
+        if entry not in used:
+            fail(f"listed reason for {entry[0]} in {entry[1]} matches no port without arcs")
+
+
+def check_sdc(folder, top, modes):
+    for mode in modes:
+        name = f"{top}_{mode}.sdc"
+        path = folder / name
+        if not path.exists():
+            fail(f"{name}: missing")
+            continue
+        text = path.read_text()
+        for number, line in enumerate(text.splitlines(), 1):
+            command = line.split("#", 1)[0].strip()
+            if re.match(r"(source|package|load|exec|open|namespace|proc)\b", command) or "/opt/" in command:
+                fail(f"{name}:{number}: reads another file or defines commands: {command[:80]}")
+        if not re.search(r"^create_clock ", text, re.M):
+            fail(f"{name}: defines no clock")
+        print(f"constraints: {name}, {len(text.splitlines())} lines, stands alone")
+
+
+def flow_figures(path):
+    text = Path(path).read_text()
+    design = re.search(r"^design setup WNS (\S+) TNS \S+, hold WNS (\S+) TNS", text, re.M)
+    electrical = re.search(r"^design slew violations (\d+), capacitance violations (\d+), fanout violations (\d+)",
+                           text, re.M)
+    open_ends = re.search(r"^check_setup: (\d+) open", text, re.M)
+    if not design or not electrical or not open_ends:
+        return None
+    return {"setup": float(design.group(1)), "hold": float(design.group(2).rstrip(",")),
+            "electrical": tuple(int(value) for value in electrical.groups()), "open": int(open_ends.group(1))}
+
+
+def check_timing(folder, top, modes, corners, written, final, signoff_report, design):
+    signoff = None
+    report = Path(signoff_report)
+    if report.exists():
+        content = json.loads(report.read_text())
+        digest = hashlib.sha256(Path(design).read_bytes()).hexdigest()
+        recorded = {Path(key).name: value for key, value in content.get("inputs", {}).items()}
+        if recorded.get(Path(design).name) == digest:
+            signoff = content.get("figures", {})
+            print(f"reference: {report} on this layout, within {SIGNOFF_TOLERANCE_NS} ns, and the flow's reports")
+        else:
+            print(f"reference: {report} is for another layout and is not used, only the flow's reports")
+    else:
+        print(f"reference: no sign-off report at {report}, only the flow's reports")
+    print(f"flow's reports: {final}/timing_*.rpt, within {FLOW_TOLERANCE_NS} ns at {written}, where the constraints "
+          f"were written, and {OTHER_CORNER_TOLERANCE_NS} ns at the other corners")
+
+    print(f"{'mode':<11} {'corner':<13} {'setup':>8} {'flow':>8} {'sign-off':>8} {'hold':>8} {'flow':>8} {'sign-off':>8}")
+    for mode in modes:
+        for corner in corners:
+            tag = f"{mode}_{corner}"
+            handoff_path = folder / "timing" / f"timing_{tag}.rpt"
+            flow_path = Path(final) / f"timing_{tag}.rpt"
+            if not handoff_path.exists() or not flow_path.exists():
+                fail(f"{tag}: missing {handoff_path if not handoff_path.exists() else flow_path}")
+                continue
+            handoff, flow = flow_figures(handoff_path), flow_figures(flow_path)
+            if handoff is None or flow is None:
+                fail(f"{tag}: a timing report has no design summary")
+                continue
+            row = {"setup": [handoff["setup"], flow["setup"], None], "hold": [handoff["hold"], flow["hold"], None]}
+            tolerance = FLOW_TOLERANCE_NS if corner == written else OTHER_CORNER_TOLERANCE_NS
+            for side in ("setup", "hold"):
+                if abs(handoff[side] - flow[side]) > tolerance + 1e-9:
+                    fail(f"{tag}: {side} WNS {handoff[side]:.3f} ns with the hand-off constraints, "
+                         f"{flow[side]:.3f} ns in the flow's report")
+                if signoff is not None:
+                    key = f"{side}_slack_{tag}_ns"
+                    if key not in signoff:
+                        fail(f"{tag}: the sign-off report has no {key}")
+                        continue
+                    row[side][2] = signoff[key]
+                    if abs(handoff[side] - signoff[key]) > SIGNOFF_TOLERANCE_NS:
+                        fail(f"{tag}: {side} WNS {handoff[side]:.3f} ns with the hand-off constraints, "
+                             f"{signoff[key]:.3f} ns at sign-off")
+            if handoff["open"]:
+                fail(f"{tag}: {handoff['open']} unconstrained endpoints with the hand-off constraints")
+            if handoff["electrical"] != flow["electrical"]:
+                fail(f"{tag}: slew, capacitance and fanout violations {handoff['electrical']} "
+                     f"with the hand-off constraints, {flow['electrical']} in the flow's report")
+            cells = [f"{value:8.3f}" if value is not None else f"{'-':>8}" for value in row["setup"] + row["hold"]]
+            print(f"{mode:<11} {corner:<13} {' '.join(cells)}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--folder", required=True)
+    parser.add_argument("--interface", required=True)
+    parser.add_argument("--modes", required=True)
+    parser.add_argument("--view-modes", required=True)
+    parser.add_argument("--corners", required=True)
+    parser.add_argument("--sdc-corner", required=True)
+    parser.add_argument("--final-timing", required=True)
+    parser.add_argument("--signoff-report", required=True)
+    parser.add_argument("--def", dest="design", required=True)
+    arguments = parser.parse_args()
+
+    folder = Path(arguments.folder)
+    top = arguments.top
+    required = [f"{top}.odb", f"{top}.def", f"{top}.gds", f"{top}.lef", f"{top}.v"]
+    required += [f"{top}_{corner}.spef" for corner in arguments.corners.split()]
+    for name in required:
+        if not (folder / name).exists() or (folder / name).stat().st_size == 0:
+            fail(f"{name}: missing or empty")
+    if not (folder / f"{top}.v").exists():
+        print("HANDOFF FAIL")
+        return 1
+
+    ports = netlist_ports(folder / f"{top}.v", top)
+    print(f"netlist: {top}.v, {len(ports)} port bits")
+    check_lef(folder, top, ports, specified_edges(arguments.interface))
+    check_views(folder, top, ports, arguments.view_modes.split(), arguments.corners.split())
+    check_sdc(folder, top, arguments.modes.split())
+    check_timing(folder, top, arguments.modes.split(), arguments.corners.split(), arguments.sdc_corner, arguments.final_timing,
+                 arguments.signoff_report, arguments.design)
+
+    print(f"HANDOFF {'FAIL' if failures else 'PASS'}: {len(failures)} problems")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
