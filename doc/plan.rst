@@ -105,11 +105,13 @@ Rate changes
 A rate change takes effect at a sample boundary. The running rate (``adc_rate``) changes on the first core edge
 of the new clock, and the first ADC sample that the port registers capture at or after that edge is the first
 sample of the new rate. A strobe captured before that edge belongs to the old rate, even when it is accepted
-after it. The ADC interface tags the first new-rate sample, and the tag travels with the stream: the half-band
-passes it on with its first output made only from new-rate samples, and the canceller with the error of that
-output. Each unit clears its state when the tagged sample reaches it. The half-band and the channel filter take
-it as input 0 with earlier inputs read as 0, the canceller's reference delay line reads zero and a coefficient
-load starts with its schedule, and the channel filter takes the new rate. Samples accepted before the change are
+after it. The ADC interface tags the first new-rate sample, and the tag travels with the stream together with the
+rate of its run: the half-band passes both on with its first output made only from new-rate samples, and the
+canceller with the error of that output. Each unit clears its state when the tagged sample reaches it. The
+half-band and the channel filter take it as input 0 with earlier inputs read as 0, the canceller's reference delay
+line reads zero and a coefficient load starts with its schedule, and the channel filter takes the rate that came
+with the tag. The running rate is not used past the ADC interface, because a second switch can land while the
+first run's tagged sample is still on its way. Samples accepted before the change are
 still processed at the old rate, and every output made only from them comes out. An output that would need a
 new-rate input as well is dropped. The ring write count, the energy history and the despreader's state are kept.
 
@@ -589,4 +591,15 @@ The RTL is ready to freeze at ``TAPS = 16``. The last synthesis gave 36,175 logi
 placed design holds 44,732 cells with scan flops, clock tree and repair buffers, beside the taps. At the floorplan
 the standard cells take 463,351 um2 and the macros 1,722,852 um2, so 46% utilization gives a core of 2,602.7 um
 by 1,827.8 um (1.42:1) and a die of 2,622.9 um by 1,849.6 um. From here on an RTL change needs a reason from a
-report, a review or a failing test.
+report, a review or a failing test, and the outline stays as it is: the floorplan takes the die and the core as
+fixed figures and reports the utilization that results.
+
+.. list-table:: Changes after the freeze
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - The rate of a run travels with its tag through the half-band (``out_high``) and the canceller
+       (``out_high``), and the channel filter takes it from there instead of the running rate.
+     - With back-to-back ``RATE_SEL`` writes the second switch can land before the first run's tagged sample
+       reaches the channel filter, which then took the wrong rate for that run.

@@ -237,29 +237,83 @@ $(GDS): $(FINAL_DEF) flow/gds.py $(MACRO_LEFS)
 	$(PYTHON_EXE) flow/gds.py --def $(FINAL_DEF) --lyt $(PLATFORM)/sky130hd.lyt --top $(TOP) --out $@ \
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %) --gds $(CELL_GDS) $(SRAM_GDS:%=--gds %)
 
-# hand-off views: abstract, timing view and parasitics per corner, netlist, constraints per mode
+# hand-off views
 HANDOFF = $(BUILD)/handoff
-handoff: $(CORNERS:%=$(HANDOFF)/$(TOP)_%.lib) $(MODES:%=$(HANDOFF)/$(TOP)_%.sdc) $(HANDOFF)/$(TOP).gds
+HANDOFF_SDC = $(MODES:%=$(HANDOFF)/$(TOP)_%.sdc)
+HANDOFF_SPEF = $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef)
+HANDOFF_LIBS = $(foreach mode,$(FUNCTIONAL),$(CORNERS:%=$(HANDOFF)/$(TOP)_$(mode)_%.lib))
+HANDOFF_LAYOUT = $(HANDOFF)/$(TOP).odb $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v
+HANDOFF_TIMING = $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF)/timing/timing_$(mode)_%.rpt))
+FINAL_TIMING = $(foreach mode,$(MODES),$(CORNERS:%=$(BUILD)/final/timing_$(mode)_%.rpt))
+SIGNOFF_REPORT = $(BUILD)/signoff/$(TOP)/report.json
 
-# a copy of the constraints without driving cells, which the timing views must not carry
-$(HANDOFF)/constraints/func_hi.sdc: $(SDC_FILES)
+HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --interface doc/interface.rst \
+  --modes "$(MODES)" --view-modes "$(FUNCTIONAL)" --corners "$(CORNERS)" --sdc-corner $(firstword $(CORNERS)) \
+  --final-timing $(BUILD)/final --signoff-report $(SIGNOFF_REPORT) --def $(FINAL_DEF)
+
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF)/pin_order.rst $(HANDOFF_TIMING) $(FINAL_TIMING)
+	diff -u doc/pin_order.rst $(HANDOFF)/pin_order.rst
+	$(HANDOFF_CHECK) --folder $(HANDOFF)
+
+$(HANDOFF)/$(TOP).odb: $(FINAL)
 	mkdir -p $(@D)
-	for file in $(SDC_FILES); do grep -v "set_driving_cell" $$file > $(@D)/$$(basename $$file); done
+	cp $< $@
 
-$(HANDOFF)/$(TOP)_%.lib: $(FINAL) $(BUILD)/final/%.spef $(HANDOFF)/constraints/func_hi.sdc flow/handoff.tcl
-	IN_DB=$(FINAL) FLOW_SDC=$(HANDOFF)/constraints/func_hi.sdc OUT=$(@D) CORNER=$* VIEWS=$(if $(filter tt_%,$*),1,0) \
-	  CELL_LIB=$(call corner_lib,$*) SPEF=$(BUILD)/final/$*.spef \
-	  $(PNR_RUN) $(@D)/handoff_$*.log flow/handoff.tcl > /dev/null
-	cp $(BUILD)/final/$*.spef $(@D)/$(TOP)_$*.spef
-
-$(HANDOFF)/$(TOP)_%.sdc: $(FINAL) constraints/%.sdc
+$(HANDOFF)/$(TOP).def: $(FINAL_DEF)
 	mkdir -p $(@D)
-	IN_DB=$(FINAL) FLOW_SDC=constraints/$*.sdc OUT=$(@D) MODE=$* \
-	  $(PNR_REPORT) $(@D)/sdc_$*.log flow/write_sdc.tcl > /dev/null
+	cp $< $@
 
 $(HANDOFF)/$(TOP).gds: $(GDS)
 	mkdir -p $(@D)
 	cp $< $@
+
+$(HANDOFF)/$(TOP)_%.spef: $(BUILD)/final/%.spef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(FINAL) flow/abstract.tcl
+	mkdir -p $(@D)
+	IN_DB=$(FINAL) OUT=$(@D) $(PNR_REPORT) $(@D)/abstract.log flow/abstract.tcl > /dev/null
+
+# constraints that stand alone
+# The timer writes each mode out as it read it, so that no installed helper is sourced. Each port budget then
+# counts from one reference register, chosen at the slow corner as the flow's own slow-corner report chooses it.
+$(HANDOFF)/$(TOP)_%.sdc: $(FINAL) constraints/%.sdc $(SDC_FILES) flow/write_sdc.tcl
+	mkdir -p $(@D)
+	IN_DB=$(FINAL) FLOW_SDC=constraints/$*.sdc OUT=$(@D) MODE=$* CELL_LIB=$(call corner_lib,$(firstword $(CORNERS))) \
+	  $(PNR_REPORT) $(@D)/sdc_$*.log flow/write_sdc.tcl > /dev/null
+
+# timing views, one session for each mode and corner, from the hand-off constraints without driving cells
+$(HANDOFF)/views/%.sdc: $(HANDOFF)/$(TOP)_%.sdc
+	mkdir -p $(@D)
+	grep -v "set_driving_cell" $< > $@
+
+define handoff_view
+$(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(FINAL) $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF)/views/$(1).sdc flow/handoff.tcl
+	IN_DB=$(FINAL) VIEW_SDC=$(HANDOFF)/views/$(1).sdc MODE=$(1) CORNER=$(2) VIEW=$$@ \
+	  CELL_LIB=$(call corner_lib,$(2)) SPEF=$(HANDOFF)/$(TOP)_$(2).spef \
+	  $(PNR_REPORT) $(HANDOFF)/views/$(1)_$(2).log flow/handoff.tcl > /dev/null
+endef
+$(foreach mode,$(FUNCTIONAL),$(foreach corner,$(CORNERS),$(eval $(call handoff_view,$(mode),$(corner)))))
+
+# the hand-off constraints timed on the routed layout, for comparison with the flow's own reports
+define handoff_timing
+$(HANDOFF)/timing/timing_$(1)_$(2).rpt: $(FINAL) $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF)/$(TOP)_$(1).sdc flow/timing.tcl
+	mkdir -p $$(@D)
+	IN_DB=$(FINAL) FLOW_SDC=$(HANDOFF)/$(TOP)_$(1).sdc OUT=$$(@D) MODE=$(1) CORNER=$(2) CLOCK_TREE=1 \
+	  CELL_LIB=$(call corner_lib,$(2)) SPEF=$(HANDOFF)/$(TOP)_$(2).spef \
+	  $(PNR_REPORT) $$(@D)/timing_$(1)_$(2).log flow/timing.tcl > /dev/null
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
+
+# pin order, generated from the routed DEF and the hand-off constraints
+$(HANDOFF)/pin_order.rst: $(FINAL_DEF) $(HANDOFF_SDC) scripts/pin_order.py
+	python3 scripts/pin_order.py --def $(FINAL_DEF) $(foreach mode,$(MODES),--sdc $(mode)=$(HANDOFF)/$(TOP)_$(mode).sdc) --out $@
+
+# the hand-off check, on views broken on purpose
+.PHONY: handoff-test
+handoff-test: handoff
+	python3 tests/handoff/run_broken_views.py --folder $(HANDOFF) --scratch $(HANDOFF)/broken -- $(HANDOFF_CHECK)
 
 # layout picture, drawn by OpenROAD's own viewer
 OPENROAD ?= openroad

@@ -1,21 +1,14 @@
-source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
 read_db $::env(IN_DB)
 set top $::env(DESIGN_TOP)
+set mode $::env(MODE)
 set corner $::env(CORNER)
-set out $::env(OUT)
 
-# timing view of one corner
-# One corner is loaded in each session, so that the fast view never takes the slow clock-to-output. The SDC
-# copy has no driving cells, which write_timing_model would count into every arc.
+# timing view of one mode at one corner
+# Each view is written in a session with only its own corner loaded, because with several loaded the fast view
+# takes the slow clock-to-output delays. The constraints carry no driving cells, which the model would count
+# into every arc.
 set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
+read_sdc $::env(VIEW_SDC)
 read_spef $::env(SPEF)
-write_timing_model -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
-
-# abstract and netlist, once
-if {[info exists ::env(VIEWS)] && $::env(VIEWS)} {
-    write_abstract_lef -bloat_occupied_layers $out/$top.lef
-    write_verilog $out/$top.v
-}
+write_timing_model -library_name ${top}_${mode}_$corner -cell_name $top $::env(VIEW)

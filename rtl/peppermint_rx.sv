@@ -78,10 +78,12 @@ module peppermint_rx #(
   logic [31:0] adc_count;
   logic        hb_valid;
   logic        hb_first;
+  logic        hb_high;
   logic [11:0] hb_i;
   logic [11:0] hb_q;
   logic        canc_valid;
   logic        canc_first;
+  logic        canc_high;
   logic [11:0] canc_i;
   logic [11:0] canc_q;
   logic [31:0] canc_count;
@@ -232,11 +234,13 @@ module peppermint_rx #(
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .restart   (adc_sample_valid & adc_sample_first),
+    .in_high   (adc_sample_high),
     .in_valid  (adc_sample_valid),
     .in_i      (adc_sample_i),
     .in_q      (adc_sample_q),
     .out_valid (hb_valid),
     .out_first (hb_first),
+    .out_high  (hb_high),
     .out_i     (hb_i),
     .out_q     (hb_q)
   );
@@ -247,6 +251,7 @@ module peppermint_rx #(
     .clk            (core_clk),
     .rst_n          (core_rst_n),
     .restart        (hb_valid & hb_first),
+    .in_high        (hb_high),
     .in_valid       (hb_valid),
     .in_i           (hb_i),
     .in_q           (hb_q),
@@ -263,6 +268,7 @@ module peppermint_rx #(
     .coef_rd_data   (coef_rd_data),
     .out_valid      (canc_valid),
     .out_first      (canc_first),
+    .out_high       (canc_high),
     .out_i          (canc_i),
     .out_q          (canc_q),
     .sample_count   (canc_count),
@@ -275,7 +281,7 @@ module peppermint_rx #(
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .restart   (canc_valid & canc_first),
-    .high_rate (running_rate),
+    .in_high   (canc_high),
     .in_valid  (canc_valid),
     .in_i      (canc_i),
     .in_q      (canc_q),

@@ -4,6 +4,7 @@ module rx_canceller #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
+  input  logic        in_high,
   input  logic        in_valid,
   input  logic [11:0] in_i,
   input  logic [11:0] in_q,
@@ -20,6 +21,7 @@ module rx_canceller #(
   input  logic [31:0] coef_rd_data,
   output logic        out_valid,
   output logic        out_first,
+  output logic        out_high,
   output logic [11:0] out_i,
   output logic [11:0] out_q,
   output logic [31:0] sample_count,
@@ -88,11 +90,13 @@ module rx_canceller #(
   logic signed [11:0] waiting_q;
   logic               waiting_adapt;
   logic               waiting_fresh;
+  logic               waiting_high;
   logic               current_valid;
   logic signed [11:0] current_i;
   logic signed [11:0] current_q;
   logic               current_adapt;
   logic               current_fresh;
+  logic               current_high;
 
   assign arrival_adapt = adapt_mode[1] | (adapt_mode[0] & blocker);
   assign start         = (waiting_valid | in_valid) & (~active | (phase == 3'd7));
@@ -104,11 +108,13 @@ module rx_canceller #(
       waiting_q     <= in_q;
       waiting_adapt <= arrival_adapt;
       waiting_fresh <= restart;
+      waiting_high  <= in_high;
     end
 
     if (start) begin
-      current_i <= waiting_valid ? waiting_i : in_i;
-      current_q <= waiting_valid ? waiting_q : in_q;
+      current_i    <= waiting_valid ? waiting_i : in_i;
+      current_q    <= waiting_valid ? waiting_q : in_q;
+      current_high <= waiting_valid ? waiting_high : in_high;
     end
   end
 
@@ -427,6 +433,7 @@ module rx_canceller #(
     if (!rst_n) begin
       out_valid  <= 1'b0;
       out_first  <= 1'b0;
+      out_high   <= 1'b0;
       out_i      <= '0;
       out_q      <= '0;
       error_load <= 1'b0;
@@ -434,6 +441,7 @@ module rx_canceller #(
       out_valid <= acc_done;
       out_first <= acc_done & current_fresh;
       if (acc_done) begin
+        out_high   <= current_high;
         out_i      <= saturate12(difference_re);
         out_q      <= saturate12(difference_im);
         error_load <= update_load;

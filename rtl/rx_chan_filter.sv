@@ -2,7 +2,7 @@ module rx_chan_filter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
-  input  logic        high_rate,
+  input  logic        in_high,
   input  logic        in_valid,
   input  logic [11:0] in_i,
   input  logic [11:0] in_q,
@@ -103,9 +103,9 @@ module rx_chan_filter (
   logic               done;
 
   // rate, input parity and line fill of the run
-  // The rate is taken when the first sample of a run arrives, not from the running rate, because samples of
-  // the old rate are still on their way from the canceller after the switch.
-  assign input_high  = restart ? high_rate : stream_high;
+  // The rate comes with the first sample of a run, not from the running rate, because samples of the old rate
+  // are still on their way from the canceller after a switch, and a second switch can land before they arrive.
+  assign input_high  = restart ? in_high : stream_high;
   assign odd_input   = in_valid & odd_next & ~restart;
   assign start       = in_valid & ~(input_high & odd_input);
   assign filled_next = restart ? 5'd1 : (filled == 5'd31 ? filled : filled + 5'd1);
@@ -117,7 +117,7 @@ module rx_chan_filter (
       filled      <= '0;
     end else begin
       if (restart) begin
-        stream_high <= high_rate;
+        stream_high <= in_high;
       end
 
       if (restart) begin

@@ -2,11 +2,13 @@ module rx_halfband (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        restart,
+  input  logic        in_high,
   input  logic        in_valid,
   input  logic [9:0]  in_i,
   input  logic [9:0]  in_q,
   output logic        out_valid,
   output logic        out_first,
+  output logic        out_high,
   output logic [11:0] out_i,
   output logic [11:0] out_q
 );
@@ -20,6 +22,7 @@ module rx_halfband (
   logic               odd_input;
   logic               restart_pending;
   logic               run_first;
+  logic               run_high;
   logic [7:0]         filled;
   logic [4:0]         busy;
 
@@ -65,6 +68,7 @@ module rx_halfband (
       phase           <= 1'b0;
       restart_pending <= 1'b0;
       run_first       <= 1'b0;
+      run_high        <= 1'b0;
       filled          <= '0;
     end else begin
       if (restart) begin
@@ -82,6 +86,10 @@ module rx_halfband (
       if (odd_input) begin
         filled    <= restart_pending ? 8'b1 : {filled[6:0], 1'b1};
         run_first <= restart_pending;
+      end
+
+      if (odd_input & restart_pending) begin
+        run_high <= in_high;
       end
     end
   end
@@ -147,14 +155,16 @@ module rx_halfband (
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
+      out_high  <= 1'b0;
       out_i     <= '0;
       out_q     <= '0;
     end else begin
       out_valid <= busy[4];
       out_first <= busy[4] & run_first;
       if (busy[4]) begin
-        out_i <= held_i;
-        out_q <= limited;
+        out_high <= run_high;
+        out_i    <= held_i;
+        out_q    <= limited;
       end
     end
   end

@@ -9,6 +9,7 @@ module rx_canceller_tb #(
   logic        clk;
   logic        rst_n;
   logic        restart;
+  logic        in_high;
   logic        in_valid;
   logic [11:0] in_i;
   logic [11:0] in_q;
@@ -25,6 +26,7 @@ module rx_canceller_tb #(
   logic [31:0] coef_rd_data;
   logic        out_valid;
   logic        out_first;
+  logic        out_high;
   logic [11:0] out_i;
   logic [11:0] out_q;
   logic [31:0] sample_count;
@@ -39,6 +41,7 @@ module rx_canceller_tb #(
   logic [23:0] expected    [MAX_SAMPLES];
   int          arrival     [MAX_SAMPLES];
   logic        pulse_seen  [MAX_SAMPLES];
+  logic        run_rate    [MAX_SAMPLES];
   string       cases;
   int          count;
   int          final_count;
@@ -58,6 +61,7 @@ module rx_canceller_tb #(
     .clk            (clk),
     .rst_n          (rst_n),
     .restart        (restart),
+    .in_high        (in_high),
     .in_valid       (in_valid),
     .in_i           (in_i),
     .in_q           (in_q),
@@ -74,6 +78,7 @@ module rx_canceller_tb #(
     .coef_rd_data   (coef_rd_data),
     .out_valid      (out_valid),
     .out_first      (out_first),
+    .out_high       (out_high),
     .out_i          (out_i),
     .out_q          (out_q),
     .sample_count   (sample_count),
@@ -145,14 +150,16 @@ module rx_canceller_tb #(
           if ({out_i, out_q} === expected[outputs_seen]
               && converged_flag === control[outputs_seen][25]
               && loading === control[outputs_seen][26]
-              && out_first === control[outputs_seen][27]) begin
+              && out_first === control[outputs_seen][27]
+              && out_high === run_rate[outputs_seen]) begin
             passed++;
           end else begin
             failed++;
             if (failed <= 10) begin
-              $display("sample %0d: got %h %h flag %b loading %b first %b, expected %h flag %b loading %b first %b",
-                       outputs_seen, out_i, out_q, converged_flag, loading, out_first, expected[outputs_seen],
-                       control[outputs_seen][25], control[outputs_seen][26], control[outputs_seen][27]);
+              $display("sample %0d: got %h %h flag %b loading %b first %b rate %b, expected %h flag %b loading %b first %b rate %b",
+                       outputs_seen, out_i, out_q, converged_flag, loading, out_first, out_high, expected[outputs_seen],
+                       control[outputs_seen][25], control[outputs_seen][26], control[outputs_seen][27],
+                       run_rate[outputs_seen]);
             end
           end
           latency_min = (cycle - arrival[outputs_seen] < latency_min) ? cycle - arrival[outputs_seen] : latency_min;
@@ -192,6 +199,8 @@ module rx_canceller_tb #(
       stimulus[n]   = vectors[HEADER + 3 * n + 1][23:0];
       expected[n]   = vectors[HEADER + 3 * n + 2][23:0];
       pulse_seen[n] = 1'b0;
+      // every run gets a rate of its own, which must come out with each of its samples
+      run_rate[n]   = (n > 0 && !control[n][8]) ? run_rate[n - 1] : 1'($urandom_range(1, 0));
       time_base    += int'(control[n][7:0]);
       arrival[n]    = time_base;
     end
@@ -209,6 +218,7 @@ module rx_canceller_tb #(
     running        = 1'b0;
     rst_n          = 1'b0;
     restart        = 1'b0;
+    in_high        = 1'b0;
     in_valid       = 1'b0;
     in_i           = '0;
     in_q           = '0;
@@ -229,6 +239,7 @@ module rx_canceller_tb #(
       in_q     = 'x;
       if (next < count && cycle == arrival[next]) begin
         restart  = control[next][8];
+        in_high  = run_rate[next];
         in_valid = 1'b1;
         in_i     = stimulus[next][23:12];
         in_q     = stimulus[next][11:0];

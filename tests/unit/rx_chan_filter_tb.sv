@@ -30,7 +30,7 @@ module rx_chan_filter_tb;
     .clk       (clk),
     .rst_n     (rst_n),
     .restart   (restart),
-    .high_rate (high_rate),
+    .in_high   (high_rate),
     .in_valid  (in_valid),
     .in_i      (in_i),
     .in_q      (in_q),
@@ -114,14 +114,16 @@ module rx_chan_filter_tb;
       reset_at = int'(stimulus[index][35:30]);
       gap      = int'(stimulus[index][29:24]);
 
-      // the running rate changes ahead of the restart, and a reset may fall in the gap
-      high_rate = rate;
+      // the rate is read only with a restart, so it is driven wrong at every other time; a reset may fall in
+      // the gap
+      high_rate = !rate;
       for (int cycle = 0; cycle < gap; cycle++) begin
         rst_n = !(kind == RESET_IN_GAP && (cycle == reset_at || cycle == reset_at + 1));
         idle(1);
       end
-      restart  = (kind == RESTART_WITH_INPUT);
-      rst_n    = 1'b1;
+      restart   = (kind == RESTART_WITH_INPUT);
+      high_rate = restart ? rate : !rate;
+      rst_n     = 1'b1;
       in_valid = 1'b1;
       in_i     = stimulus[index][23:12];
       in_q     = stimulus[index][11:0];

@@ -10,11 +10,13 @@ module rx_halfband_tb;
   logic        clk;
   logic        rst_n;
   logic        restart;
+  logic        in_high;
   logic        in_valid;
   logic [9:0]  in_i;
   logic [9:0]  in_q;
   logic        out_valid;
   logic        out_first;
+  logic        out_high;
   logic [11:0] out_i;
   logic [11:0] out_q;
 
@@ -25,16 +27,20 @@ module rx_halfband_tb;
   int          passed;
   int          failed;
   int          unknown_cycles;
+  logic        first_rate;
+  logic        awaiting_odd;
 
   rx_halfband dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .restart   (restart),
+    .in_high   (in_high),
     .in_valid  (in_valid),
     .in_i      (in_i),
     .in_q      (in_q),
     .out_valid (out_valid),
     .out_first (out_first),
+    .out_high  (out_high),
     .out_i     (out_i),
     .out_q     (out_q)
   );
@@ -60,6 +66,11 @@ module rx_halfband_tb;
             $display("output %0d: got %b %h %h, expected %h", outputs_seen, out_first, out_i, out_q,
                      expected[outputs_seen]);
           end
+        end
+        // the first output of a run carries the rate that came with the run's inputs
+        if (out_first === 1'b1 && out_high !== first_rate) begin
+          failed++;
+          $display("output %0d: rate %b with the first output, run rate %b", outputs_seen, out_high, first_rate);
         end
         outputs_seen++;
       end else if (out_first !== 1'b0) begin
@@ -100,6 +111,9 @@ module rx_halfband_tb;
     failed         = 0;
     unknown_cycles = 0;
     restart        = 1'b0;
+    in_high        = 1'b0;
+    first_rate     = 1'b0;
+    awaiting_odd   = 1'b0;
     in_valid       = 1'b0;
     in_i           = '0;
     in_q           = '0;
@@ -125,6 +139,16 @@ module rx_halfband_tb;
         idle(1);
       end
       restart  = (mode == RESTART_WITH_INPUT);
+      if (mode == RESET_IN_GAP) begin
+        awaiting_odd = 1'b0;
+      end
+      if (restart) begin
+        in_high      = 1'($urandom_range(1, 0));
+        awaiting_odd = 1'b1;
+      end else if (awaiting_odd) begin
+        first_rate   = in_high;
+        awaiting_odd = 1'b0;
+      end
       rst_n    = 1'b1;
       in_valid = 1'b1;
       in_i     = stimulus[index][19:10];
