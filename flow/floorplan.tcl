@@ -62,11 +62,14 @@ if {[llength $macros] != 7} {
 # outline
 set site_width [microns [[$db findMaster sky130_fd_sc_hd__fill_1] getWidth]]
 set row_height [microns [[$db findMaster sky130_fd_sc_hd__fill_1] getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
 # Macros and gaps are counted in whole sites, so that every gap keeps its full width on the site grid.
 proc sites {value site_width} {
     expr {ceil($value / $site_width - 1e-6) * $site_width}
 }
+set core_x [sites $die_margin $site_width]
+set core_y [expr {ceil($die_margin / $row_height) * $row_height}]
+set core_width [expr {$die_width - 2 * $core_x}]
+set core_height [expr {$die_height - 2 * $core_y}]
 set widest_row 0.0
 dict for {row members} $macro_rows {
     set width [expr {[sites $macro_gap $site_width] * ([llength $members] + 1)}]
@@ -77,23 +80,15 @@ dict for {row members} $macro_rows {
     }
     set widest_row [expr {max($widest_row, $width)}]
 }
-set core_width [expr {max(sqrt($core_area * $aspect_ratio), $widest_row)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
-# Where the north row sets a width that the area cannot fill at the limiting ratio, the core grows in height
-# and utilization falls below the target; the floorplan check reports it.
-if {$core_width / $core_height > $aspect_ratio_limit} {
-    set core_height [expr {ceil($core_width / $aspect_ratio_limit / $row_height) * $row_height}]
-    puts "warning: the north macro row sets the width, and the core is taller than the area needs"
+if {$widest_row > $core_width} {
+    error "the macro rows need a core $widest_row um wide, the fixed core is $core_width um"
 }
+set fill [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um (%.3f:1), utilization %.3f" \
-    $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
-    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+    $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] $fill]
 
-set core_x [sites $die_margin $site_width]
-set core_y [expr {ceil($die_margin / $row_height) * $row_height}]
 initialize_floorplan -site $site \
-    -die_area [list 0 0 [expr {$core_width + 2 * $core_x}] [expr {$core_height + 2 * $core_y}]] \
+    -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 source $::env(PLATFORM)/make_tracks.tcl
 set core [$block getCoreArea]

@@ -133,9 +133,10 @@ $(BUILD)/global/check_%.rpt: $(GLOBAL) constraints/%.sdc
 	! grep -E "$(PNR_UNMATCHED)" $(@D)/check_$*.log
 	mv $(@D)/timing_$*.rpt $@
 
-# the floorplan check must reject a macro turned by 90 degrees
+# the floorplan check must reject a macro turned by 90 degrees and a die grown by one site
 floorplan-test: $(GLOBAL)
 	python3 tests/floorplan/run_rotated_macro.py --def $(BUILD)/global/$(TOP).def -- $(FLOORPLAN_CHECK)
+	python3 tests/floorplan/run_grown_die.py --def $(BUILD)/global/$(TOP).def -- $(FLOORPLAN_CHECK)
 
 # equivalence of the CI flow's last netlist with the RTL
 equivalence: $(BUILD)/equivalence/result.txt

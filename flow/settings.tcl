@@ -1,4 +1,8 @@
 # floorplan
+# The outline was fixed at RTL freeze, when the cells filled 46% of the core at 1.42:1. The core is the die less
+# the margin, on the site and row grid.
+set die_width 2622.92
+set die_height 1849.60
 set utilization 0.46
 set aspect_ratio 1.40
 set aspect_ratio_limit 1.45

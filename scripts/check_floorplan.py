@@ -189,6 +189,11 @@ class Checker:
         return box_of(where, self.lef[master]["size"], orient)
 
     def outline(self, floorplan):
+        die_x1, die_y1, die_x2, die_y2 = self.design["die"]
+        fixed = (self.number("die_width"), self.number("die_height"))
+        if abs(die_x2 - die_x1 - fixed[0]) > 0.005 or abs(die_y2 - die_y1 - fixed[1]) > 0.005:
+            self.fault(f"outline: die {die_x2 - die_x1:.2f} x {die_y2 - die_y1:.2f} um, fixed at "
+                       f"{fixed[0]:.2f} x {fixed[1]:.2f} um")
         x1, y1, x2, y2 = self.core
         width, height = x2 - x1, y2 - y1
         ratio = width / height
