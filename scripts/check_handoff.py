@@ -21,6 +21,10 @@ NO_ARC = [
     ("apb_paddr[1]", "*", "static", "bits 1:0 of the byte address are ignored"),
 ]
 
+# the clock that the ADC ports must be timed against in each mode's views
+CORE_CLOCK = {"func_hi": "clk_hi", "func_lo": "clk_lo"}
+ADC_PORTS = "adc_*"
+
 # entries that describe the cell rather than a path between two of its ports
 NOT_DATA = {"min_pulse_width", "minimum_period", "max_clock_tree_path", "min_clock_tree_path"}
 
@@ -221,6 +225,11 @@ def check_views(folder, top, ports, view_modes, corners):
                 fail(f"{name}: written at {attributes.get('nom_voltage')} V and {attributes.get('nom_temperature')} C, "
                      f"not at {voltage:g} V and {temperature:g} C")
             related = {arc["related"] for pin in pins.values() for arc in pin["arcs"] if arc["type"] not in NOT_DATA}
+            adc_clocks = {arc["related"] for port, pin in pins.items() if fnmatch.fnmatchcase(port, ADC_PORTS)
+                          for arc in pin["arcs"] if arc["type"] not in NOT_DATA}
+            if mode in CORE_CLOCK and adc_clocks != {CORE_CLOCK[mode]}:
+                fail(f"{name}: the ADC ports are timed against {', '.join(sorted(adc_clocks)) or 'no clock'}, "
+                     f"not {CORE_CLOCK[mode]} alone")
             exempt = 0
             for port, direction in ports.items():
                 if port not in pins:

@@ -40,6 +40,12 @@ def slow_view_as_fast(folder):
     fast.write_text(slow.replace(f"{TOP}_func_hi_ss_100C_1v60", f"{TOP}_func_hi_ff_n40C_1v95"))
 
 
+def other_mode(folder):
+    low = (folder / f"{TOP}_func_lo_tt_025C_1v80.lib").read_text()
+    high = folder / f"{TOP}_func_hi_tt_025C_1v80.lib"
+    high.write_text(low.replace(f"{TOP}_func_lo_tt_025C_1v80", f"{TOP}_func_hi_tt_025C_1v80"))
+
+
 def source_helper(folder):
     path = folder / f"{TOP}_func_hi.sdc"
     path.write_text("source /opt/signoff/sdc.tcl\n" + path.read_text())
@@ -58,6 +64,7 @@ CASES = [
     ("pin on the wrong edge", move_pin_south, f"adc_valid: on the south edge in {TOP}.lef"),
     ("port missing from a timing view", remove_port, "port irq is missing"),
     ("fast view with slow delays", slow_view_as_fast, "func_hi: mean clock-to-output delay by corner out of order"),
+    ("func_hi view written in func_lo", other_mode, "the ADC ports are timed against clk_lo, not clk_hi alone"),
     ("constraints that source a helper", source_helper, "reads another file"),
     ("hand-off timing 20 ps off the flow", shift_hold, "func_lo_ss_100C_1v60: hold WNS"),
 ]
