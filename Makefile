@@ -10,8 +10,8 @@ include flow/flow.mk
 
 all: place
 
-# checks that every landing runs
-ci: lock bench flow-check floorplan-test early-check equivalence
+# checks that every landing runs, then the unit tests and the own netlist checks on the CI flow's netlist
+ci: lock bench flow-check floorplan-test early-check equivalence script-tests unit own-checks
 
 test: ci
 
@@ -29,6 +29,7 @@ early-check: early
 
 # the whole sign-off from a clean checkout, then the project's own checks
 signoff: gds
+	$(MAKE) power-sources
 	signoff run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) clock-check own-checks SIM_NETLIST=$(BUILD)/final/$(TOP).v
 
