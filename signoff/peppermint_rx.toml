@@ -2,10 +2,14 @@ include = ["signoff/peppermint_rx.limits.toml", "signoff/peppermint_rx.sources.t
 design = "design.json"
 patience = 4
 
+# another build folder: signoff run ... -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/peppermint_rx.v"
-def = "build/final/peppermint_rx.def"
-gds = "build/final/peppermint_rx.gds"
+synth = "$build/synth/peppermint_rx.v"
+def = "$build/final/peppermint_rx.def"
+gds = "$build/final/peppermint_rx.gds"
 
 [[mode]]
 name = "func_hi"
