@@ -2,72 +2,69 @@
 Integration notes
 =================
 
-``peppermint_rx`` is delivered as one hard block for the chip top. This page gives what the top needs to place,
-connect and time it. Ports and registers are in *Peppermint-RX interface*.
+``peppermint_rx`` is delivered to the chip top as one flat hard block on sky130hd, with its seven SRAM macros
+inside. This page gives what the top needs to place, supply, clock, reset, connect and time it. The ports and
+registers are specified in *Peppermint-RX interface*, and the design in *Peppermint-RX design*. The block is not
+signed off yet, for the reason given in *Peppermint-RX*, section Status.
 
-Views
-=====
+Outline and pins
+================
 
-``make handoff`` writes the views into ``build/handoff/`` from the routed database.
+The die is 2,622.92 um wide and 1,849.60 um tall, with its origin at the lower left corner. The outline was fixed
+at RTL freeze and does not move with later changes. The core is 2,602.7 um by 1,827.8 um inside a 10 um margin.
 
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - File
-   * - layout
-     - ``peppermint_rx.gds``
-   * - abstract
-     - ``peppermint_rx.lef``
-   * - timing, one file per corner
-     - ``peppermint_rx_ss_100C_1v60.lib``, ``peppermint_rx_tt_025C_1v80.lib``, ``peppermint_rx_ff_n40C_1v95.lib``
-   * - netlist
-     - ``peppermint_rx.v``
-   * - parasitics, one file per corner
-     - ``peppermint_rx_<corner>.spef``
-   * - constraints, one file per mode
-     - ``func_hi.sdc``, ``func_lo.sdc``, ``scan_shift.sdc``
-
-The timing views are written one corner per session, so that the fast view keeps the fast clock-to-output delays.
-
-Placement and pins
-==================
-
-The block is a rectangle of 2,622.9 um by 1,849.6 um. Pins sit on met2 (north and south edges) and met3 (west and
-east edges).
+Every signal pin sits on the edge that *Peppermint-RX interface* gives for its port. The position, layer and
+mode budgets of each pin are listed in *Peppermint-RX pin order*, which ``make handoff`` generates from the routed
+layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
-     - Pins
+     - Layer
+     - Pin centres (um)
+     - Ports
    * - north
-     - ``clk_hi``, ``clk_lo``, ``adc_clk``, ``adc_rate``, ``adc_i``, ``adc_q``, ``adc_valid``, in the gap between the
-       energy memory and the first ring bank
+     - met2
+     - x = 577.53 to 599.61
+     - ``clk_hi``, ``clk_lo``, ``adc_clk``, ``adc_rate``, ``adc_i[9:0]``, ``adc_q[9:0]``, ``adc_valid`` (25 pins),
+       in the gap between ``u_energy_ram`` and ``u_ring0``
    * - south
-     - ``clk_sys``, ``clk_scan``, ``rst_core_n``, ``rst_sys_n``, ``apb_*``, ``irq``, ``test_mode``, ``scan_*``
+     - met2
+     - x = 1,304.33 to 1,390.81, with ``apb_paddr[1:0]`` at 1,837.93 and 1,838.85 and ``scan_in[7:0]`` at
+       1,852.65 to 1,859.09
+     - ``clk_sys``, ``clk_scan``, ``rst_core_n``, ``rst_sys_n``, the APB ports, ``irq``, ``test_mode``,
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (104 pins)
    * - west
-     - ``dma_in_data``, ``dma_in_ctrl``
+     - met3
+     - y = 789.14 to 952.34
+     - ``dma_in_data[63:0]``, ``dma_in_ctrl[7:0]`` (72 pins)
    * - east
-     - ``dma_out_data``, ``dma_out_ctrl``
+     - met3
+     - y = 789.14 to 950.98
+     - ``dma_out_data[63:0]``, ``dma_out_ctrl[7:0]`` (72 pins)
 
-The DMA bus enters on the west edge and leaves on the east edge, so the top routes the sensor hub's bus straight
-through the block. The block's two flop stages are the top-level pipeline's two ``clk_sys`` stages.
+Signals inside the block are routed on met1 to met4, with clock nets on met3 and met4. The power grid uses met1
+rails, met4 straps and met5 straps. The abstract obstructs li1 and met1 to met5 over the whole outline, so the top
+routes nothing across the block. The sensor hub's DMA bus therefore goes through the block's own pass-through,
+which enters on the west edge and leaves on the east edge at the same height.
 
 Power
 =====
 
-The block has one supply pair, ``VDD`` and ``VSS``, which feeds the cells' ``VPWR`` and ``VGND`` and the macros'
-``vccd1`` and ``vssd1``. The top supply layer is met5, with horizontal straps 1.6 um wide that run from the west
-edge to the east edge, 67 for each net at a pitch of 27.2 um. The top must join every strap at both edges.
+The block has one supply pair, ``VDD`` and ``VSS``, which feeds the cells' ``VPWR``, ``VPB``, ``VGND`` and ``VNB``
+and the macros' ``vccd1`` and ``vssd1``. The top supply layer is met5, with horizontal straps 1.6 um wide that run
+from the west edge to the east edge, 67 for each net at a pitch of 27.2 um. The ``VDD`` straps lie between
+y = 38.08 um and 1,833.28 um and the ``VSS`` straps between y = 24.48 um and 1,819.68 um, at their centres. The
+chip grid must join every strap at both ends, on the west and the east edge.
 
 Static IR drop was analysed with each net held at its supply at both ends of every strap, 134 feed points per
 net on the straps' centre lines at the two edges, and nowhere else. At the workload's 108.9 mW at tt_025C_1v80,
 with 3 mW added to each SRAM macro, run signoff-ir-1 on layout route-12 gave a worst drop of 5.61 mV (0.31%) on
 ``VDD`` and 5.53 mV (0.31%) on ``VSS``, both near x = 1,026 um, y = 1,146 um. The block therefore uses about a
-tenth of its 3% per rail. The figures are estimates, because the SRAM power comes from their typical Liberty and
-the added 3 mW. The limit of 3% is the block's own share, and the drop in the top's grid and package comes on top
-of it.
+tenth of its 3% per rail (10.4%). The figures are estimates, because the SRAM power comes from their typical
+Liberty and the added 3 mW. The limit of 3% is the block's own share, and the drop in the top's grid and package
+comes on top of it. The run is described in *Static IR drop at the strap end feeds*.
 
 Clocks
 ======
@@ -77,33 +74,315 @@ Clocks
 
    * - Port
      - Period
-     - Notes
+     - Source
+     - Use
    * - ``clk_hi``
      - 12.5 ns
-     - radio PLL, may stop in either state; firmware stops it only after ``STATUS.LO`` is 1
+     - radio PLL
+     - core clock in high-rate mode
    * - ``clk_lo``
      - 31.25 ns
-     - crystal, must run whenever ``rst_core_n`` is released
+     - crystal, asynchronous to ``clk_hi``
+     - core clock in low-rate mode, and after every core reset
    * - ``clk_sys``
      - 20.833 ns
-     - asynchronous to both
+     - system fabric, asynchronous to both
+     - APB, register file, pass-through
    * - ``clk_scan``
      - 40 ns
-     - test only
+     - test pin
+     - scan shift only
 
-The ADC must launch its samples from ``adc_clk`` and meet 45% of the core period at the block's port registers,
-counted from the mean clock arrival at those registers. It sends one strobe every 5 ``adc_clk`` cycles while
-``adc_rate`` is 1 and every 4 while it is 0.
+The constraints take 3% of each period as setup uncertainty and 50 ps for hold. The core clock is built next to
+the north clock pins by a glitch-free mux on ``clk_hi`` and ``clk_lo``, followed by a test mux for ``clk_scan``.
+A second test mux does the same for ``clk_sys``. The flops of the glitch-free mux are clocked at the pins, ahead
+of either tree.
+
+The trees were measured by ``make clock-check`` on route-12, as recorded in *Clock tree and its delay*:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Latest register after the pin
+     - Skew at ss_100C_1v60
+   * - core
+     - 3.357 ns from ``clk_hi`` and 3.337 ns from ``clk_lo`` at ss_100C_1v60, 1.86 ns at tt_025C_1v80, 1.26 ns at
+       ff_n40C_1v95
+     - 0.567 ns
+   * - ``clk_sys``
+     - 2.566 ns at ss_100C_1v60
+     - 0.388 ns
+
+Starting and stopping the core clocks
+-------------------------------------
+
+After ``rst_core_n`` is released the core runs on ``clk_lo``, so ``clk_lo`` must be running at that time. The core
+clock starts within 4 ``clk_lo`` periods (125 ns) of the release and the core logic leaves reset 2 core cycles
+later. The rate-switch test measured a restart of 81.1 ns (*Rate-switch test*).
+
+Firmware moves the core between the two clocks by writing ``RATE_SEL``. The write holds ``apb_pready`` low until
+``STATUS`` shows the selected clock running. The core clock, and with it ``adc_clk``, then stops low from the last
+rising edge of the old clock until the new side is enabled, for at most 4 periods of the old clock and 4 of the
+new (175 ns). No high or low phase is shorter than 6.25 ns. Each side of the mux turns its enable off on its own
+clock, so the old clock must keep running until the switch has completed. Firmware stops the PLL only after
+``STATUS.LO`` is 1.
+
+If the selected clock does not start within 256 ``clk_sys`` cycles (5.33 us), the ``RATE_SEL`` write ends with
+``PSLVERR`` and sets ``IRQ_STATUS.TIMEOUT``. ``SEL`` keeps the written value, and the switch completes when that
+clock starts. A core register write made during a switch waits and is not lost.
+
+If ``clk_hi`` stops while it drives the core, high or low, the core clock stays stopped until ``clk_hi`` runs
+again or ``rst_core_n`` is asserted. The core reset clears the mux's enable flops asynchronously, so a clock
+stopped high cannot hold the core clock, and the core restarts on ``clk_lo``. The rate-switch test stops ``clk_hi``
+high, pulses both resets at their minimum length and sees the core restart and stay on ``clk_lo``.
 
 Resets
 ======
 
-Both resets are active low and may be asserted at any time. ``rst_core_n`` must stay low for at least 62.5 ns and
-``rst_sys_n`` for at least 41.7 ns. Each may be used alone. Neither reset clears the DMA pass-through.
+Both resets are active low, may be asserted at any time, and are released through a two-flop synchronizer on
+every clock that they feed. Each may be used alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Minimum low time
+     - Alone, it clears
+     - Alone, it keeps
+   * - ``rst_core_n``
+     - 62.5 ns (two ``clk_lo`` periods)
+     - the core domain, the clock mux, ``RATE_SEL``, both frame pointers (every stored frame is dropped), the
+       ``clk_sys`` side of the core handshakes
+     - ``IRQ_STATUS``, ``IRQ_ENABLE``, the memory contents, the pass-through
+   * - ``rst_sys_n``
+     - 41.7 ns (two ``clk_sys`` periods)
+     - the APB slave, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq``, the request of a core access in flight
+     - ``RATE_SEL``, the frame pointers, the core domain and its reception, the pass-through
+
+While the ``clk_sys`` domain is in reset ``apb_pready`` stays low, and an access in the first cycle after the
+release is served. While the core is in reset a core register access ends at once with ``PSLVERR`` and reads 0,
+while the memory windows are still served. In test mode the synchronizers are bypassed and both reset ports reach
+the flops directly.
+
+The constraints bound each reset from its port to every clock that it reaches at that clock's period, without a
+hold check. *Peppermint-RX pin order* marks both resets as asynchronous.
+
+ADC interface
+=============
+
+``adc_clk`` is the core clock, buffered to the north edge. The ADC must launch ``adc_i``, ``adc_q`` and
+``adc_valid`` on the rising edge of ``adc_clk``, and the block captures them on the rising edge of the core clock.
+The ADC sends one strobe every 5 ``adc_clk`` cycles while ``adc_rate`` is 1 and every 4 while it is 0, each one
+core cycle wide. It samples ``adc_rate`` on the rising edge of ``adc_clk``. ``adc_rate`` changes only on the first
+edge after a rate switch, and the ADC sends nothing while ``adc_clk`` is stopped.
+
+The ADC inputs must arrive within 45% of the core period, and the wire to the ADC and its setup time on
+``adc_rate`` may take 40% of it. Both are counted from the mean clock arrival at the block's port registers, whose
+skew was 0.134 ns in signoff-full-6. The constraints make ``adc_clk`` a generated clock on its port in every mode.
+
+System ports
+============
+
+The pass-through has two ``clk_sys`` flop stages, which are the two stages that the top-level pipeline plan puts on
+the sensor hub's bus. Both stand near the centre of the band between the macro rows. ``dma_out_data`` and
+``dma_out_ctrl`` equal ``dma_in_data`` and ``dma_in_ctrl`` two ``clk_sys`` rising edges earlier. Neither stage has
+a reset, so the bus keeps forwarding through both resets, and its outputs are unknown after power-up until two
+``clk_sys`` edges have passed.
+
+The APB3 slave runs on ``clk_sys`` and has variable wait states. ``irq`` is a level, registered on ``clk_sys``,
+and takes the budget of the APB read data. ``apb_paddr[1:0]`` are ignored.
+
+Port budgets
+============
+
+Every budget below is the external delay that the constraints set with ``-max``, counted from the mean clock
+arrival at the port registers. Every minimum external delay is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``adc_i``, ``adc_q``, ``adc_valid``
+     - core
+     - 45% of the period (5.625 ns at 80 MHz, 14.0625 ns at 32 MHz)
+     -
+   * - ``adc_rate``
+     - core
+     -
+     - 40% of the period (5 ns at 80 MHz, 12.5 ns at 32 MHz)
+   * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``
+     - ``clk_sys``
+     - 10.4 ns
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``irq``
+     - ``clk_sys``
+     -
+     - 9.4 ns
+   * - ``dma_in_data``, ``dma_in_ctrl``
+     - ``clk_sys``
+     - 11.5 ns
+     -
+   * - ``dma_out_data``, ``dma_out_ctrl``
+     - ``clk_sys``
+     -
+     - 8.3 ns
+   * - ``scan_en``, ``scan_in[6:0]`` in the functional modes
+     - core
+     - 4 ns
+     -
+   * - ``scan_in[7]`` in the functional modes
+     - ``clk_sys``
+     - 4 ns
+     -
+   * - every data port in scan shift
+     - ``clk_scan`` at the test mux of its tree
+     - 12 ns
+     - 12 ns
 
 Test
 ====
 
-``test_mode`` selects ``clk_scan`` on both clock trees and makes both resets direct. Eight scan chains run from
-``scan_in[k]`` to ``scan_out[k]``, chains 0 to 6 on the core tree and chain 7 on the ``clk_sys`` tree. The flops of
-the glitch-free clock mux are not on a chain.
+``test_mode`` is static. When it is high, both test muxes select ``clk_scan`` and the reset synchronizers are
+bypassed. ``scan_en`` selects the shift path of every scan flop and holds the clock gates open. In the functional
+modes the chip's test controller holds ``scan_en`` and ``scan_in`` static, and they are still timed at 4 ns so that
+the shift paths keep their hold repair. ``scan_out`` is driven low outside test mode.
+
+Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` at 25 MHz. Chains 0 to 6 are on the core tree and chain 7
+is on the ``clk_sys`` tree, so no chain crosses between the trees. The flops of the glitch-free clock mux are on no
+chain. The chains are stitched by location, so the split between chains 0 to 6 can move by one flop when the
+layout is built again. ``scripts/scan_shift.py`` traced and shifted every chain of the hand-off netlist of
+route-12 and passed, with 7,749 of 7,749 scan flops on chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Tree
+     - Flops per chain
+   * - 0, 2, 4
+     - core
+     - 1,056
+   * - 1, 3, 5, 6
+     - core
+     - 1,057
+   * - 7
+     - ``clk_sys``
+     - 353
+
+The tester drives every input and strobes every output 12 ns after the scan clock. Only scan shift is timed
+(``scan_en`` held at 1), so scan capture has no constraints.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views into ``build/handoff/`` from the routed database. Corners are ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``peppermint_rx.odb``
+     - routed database, a copy of the final one
+   * - ``peppermint_rx.def``
+     - routed DEF, a copy of the final one
+   * - ``peppermint_rx.gds``
+     - layout with the kit's cells and the SRAM layouts merged, a copy of the final one
+   * - ``peppermint_rx.lef``
+     - abstract
+   * - ``peppermint_rx.v``
+     - flat netlist of the routed block
+   * - ``peppermint_rx_ss_100C_1v60.spef``, ``peppermint_rx_tt_025C_1v80.spef``, ``peppermint_rx_ff_n40C_1v95.spef``
+     - parasitics of one corner, from the flow's extraction
+   * - ``peppermint_rx_func_hi.sdc``, ``peppermint_rx_func_lo.sdc``, ``peppermint_rx_scan_shift.sdc``
+     - constraints of one mode, standing alone
+   * - ``peppermint_rx_func_hi_ss_100C_1v60.lib`` and the five others of
+       ``peppermint_rx_{func_hi,func_lo}_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib``
+     - timing view of one mode at one corner
+   * - ``pin_order.rst``
+     - the pin order, which must equal *Peppermint-RX pin order*
+
+Layout, abstract and netlist
+----------------------------
+
+The database has schema revision 0.139, which OpenROAD 26Q2 (schema 0.129) refuses to read, so a top flow on
+OpenROAD reads the DEF. The GDS also carries every pin shape of the top cell on the metal's drawing datatype, so
+that wires of the top meet them. The abstract has the pin shapes of the signal ports and the met5 straps of ``VDD``
+and ``VSS`` as pins, and obstructs li1 and met1 to met5 over the whole outline. Whether a top-level router reaches
+every pin through that obstruction was not tried.
+
+The netlist holds the fill and tap cells without supply ports. No netlist with supply connections is delivered, so
+there is none for a top-level LVS.
+
+Timing views
+------------
+
+Each Liberty view is a library named like its file, such as ``peppermint_rx_func_hi_ss_100C_1v60``, with one
+cell, ``peppermint_rx``. Each was written in a session of its own with only its corner loaded, from the mode's
+hand-off constraints without the driving cells and with the corner's SPEF. The views differ from the block's own
+constraints as follows:
+
+- The ``func_hi`` views hold ``test_mode`` at 0 and the clock mux on ``clk_hi``, and time the ADC ports against
+  ``clk_hi``. The ``func_lo`` views do the same with ``clk_lo``. There is no view of scan shift.
+- ``clk_scan``, ``test_mode``, ``scan_out[7:0]`` and ``apb_paddr[1:0]`` have no data arcs.
+- ``clk_hi``, ``clk_lo`` and ``clk_sys`` carry only pulse-width, minimum-period and clock-tree delay entries, and
+  serve as the related pins of the other ports' arcs. ``adc_clk`` has a combinational arc from the core clock.
+- The model writer leaves out exceptions given with ``-to``. The maximum-delay bounds on the clock crossings and on
+  the resets are therefore missing, and the views may be tighter than the block's constraints on those paths.
+- The resets have setup-type arcs only, with no hold or removal arcs.
+- No driving cell is counted into the arcs. The top's own drivers apply.
+- The 5% on-chip variation derate is inside the setup and hold check arcs, not in the delay arcs.
+
+Constraints
+-----------
+
+The timer wrote each mode's constraints back out after reading them on the routed database, so the files source
+nothing. They hold the clocks, case analysis, derates, driving cells, loads and exceptions of the mode. Each port
+budget refers to the clock pin of one reference register, the port register whose arrival lies nearest the mean,
+chosen at the slow corner. The flow's own constraints choose that register again at every corner, and at the typical
+and fast corners the two registers' arrivals were seen up to 32 ps apart. Because they name internal pins and
+instances, the files fit only the block's own flat netlist (``peppermint_rx.v``). The sources in ``constraints/``
+read a helper of the sign-off command and serve the block's own flow.
+
+Checks on the views
+-------------------
+
+``make handoff`` compares ``pin_order.rst`` with *Peppermint-RX pin order* and runs ``scripts/check_handoff.py``,
+which reads the views back and fails on any of these:
+
+- a netlist port without a pin in the abstract on the edge that *Peppermint-RX interface* gives, or an abstract
+  without a power or a ground pin,
+- a Liberty view with another library name, voltage or temperature than its corner's, a missing port, a port
+  without arcs that has no listed reason, ADC ports timed against another clock than the mode's core clock, or
+  mean clock-to-output delays that do not rise from ff to tt to ss,
+- constraints that read another file or define no clock,
+- constraints that, timed again on the routed layout, give a setup or hold WNS more than 5 ps away from the flow's
+  own report at ss_100C_1v60, where they were written, or more than 40 ps away at tt_025C_1v80 and ff_n40C_1v95,
+  an unconstrained endpoint, or other slew, capacitance and fanout counts than the flow's.
+
+Where the sign-off report belongs to the same DEF, the re-timed WNS must also lie within 0.25 ns of it.
+``make handoff-test`` breaks the views on purpose and expects the check to fail on each.
+
+Known limits
+============
+
+- The SRAM macros have a typical Liberty view only. The constraints derate their cell delays by 10% each way
+  (0.90 early, 1.10 late) in place of the missing slow and fast corners. Every slack through a macro, the timing
+  views' arcs that pass through one, the power and the IR drop are therefore estimates.
+- The macros' Liberty sets a 0.04 ns slew limit on their address and mask pins that no cell meets. The flow reads
+  a copy without that limit and holds the whole block to 0.75 ns instead. A flat top-level timing run with the
+  kit's own macro views would report those pins.
+- The SPEF files come from the flow's extraction. Sign-off's extraction read up to a tenth more wire capacitance on
+  some nets (signoff-full-5).
+- The IR analysis holds every feed point at the ideal supply and does not cover a top that joins a strap at one
+  edge only. A script that is not kept compared the current density of the grid with the technology's limits
+  and found no segment over them, so that comparison does not run again on a new layout.
+- The rate-switch test ran on the zero-delay netlist after global placement, before the clock tree existed, with
+  no jitter on either source. The glitches and delays of the clock mux are left to timing analysis.
+- At the slow corner the core tree has 0.033 ns of skew margin and 0.14 ns of insertion margin, and the
+  ``clk_sys`` tree 0.11 ns of skew margin.
