@@ -27,7 +27,7 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # tenth more wire capacitance than the flow's.
 set slew_room [sta::max_slew_check_slack_limit]
 set load_room [sta::max_capacitance_check_slack_limit]
-set electrical [expr {min($slew_room, $load_room) < $slew_margin / 100.0}]
+set electrical [expr {$slew_room < $slew_margin / 100.0 || $load_room < $cap_margin / 100.0}]
 puts [format "eco in %s: setup WNS %.3f, hold WNS %.3f, slew %.0f%% and load %.0f%% below their limits at %s, from %s" \
     [file rootname [file tail $::env(FLOW_SDC)]] $setup $hold [expr {100 * $slew_room}] [expr {100 * $load_room}] \
     [expr {$both_corners ? "both corners" : "the fast corner"}] [file dirname $::env(FAST_SPEF)]]
@@ -52,11 +52,11 @@ if {$setup < 0 || $hold < $eco_hold_floor || $electrical} {
     }
 
     global_route -start_incremental
-    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
     buffer_bare_ports $port_buffer
-    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 
     # Cells that kept their size are locked, so that only new and resized cells move.
     set locked {}

@@ -21,12 +21,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_ports $port_buffer
 # Timing repair sizes cells down and hold repair adds weak delay cells, which can break slew limits again.
-repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt
 estimate_parasitics -global_routing

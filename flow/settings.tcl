@@ -55,6 +55,8 @@ set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # sign-off while the flow's extraction saw a third of it.
 set max_wire_length 600
 set slew_margin 20
+# Sign-off's extraction read 17% more load than the flow's on an SRAM output net, which then passed its limit.
+set cap_margin 25
 set dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
 # scan
