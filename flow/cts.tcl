@@ -54,8 +54,9 @@ clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $clock_root_buffer -m
     -clk_nets $gated_nets
 
 # sram clock pins
+set macro_leaves {}
 foreach {pin root} $macro_pins {
-    hang_macro $pin $root $clock_leaf_reach
+    lappend macro_leaves [[$pin getInst] getName]/[[$pin getMTerm] getName] [hang_macro $pin $root $clock_leaf_reach] $root
 }
 
 set_placement_padding -masters $padded_cells -left 1 -right 1
@@ -70,9 +71,25 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+
+# gated tree and sram branches balanced
+set gated_first_drives {4 8 16}
 foreach {gate root} $gates {
-    balance_gate $gate $root $clock_delay_cells
+    balance_gate $gate $root $clock_delay_cells $gated_first_drives
 }
+# A near macro's leaf copy hangs on the input net of a register leaf, so it stays at drive 8 or less, or its own
+# input would delay those registers.
+set macro_leaf_drives {2 4 8}
+set macro_trunk_drives {4 8 16}
+foreach {pin leaf root} $macro_leaves {
+    set name [$root getName]
+    if {![info exists register_mean($name)]} {
+        set register_mean($name) [mean_late_arrival [registers_below $root]]
+    }
+    balance_macro $pin $leaf $register_mean($name) $macro_leaf_drives $macro_trunk_drives
+}
+
+# repair
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
