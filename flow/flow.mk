@@ -159,12 +159,16 @@ FUNCTIONAL = func_hi func_lo
 
 # the specification's limits on the trees: clock, skew and insertion delay in ns
 CLOCK_LIMITS = clk_hi:0.6:3.5 clk_lo:0.6:3.5 clk_sys:0.5:3.0
+# clk_scan at the two test mux outputs in scan_shift, which has no limit of its own and is reported only
+CLOCK_REPORTED = scan_core scan_sys
 # the mux's own flops are clocked at the ports, ahead of either tree
-CLOCK_REPORT = python3 scripts/clock_report.py $(CLOCK_LIMITS:%=--clock %) --exclude 'u_clock_ctrl.u_core_mux.*'
+CLOCK_REPORT = python3 scripts/clock_report.py $(CLOCK_LIMITS:%=--clock %) $(CLOCK_REPORTED:%=--report %) \
+  --exclude 'u_clock_ctrl.u_core_mux.*'
 
-# clock tree, then repair at both corners
-cts: $(CLOCKED) $(MODES:%=$(BUILD)/clock/timing_%.rpt)
-	$(CLOCK_REPORT) $(FUNCTIONAL:%=$(BUILD)/clock/latency_%.tsv)
+# clock tree, then repair at both corners; the tree is judged in every mode at the slow and fast corners
+CLOCK_FAST = $(MODES:%=$(BUILD)/clock/timing_%_ff_n40C_1v95.rpt)
+cts: $(CLOCKED) $(MODES:%=$(BUILD)/clock/timing_%.rpt) $(CLOCK_FAST)
+	$(CLOCK_REPORT) $(MODES:%=$(BUILD)/clock/latency_%.tsv) $(MODES:%=$(BUILD)/clock/latency_%_ff_n40C_1v95.tsv)
 
 $(CLOCKED): $(PLACED) flow/cts.tcl flow/clock_tree.tcl flow/corners.tcl flow/settings.tcl
 	mkdir -p $(@D)
@@ -174,6 +178,10 @@ $(CLOCKED): $(PLACED) flow/cts.tcl flow/clock_tree.tcl flow/corners.tcl flow/set
 $(BUILD)/clock/timing_%.rpt: $(CLOCKED) constraints/%.sdc
 	IN_DB=$(CLOCKED) FLOW_SDC=constraints/$*.sdc OUT=$(@D) MODE=$* CLOCK_TREE=1 \
 	  $(PNR_REPORT) $(@D)/timing_$*.log flow/timing.tcl > /dev/null
+
+$(BUILD)/clock/timing_%_ff_n40C_1v95.rpt: $(CLOCKED) constraints/%.sdc
+	IN_DB=$(CLOCKED) FLOW_SDC=constraints/$*.sdc OUT=$(@D) MODE=$* CORNER=ff_n40C_1v95 CLOCK_TREE=1 CELL_LIB=$(FAST_LIB) \
+	  $(PNR_REPORT) $(@D)/timing_$*_ff_n40C_1v95.log flow/timing.tcl > /dev/null
 
 # global and detailed route
 route: $(ROUTED)
@@ -224,8 +232,8 @@ timing-final: $(foreach mode,$(MODES),$(CORNERS:%=$(BUILD)/final/timing_$(mode)_
 	grep -H "^design" $^
 	! grep -E "^design .*(WNS -|violations [1-9])" $^
 
-clock-check: $(foreach mode,$(FUNCTIONAL),$(CORNERS:%=$(BUILD)/final/timing_$(mode)_%.rpt))
-	$(CLOCK_REPORT) $(foreach mode,$(FUNCTIONAL),$(CORNERS:%=$(BUILD)/final/latency_$(mode)_%.tsv))
+clock-check: $(foreach mode,$(MODES),$(CORNERS:%=$(BUILD)/final/timing_$(mode)_%.rpt))
+	$(CLOCK_REPORT) $(foreach mode,$(MODES),$(CORNERS:%=$(BUILD)/final/latency_$(mode)_%.tsv))
 
 # gds: the kit's cell layouts and the SRAM layouts merged into the final layout
 SRAM_GDS = $(SRAM_MACROS:%=$(SRAM_VIEWS)/gds/%.gds)

@@ -4,8 +4,10 @@
 Reads the latency files that flow/clock_report.tcl writes for each mode and corner (clock, sink, early and
 late arrival of the active edge at the sink, from the clock's port). Insertion delay is the latest late
 arrival at any sink of the clock. Skew is the latest late arrival less the earliest early arrival, so that
-the on-chip variation derates count against it. SRAM clock pins are sinks like the registers. Exits 1 on a
-miss and 2 when a file is missing, empty or can't be read, or a clock has no sinks in it.
+the on-chip variation derates count against it. SRAM clock pins are sinks like the registers. Clocks given
+with --report, such as the scan clocks at the test mux outputs, are printed without a limit. Exits 1 on a miss
+and 2 when a file is missing, empty or can't be read, when a named clock has sinks in no file, or when a file
+holds none of the named clocks.
 """
 import argparse
 import fnmatch
@@ -48,19 +50,24 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--clock", type=limit, action="append", required=True,
                         help="CLOCK:SKEW_NS:INSERTION_NS; each must have sinks in at least one file")
+    parser.add_argument("--report", action="append", default=[], metavar="CLOCK",
+                        help="a clock to print without a limit; it too must have sinks in at least one file")
     parser.add_argument("--exclude", action="append", default=[],
                         help="sinks to leave out, as glob patterns (registers clocked at the ports)")
     parser.add_argument("latency", nargs="+", help="latency files, named latency_MODE_CORNER.tsv")
     args = parser.parse_args()
 
+    clocks = args.clock + [(name, None, None) for name in args.report]
     misses = []
     seen = set()
-    print(f"{'file':<36} {'clock':<8} {'sinks':>6} {'earliest':>9} {'latest':>8} {'skew':>7} {'limit':>6} "
+    print(f"{'file':<36} {'clock':<9} {'sinks':>6} {'earliest':>9} {'latest':>8} {'skew':>7} {'limit':>6} "
           f"{'insertion':>10} {'limit':>6}")
     try:
         for path in args.latency:
             arrivals = read_latencies(path, args.exclude)
-            for name, skew_limit, insertion_limit in args.clock:
+            if not any(name in arrivals for name, _, _ in clocks):
+                raise Unreadable(f"{path}: none of the named clocks has sinks in it")
+            for name, skew_limit, insertion_limit in clocks:
                 if name not in arrivals:
                     continue
                 seen.add(name)
@@ -69,7 +76,11 @@ def main():
                 latest = max(sinks, key=lambda sink: sink[2])
                 skew = latest[2] - earliest[1]
                 insertion = latest[2]
-                print(f"{Path(path).name:<36} {name:<8} {len(sinks):>6} {earliest[1]:>9.3f} {latest[2]:>8.3f} "
+                if skew_limit is None:
+                    print(f"{Path(path).name:<36} {name:<9} {len(sinks):>6} {earliest[1]:>9.3f} {latest[2]:>8.3f} "
+                          f"{skew:>7.3f} {'-':>6} {insertion:>10.3f} {'-':>6}")
+                    continue
+                print(f"{Path(path).name:<36} {name:<9} {len(sinks):>6} {earliest[1]:>9.3f} {latest[2]:>8.3f} "
                       f"{skew:>7.3f} {skew_limit:>6.2f} {insertion:>10.3f} {insertion_limit:>6.2f}")
                 if skew > skew_limit:
                     misses.append(f"{Path(path).name} {name}: skew {skew:.3f} ns over {skew_limit} ns, "
@@ -77,7 +88,7 @@ def main():
                 if insertion > insertion_limit:
                     misses.append(f"{Path(path).name} {name}: insertion delay {insertion:.3f} ns over "
                                   f"{insertion_limit} ns at {latest[0]}")
-        for name, _, _ in args.clock:
+        for name, _, _ in clocks:
             if name not in seen:
                 raise Unreadable(f"clock {name} has no sinks in any latency file")
     except (OSError, Unreadable) as error:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Runs the clock tree report on a table that meets the limits and on one with a late SRAM clock pin."""
+"""Runs the clock tree report on tables that meet the limits, on one with a late SRAM clock pin, and on scan
+shift tables whose clocks are reported without a limit."""
 import subprocess
 import sys
 from pathlib import Path
@@ -10,8 +11,9 @@ COMMAND = [sys.executable, str(ROOT / "scripts" / "clock_report.py"), "--clock",
            "--clock", "clk_sys:0.5:3.0", "--exclude", "u_clock_ctrl.u_core_mux.*"]
 
 
-def run(case):
-    result = subprocess.run(COMMAND + [str(CASES / case)], capture_output=True, text=True)
+def run(*cases, reported=()):
+    options = [option for name in reported for option in ("--report", name)]
+    result = subprocess.run(COMMAND + options + [str(CASES / case) for case in cases], capture_output=True, text=True)
     return result.returncode, result.stdout + result.stderr
 
 
@@ -22,6 +24,15 @@ def main():
     status, output = run("late_sram.tsv")
     outcomes.append(("a late SRAM clock pin fails on insertion delay and skew",
                      status == 1 and "insertion delay 3.610" in output and "to u_ring0.u_macro/clk0" in output))
+    status, output = run("met.tsv", "scan_shift.tsv", reported=("scan_core", "scan_sys"))
+    outcomes.append(("scan clocks are reported without a limit",
+                     status == 0 and "scan_core" in output and "5.780" in output and "scan_sys" in output))
+    status, output = run("met.tsv", reported=("scan_core",))
+    outcomes.append(("a reported clock with no sinks stops the report",
+                     status == 2 and "clock scan_core has no sinks" in output))
+    status, output = run("met.tsv", "scan_shift.tsv")
+    outcomes.append(("a file with none of the named clocks stops the report",
+                     status == 2 and "none of the named clocks" in output))
     for name, passed in outcomes:
         print(f"{'PASS' if passed else 'FAIL'} {name}")
     passed = sum(1 for _, ok in outcomes if ok)
