@@ -149,6 +149,7 @@ class Context:
         self.clear_history()
         self.state = IDLE
         self.frame = None
+        self.decided = False
 
     def clear_history(self):
         self.points = {}
@@ -178,6 +179,7 @@ class Context:
         despreader = self.despreader
         registers = despreader.registers
         ring = despreader.ring
+        self.decided = False
 
         # soft chip
         s_re, s_im = ring.sample(n)
@@ -221,6 +223,7 @@ class Context:
         if n != self.symbol_end:
             return
 
+        self.decided = True
         values = [self.correlate(n, s) for s in range(16)]
         symbol = max(range(16), key=lambda s: (values[s], -s))
         self.symbol_end += 64
@@ -309,6 +312,7 @@ class Despreader:
         self.channel_start = 0
         self.frames = []
         self.live_chips = []
+        self.passes = []
 
     def set_rate(self, high_rate):
         self.research_rate = 19 if high_rate else 7
@@ -328,6 +332,8 @@ class Despreader:
             self.store.drop_count = min(self.store.drop_count + 1, 0xFFFF)
         self.last_frame_end = frame.end
         self.frames.append(frame)
+        if frame.research and self.passes:
+            self.passes[-1]["frames"].append((len(self.passes[-1]["samples"]), frame))
 
     def start_research(self):
         ring = self.ring
@@ -339,6 +345,8 @@ class Despreader:
         self.research_next = start
         self.research_running = True
         self.takeover = False
+        self.passes.append({"write_count": ring.write_count, "floor": max(self.last_frame_end + 1, self.channel_start),
+                            "samples": [], "frames": []})
 
     def stop_research(self):
         self.research_running = False
@@ -356,6 +364,7 @@ class Despreader:
 
         if self.takeover:
             self.searcher.process(position)
+            self.passes[-1]["samples"].append((position, self.searcher.decided, True))
             self.research_next = position + 1
             self.live_next = position + 1
             if self.searcher.state == IDLE:
@@ -374,6 +383,7 @@ class Despreader:
                     if not steps:
                         break
                     self.searcher.process(self.research_next)
+                    self.passes[-1]["samples"].append((self.research_next, self.searcher.decided, False))
                     self.research_next += 1
                     steps -= 1
                     continue
