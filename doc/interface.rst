@@ -559,6 +559,10 @@ A frame is published when its last byte is written, which increments ``WR_COUNT`
 slot. Firmware reads the head slot's descriptor and bytes, then writes ``FRAME_POP``. ``irq`` is high while any bit
 of ``IRQ_STATUS & IRQ_ENABLE`` is set, registered on ``clk_sys``.
 
+The core cycle in which a frame is published and the cycle of a convergence signal are given in *Peppermint-RX
+design* (Re-search). When ``irq`` was low and the bit is enabled, ``irq`` rises more than 2 and at most 3 ``clk_sys``
+periods after the core edge of a publication, and more than 3 and at most 4 after that of a convergence signal.
+
 Resets
 ======
 

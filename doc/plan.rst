@@ -340,6 +340,40 @@ stored once and marked as such.
 
 A channel change (a write that changes ``CTRL.CHANNEL``) abandons any frame in progress in either context.
 
+The progress of both contexts is fixed to the core cycle, and so is the cycle in which a frame is published. Cycles
+are counted here from the edge that captures ADC sample 0 of a stream whose strobes follow each other at the rate's
+spacing, without a gap or a rate change.
+
+.. list-table:: Cycle of each event
+   :header-rows: 1
+
+   * - Event
+     - High rate
+     - Low rate
+   * - ring sample ``p`` written
+     - ``5 * (4p + 3) + 28``
+     - ``4 * (2p + 1) + 30``
+   * - convergence signal of canceller sample ``c``
+     - ``5 * (2c + 1) + 20``
+     - ``4 * (2c + 1) + 20``
+
+The live context issues ring sample ``n`` in the cycle in which sample ``n + 16`` is written. A re-search that a
+convergence signal requests starts in the next cycle if the live context is idle, the previous re-search has left
+the pipeline and no energy record read is outstanding. Its first sample follows from the write count in that cycle,
+a sample written in the same cycle included. Its history is cleared first, so it issues its first sample 61 cycles
+after it starts, and from then on one sample in every cycle except:
+
+* a cycle in which a ring sample is written, which belongs to the live context,
+* the 3 cycles after the last sample of each symbol while the context is locked,
+* a cycle that does not come after the live context's issue of the same sample, and
+* a cycle in which the energy record of the sample's slot has not arrived.
+
+The last case arises when a live record read or a record write holds the energy port as the re-search enters a new
+slot. These waits are left out of the figures that verification compares, and a re-search frame may be published
+up to 4 cycles later than the other rules give. After a takeover the re-search issues in the live context's cycles.
+In either context a symbol is decided 12 cycles after its last sample is issued, and a frame is published, with its
+write pointer advanced, 13 cycles after its last sample is issued.
+
 Frames
 ------
 
