@@ -82,6 +82,7 @@
       "+test=registers",
       "+test=resets",
       "+test=switch",
+      "+test=switch_frames",
       "+test=research",
       "+test=overflow",
       "+test=burst",

@@ -44,6 +44,8 @@ class Chain:
         self.flag_changes = []
         self.blocker = 0
         self.high_rate = high_rate
+        self.run_high_rate = high_rate
+        self.restart_pending = False
         self.taps = taps
         conv = self.settings.conv
         self.coefficient_memory = [(0, 0)] * 256
@@ -68,7 +70,7 @@ class Chain:
         return self.despreader.frames
 
     def update_monitor(self):
-        running = self.high_rate and self.settings.rx_enable and self.settings.monitor_enable
+        running = self.run_high_rate and self.settings.rx_enable and self.settings.monitor_enable
         if running and not self.monitor_running:
             self.monitor.start()
             self.ring.forget_records()
@@ -98,14 +100,22 @@ class Chain:
             self.cmd_load()
         self.update_monitor()
 
+    # The units restart with the next accepted sample, which carries the rate of its run. A run without
+    # samples therefore leaves no trace but the restart, and the monitor keeps running through a switch to low
+    # rate and back that no sample saw.
     def set_rate(self, high_rate):
         if high_rate == self.high_rate:
             return
         self.high_rate = high_rate
+        self.restart_pending = True
+        self.despreader.set_rate(high_rate)
+
+    def restart(self):
+        self.restart_pending = False
+        self.run_high_rate = self.high_rate
         self.halfband.clear()
         self.canceller.clear_delay_line()
-        self.channel_filter.set_rate(high_rate)
-        self.despreader.set_rate(high_rate)
+        self.channel_filter.set_rate(self.run_high_rate)
         self.cmd_load()
         self.update_monitor()
 
@@ -120,6 +130,8 @@ class Chain:
     def step(self, sample):
         if not self.settings.rx_enable:
             return
+        if self.restart_pending:
+            self.restart()
         index = self.adc_count
         self.adc_count += 1
 

@@ -18,6 +18,10 @@ NOISE_DBFS = -45.0
 CTRL = 0x00004107
 START_WORDS = [(0, 0)] * 16
 
+# switch cases: adaptation always on, no re-search, and starting words that a load visibly copies
+SWITCH_CTRL = 0x00004203
+SWITCH_WORDS = [(4096, 0), (0, -2048)] + [(0, 0)] * 14
+
 
 @dataclass
 class Frame:
@@ -35,6 +39,13 @@ class Burst:
 
 
 @dataclass
+class Run:
+    high_rate: bool
+    samples: int = None
+    back_to_back: bool = False
+
+
+@dataclass
 class Case:
     name: str
     seed: int
@@ -47,6 +58,9 @@ class Case:
     expect_research: tuple = ()
     search: int = None
     steps: list = field(default_factory=list)
+    runs: list = field(default_factory=list)
+    ctrl: int = CTRL
+    words: list = None
 
 
 CASE_LIST = [
@@ -62,6 +76,15 @@ CASE_LIST = [
          [Frame(60, -30, 6)], expect_research=(True,), search=0x006400FA),
     Case("hi_full_scale", 5505, True, 700,
          [Frame(60, -24, 6)], steps=[120, 170, 220, 270, 320, 370]),
+    Case("sw_both_ways", 6606, True, 1600,
+         [Frame(200, -20, 10), Frame(700, -20, 10, 30e3)], blocker_dbfs=-20,
+         runs=[Run(True, 8002), Run(False, 4000), Run(True)], ctrl=SWITCH_CTRL, words=SWITCH_WORDS),
+    Case("sw_back_to_back", 7707, False, 1300,
+         [Frame(300, -20, 10, -40e3)], blocker_dbfs=-20,
+         runs=[Run(False, 4000), Run(True, 2), Run(False, None, True)], ctrl=SWITCH_CTRL, words=SWITCH_WORDS),
+    Case("sw_adapt_blocker", 8808, True, 1100,
+         [Frame(510, -26, 10, 50e3)], blocker_dbfs=-20, tone=(2e6, -10),
+         runs=[Run(True, 8002), Run(False)], ctrl=0x00004103, words=SWITCH_WORDS),
 ]
 
 # A step from the negative to the positive rail overshoots the half-band's 12-bit output range, so its saturation
@@ -69,9 +92,31 @@ CASE_LIST = [
 STEP_SAMPLES = 10
 
 
+# Ring sample j of a run stands for the input at 4j - 34 (high rate) or 4j - 40 (low rate) sixteenth
+# microseconds after the run's first sample, through the half-band and channel filter delays.
+RUN_DELAY = {True: 34, False: 40}
+
+
+def split_runs(case, samples):
+    # each run resumes the timeline where the ring left it, so a frame keeps its chip timing across a switch
+    picked = []
+    switches = []
+    origin = -RUN_DELAY[case.runs[0].high_rate]
+    ring = 0
+    for run in case.runs:
+        step = 1 if run.high_rate else 2
+        position = origin + 4 * ring + RUN_DELAY[run.high_rate]
+        count = run.samples if run.samples is not None else (len(samples) - position) // step // 4 * 4
+        if picked:
+            switches.append((len(picked), run.high_rate, run.back_to_back))
+        picked += samples[position:position + count * step:step]
+        ring += count // 4 if run.high_rate else count // 2
+    return picked, switches
+
+
 def make_signal(case):
     generator = np.random.default_rng(case.seed)
-    rate = 16e6 if case.high_rate else 8e6
+    rate = 16e6 if case.high_rate or case.runs else 8e6
     per_us = int(rate / 1e6)
     total = int(case.length_us * per_us)
     x = signals.white_noise(generator, total) * signals.db_to_amplitude(NOISE_DBFS)
@@ -103,34 +148,52 @@ def make_signal(case):
         start = int(start_us * per_us)
         samples[start:start + STEP_SAMPLES] = [(-512, -512)] * STEP_SAMPLES
         samples[start + STEP_SAMPLES:start + 2 * STEP_SAMPLES] = [(511, 511)] * STEP_SAMPLES
-    return samples, payloads
+    if case.runs:
+        return (*split_runs(case, samples), payloads)
+    return samples, [], payloads
 
 
 def setup_writes(case):
-    writes = [(0x400 + 4 * k, (im & 0xFFFF) << 16 | (re & 0xFFFF)) for k, (re, im) in enumerate(START_WORDS)]
+    words = case.words or START_WORDS
+    writes = [(0x400 + 4 * k, (im & 0xFFFF) << 16 | (re & 0xFFFF)) for k, (re, im) in enumerate(words)]
     if case.high_rate:
         writes.append((0x004, 0x1))
     else:
         writes.append((0x104, 0x1))
     if case.search is not None:
         writes.append((0x108, case.search))
-    writes.append((0x100, CTRL))
+    writes.append((0x100, case.ctrl))
     return writes
 
 
-def simulate(case, samples, taps, flag_delay=3):
-    settings = Settings(ctrl=CTRL) if case.search is None else Settings(ctrl=CTRL, search=case.search)
+def simulate(case, samples, taps, flag_delay=3, switches=()):
+    settings = Settings(ctrl=case.ctrl) if case.search is None else Settings(ctrl=case.ctrl, search=case.search)
     chain = Chain(settings, high_rate=case.high_rate, taps=taps, flag_delay=flag_delay)
-    chain.write_coefficients(0, START_WORDS)
+    chain.write_coefficients(0, case.words or START_WORDS)
     chain.cmd_load()
-    for sample in samples:
+    rates = {index: high_rate for index, high_rate, _ in switches}
+    chain.written_at = []
+    for index, sample in enumerate(samples):
+        if index in rates:
+            chain.set_rate(rates[index])
         chain.step(sample)
+        chain.written_at += [index] * (chain.ring.write_count - len(chain.written_at))
     return chain
 
 
-def publish_sample(case, write_count):
+def publish_sample(case, write_count, chain):
     last = write_count - 1
+    if case.runs:
+        return chain.written_at[last]
     return 4 * last + 3 if case.high_rate else 2 * last + 1
+
+
+# convergence since the last load, which CORE_STATUS.CONVERGED shows at the end
+def last_convergence(case, chain):
+    if not case.runs:
+        return chain.convergence[0][1] if chain.convergence else -1
+    after = [adc for canceller, adc in chain.convergence if canceller >= chain.loads[-1]]
+    return after[0] if after else -1
 
 
 def header(case):
@@ -144,19 +207,27 @@ def write_frames(path, case, chain):
         for frame in chain.frames:
             data = "".join(f"{byte:02x}" for byte in frame.data)
             handle.write(f"{frame.slot} 0x{frame.descriptor():08x} {frame.length} {int(frame.research)} "
-                         f"{frame.quality} {frame.erasures} {int(frame.fcs_ok)} {publish_sample(case, frame.write_count)} "
+                         f"{frame.quality} {frame.erasures} {int(frame.fcs_ok)} "
+                         f"{publish_sample(case, frame.write_count, chain)} "
                          f"{data}\n")
 
 
 def write_case(case):
     folder = CASES / case.name
     folder.mkdir(parents=True, exist_ok=True)
-    samples, payloads = make_signal(case)
+    samples, switches, payloads = make_signal(case)
 
     with open(folder / "adc.txt", "w") as handle:
         handle.write(header(case))
         for re, im in samples:
             handle.write(f"{re} {im}\n")
+
+    if switches:
+        with open(folder / "switches.txt", "w") as handle:
+            handle.write(header(case))
+            handle.write("# switch FIRST_SAMPLE_OF_THE_NEW_RUN RATE_SEL [back-to-back]\n")
+            for index, high_rate, back_to_back in switches:
+                handle.write(f"switch {index} {int(high_rate)}{' back-to-back' if back_to_back else ''}\n")
 
     with open(folder / "setup.txt", "w") as handle:
         handle.write(header(case))
@@ -164,7 +235,7 @@ def write_case(case):
             handle.write(f"write 0x{address:03x} 0x{data:08x}\n")
 
     adaptive = case.blocker_dbfs is not None or case.tone is not None or bool(case.bursts)
-    chains = {taps: simulate(case, samples, taps) for taps in ((16, 12) if adaptive else (16,))}
+    chains = {taps: simulate(case, samples, taps, switches=switches) for taps in ((16, 12) if adaptive else (16,))}
     chain = chains[16]
     for taps, other in chains.items():
         suffix = "" if taps == 16 else f"_taps{taps}"
@@ -178,7 +249,7 @@ def write_case(case):
         for word in written:
             handle.write(f"{word} 0x{chain.ring.energy[word]:08x}\n")
 
-    convergence = chain.convergence[0][1] if chain.convergence else -1
+    convergence = last_convergence(case, chain)
     with open(folder / "counts.txt", "w") as handle:
         handle.write(header(case))
         handle.write(f"ADC_COUNT {chain.adc_count}\n")
@@ -202,8 +273,15 @@ def write_case(case):
         if [f.data for f in other.frames] != [f.data for f in chain.frames]:
             problems.append(f"TAPS {taps} decodes other bytes")
 
+    # The testbench holds the strobes around a switch, so a monitor record delivered just before it would take
+    # effect at another sample than in steady traffic.
+    for index, _, _ in switches:
+        near = [record["adc"] for record in chain.records if index - 6 <= record["adc"] < index]
+        if near:
+            problems.append(f"monitor record at ADC sample {near[0]}, just before the switch at {index}")
+
     # the same case with the blocker flag acting one schedule earlier
-    lead = simulate(case, samples, 16, flag_delay=1) if adaptive else chain
+    lead = simulate(case, samples, 16, flag_delay=1, switches=switches) if adaptive else chain
     sensitive = [(f.quality, f.erasures) for f in lead.frames] != [(f.quality, f.erasures) for f in chain.frames]
 
     return chain, problems, sensitive
