@@ -3,22 +3,41 @@ Rate-switch test
 ================
 
 The rate-switch test simulates the netlist with zero cell delay while firmware switches the core clock between
-``clk_hi`` and ``clk_lo`` under traffic. It fails on a core clock pulse shorter than 6.25 ns, on a lost ADC sample
-and on a lost register write, which are the limits of the rate-switch target.
+``clk_hi`` and ``clk_lo`` under traffic. It fails on a core clock pulse shorter than 6.25 ns, on a lost ADC sample,
+on a lost register write and on a ring value that differs from the reference model. The first three are the
+limits of the rate-switch target. The ring check catches a sample that is lost, duplicated or corrupted on its way
+through the data path.
+
+Test
+====
+
+The ADC model sends noise strobes from ``adc_clk``, spaced as ``adc_rate`` asks. Each of 100 alternating
+``RATE_SEL`` writes has a core register write (``SEARCH``, ``SEARCH2``, ``MON`` or ``CONV``) just before it and
+another just after, and both are read back. The request time moves by one ``clk_sys`` cycle stretched by up to
+4 ns and 1 to 63 idle cycles. Every eighth switch is followed by a pair of reversing ``RATE_SEL`` writes back to
+back. In four switches the new clock is held low, so the ``RATE_SEL`` write ends by the time limit, a core write
+then waits in the gap and the clock starts 60 to 160 ``clk_sys`` cycles later. Every tenth switch the ADC pauses
+for 1.5 us and ``ADC_COUNT`` and ``CANC_COUNT`` are compared with the strobes sent. The canceller must count half
+the samples of each run at one rate, rounded down. At the end the ADC stops, the pipeline drains for 2 us,
+``clk_hi`` stops while high, both resets are pulsed at their minimum length and the core must restart and stay on
+``clk_lo``.
+
+``CTRL`` is 0x00004207, so the canceller adapts on every sample and a wrong sample changes the ring values that
+follow it. The testbench writes a trace of every strobe that an ``adc_clk`` edge captures, with its I and Q values,
+of every change of the clock that drives ``adc_clk``, and of every write at the port-0 pins of the four ring
+memories. The script then feeds the reference model with the same samples and switches, each sample at the rate of
+the clock that captured it, restarts the model at the core reset, and compares every ring write in order: bank,
+address and data. The counts must match as well, so a ring write that the model does not make also fails.
 
 Run
 ===
 
-The netlist is the one written after global placement with the eight scan chains stitched
-(``build/global/peppermint_rx.v``, SHA-256 ``9c0ef1d95e6c47e9``...). It was synthesized from the RTL of commit
-2a983be, which commit 5b30535 leaves unchanged. The cells are the kit's functional models with zero delay and the
-memories are the simulation models in ``tb/models``. The run was made with
-
 .. code-block:: text
 
+   scripts/switch_test.sh --seed 1 --rtl rtl
    scripts/switch_test.sh --seed 1 build/global/peppermint_rx.v
 
-with the four-state simulator held to 4 threads. Seed 1 gives these clock phases:
+The simulator was held to 3 threads. Seed 1 gives these clock phases:
 
 .. list-table::
    :header-rows: 1
@@ -36,106 +55,137 @@ with the four-state simulator held to 4 threads. Seed 1 gives these clock phases
      - 20.833 ns
      - 15.912 ns
 
-The ADC model sends noise strobes from ``adc_clk``, spaced as ``adc_rate`` asks. Each of 100 alternating
-``RATE_SEL`` writes has a core register write (``SEARCH``, ``SEARCH2``, ``MON`` or ``CONV``) just before it and
-another just after, and both are read back. The request time moves by one ``clk_sys`` cycle stretched by up to
-4 ns and 1 to 63 idle cycles. Every eighth switch is followed by a pair of reversing ``RATE_SEL`` writes back to
-back. In four switches the new clock is held low, so the ``RATE_SEL`` write ends by the time limit, a core write
-then waits in the gap and the clock starts 60 to 160 ``clk_sys`` cycles later. Every tenth switch the ADC pauses
-for 1.5 us and ``ADC_COUNT`` and ``CANC_COUNT`` are compared with the strobes sent. The canceller must count half
-the samples of each run at one rate, rounded down. At the end ``clk_hi`` stops while high, both resets are
-pulsed at their minimum length and the core must restart and stay on ``clk_lo``.
+Three designs were run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Source
+   * - RTL
+     - ``rtl/`` at commit ca68beb, which carries the rate of a run with its tag to the channel filter
+   * - placed netlist
+     - ``build/global/peppermint_rx.v`` (SHA-256 ``08dfe3916f1e72a7``...), written after global placement with the
+       eight scan chains stitched, synthesized from the RTL of commit 3b3ccd2, before ca68beb
+   * - synthesized netlist
+     - synthesis of the RTL of commit ca68beb into a separate build folder (SHA-256 ``7a3bb6bec0133994``...),
+       neither placed nor scanned, since no placed netlist of that RTL existed
 
 Results
 =======
+
+The RTL passes:
 
 .. code-block:: text
 
    SUMMARY switches_to_high 66 switches_to_low 65 back_to_back 13 held 4
    SUMMARY shortest_high_ns 6.250 shortest_low_ns 6.250 longest_gap_ns 93.552
-   SUMMARY boundary_strobes_to_high 15 boundary_strobes_to_low 8
-   SUMMARY request_phases_hi 8 request_phases_lo 8 restart_ns 81.052
-   SUMMARY samples_sent 2439 samples_counted 2439 count_checks 13
+   SUMMARY boundary_strobes_to_high 22 boundary_strobes_to_low 10
+   SUMMARY request_phases_hi 8 request_phases_lo 8 restart_ns 74.802
+   SUMMARY samples_sent 2433 samples_counted 2433 count_checks 13
    SUMMARY writes_made 206 writes_checked 206
-   DONE 277.9 us, 0 failures
-   switch test: PASS, 5 s
+   DONE 279.7 us, 0 failures
+   SUMMARY segments 2 switches 131 samples 2435 ring_writes 795 ring_checked 795 mismatches 0
+   switch test: PASS, 0 s
+
+The trace holds 2 samples more than ``samples_sent``, because the strobes run on briefly after the last count check.
+Seeds 2 to 5 also passed on the RTL, with 790 to 815 ring writes each.
+
+The placed netlist fails, with the same lines as the RTL of commit 3b3ccd2:
+
+.. code-block:: text
+
+   DONE 279.7 us, 0 failures
+   SUMMARY segments 2 switches 131 samples 2435 ring_writes 800 ring_checked 795 mismatches 700
+   RING FAIL segment 0 write 42 after 125 samples: bank 2 address 10 data 0x00000000, the model has bank 2 address 10 data 0xffff0000
+   RING FAIL segment 0: 784 ring writes, the model makes 779
+   switch test: FAIL, 9 s
+
+Every clock, count and register check passes, but the netlist writes one ring sample more than the model at
+write 42. That write follows the first back-to-back pair, a switch to ``clk_hi`` after sample 112 and back to
+``clk_lo`` after sample 114. The short run's tagged sample reaches the channel filter after the second switch, and
+this netlist's channel filter takes its rate from the running rate, so it filters the run's one canceller output at
+the low rate and writes it, where the specification asks for the rate of the run. Every ring value after it is
+one place late. Commit ca68beb made that change in the RTL, and the synthesized netlist of that RTL passes:
+
+.. code-block:: text
+
+   DONE 279.7 us, 0 failures
+   SUMMARY segments 2 switches 131 samples 2435 ring_writes 795 ring_checked 795 mismatches 0
+   switch test: PASS, 8 s
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Result
+     - Placed netlist (3b3ccd2)
+     - Synthesized netlist (ca68beb)
    * - switches to ``clk_hi`` / to ``clk_lo``
      - 50 each at least
+     - 66 / 65
      - 66 / 65
    * - shortest high / low phase of ``adc_clk``
      - 6.25 ns
      - 6.250 / 6.250 ns
+     - 6.250 / 6.250 ns
    * - longest stop of the core clock in a switch (held switches excluded)
      - 175 ns (4 periods of each clock)
      - 93.6 ns
+     - 93.6 ns
    * - strobes captured on the first edge after the gap, to ``clk_hi`` / to ``clk_lo``
      - 1 each at least
-     - 15 / 8
-   * - eighths of each source period met by a request, ``clk_hi`` / ``clk_lo``
-     - 8
-     - 8 / 8
+     - 22 / 10
+     - 22 / 10
    * - ADC strobes sent / ``ADC_COUNT``
      - equal
-     - 2,439 / 2,439 in 13 comparisons
-   * - ``CANC_COUNT`` against the expected count
-     - equal
-     - equal at every comparison (1,171 after the switches)
+     - 2,433 / 2,433 in 13 comparisons
+     - 2,433 / 2,433 in 13 comparisons
    * - register writes made / read back
      - equal
      - 206 / 206
+     - 206 / 206
+   * - ring writes against the model
+     - all equal, same count
+     - 800 against 795, 700 differ
+     - 795 of 795 equal
    * - core clock restart on ``clk_lo`` after the resets
      - 125 ns (4 ``clk_lo`` periods)
-     - 81.1 ns
+     - 74.8 ns
+     - 74.8 ns
+   * - result
+     -
+     - FAIL
+     - PASS
 
-The test passes. Every edge of ``adc_clk`` fell on a rising edge of the running source, and ``adc_rate`` changed on
-the first edge of the new clock in every switch. Seeds 2 to 5 passed on the same netlist, seed 1 passed on the
-netlist after placement repair (``build/place/peppermint_rx.v``) and on the RTL, each with the same switch counts.
+The placed netlist therefore fails the test until the flow is run again from the RTL of commit ca68beb.
 
 Check on a bad netlist
 ======================
 
-The test was run again, with seed 1, on a copy of the netlist in which the other-side inputs of both enable gates
-of the clock mux are tied inactive (``tests/netlist/faults/run_cut_interlock.sh``). Each side then enables as soon
-as its select arrives, while the other side still runs. The test fails as it must:
+``tests/netlist/faults/run_corrupt_run_start.sh`` edits a copy of a netlist so that bit 0 of the Q part of the
+first sample of every run is inverted before the half-band and the monitor read it. It was run on the synthesized
+netlist of ca68beb, which passes as it is:
 
 .. code-block:: text
 
-   SUMMARY shortest_high_ns 6.250 shortest_low_ns 0.198 longest_gap_ns 71.677
-   DONE 273.1 us, 140 failures
-   SWITCH FAIL 6701.680 ns: core clock low for 3.323 ns
-   SWITCH FAIL 14232.930 ns: adc_rate 1 on the low clock
+   DONE 279.7 us, 0 failures
+   SUMMARY segments 2 switches 131 samples 2435 ring_writes 795 ring_checked 795 mismatches 166
+   RING FAIL segment 0 write 15 after 46 samples: bank 3 address 3 data 0x0013000f, the model has bank 3 address 3 data 0x0012000f
+   switch test: FAIL, 7 s
+   fault corrupt_run_start: pass, the switch test failed on the ring values alone
 
-.. list-table::
-   :header-rows: 1
-
-   * - Netlist
-     - Shortest low phase
-     - Failures
-     - Result
-   * - as placed
-     - 6.250 ns
-     - 0
-     - PASS
-   * - interlock cut
-     - 0.198 ns
-     - 140
-     - FAIL
-
-With zero delay a short pulse clocks the flops like any other, and no sample or write was lost in that run. Only
-the pulse and rate checks caught the fault.
+The clock, count and write checks all pass on that netlist, so only the ring comparison sees one wrong sample in a
+run. The runner is not yet in the ``netsim-faults`` target of the Makefile. ``run_cut_interlock.sh`` was not run
+again: the clock checks that it exercises are unchanged.
 
 Not covered
 ===========
 
-No routed netlist existed at the time of the run, so the test has not yet seen the clock tree. Cell and wire delays
-are absent, and the mux's own delays and glitches are left to timing analysis. The ADC data are noise and only
-their counts are checked. Neither source clock has jitter. The zero-delay result relies on the simulator settling
-a buffered clock before any flop output changes. In a two-flop check Icarus Verilog 13 did not, and a value passed
+No routed netlist has been run. Cell and wire delays are absent, and the mux's own delays and glitches are left to
+timing analysis. Neither source clock has jitter. The ADC data are noise, and the runs between switches are short
+(1 to 38 samples), so most ring values come from the filters refilling after a restart. The energy records, the
+monitor's blocker flag and the frames are not compared, because the random ``MON``, ``SEARCH`` and ``CONV`` writes
+would have to be given to the model at their samples. The zero-delay result relies on the simulator settling a
+buffered clock before any flop output changes. In a two-flop check Icarus Verilog 13 did not, and a value passed
 through two flops on one edge, so the test must not be moved to a simulator without that check.

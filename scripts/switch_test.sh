@@ -51,10 +51,11 @@ print(*(round(draw.uniform(0.0, period), 3) for period in (12.5, 31.25, 20.833))
 ")
 
 mkdir -p "$build"
-rm -f "$build/files.f" "$build/simulation.log"
+rm -f "$build/files.f" "$build/simulation.log" "$build/ring_trace.txt" "$build/ring_check.log"
 {
   echo "-DFUNCTIONAL"
   echo "-DUNIT_DELAY="
+  [ -n "$rtl" ] && echo "-DRTL_NAMES"
   echo "--timescale 1ns/1ps"
   echo "-v $cells/primitives.v"
   echo "-v $cells/sky130_fd_sc_hd.v"
@@ -123,10 +124,76 @@ if [ ${#problems[@]} -eq 0 ]; then
   [ "${figure[writes_made]}" = "${figure[writes_checked]}" ] || problems+=("writes made and checked differ")
 fi
 
+# ring writes against the reference model, fed with the captured samples and the switches between them
+(cd "$root" && python3 - "$build/ring_trace.txt" <<'EOF'
+import sys
+
+from model.chain import Chain, Settings
+
+CTRL = 0x00004207
+WORDS = [(0x2000, 0)] + [(0, 0)] * 15
+
+segments = [[]]
+try:
+    with open(sys.argv[1]) as trace:
+        for line in trace:
+            fields = line.split()
+            if fields == ["reset"]:
+                segments.append([])
+            elif fields and fields[0] in ("rate", "sample", "ring"):
+                segments[-1].append((fields[0], [int(value) for value in fields[1:]]))
+            else:
+                sys.exit(f"RING FAIL unreadable trace line: {line.strip()}")
+except (OSError, ValueError) as error:
+    sys.exit(f"RING FAIL {error}")
+
+switches = samples = writes = checked = mismatches = 0
+for number, events in enumerate(segments):
+    chain = Chain(Settings(ctrl=CTRL), high_rate=False)
+    chain.write_coefficients(0, WORDS)
+    expected = []
+    store = chain.ring.write
+    chain.ring.write = lambda sample, store=store, expected=expected: (expected.append(sample), store(sample))
+    observed = []
+    for kind, values in events:
+        if kind == "rate":
+            chain.set_rate(bool(values[0]))
+            switches += 1
+        elif kind == "sample":
+            chain.step((values[0], values[1]))
+            samples += 1
+        else:
+            observed.append((values, samples))
+    writes += len(observed)
+    for index, ((bank, address, data), after) in enumerate(observed[:len(expected)]):
+        re, im = expected[index]
+        word = (re & 0xFFFF) | (im & 0xFFFF) << 16
+        checked += 1
+        if (bank, address, data) != (index & 3, index >> 2 & 511, word):
+            mismatches += 1
+            if mismatches <= 5:
+                print(f"RING FAIL segment {number} write {index} after {after} samples: bank {bank} address "
+                      f"{address} data 0x{data:08x}, the model has bank {index & 3} address {index >> 2 & 511} "
+                      f"data 0x{word:08x}")
+    if len(observed) != len(expected):
+        mismatches += 1
+        print(f"RING FAIL segment {number}: {len(observed)} ring writes, the model makes {len(expected)}")
+
+print(f"RING SUMMARY segments {len(segments)} switches {switches} samples {samples} ring_writes {writes} "
+      f"ring_checked {checked} mismatches {mismatches}")
+sys.exit(1 if mismatches or not writes else 0)
+EOF
+) > "$build/ring_check.log" 2>&1
+ring_status=$?
+grep -q '^RING SUMMARY' "$build/ring_check.log" || problems+=("the ring check did not finish")
+[ "$ring_status" -eq 0 ] || problems+=("ring values differ from the model")
+
 echo "switch test on ${rtl:-$shown}"
 echo "seed $seed, phases clk_hi $hi_phase ns, clk_lo $lo_phase ns, clk_sys $sys_phase ns"
 grep -E '^SWITCH (SUMMARY|DONE)' "$log" | sed 's/^SWITCH /  /'
+grep -E '^RING SUMMARY' "$build/ring_check.log" | sed 's/^RING /  /'
 grep -m 10 -E '^SWITCH FAIL|SWITCH unknown' "$log" | sed 's/^/  /'
+grep -v -E '^RING SUMMARY' "$build/ring_check.log" | head -n 6 | sed 's/^/  /'
 for problem in "${problems[@]}"; do
   echo "  $problem"
 done

@@ -16,6 +16,9 @@ module switch_test_tb #(
   localparam int  HI = 1;
   localparam int  LO = 2;
 
+  // adaptation always on, so that every sample reaches the ring values that follow it
+  localparam logic [31:0] TRAFFIC_CTRL = 32'h0000_4207;
+
   logic clk_hi;
   logic clk_lo;
   logic clk_sys;
@@ -95,6 +98,7 @@ module switch_test_tb #(
   );
 
   int failures;
+  int trace;
 
   task automatic fail(input string text);
     failures++;
@@ -196,6 +200,7 @@ module switch_test_tb #(
           else
             to_low++;
           boundary_strobes[edge_source] += strobe;
+          $fwrite(trace, "rate %0d\n", edge_source == HI);
         end
         closed_pairs += segment / 2;
         segment = 0;
@@ -203,6 +208,8 @@ module switch_test_tb #(
     end
     if (edge_source != 0)
       source = edge_source;
+    if (strobe)
+      $fwrite(trace, "sample %0d %0d\n", $signed(adc_i), $signed(adc_q));
     segment += strobe;
     captured += strobe;
     if (reset_phase && restart_rise < 0.0 && rst_core_n === 1'b1)
@@ -222,6 +229,38 @@ module switch_test_tb #(
     end
     core_fall = $realtime;
   end
+
+  // ring writes at the memory pins, taken mid-cycle before the edge that writes them
+  logic [3:0]  ring_select_n;
+  logic [3:0]  ring_write_n;
+  logic [8:0]  ring_address [4];
+  logic [31:0] ring_data [4];
+
+`ifdef RTL_NAMES
+  assign ring_select_n = {dut.u_ring3.u_macro.csb0, dut.u_ring2.u_macro.csb0, dut.u_ring1.u_macro.csb0,
+                          dut.u_ring0.u_macro.csb0};
+  assign ring_write_n = {dut.u_ring3.u_macro.web0, dut.u_ring2.u_macro.web0, dut.u_ring1.u_macro.web0,
+                         dut.u_ring0.u_macro.web0};
+  assign ring_address = '{dut.u_ring0.u_macro.addr0, dut.u_ring1.u_macro.addr0, dut.u_ring2.u_macro.addr0,
+                          dut.u_ring3.u_macro.addr0};
+  assign ring_data = '{dut.u_ring0.u_macro.din0, dut.u_ring1.u_macro.din0, dut.u_ring2.u_macro.din0,
+                       dut.u_ring3.u_macro.din0};
+`else
+  assign ring_select_n = {dut.\u_ring3.u_macro .csb0, dut.\u_ring2.u_macro .csb0, dut.\u_ring1.u_macro .csb0,
+                          dut.\u_ring0.u_macro .csb0};
+  assign ring_write_n = {dut.\u_ring3.u_macro .web0, dut.\u_ring2.u_macro .web0, dut.\u_ring1.u_macro .web0,
+                         dut.\u_ring0.u_macro .web0};
+  assign ring_address = '{dut.\u_ring0.u_macro .addr0, dut.\u_ring1.u_macro .addr0, dut.\u_ring2.u_macro .addr0,
+                          dut.\u_ring3.u_macro .addr0};
+  assign ring_data = '{dut.\u_ring0.u_macro .din0, dut.\u_ring1.u_macro .din0, dut.\u_ring2.u_macro .din0,
+                       dut.\u_ring3.u_macro .din0};
+`endif
+
+  always @(negedge adc_clk)
+    if (rst_core_n === 1'b1)
+      for (int bank = 0; bank < 4; bank++)
+        if (ring_select_n[bank] === 1'b0 && ring_write_n[bank] === 1'b0)
+          $fwrite(trace, "ring %0d %0d %0d\n", bank, ring_address[bank], ring_data[bank]);
 
   always_comb
     if (judging)
@@ -392,6 +431,7 @@ module switch_test_tb #(
     unchecked = '{0, 0, 0, 0};
     rst_core_n = 1'b0;
     rst_sys_n = 1'b0;
+    trace = $fopen("ring_trace.txt", "w");
     $display("SWITCH PHASES clk_hi %0.3f ns, clk_lo %0.3f ns, clk_sys %0.3f ns", HI_PHASE_NS, LO_PHASE_NS, SYS_PHASE_NS);
 
     // power-up on clk_lo
@@ -407,7 +447,7 @@ module switch_test_tb #(
       write_reg(COEF_WINDOW + 12'(4 * tap), tap == 0 ? 32'h0000_2000 : 32'h0);
     u_adc.play_noise(120);
     restart_counts();
-    write_reg(CTRL, CTRL_RESET | CTRL_RX_EN);
+    write_reg(CTRL, TRAFFIC_CTRL);
     u_adc.enable = 1'b1;
     #2000;
     check_counts("start");
@@ -438,11 +478,13 @@ module switch_test_tb #(
     if (!high_selected)
       select_rate(1'b1, "before the stop");
     u_adc.enable = 1'b0;
+    #2000;
     u_clk_hi.stop(1'b1);
     #500;
     if (adc_clk !== 1'b1)
       fail("core clock did not stop high with clk_hi");
     reset_phase = 1'b1;
+    $fwrite(trace, "reset\n");
     rst_core_n = 1'b0;
     rst_sys_n = 1'b0;
     #(SYS_RESET_MIN_NS);
@@ -461,7 +503,7 @@ module switch_test_tb #(
     if (restart_rise < 0.0 || restart_rise - release_time > 4.0 * LO_PERIOD_NS + 0.001)
       fail($sformatf("core clock restarted %0.3f ns after the core reset", restart_rise - release_time));
     restart_counts();
-    write_reg(CTRL, CTRL_RESET | CTRL_RX_EN);
+    write_reg(CTRL, TRAFFIC_CTRL);
     u_adc.enable = 1'b1;
     write_random(0);
     write_random(3);
@@ -471,6 +513,9 @@ module switch_test_tb #(
     if (source != LO)
       fail("core clock left clk_lo after the resets");
     u_clk_hi.start();
+    u_adc.enable = 1'b0;
+    #2000;
+    $fclose(trace);
 
     $display("SWITCH SUMMARY switches_to_high %0d switches_to_low %0d back_to_back %0d held %0d", to_high, to_low,
              back_to_back, held_writes);
