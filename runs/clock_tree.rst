@@ -2,9 +2,9 @@
 Clock tree and its delay
 ========================
 
-Runs cts-trial to cts-3 and route-7 to route-12 built the clock trees and decided the structure of
-``flow/cts.tcl``. Figures are at ss_100C_1v60 in ``func_hi``, from the flow's own timing reports, with the
-parasitics that the table gives. Insertion delay is the latest late arrival at a sink. Skew is the latest late
+Runs cts-trial to cts-3, route-7 to route-12 and tree-0 to tree-1 built the clock trees and decided the structure
+of ``flow/cts.tcl``. Figures are at ss_100C_1v60 in ``func_hi``, from the flow's own timing reports, with the
+parasitics that the table gives, unless a table names another mode or corner. Insertion delay is the latest late arrival at a sink. Skew is the latest late
 arrival less the earliest early arrival, so that the 5% derates count against it. The clock mux's own five flops are clocked at
 the pins and are left out.
 
@@ -47,13 +47,159 @@ up to 0.44 pF across the die. The structure that was kept (cts-3) removes the ca
 - Each SRAM clock pin gets a copy of the register leaf nearest to it, fed from that leaf's input, so that it sees
   the same cells and polarity as the registers there. A macro more than 400 um from that leaf also gets a copy of
   the leaf's driver to carry the long wire. The SRAM branches no longer load the mux output, which had cost
-  0.33 ns on every branch when they were driven from it.
+  0.33 ns on every branch when they were driven from it. Since tree-1 the long-wire copies hang on a copy of the
+  branch driver above them, and each SRAM leaf is sized by measurement (below).
 - ``-max_skew`` was lowered from 0.3 to 0.15 ns in run route-5, after the port buffers of run route-4 added
   0.06 ns of skew (``runs/port_buffers.rst``).
 - Nothing balanced the gated tree against the register tree, and after the despreader's RTL change the gated
   registers came 0.12 ns early and the core skew rose to 0.724 ns (route-7). The flow now measures the mean late
   arrival of both groups after the trees are built and puts the delay cell ahead of the gate that brings them
-  nearest, a ``clkbuf_1`` in route-8, which left 0.006 ns between the means.
+  nearest, a ``clkbuf_1`` in route-8, which left 0.006 ns between the means. Since tree-1 the gated tree's first
+  cell is sized in the same search.
+
+SRAM branches and the gated tree
+================================
+
+Route-12 left 0.033 ns of core skew, and the RTL of the canceller and channel filter that followed took it over
+the limit. Run tree-0 is the flow of route-12 on that RTL, and its final layout failed ``make clock-check``:
+
+.. code-block:: text
+
+   latency_func_hi_ss_100C_1v60.tsv     clk_hi      7412     2.791    3.413   0.622   0.60      3.413   3.50
+   FAIL latency_func_hi_ss_100C_1v60.tsv clk_hi: skew 0.622 ns over 0.6 ns, from u_ring1.u_macro/clk0 to u_ring0.rdata1[12]$_DFF_P_/CLK
+
+The latency tables, grouped by the tree cell at each level, showed three causes at the tree stage:
+
+- The latest registers sat under the two level-5 cells that also fed the long-wire copies of the east SRAMs
+  (``u_ring1``, ``u_frame_ram`` and ``u_ring3``). Each copy is a ``clkinv_16``, whose input takes 0.038 pF, so
+  the net below ``clkbuf_5_6_0`` carried 0.37 pF where its neighbours carried about 0.25 pF. The 1,400 registers
+  of the two branches came 0.1 ns after the rest (mean late arrival 3.23 and 3.30 ns against 3.12 to 3.16 ns).
+- The earliest sinks were SRAM clock pins, 2.74 and 2.76 ns early, because each leaf copy drives a single
+  0.007 pF pin where the register leaves drive 15 to 30 flops.
+- The gated monitor registers came 0.08 ns after the others. The delay cell ahead of the gate moves them in
+  steps of about 0.2 ns, and no cell or its absence came nearer.
+
+The fix stays within the structure above:
+
+- The long-wire copies under one level-5 cell share a drive-8 copy of that cell, fed from the level-4 net, so
+  that no register branch carries their inputs.
+- After the trees are built, each SRAM leaf copy (drive 2, 4 or 8) and its long-wire copy, where it has one
+  (drive 4, 8 or 16), are sized so that the pin's late arrival comes nearest the mean of its tree's registers.
+  A near SRAM's leaf copy sits on a register leaf's input net, and a drive-16 copy there delayed those
+  registers by 0.03 ns, so that size is left out.
+- The search of the gated tree also tries its first cell at drive 4, 8 and 16, which gives finer steps than the
+  delay cell. Tree-1 has no delay cell and a ``clkbuf_8`` there, and the two means stand 0.018 ns apart.
+
+The flow reports each choice:
+
+.. code-block:: text
+
+   clock tree: gated registers of u_monitor_gate.u_cell -0.018 ns from the others, with nothing ahead of the gate and sky130_fd_sc_hd__clkbuf_8 after it
+   clock tree: u_ring3.u_macro/clk1 -0.021 ns from the mean of its registers, with sky130_fd_sc_hd__clkinv_2 and sky130_fd_sc_hd__clkinv_16
+   clock tree: u_ring0.u_macro/clk0 -0.088 ns from the mean of its registers, with sky130_fd_sc_hd__clkinv_2
+
+Three other structures were tried at the tree stage and dropped. A drive-4 copy in place of the drive-8 one made
+the far SRAMs up to 0.31 ns late (core skew 0.685 ns). A ``clkbuf_16`` to carry the long wire, behind a small
+copy of the leaf driver, was slower still (0.682 ns). SRAM leaves up to drive 16 gave 0.505 ns. Options of the
+tree builder on the kept structure (an inverter root, clusters of 40 or 50 sinks, a cluster diameter of 160 or
+200 um, ``-max_skew`` 0.08 or 0.35 ns, ``-load_ratio 0.4``, ``-max_slew 0.12``, a cap derate of 0.5) gave a core
+insertion of 3.265 to 3.572 ns and a skew of 0.475 to 0.569 ns, none better than the settings kept.
+
+Both runs were built from the same RTL and floorplan with ``make cts timing-final clock-check``. The figures
+after global route come from the clock-tree database after ``global_route`` and ``estimate_parasitics
+-global_routing``, ahead of the router's own repair, in a session outside the flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage and corner
+     - Run
+     - Core insertion
+     - Core skew
+     - ``clk_sys`` insertion
+     - ``clk_sys`` skew
+   * - clock tree, ss
+     - tree-0
+     - 3.341
+     - 0.597
+     - 2.642
+     - 0.361
+   * - clock tree, ss
+     - tree-1
+     - 3.265
+     - 0.475
+     - 2.562
+     - 0.276
+   * - clock tree, ff
+     - tree-0
+     - 1.341
+     - 0.260
+     - 1.077
+     - 0.156
+   * - clock tree, ff
+     - tree-1
+     - 1.307
+     - 0.235
+     - 1.034
+     - 0.115
+   * - global route, ss
+     - tree-0
+     - 3.470
+     - 0.631
+     - 2.770
+     - 0.383
+   * - global route, ss
+     - tree-1
+     - 3.383
+     - 0.509
+     - 2.729
+     - 0.346
+   * - final, ss
+     - tree-0
+     - 3.413
+     - 0.622
+     - 2.637
+     - 0.354
+   * - final, ss
+     - tree-1
+     - 3.309
+     - 0.531
+     - 2.573
+     - 0.337
+   * - final, ff
+     - tree-0
+     - 1.285
+     - 0.256
+     - 0.965
+     - 0.116
+   * - final, ff
+     - tree-1
+     - 1.244
+     - 0.223
+     - 0.950
+     - 0.138
+   * - limit
+     -
+     - 3.5
+     - 0.6
+     - 3.0
+     - 0.5
+
+From ``clk_lo`` in ``func_lo`` the core tree of tree-1 reaches 3.288 ns with 0.529 ns of skew at the final slow
+corner (tree-0 3.387 and 0.619), and 1.236 and 0.222 ns at the fast one. In ``scan_shift`` the report gives
+``clk_scan`` at the two test mux outputs without a limit. The core tree then reaches 5.131 ns with 0.705 ns of
+skew at the slow corner (tree-0 5.862 and 0.854), and the ``clk_sys`` tree 2.905 and 0.369 ns. The core test
+mux output is reached 2.67 to 2.95 ns after the ``clk_scan`` pin, over the wire from the south edge that the
+repairs of placement and of the tree stage buffer with ordinary buffers and inverters, and the derates on that
+path add 0.17 ns to the skew.
+
+Slack after the final ECO, worst over the modes, moved as follows from tree-0 to tree-1. Setup at the slow corner
+in ``func_hi`` went from 0.499 to 0.465 ns, on the canceller's multiplier paths in both runs. In ``func_lo`` the
+worst setup, from ``apb_pwrite`` into ``u_energy_ram``, fell from 3.742 to 3.286 ns, because that SRAM's
+``clk_sys`` pin now comes at the tree's mean and no longer after it. Hold fell from 0.264 to 0.205 ns at the
+typical corner (ADC input registers), rose from 0.133 to 0.136 ns in ``func_hi`` at the fast corner and from
+0.055 to 0.070 ns in ``scan_shift`` at the fast corner. Every mode met setup and hold at every corner in both
+runs.
 
 Results
 =======
@@ -115,6 +261,18 @@ Results
      - 0.567
      - 2.566
      - 0.388
+   * - tree-0
+     - extracted, max RC
+     - 3.413
+     - 0.622
+     - 2.637
+     - 0.354
+   * - tree-1
+     - extracted, max RC
+     - 3.309
+     - 0.531
+     - 2.573
+     - 0.337
    * - limit
      -
      - 3.5
@@ -123,8 +281,10 @@ Results
      - 0.5
 
 The ``clk_sys`` skew of cts-trial counts the SRAMs (2.880 to 3.369). The clock input buffers of route-9 put
-0.3 ns on ``clk_sys``. With the flow's extraction the core tree of route-12 reaches its latest sink at 3.357 ns
-from ``clk_hi`` and 3.337 ns from ``clk_lo`` at the slow corner, 1.86 ns at the typical one and 1.26 ns at the
-fast one (``make clock-check``). The margins left are 0.14 ns of insertion and 0.033 ns of skew on the core tree
-and 0.11 ns of skew on ``clk_sys``, all at the slow corner. The rising edge reaches the SRAMs with at least
-5.49 ns of low phase at 80 MHz.
+0.3 ns on ``clk_sys``. With the flow's extraction the core tree of tree-1 reaches its latest sink at 3.309 ns
+from ``clk_hi`` and 3.288 ns from ``clk_lo`` at the slow corner, 1.83 ns at the typical one and 1.24 ns at the
+fast one (``make clock-check``). The margins left are 0.19 ns of insertion and 0.069 ns of skew on the core tree
+and 0.16 ns of skew on ``clk_sys``, all at the slow corner. The latest core sinks are the read registers of
+``u_ring0``, and the earliest is ``u_ring3.u_macro/clk1``, whose long branch came 0.04 ns earlier against the
+registers after extraction than its sizing at the tree stage had found. The rising edge reaches the SRAMs with
+at least 5.47 ns of low phase at 80 MHz.
