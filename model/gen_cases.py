@@ -7,7 +7,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
 
-from model import signals
+from model import signals, timing
 from model.chain import Chain, Settings
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -61,6 +61,9 @@ class Case:
     runs: list = field(default_factory=list)
     ctrl: int = CTRL
     words: list = None
+    noise_dbfs: float = NOISE_DBFS
+    conv: int = None
+    timed: bool = False
 
 
 CASE_LIST = [
@@ -73,9 +76,10 @@ CASE_LIST = [
     Case("lo_one_frame", 3303, False, 1150,
          [Frame(60, -7, 10, -60e3)]),
     Case("hi_research", 4404, True, 650,
-         [Frame(60, -30, 6)], expect_research=(True,), search=0x006400FA),
+         [Frame(60, -30, 6)], expect_research=(True,), search=0x006400FA, timed=True),
     Case("hi_full_scale", 5505, True, 700,
          [Frame(60, -24, 6)], steps=[120, 170, 220, 270, 320, 370]),
+    Case("hi_convergence", 9002, True, 300, [], noise_dbfs=-30, ctrl=0x00000203, conv=0x000003B4, timed=True),
     Case("sw_both_ways", 6606, True, 1600,
          [Frame(200, -20, 10), Frame(700, -20, 10, 30e3)], blocker_dbfs=-20,
          runs=[Run(True, 8002), Run(False, 4000), Run(True)], ctrl=SWITCH_CTRL, words=SWITCH_WORDS),
@@ -119,7 +123,7 @@ def make_signal(case):
     rate = 16e6 if case.high_rate or case.runs else 8e6
     per_us = int(rate / 1e6)
     total = int(case.length_us * per_us)
-    x = signals.white_noise(generator, total) * signals.db_to_amplitude(NOISE_DBFS)
+    x = signals.white_noise(generator, total) * signals.db_to_amplitude(case.noise_dbfs)
 
     # wanted frames
     payloads = []
@@ -162,12 +166,16 @@ def setup_writes(case):
         writes.append((0x104, 0x1))
     if case.search is not None:
         writes.append((0x108, case.search))
+    if case.conv is not None:
+        writes.append((0x114, case.conv))
     writes.append((0x100, case.ctrl))
     return writes
 
 
 def simulate(case, samples, taps, flag_delay=3, switches=()):
     settings = Settings(ctrl=case.ctrl) if case.search is None else Settings(ctrl=case.ctrl, search=case.search)
+    if case.conv is not None:
+        settings.conv = case.conv
     chain = Chain(settings, high_rate=case.high_rate, taps=taps, flag_delay=flag_delay)
     chain.write_coefficients(0, case.words or START_WORDS)
     chain.cmd_load()
@@ -210,6 +218,18 @@ def write_frames(path, case, chain):
                          f"{frame.quality} {frame.erasures} {int(frame.fcs_ok)} "
                          f"{publish_sample(case, frame.write_count, chain)} "
                          f"{data}\n")
+
+
+def write_timing(path, case, chain):
+    with open(path, "w") as handle:
+        handle.write(header(case))
+        handle.write("# core cycle, counted from the capture of ADC sample 0, of each convergence signal and of the\n")
+        handle.write("# publication of each frame that a re-search after it finds (frame index in frames.txt)\n")
+        for cycle in timing.convergence_cycles(chain):
+            handle.write(f"CONVERGED {cycle}\n")
+        for frame, cycle in timing.research_publications(chain):
+            if cycle is not None:
+                handle.write(f"PUBLISHED {chain.frames.index(frame)} {cycle}\n")
 
 
 def write_case(case):
@@ -258,6 +278,9 @@ def write_case(case):
         handle.write(f"DROP_COUNT {chain.despreader.store.drop_count}\n")
         handle.write(f"FRAME_STATUS.WR_COUNT {chain.despreader.store.published % 16}\n")
         handle.write(f"CONVERGED_AFTER_ADC_SAMPLE {convergence}\n")
+
+    if case.timed:
+        write_timing(folder / "timing.txt", case, chain)
 
     # every frame must come through with its own bytes
     problems = []
