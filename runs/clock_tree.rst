@@ -103,7 +103,9 @@ the far SRAMs up to 0.31 ns late (core skew 0.685 ns). A ``clkbuf_16`` to carry 
 copy of the leaf driver, was slower still (0.682 ns). SRAM leaves up to drive 16 gave 0.505 ns. Options of the
 tree builder on the kept structure (an inverter root, clusters of 40 or 50 sinks, a cluster diameter of 160 or
 200 um, ``-max_skew`` 0.08 or 0.35 ns, ``-load_ratio 0.4``, ``-max_slew 0.12``, a cap derate of 0.5) gave a core
-insertion of 3.265 to 3.572 ns and a skew of 0.475 to 0.569 ns, none better than the settings kept.
+insertion of 3.265 to 3.572 ns and a skew of 0.475 to 0.569 ns, none better than the settings kept. Resizing
+the register leaves that stood more than 0.03 ns from the mean, one at a time, disturbed their neighbours and
+raised the skew to 0.669 ns.
 
 Both runs were built from the same RTL and floorplan with ``make cts timing-final clock-check``. The figures
 after global route come from the clock-tree database after ``global_route`` and ``estimate_parasitics
@@ -199,7 +201,8 @@ worst setup, from ``apb_pwrite`` into ``u_energy_ram``, fell from 3.742 to 3.286
 ``clk_sys`` pin now comes at the tree's mean and no longer after it. Hold fell from 0.264 to 0.205 ns at the
 typical corner (ADC input registers), rose from 0.133 to 0.136 ns in ``func_hi`` at the fast corner and from
 0.055 to 0.070 ns in ``scan_shift`` at the fast corner. Every mode met setup and hold at every corner in both
-runs.
+runs. The smaller SRAM leaves raise the slew at the SRAM clock pins from at most 71 ps to at most 95 ps at the
+typical corner with the final parasitics. The register clock pins stay at 113 ps or less.
 
 Results
 =======
