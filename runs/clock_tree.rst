@@ -288,6 +288,9 @@ The ``clk_sys`` skew of cts-trial counts the SRAMs (2.880 to 3.369). The clock i
 from ``clk_hi`` and 3.288 ns from ``clk_lo`` at the slow corner, 1.83 ns at the typical one and 1.24 ns at the
 fast one (``make clock-check``). The margins left are 0.19 ns of insertion and 0.069 ns of skew on the core tree
 and 0.16 ns of skew on ``clk_sys``, all at the slow corner. The latest core sinks are the read registers of
-``u_ring0``, and the earliest is ``u_ring3.u_macro/clk1``, whose long branch came 0.04 ns earlier against the
-registers after extraction than its sizing at the tree stage had found. The rising edge reaches the SRAMs with
+``u_ring0`` beside the north row (x 1,391 um, y 1,335 um), which the tree reaches from the end of its trunk at
+x 727 um, y 854 um, through three more levels. A branch of their own from the trunk, which passes y 1,327 um on
+its way south, was not tried, because the next latest branches (the canceller's coefficients in the south-west
+and the despreader's contexts in the east) end only 0.02 and 0.03 ns earlier. The earliest sink is ``u_ring3.u_macro/clk1``, whose long branch came 0.04 ns
+earlier against the registers after extraction than its sizing at the tree stage had found. The rising edge reaches the SRAMs with
 at least 5.47 ns of low phase at 80 MHz.
