@@ -2,11 +2,11 @@
 Clock tree and its delay
 ========================
 
-Runs cts-trial to cts-3, route-7 to route-12 and tree-0 to tree-1 built the clock trees and decided the structure
+Runs cts-trial to cts-3, route-7 to route-12, tree-0 and tree-1 built the clock trees and decided the structure
 of ``flow/cts.tcl``. Figures are at ss_100C_1v60 in ``func_hi``, from the flow's own timing reports, with the
-parasitics that the table gives, unless a table names another mode or corner. Insertion delay is the latest late arrival at a sink. Skew is the latest late
-arrival less the earliest early arrival, so that the 5% derates count against it. The clock mux's own five flops are clocked at
-the pins and are left out.
+parasitics that the table gives, unless a table names another mode or corner. Insertion delay is the latest
+late arrival at a sink. Skew is the latest late arrival less the earliest early arrival, so that the 5% derates
+count against it. The clock mux's own five flops are clocked at the pins and are left out.
 
 Trial tree
 ==========
@@ -60,8 +60,8 @@ up to 0.44 pF across the die. The structure that was kept (cts-3) removes the ca
 SRAM branches and the gated tree
 ================================
 
-Route-12 left 0.033 ns of core skew, and the RTL of the canceller and channel filter that followed took it over
-the limit. Run tree-0 is the flow of route-12 on that RTL, and its final layout failed ``make clock-check``:
+Route-12 left 0.033 ns of core skew. Run tree-0 is the flow of route-12 on the later RTL and floorplan, and its
+final layout failed ``make clock-check``:
 
 .. code-block:: text
 
@@ -107,7 +107,7 @@ insertion of 3.265 to 3.572 ns and a skew of 0.475 to 0.569 ns, none better than
 the register leaves that stood more than 0.03 ns from the mean, one at a time, disturbed their neighbours and
 raised the skew to 0.669 ns.
 
-Both runs were built from the same RTL and floorplan with ``make cts timing-final clock-check``. The figures
+Tree-0 and tree-1 were built from the same RTL and floorplan with ``make cts timing-final clock-check``. The figures
 after global route come from the clock-tree database after ``global_route`` and ``estimate_parasitics
 -global_routing``, ahead of the router's own repair, in a session outside the flow:
 
@@ -195,12 +195,12 @@ mux output is reached 2.67 to 2.95 ns after the ``clk_scan`` pin, over the wire 
 repairs of placement and of the tree stage buffer with ordinary buffers and inverters, and the derates on that
 path add 0.17 ns to the skew.
 
-Slack after the final ECO, worst over the modes, moved as follows from tree-0 to tree-1. Setup at the slow corner
-in ``func_hi`` went from 0.499 to 0.465 ns, on the canceller's multiplier paths in both runs. In ``func_lo`` the
-worst setup, from ``apb_pwrite`` into ``u_energy_ram``, fell from 3.742 to 3.286 ns, because that SRAM's
-``clk_sys`` pin now comes at the tree's mean and no longer after it. Hold fell from 0.264 to 0.205 ns at the
-typical corner (ADC input registers), rose from 0.133 to 0.136 ns in ``func_hi`` at the fast corner and from
-0.055 to 0.070 ns in ``scan_shift`` at the fast corner. Every mode met setup and hold at every corner in both
+Slack after the final ECO moved as follows from tree-0 to tree-1. Setup at the slow corner in ``func_hi`` went
+from 0.499 to 0.465 ns, on the canceller's multiplier paths in both runs. In ``func_lo`` the worst setup fell from
+3.742 to 3.286 ns and is now on the path from ``apb_pwrite`` into ``u_energy_ram``, because that SRAM's ``clk_sys``
+pin comes at the tree's mean and no longer after it. Hold at the typical corner fell from 0.264 to 0.205 ns in
+both functional modes (ADC input registers). Hold at the fast corner rose from 0.133 to 0.136 ns in ``func_hi``
+and from 0.055 to 0.070 ns in ``scan_shift``. Every mode met setup and hold at every corner in both
 runs. The smaller SRAM leaves raise the slew at the SRAM clock pins from at most 71 ps to at most 95 ps at the
 typical corner with the final parasitics. The register clock pins stay at 113 ps or less.
 
@@ -283,14 +283,14 @@ Results
      - 3.0
      - 0.5
 
-The ``clk_sys`` skew of cts-trial counts the SRAMs (2.880 to 3.369). The clock input buffers of route-9 put
-0.3 ns on ``clk_sys``. With the flow's extraction the core tree of tree-1 reaches its latest sink at 3.309 ns
-from ``clk_hi`` and 3.288 ns from ``clk_lo`` at the slow corner, 1.83 ns at the typical one and 1.24 ns at the
-fast one (``make clock-check``). The margins left are 0.19 ns of insertion and 0.069 ns of skew on the core tree
-and 0.16 ns of skew on ``clk_sys``, all at the slow corner. The latest core sinks are the read registers of
-``u_ring0`` beside the north row (x 1,391 um, y 1,335 um), which the tree reaches from the end of its trunk at
-x 727 um, y 854 um, through three more levels. A branch of their own from the trunk, which passes y 1,327 um on
-its way south, was not tried, because the next latest branches (the canceller's coefficients in the south-west
-and the despreader's contexts in the east) end only 0.02 and 0.03 ns earlier. The earliest sink is ``u_ring3.u_macro/clk1``, whose long branch came 0.04 ns
-earlier against the registers after extraction than its sizing at the tree stage had found. The rising edge reaches the SRAMs with
-at least 5.47 ns of low phase at 80 MHz.
+The ``clk_sys`` skew of cts-trial counts the SRAMs (2.880 to 3.369). The clock input buffers of route-9 put 0.3 ns
+on ``clk_sys``. With the flow's extraction the core tree of tree-1 reaches its latest sink at 3.309 ns from
+``clk_hi`` and 3.288 ns from ``clk_lo`` at the slow corner, 1.83 ns at the typical one and 1.24 ns at the fast one
+(``make clock-check``). The margins left are 0.19 ns of insertion and 0.069 ns of skew on the core tree and 0.16
+ns of skew on ``clk_sys``, all at the slow corner. The latest core sinks are the read registers of ``u_ring0``
+beside the north row (x 1,391 um, y 1,335 um), which the tree reaches from the end of its trunk at x 727 um, y 854
+um, through three more levels. A branch of their own from the trunk, which passes y 1,327 um on its way south, was
+not tried, because the next latest branches (the canceller's coefficients in the south-west and the despreader's
+contexts in the east) end only 0.02 and 0.03 ns earlier. The earliest sink is ``u_ring3.u_macro/clk1``, whose long
+branch came 0.04 ns earlier against the registers after extraction than its sizing at the tree stage had found.
+The rising edge reaches the SRAMs with at least 5.47 ns of low phase at 80 MHz.
