@@ -173,8 +173,10 @@ of sample ``n`` is ready by cycle 10, in time for the update cycles of the sched
 
 A schedule starts when a sample waits in the two-entry input buffer and the previous schedule has finished. In
 low-rate mode the schedule fills all 8 cycles of each sample period. In high-rate mode it runs 8 cycles and
-waits 2. Across a rate change a half-band output can follow the previous one after 5 to 7 cycles. The buffer
-absorbs it, so no sample is lost and no schedule is shortened.
+waits 2. Strobes are at least 4 core cycles apart in either mode and across a switch, so half-band outputs are at
+least 8 cycles apart and a schedule never waits for the previous one. The buffer's second entry then holds a
+sample only when the strobes come closer than the interface allows. It is kept for that case, and no test
+within the interface can fill it.
 
 Coefficient load
 ~~~~~~~~~~~~~~~~
