@@ -53,6 +53,7 @@ netsim-faults: $(GLOBAL)
 	tests/netlist/faults/run_open_scan_link.sh $(SIM_NETLIST)
 	tests/netlist/faults/run_rate_sel_reset.sh
 	tests/netlist/faults/run_cut_interlock.sh $(SIM_NETLIST)
+	tests/netlist/faults/run_corrupt_run_start.sh $(SIM_NETLIST)
 
 own-checks: scan-test reset-test switch-test netsim-faults
 
