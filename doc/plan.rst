@@ -371,10 +371,11 @@ after it starts, and from then on one sample in every cycle except:
 * a cycle in which the energy record of the sample's slot has not arrived.
 
 The last case arises when a live record read or a record write holds the energy port as the re-search enters a new
-slot. These waits are left out of the figures that verification compares, which therefore allow a re-search frame
-to be published up to 4 cycles later than the other rules give. After a takeover the re-search issues in the live
-context's cycles. In either context a symbol is decided 12 cycles after its last sample is issued, and a frame is
-published, with its write pointer advanced, 13 cycles after its last sample is issued.
+slot, and these waits are left out of the figures that verification compares. At the high rate they are rare, and
+verification allows a re-search frame to be published up to 4 cycles later than the other rules give. At the low
+rate they are frequent, and the rules give only the earliest cycle. After a takeover the re-search issues in the
+live context's cycles. In either context a symbol is decided 12 cycles after its last sample is issued, and a frame
+is published, with its write pointer advanced, 13 cycles after its last sample is issued.
 
 Frames
 ------
