@@ -204,6 +204,33 @@ and from 0.055 to 0.070 ns in ``scan_shift``. Every mode met setup and hold at e
 runs. The smaller SRAM leaves raise the slew at the SRAM clock pins from at most 71 ps to at most 95 ps at the
 typical corner with the final parasitics. The register clock pins stay at 113 ps or less.
 
+Sign-off's timing checks (``signoff run --only slack,clocks,electrical``, with its own extraction) passed on the
+final layouts of both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup (ns)
+     - Hold (ns)
+     - Port skew (ns)
+     - Clock slew (ps)
+   * - tree-0
+     - 0.713
+     - 0.118
+     - 0.170
+     - 111
+   * - tree-1
+     - 0.602
+     - 0.137
+     - 0.099
+     - 108
+
+The worst setup path is ``u_canceller.phase[0]`` into a multiplier register in both runs (``unit[1]`` in tree-0,
+``unit[3]`` in tree-1). Of the 0.111 ns lost, the clock accounts for 0.014 ns (the capture register comes
+0.053 ns earlier and the launch register 0.039 ns earlier) and the data path, which the repairs of the later
+stages built differently, for the rest.
+
 Results
 =======
 
