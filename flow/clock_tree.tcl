@@ -101,8 +101,8 @@ proc with_drive {master drive} {
     [ord::get_db] findMaster $name
 }
 
-# Copies of a leaf's driver that carry long wires to far macros hang on a copy of that driver's own driver, one
-# for each such driver and at drive 8, so that the inputs of the long-wire cells do not load a register branch.
+# Copies of a leaf's driver that carry long wires to far macros hang on a drive-8 copy of that driver's own
+# driver, which all such copies below it share, so that the inputs of the long-wire cells load no register branch.
 proc macro_feed {driver} {
     global macro_feeds
     set upstream [driver_of [input_net $driver]]
