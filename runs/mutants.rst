@@ -2,13 +2,98 @@
 Mutants
 =======
 
-The sign-off command draws 30 mutants over all modules and 20 more in control logic. The first draw on the full
-testbench caught 23 of 30 and 19 of 20. Two better tests followed: a full-scale case whose half-band saturation
-changes the frame's ``QUALITY`` (322 without the fault, 350 with it), compared exactly in the ``saturation`` run,
-and a sweep of the ``RATE_SEL`` switch across the 256-cycle limit in the ``switch`` run. The run after them
-(``--only design,bench,coverage,mutants``) caught 25 of 30, against 26 needed, and the control draw passed.
+The sign-off command draws 30 mutants over all modules, of which 26 must be caught, and 20 more in control logic,
+of which 14 must be caught. The first draw on the full testbench caught 23 of 30 and 19 of 20. A full-scale case
+whose half-band saturation changes the frame's ``QUALITY`` (``saturation`` run) and a sweep of the ``RATE_SEL``
+switch across the 256-cycle limit (``switch`` run) raised this to 25 of 30. Three of the survivors then left only a
+small change in time or in the least significant bits, and each got a check that compares a port-level time with
+the reference model to the cycle.
 
-.. list-table:: Survivors
+Re-search prefetch (mutant 26)
+==============================
+
+The mutant inverts the held energy-record request where the prefetch branch decides it, so a read is raised in
+every cycle in which the port has no other request, with the address of the last one. The re-search's own reads and
+its start wait behind these reads, and its frame in ``hi_research`` came out 38 cycles late. The testbench allowed
+64 ADC samples on any publication, and the specification bounded the re-search only from above, so nothing failed.
+
+The Re-search section of the specification now gives the cycle of every step of a re-search and of the publication
+of its frame, and the interface gives the interrupt delay after it. The cycle figures were read from a simulation
+of the RTL with probes on the despreader, the ADC interface and ``irq`` (a scratch copy, not kept).
+``model/timing.py`` places each sample of a re-search in its cycle by those rules. In ``hi_research`` it gives the
+same cycle as the RTL for the frame's publication (42,983), and the ``research`` run holds the interrupt to it.
+
+Least significant bits (mutants 17 and 25)
+==========================================
+
+Mutant 17 holds bit 1 of the real product of the first multiplier of each group (taps 0, 4, 8 and 12) at 0. Mutant
+25 holds bit 0 of the imaginary input of the half-band's oldest odd tap (coefficient -2) at 0. At the default
+``MU_SHIFT`` of 4 the update drops bit 1 of the product, and the half-band change reaches about 1 output in 256, so
+no frame and no convergence sample of the earlier cases moved.
+
+With adaptation always on at ``MU_SHIFT`` 0, the update keeps bit 1, and with white noise at -30 dBFS the error
+average stays close to the input average. ``CONV.SHIFT`` 0 then signals convergence at the first sample after
+``CONV.MIN`` where the error average falls to the input average, which a one-LSB change anywhere in the path can
+move. A copy of the model with each fault was run over twelve seeds and every ``CONV.MIN`` from 64 to 2,300. The
+case ``hi_convergence`` (seed 9002, ``CONV.MIN`` 948) converges at canceller sample 969 without a fault and at 951
+with either one. The ``canceller`` run holds its convergence interrupt to the model's cycle (9,715).
+
+Results
+=======
+
+.. list-table:: Interrupt after the model's cycle, from the bench logs of the second run below (mutants/runs)
+   :header-rows: 1
+
+   * - Mutant
+     - Run
+     - Allowed
+     - Without the mutant
+     - With it
+   * - 26
+     - ``research``
+     - 41.7 to 112.5 ns
+     - 44.7 ns
+     - 523.8 ns
+   * - 17
+     - ``canceller``
+     - 62.5 to 83.3 ns
+     - 75.5 ns
+     - 2,174.5 ns early
+   * - 25
+     - ``canceller``
+     - 62.5 to 83.3 ns
+     - 75.5 ns
+     - 2,174.5 ns early
+
+.. list-table:: Mutant runs (``--only design,bench,mutants``)
+   :header-rows: 1
+
+   * - Run
+     - Over all modules
+     - Control logic
+     - Survivors
+   * - signoff-full-4, before the new checks
+     - 25 of 30
+     - 19 of 20
+     - 11, 17, 25, 26, 27 and 99
+   * - ``build/h_mutants`` at commit a5655e7, after them
+     - 28 of 30
+     - 19 of 20
+     - 11, 27 and 99
+
+The second run took 22 minutes with ``-j 3``, and its 11 bench runs took 11.7 s of simulation. Its report ends::
+
+   PASS  bench        17 of 17 items passed, 874 s
+   FAIL  mutants      2 of 3 items passed, 1297 s
+           fail pending/*: nothing fails under the pending row peppermint_rx:mutants: remove the row
+
+Both bars are met. The check fails only because ``signoff/pending`` still lists the mutant score. A run on a copy
+of commit 251515e with the new checks, before the switch cases landed, gave the same counts.
+
+Survivors
+=========
+
+.. list-table::
    :header-rows: 1
 
    * - Mutant
@@ -16,23 +101,35 @@ and a sweep of the ``RATE_SEL`` switch across the 256-cycle limit in the ``switc
      - Status
    * - 11
      - ``u_apb_regs.u_acknowledge_sync.last_stage`` never reset
-     - No difference at the ports was found. The synchronizer's reset releases only after two ``clk_sys`` edges,
-       so the unreset stage loads 0 from the reset first stage before it is used, and the request it qualifies
-       is reset at the same instant.
-   * - 17
-     - bit 1 of one canceller product stuck at 0
-     - A copy of the model with the same fault changed no ``QUALITY``, erasure count or convergence sample in
-       the adaptive cases and nine trials with adaptation always on.
-   * - 25
-     - bit 0 of one odd-tap Q input of the half-band stuck at 0
-     - Moves about 1 in 256 outputs by one LSB. No case in the model changed a port-level figure.
-   * - 26
-     - re-search energy-record prefetch inverted
-     - The re-search frame is published 8 samples later. The specification bounds the re-search rate only from
-       above, so no check of the time is written.
+     - No port shows it. The stage then loads the first stage, which the reset holds at 0, on every ``clk_sys``
+       edge. Every user of the acknowledge (``request``, ``pending`` and the end of a core access) is itself held
+       in reset by ``sys_core_rst_n``, which is released only two ``clk_sys`` edges after ``rst_core_n`` rises. In
+       test mode the synchronizers are bypassed, but the minimum core reset (62.5 ns) is longer than a
+       ``clk_scan`` period (40 ns), so an edge still clears the stage before the reset ends.
    * - 27
      - held input-buffer sample of the canceller inverted in bit 0
-     - Used only across a rate change. No frame is yet compared exactly across a switch.
+     - Used only across a rate change. It still survives at commit a5655e7, whose ``switch_frames`` run compares
+       frames across switches. Not worked on here.
    * - 99 (control)
      - ``u_ring_ctrl.neutral_pending`` inverted as a write condition
-     - Not caught. The control bar passes without it.
+     - No port shows it with strobes spaced as the interface requires. The changed branch decides a write only
+       while ``neutral_pending`` is set, and that needs a monitor record or rewrite in the cycle of a ring write.
+       Records come only at the high rate, where every capture is 5 cycles after the one before, and ring control
+       sees a ring write and a record or rewrite at fixed delays after the captures that made them, so their
+       phases modulo 5 are fixed. A probed copy of the RTL counted, over all 11 bench runs, 5,045 records, 18
+       rewrites and 5,815 neutral records. No record or rewrite came in the cycle of a ring write, and
+       ``neutral_pending`` was never set.
+
+Weaknesses
+==========
+
+The model leaves out the waits for an energy record. In the probed ``research`` run the re-search of
+``hi_research`` waited once, for one cycle, which a later hold absorbed, so its frame was published in the model's
+cycle. The bench allows 4 cycles. In the probed ``lowrate`` run the re-searches waited 37 times in 2,089 samples,
+each time 4 cycles after a live record read, so at the low rate the rules give only the earliest cycle, and no low-
+rate re-search frame is timed. The cycle rules are compared at the ports only at the high rate and only for a re-
+search that a convergence signal starts. The low-rate column of the specification's table rests on the probes of
+one ``lowrate`` run.
+
+``hi_convergence`` rests on a narrow margin by design: its error average meets the input average at sample 969
+only just, so any change to the canceller's arithmetic at ``MU_SHIFT`` 0 moves it, wanted or not.
