@@ -126,9 +126,9 @@ Weaknesses
 The model leaves out the waits for an energy record. In the probed ``research`` run the re-search of
 ``hi_research`` waited once, for one cycle, which a later hold absorbed, so its frame was published in the model's
 cycle. The bench allows 4 cycles. In the probed ``lowrate`` run the re-searches waited 37 times in 2,089 samples,
-each time 4 cycles after a live record read, so at the low rate the rules give only the earliest cycle, and no low-
-rate re-search frame is timed. The cycle rules are compared at the ports only at the high rate and only for a re-
-search that a convergence signal starts. The low-rate column of the specification's table rests on the probes of
+each time 4 cycles after a live record read, so at the low rate the rules give only the earliest cycle, and no
+low-rate re-search frame is timed. The cycle rules are compared at the ports only at the high rate and only for a
+re-search that a convergence signal starts. The low-rate column of the specification's table rests on the probes of
 one ``lowrate`` run.
 
 ``hi_convergence`` rests on a narrow margin by design: its error average meets the input average at sample 969
