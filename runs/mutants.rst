@@ -131,5 +131,10 @@ low-rate re-search frame is timed. The cycle rules are compared at the ports onl
 re-search that a convergence signal starts. The low-rate column of the specification's table rests on the probes of
 one ``lowrate`` run.
 
+The interrupt crosses to ``clk_sys``, so it places a core cycle only to within one ``clk_sys`` period (1.7 core
+cycles), and a re-search frame only to within that plus the 4-cycle allowance: with the expected cycle set one
+early in a copy of ``hi_research``'s ``timing.txt`` the run still passed (57.2 ns). A line that does not parse
+fails the run, which a copy with ``PUBLISHED zero 42983`` showed.
+
 ``hi_convergence`` rests on a narrow margin by design: its error average meets the input average at sample 969
 only just, so any change to the canceller's arithmetic at ``MU_SHIFT`` 0 moves it, wanted or not.
