@@ -248,7 +248,7 @@ $(GDS): $(FINAL_DEF) flow/gds.py $(MACRO_LEFS)
 
 # hand-off views
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = $(MODES:%=$(HANDOFF)/$(TOP)_%.sdc)
+HANDOFF_SDC = $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF)/$(TOP)_$(mode)_%.sdc))
 HANDOFF_SPEF = $(CORNERS:%=$(HANDOFF)/$(TOP)_%.spef)
 HANDOFF_LIBS = $(foreach mode,$(FUNCTIONAL),$(CORNERS:%=$(HANDOFF)/$(TOP)_$(mode)_%.lib))
 HANDOFF_LAYOUT = $(HANDOFF)/$(TOP).odb $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v
@@ -257,7 +257,7 @@ FINAL_TIMING = $(foreach mode,$(MODES),$(CORNERS:%=$(BUILD)/final/timing_$(mode)
 SIGNOFF_REPORT = $(BUILD)/signoff/$(TOP)/report.json
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --interface doc/interface.rst \
-  --modes "$(MODES)" --view-modes "$(FUNCTIONAL)" --corners "$(CORNERS)" --sdc-corner $(firstword $(CORNERS)) \
+  --modes "$(MODES)" --view-modes "$(FUNCTIONAL)" --corners "$(CORNERS)" \
   --final-timing $(BUILD)/final --signoff-report $(SIGNOFF_REPORT) --def $(FINAL_DEF)
 
 handoff: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF)/pin_order.rst $(HANDOFF_TIMING) $(FINAL_TIMING)
@@ -284,13 +284,17 @@ $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP).v &: $(FINAL) flow/abstract.tcl
 	mkdir -p $(@D)
 	IN_DB=$(FINAL) OUT=$(@D) $(PNR_REPORT) $(@D)/abstract.log flow/abstract.tcl > /dev/null
 
-# constraints that stand alone
+# constraints that stand alone, one file for each mode and corner
 # The timer writes each mode out as it read it, so that no installed helper is sourced. Each port budget then
-# counts from one reference register, chosen at the slow corner as the flow's own slow-corner report chooses it.
-$(HANDOFF)/$(TOP)_%.sdc: $(FINAL) constraints/%.sdc $(SDC_FILES) flow/write_sdc.tcl
-	mkdir -p $(@D)
-	IN_DB=$(FINAL) FLOW_SDC=constraints/$*.sdc OUT=$(@D) MODE=$* CELL_LIB=$(call corner_lib,$(firstword $(CORNERS))) \
-	  $(PNR_REPORT) $(@D)/sdc_$*.log flow/write_sdc.tcl > /dev/null
+# counts from the reference register chosen at that corner, as the flow's own report of the corner chooses it;
+# the register of one corner stood up to 50 ps off the mean arrival at another.
+define handoff_sdc
+$(HANDOFF)/$(TOP)_$(1)_$(2).sdc: $(FINAL) constraints/$(1).sdc $(SDC_FILES) flow/write_sdc.tcl
+	mkdir -p $$(@D)
+	IN_DB=$(FINAL) FLOW_SDC=constraints/$(1).sdc SDC_OUT=$$@ CELL_LIB=$(call corner_lib,$(2)) \
+	  $(PNR_REPORT) $$(@D)/sdc_$(1)_$(2).log flow/write_sdc.tcl > /dev/null
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # timing views, one session for each mode and corner, from the hand-off constraints without driving cells
 $(HANDOFF)/views/%.sdc: $(HANDOFF)/$(TOP)_%.sdc
@@ -298,8 +302,8 @@ $(HANDOFF)/views/%.sdc: $(HANDOFF)/$(TOP)_%.sdc
 	grep -v "set_driving_cell" $< > $@
 
 define handoff_view
-$(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(FINAL) $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF)/views/$(1).sdc flow/handoff.tcl
-	IN_DB=$(FINAL) VIEW_SDC=$(HANDOFF)/views/$(1).sdc MODE=$(1) CORNER=$(2) VIEW=$$@ \
+$(HANDOFF)/$(TOP)_$(1)_$(2).lib: $(FINAL) $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF)/views/$(1)_$(2).sdc flow/handoff.tcl
+	IN_DB=$(FINAL) VIEW_SDC=$(HANDOFF)/views/$(1)_$(2).sdc MODE=$(1) CORNER=$(2) VIEW=$$@ \
 	  CELL_LIB=$(call corner_lib,$(2)) SPEF=$(HANDOFF)/$(TOP)_$(2).spef \
 	  $(PNR_REPORT) $(HANDOFF)/views/$(1)_$(2).log flow/handoff.tcl > /dev/null
 endef
@@ -307,9 +311,9 @@ $(foreach mode,$(FUNCTIONAL),$(foreach corner,$(CORNERS),$(eval $(call handoff_v
 
 # the hand-off constraints timed on the routed layout, for comparison with the flow's own reports
 define handoff_timing
-$(HANDOFF)/timing/timing_$(1)_$(2).rpt: $(FINAL) $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF)/$(TOP)_$(1).sdc flow/timing.tcl
+$(HANDOFF)/timing/timing_$(1)_$(2).rpt: $(FINAL) $(HANDOFF)/$(TOP)_$(2).spef $(HANDOFF)/$(TOP)_$(1)_$(2).sdc flow/timing.tcl
 	mkdir -p $$(@D)
-	IN_DB=$(FINAL) FLOW_SDC=$(HANDOFF)/$(TOP)_$(1).sdc OUT=$$(@D) MODE=$(1) CORNER=$(2) CLOCK_TREE=1 \
+	IN_DB=$(FINAL) FLOW_SDC=$(HANDOFF)/$(TOP)_$(1)_$(2).sdc OUT=$$(@D) MODE=$(1) CORNER=$(2) CLOCK_TREE=1 \
 	  CELL_LIB=$(call corner_lib,$(2)) SPEF=$(HANDOFF)/$(TOP)_$(2).spef \
 	  $(PNR_REPORT) $$(@D)/timing_$(1)_$(2).log flow/timing.tcl > /dev/null
 endef
@@ -317,7 +321,8 @@ $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_timing
 
 # pin order, generated from the routed DEF and the hand-off constraints
 $(HANDOFF)/pin_order.rst: $(FINAL_DEF) $(HANDOFF_SDC) scripts/pin_order.py
-	python3 scripts/pin_order.py --def $(FINAL_DEF) $(foreach mode,$(MODES),--sdc $(mode)=$(HANDOFF)/$(TOP)_$(mode).sdc) --out $@
+	python3 scripts/pin_order.py --def $(FINAL_DEF) \
+	  $(foreach mode,$(MODES),--sdc $(mode)=$(HANDOFF)/$(TOP)_$(mode)_$(firstword $(CORNERS)).sdc) --out $@
 
 # the hand-off check, on views broken on purpose
 .PHONY: handoff-test

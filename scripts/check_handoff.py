@@ -32,12 +32,9 @@ NOT_DATA = {"min_pulse_width", "minimum_period", "max_clock_tree_path", "min_clo
 PROCESS_ORDER = {"ff": 0, "tt": 1, "ss": 2}
 CORNER_PATTERN = re.compile(r"^(ss|tt|ff)_(n?)(\d+)C_(\d)v(\d+)$")
 
-# The hand-off constraints, timed again, must give the flow's own figures to the rounding of its reports at the
-# corner where they were written. They fix each port budget's reference register as chosen there, while the flow
-# chooses it again at every corner, and at the other corners the two registers' arrivals were seen up to 32 ps
-# apart, so those corners get a wider tolerance.
+# The hand-off constraints of each corner, timed again, must give the flow's own figures of that corner to the
+# rounding of its reports. They fix each port budget's reference register as the flow chose it there.
 FLOW_TOLERANCE_NS = 0.005
-OTHER_CORNER_TOLERANCE_NS = 0.040
 # Sign-off extracts its own parasitics, and its worst slack was seen up to 0.23 ns away from the flow's own
 # on the same layout, so the comparison with it is looser.
 SIGNOFF_TOLERANCE_NS = 0.25
@@ -269,9 +266,8 @@ def check_views(folder, top, ports, view_modes, corners):
             fail(f"listed reason for {entry[0]} in {entry[1]} matches no port without arcs")
 
 
-def check_sdc(folder, top, modes):
-    for mode in modes:
-        name = f"{top}_{mode}.sdc"
+def check_sdc(folder, top, modes, corners):
+    for name in [f"{top}_{mode}_{corner}.sdc" for mode in modes for corner in corners]:
         path = folder / name
         if not path.exists():
             fail(f"{name}: missing")
@@ -298,7 +294,7 @@ def flow_figures(path):
             "electrical": tuple(int(value) for value in electrical.groups()), "open": int(open_ends.group(1))}
 
 
-def check_timing(folder, top, modes, corners, written, final, signoff_report, design):
+def check_timing(folder, top, modes, corners, final, signoff_report, design):
     signoff = None
     report = Path(signoff_report)
     if report.exists():
@@ -312,8 +308,7 @@ def check_timing(folder, top, modes, corners, written, final, signoff_report, de
             print(f"reference: {report} is for another layout and is not used, only the flow's reports")
     else:
         print(f"reference: no sign-off report at {report}, only the flow's reports")
-    print(f"flow's reports: {final}/timing_*.rpt, within {FLOW_TOLERANCE_NS} ns at {written}, where the constraints "
-          f"were written, and {OTHER_CORNER_TOLERANCE_NS} ns at the other corners")
+    print(f"flow's reports: {final}/timing_*.rpt, within {FLOW_TOLERANCE_NS} ns, each corner with its own constraints")
 
     print(f"{'mode':<11} {'corner':<13} {'setup':>8} {'flow':>8} {'sign-off':>8} {'hold':>8} {'flow':>8} {'sign-off':>8}")
     for mode in modes:
@@ -329,7 +324,7 @@ def check_timing(folder, top, modes, corners, written, final, signoff_report, de
                 fail(f"{tag}: a timing report has no design summary")
                 continue
             row = {"setup": [handoff["setup"], flow["setup"], None], "hold": [handoff["hold"], flow["hold"], None]}
-            tolerance = FLOW_TOLERANCE_NS if corner == written else OTHER_CORNER_TOLERANCE_NS
+            tolerance = FLOW_TOLERANCE_NS
             for side in ("setup", "hold"):
                 if abs(handoff[side] - flow[side]) > tolerance + 1e-9:
                     fail(f"{tag}: {side} WNS {handoff[side]:.3f} ns with the hand-off constraints, "
@@ -360,7 +355,6 @@ def main():
     parser.add_argument("--modes", required=True)
     parser.add_argument("--view-modes", required=True)
     parser.add_argument("--corners", required=True)
-    parser.add_argument("--sdc-corner", required=True)
     parser.add_argument("--final-timing", required=True)
     parser.add_argument("--signoff-report", required=True)
     parser.add_argument("--def", dest="design", required=True)
@@ -381,8 +375,8 @@ def main():
     print(f"netlist: {top}.v, {len(ports)} port bits")
     check_lef(folder, top, ports, specified_edges(arguments.interface))
     check_views(folder, top, ports, arguments.view_modes.split(), arguments.corners.split())
-    check_sdc(folder, top, arguments.modes.split())
-    check_timing(folder, top, arguments.modes.split(), arguments.corners.split(), arguments.sdc_corner, arguments.final_timing,
+    check_sdc(folder, top, arguments.modes.split(), arguments.corners.split())
+    check_timing(folder, top, arguments.modes.split(), arguments.corners.split(), arguments.final_timing,
                  arguments.signoff_report, arguments.design)
 
     print(f"HANDOFF {'FAIL' if failures else 'PASS'}: {len(failures)} problems")

@@ -47,7 +47,7 @@ def other_mode(folder):
 
 
 def source_helper(folder):
-    path = folder / f"{TOP}_func_hi.sdc"
+    path = folder / f"{TOP}_func_hi_ss_100C_1v60.sdc"
     path.write_text("source /opt/signoff/sdc.tcl\n" + path.read_text())
 
 
