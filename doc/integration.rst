@@ -299,8 +299,9 @@ tt_025C_1v80 and ff_n40C_1v95.
      - flat netlist of the routed block
    * - ``peppermint_rx_ss_100C_1v60.spef``, ``peppermint_rx_tt_025C_1v80.spef``, ``peppermint_rx_ff_n40C_1v95.spef``
      - parasitics of one corner, from the flow's extraction
-   * - ``peppermint_rx_func_hi.sdc``, ``peppermint_rx_func_lo.sdc``, ``peppermint_rx_scan_shift.sdc``
-     - constraints of one mode, standing alone
+   * - ``peppermint_rx_func_hi_ss_100C_1v60.sdc`` and the eight others of
+       ``peppermint_rx_{func_hi,func_lo,scan_shift}_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.sdc``
+     - constraints of one mode at one corner, standing alone
    * - ``peppermint_rx_func_hi_ss_100C_1v60.lib`` and the five others of
        ``peppermint_rx_{func_hi,func_lo}_{ss_100C_1v60,tt_025C_1v80,ff_n40C_1v95}.lib``
      - timing view of one mode at one corner
@@ -323,8 +324,8 @@ Timing views
 ------------
 
 Each Liberty view is a library named like its file, such as ``peppermint_rx_func_hi_ss_100C_1v60``, with one
-cell, ``peppermint_rx``. Each was written in a session of its own with only its corner loaded, from the mode's
-hand-off constraints without the driving cells and with the corner's SPEF. The views differ from the block's own
+cell, ``peppermint_rx``. Each was written in a session of its own with only its corner loaded, from the hand-off
+constraints of its mode and corner without the driving cells and with the corner's SPEF. The views differ from the block's own
 constraints as follows:
 
 - The ``func_hi`` views hold ``test_mode`` at 0 and the clock mux on ``clk_hi``, and time the ADC ports against
@@ -341,11 +342,11 @@ constraints as follows:
 Constraints
 -----------
 
-The timer wrote each mode's constraints back out after reading them on the routed database, so the files source
-nothing. They hold the clocks, case analysis, derates, driving cells, loads and exceptions of the mode. Each port
-budget refers to the clock pin of one reference register, the port register whose arrival lies nearest the mean,
-chosen at the slow corner. The flow's own constraints choose that register again at every corner, and at the typical
-and fast corners the two registers' arrivals were seen up to 32 ps apart. Because they name internal pins and
+The timer wrote each mode's constraints back out after reading them on the routed database at each corner, so the
+files source nothing. They hold the clocks, case analysis, derates, driving cells, loads and exceptions of the
+mode. Each port budget refers to the clock pin of one reference register, the port register whose arrival lies
+nearest the mean at that corner. The register differs between corners, and one corner's register stood 50 ps off
+the mean arrival at another, so each corner has a file of its own. Because they name internal pins and
 instances, the files fit only the block's own flat netlist (``peppermint_rx.v``). The sources in ``constraints/``
 read a helper of the sign-off command and serve the block's own flow.
 
@@ -361,9 +362,9 @@ which reads the views back and fails on any of these:
   without arcs that has no listed reason, ADC ports timed against another clock than the mode's core clock, or
   mean clock-to-output delays that do not rise from ff to tt to ss,
 - constraints that read another file or define no clock,
-- constraints that, timed again on the routed layout, give a setup or hold WNS more than 5 ps away from the flow's
-  own report at ss_100C_1v60, where they were written, or more than 40 ps away at tt_025C_1v80 and ff_n40C_1v95,
-  an unconstrained endpoint, or other slew, capacitance and fanout counts than the flow's.
+- constraints that, timed again on the routed layout at their corner, give a setup or hold WNS more than 5 ps away
+  from the flow's own report of that mode and corner, an unconstrained endpoint, or other slew, capacitance and
+  fanout counts than the flow's.
 
 Where the sign-off report belongs to the same DEF, the re-timed WNS must also lie within 0.25 ns of it.
 ``make handoff-test`` breaks the views on purpose and expects the check to fail on each.
