@@ -76,7 +76,7 @@ Results
      - 25 of 30
      - 19 of 20
      - 11, 17, 25, 26, 27 and 99
-   * - ``build/h_mutants`` at commit a5655e7, after them
+   * - signoff-mutants-2, at commit a5655e7, after them
      - 28 of 30
      - 19 of 20
      - 11, 27 and 99
@@ -108,8 +108,15 @@ Survivors
        ``clk_scan`` period (40 ns), so an edge still clears the stage before the reset ends.
    * - 27
      - held input-buffer sample of the canceller inverted in bit 0
-     - Used only across a rate change. It still survives at commit a5655e7, whose ``switch_frames`` run compares
-       frames across switches. Not worked on here.
+     - No input within the interface reaches it. Strobes are at least 4 core cycles apart, so half-band outputs
+       are at least 8 apart and a canceller schedule never waits for the one before it, also across a rate switch.
+       A bounded proof of the canceller with that spacing assumed found the buffer's second entry never filled,
+       and with 3-cycle spacing it found a trace that fills it, so the assumption is what decides it. The proof was a
+       one-off run and is not kept in the repository. A probe in a
+       copy of the RTL never saw the entry used in the ``switch_frames``, ``switch`` and ``workload`` runs, and
+       forcing a closer strobe trips the half-band's spacing assertion. Three tests (the exact frame comparison
+       across four switches, the back-to-back switch case and the blocker case of ``switch_frames``) miss it.
+       The sign-off command's own proof of it is made with unconstrained inputs, so it stays a survivor.
    * - 99 (control)
      - ``u_ring_ctrl.neutral_pending`` inverted as a write condition
      - No port shows it with strobes spaced as the interface requires. The changed branch decides a write only
