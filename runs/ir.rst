@@ -52,6 +52,33 @@ estimates.
      - 1.2%
      - 10.4%
 
+Release layout
+==============
+
+Signoff-full-8 ran the same checks with the same feed points on layout route-15, the layout of release 1.0
+(``make power-sources`` found the committed list equal to that layout's). Power was 109.1 mW:
+
+.. code-block:: text
+
+   ir/VDD.log: Worstcase IR drop: 5.54e-03 V, Percentage drop  : 0.31 %
+   ir/VSS.log: Worstcase IR drop: 5.50e-03 V, Percentage drop  : 0.31 %
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Where
+   * - ``VDD``
+     - 5.54 mV (0.31%)
+     - ``VPWR`` of a cell at (956.1, 748.0)
+   * - ``VSS``
+     - 5.50 mV (0.31%)
+     - ``VGND`` of a cell at (955.9, 750.7)
+
+The peak lies about 355 um west of the middle of the straps, as on route-12, and the block uses about a tenth of
+the 3% limit. The current density was not compared again on this layout.
+
 Where the drop lies
 ===================
 

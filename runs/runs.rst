@@ -192,8 +192,38 @@ marks a figure that the run did not reach, and n.r. one that was not recorded.
      - 0
      - 545,532
      - ``signoff_full.rst``
+   * - route-13
+     - RTL with the rate tag, fixed outline, tree of route-12
+     - 0.50
+     - 0
+     - 0.05
+     - 0
+     - n.r.
+     - n.r.
+     - ``clock_tree.rst`` (tree-0)
+   * - route-14
+     - load margin in the route and ECO repairs
+     - n.r.
+     - 0
+     - n.r.
+     - 0
+     - 0
+     - n.r.
+     - ``signoff_full.rst``
+   * - route-15
+     - far SRAM clock feeds apart, SRAM leaves sized (tree-1)
+     - 0.47
+     - 0
+     - 0.07
+     - 0
+     - 0
+     - 538,060
+     - ``signoff_full.rst``, ``clock_tree.rst``
 
-The clock figures of each run, against the specification's limits, are in ``clock_tree.rst``. The figures of
+The clock figures of each run, against the specification's limits, are in ``clock_tree.rst``. Route-13 to route-15
+were built in a build folder of their own with the fixed outline. Route-13 failed ``make clock-check`` (core skew
+0.623 ns), and route-14 kept its tree. The area of route-15 is sign-off's, and route-15 is the layout of release
+1.0. The figures of
 cts-1 and cts-2 are before timing repair. Route-2 was timed without wire parasitics, so its slacks were not
 used. Route-7 was built from the RTL after the despreader's sign extension, which every later run keeps; its
 clock check failed, and its slacks were not kept. The hold miss of route-9 is in ``scan_shift`` at the fast
@@ -256,4 +286,35 @@ Sign-off runs
      - all
      - every design check passed; electrical failed only on its pending slew row, which no longer matches; mutants
        open
+     - ``signoff_full.rst``
+   * - signoff-ir-1
+     - route-12
+     - power, ir with the strap end feeds
+     - passed: 0.31% on each rail
+     - ``ir.rst``
+   * - signoff-t3
+     - route-13
+     - slack, electrical, clocks
+     - electrical failed: one SRAM output at 27.93 fF against 27.56 fF; setup 0.714 ns, hold 0.109 ns
+     - ``signoff_full.rst``
+   * - signoff-t4
+     - route-14
+     - electrical
+     - passed
+     - ``signoff_full.rst``
+   * - signoff-mutants-2
+     - RTL only
+     - design, bench, mutants
+     - 28 of 30 and 19 of 20 caught; failed only on the stale pending row
+     - ``mutants.rst``
+   * - signoff-full-7
+     - route-15
+     - all
+     - every check passed but two: mutants on the stale pending row (28 of 30 caught) and record, whose figures had
+       moved with the layout
+     - ``signoff_full.rst``
+   * - signoff-full-8
+     - route-15
+     - all, with ``--record``
+     - SIGNOFF PASS: setup 0.602 ns, hold 0.137 ns
      - ``signoff_full.rst``

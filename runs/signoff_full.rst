@@ -231,3 +231,94 @@ mux, and its skew of 2.95 ns counts the clock mux's own flops at the pins. The t
 ``make clock-check`` (``clock_tree.rst``). The IR figure is with ideal supplies over all 201 met5 pin shapes of
 each net, since ``[power]`` names no feed points.
 
+
+Route-13 to route-15
+====================
+
+The RTL change that carries a run's rate with its tag, and the fixed outline, gave route-13 in a build folder of
+its own. Its clock check failed (core skew 0.623 ns, ``clock_tree.rst``), and the slack, electrical and clocks
+checks (signoff-t3) found one load over its limit:
+
+.. code-block:: text
+
+   FAIL  electrical   22 of 28 items passed, 203 s
+           fail capacitance/func_hi/ss_100C_1v60: 1 pins over; worst u_energy_ram.u_macro/dout1[30] 27.93 fF (at most 27.56)
+   PASS  slack        75 of 75 items passed, 204 s
+   PASS  clocks       24 of 24 items passed, 544 s
+
+The flow's own extraction saw that net 15% under the limit, so the slew margin of the repair did not reach it. The
+route and ECO repairs now take a load margin of 25%, and the ECO round runs when a load lies inside it. Route-14
+passed electrical (signoff-t4). Route-15 adds the new clock tree (``clock_tree.rst``) and is the layout of
+release 1.0.
+
+Signoff-full-7 and signoff-full-8 (route-15)
+============================================
+
+Signoff-full-7 (``make signoff``, 37 minutes at ``-j 8``) passed every design check. It failed on two items of
+the project's own: the mutant check, because ``signoff/pending`` still held the mutant row when the run started,
+with 28 of 30 caught, and the record, whose figures had moved with the new layout:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 2239 s
+           fail pending/*: nothing fails under the pending row peppermint_rx:mutants: remove the row
+   FAIL  record       14 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.60176, recorded as 0.98454 (within 0.25)
+
+With the row removed, signoff-full-8 (``-j 12``, ``--record``) on the same files passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed
+           note: density was not checked
+   PASS  ir           2 of 2 items passed
+           note: static, with ideal supplies: VDD at the 134 points of power.sources; VSS at the 134 points of power.sources
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS peppermint_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-full-6 (route-12)
+     - signoff-full-8 (route-15)
+   * - setup slack, ``func_hi`` at ss (ns)
+     - 0.985
+     - 0.602
+   * - setup slack, ``func_lo`` and ``scan_shift`` at ss (ns)
+     - n.r.
+     - 3.244, 4.038
+   * - hold slack, worst (ns)
+     - 0.120
+     - 0.137
+   * - port register skew (ns)
+     - 0.134
+     - 0.099
+   * - register clock slew at tt (ps)
+     - 124
+     - 108
+   * - cell area (um2)
+     - 545,532
+     - 538,065
+   * - utilization (%)
+     - 48.7
+     - 48.5
+   * - wire length (um), vias
+     - 2,526,774, 404,668
+     - 2,453,534, 393,037
+   * - static IR drop (%)
+     - 0.037, over whole straps
+     - 0.31, at the strap ends
+   * - power (mW)
+     - 108.9
+     - 109.1
+   * - mutants caught, all modules and control
+     - 25 of 30, 19 of 20
+     - 28 of 30, 19 of 20
+   * - coverage, lines and branches (%)
+     - 98.1, 97.4
+     - 98.1, 97.2
+
+The setup slack fell by 0.38 ns, on the same canceller multiplier path, since the repairs built the data path
+differently around the new tree (``clock_tree.rst``). The density rules were not checked: the block carries no
+metal fill, which is left to the chip.

@@ -36,6 +36,7 @@ Run
 
    scripts/switch_test.sh --seed 1 --rtl rtl
    scripts/switch_test.sh --seed 1 build/global/peppermint_rx.v
+   make switch-test SIM_NETLIST=build/final/peppermint_rx.v
 
 The simulator was held to 3 threads. Seed 1 gives these clock phases:
 
@@ -55,13 +56,17 @@ The simulator was held to 3 threads. Seed 1 gives these clock phases:
      - 20.833 ns
      - 15.912 ns
 
-Three designs were run:
+Four designs were run:
 
 .. list-table::
    :header-rows: 1
 
    * - Design
      - Source
+   * - routed netlist of the release
+     - ``build/final/peppermint_rx.v`` (SHA-256 ``1f5310a0f6b81618``...), the netlist of layout route-15 after the
+       ECO rounds, with the scan chains, clock tree and repair buffers, built by make from commit a830d73 and
+       signed off in signoff-full-8
    * - RTL
      - ``rtl/`` at commit ca68beb, which carries the rate of a run with its tag to the channel filter
    * - placed netlist
@@ -73,6 +78,22 @@ Three designs were run:
 
 Results
 =======
+
+The routed netlist of the release passes, with 66 switches to ``clk_hi`` and 65 to ``clk_lo``:
+
+.. code-block:: text
+
+   SUMMARY switches_to_high 66 switches_to_low 65 back_to_back 13 held 4
+   SUMMARY shortest_high_ns 6.250 shortest_low_ns 6.250 longest_gap_ns 93.552
+   SUMMARY boundary_strobes_to_high 22 boundary_strobes_to_low 10
+   SUMMARY request_phases_hi 8 request_phases_lo 8 restart_ns 74.802
+   SUMMARY samples_sent 2433 samples_counted 2433 count_checks 13
+   SUMMARY writes_made 206 writes_checked 206
+   DONE 279.7 us, 0 failures
+   SUMMARY segments 2 switches 131 samples 2435 ring_writes 795 ring_checked 795 mismatches 0
+   switch test: PASS, 13 s
+
+Every figure equals the RTL's below. The verdict for the release is PASS.
 
 The RTL passes:
 
@@ -176,13 +197,13 @@ netlist of ca68beb, which passes as it is:
    fault corrupt_run_start: pass, the switch test failed on the ring values alone
 
 The clock, count and write checks all pass on that netlist, so only the ring comparison sees one wrong sample in a
-run. The runner is not yet in the ``netsim-faults`` target of the Makefile. ``run_cut_interlock.sh`` was not run
-again: the clock checks that it exercises are unchanged.
+run. The runner is part of ``make netsim-faults``, which ran it on the routed netlist of the release with the same
+result (166 mismatches), beside the cut interlock case, which still fails on a short core clock pulse.
 
 Not covered
 ===========
 
-No routed netlist has been run. Cell and wire delays are absent, and the mux's own delays and glitches are left to
+Cell and wire delays are absent, also from the routed netlist's run, and the mux's own delays and glitches are left to
 timing analysis. Neither source clock has jitter. The ADC data are noise, and the runs between switches are short
 (1 to 38 samples), so most ring values come from the filters refilling after a restart. The energy records, the
 monitor's blocker flag and the frames are not compared, because the random ``MON``, ``SEARCH`` and ``CONV`` writes
