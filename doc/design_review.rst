@@ -146,3 +146,79 @@ Second review
      - A timed-out request stays pending until acknowledged or reset, every other core access ends with
        ``PSLVERR`` meanwhile, and the write may still take effect.
      - ``switch`` run: ``RATE_SEL`` to a stopped clock, then a core access
+
+Closure review
+==============
+
+After the first full sign-off the open items and the weaknesses that bear on the targets were worked through
+again. Each row gives the case, the fix or the reason for none, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Five mutants survived the testbench: LSB faults in one canceller product and one half-band tap, a slower
+       re-search prefetch, the canceller's held sample across a rate change and an unreset synchronizer stage.
+     - minor
+     - The specification gives the cycle of a re-search frame's publication and of the convergence signal, and the
+       bench holds both interrupts to the model's cycle. A convergence case on the edge of its threshold moves
+       with one LSB. The held sample needs strobes closer than the interface allows, and the unreset stage is
+       cleared by a ``clk_sys`` edge before it is used, so both stay survivors.
+     - ``research`` and ``canceller`` runs; ``runs/mutants.rst``
+   * - C2
+     - IR drop was analysed with the whole met5 straps as feeds, which understates the drop at the strap ends
+       where the chip grid joins the block.
+     - minor
+     - The feed points are generated from the routed layout at both ends of every met5 strap on the west and east
+       edges (``scripts/power_sources.py``), and ``make signoff`` fails when the committed list differs.
+     - ``runs/ir.rst``; ``make power-sources``
+   * - C3
+     - With back-to-back ``RATE_SEL`` writes the second switch can land before the first run's tagged sample reaches
+       the channel filter, which then filtered that run at the running rate.
+     - serious
+     - The rate of a run travels with its tag through the half-band and the canceller (RTL change after the
+       freeze).
+     - ``switch_frames`` run, case ``sw_back_to_back``; unit tests of the three units; ``make switch-test``
+   * - C4
+     - At a high-to-low switch in automatic adaptation, the last old-rate half-band output can reach the canceller
+       after the monitor has stopped, and its update is then not applied while the model applies it.
+     - minor
+     - None needed. The rate change starts a coefficient load, which writes every tap before its reference
+       becomes non-zero, so the skipped update never reaches an output.
+     - ``switch_frames`` run, case ``sw_adapt_blocker``, compared exactly
+   * - C5
+     - The rate-switch test counted samples and writes, so a duplicated or corrupted sample passed it.
+     - serious
+     - The test compares every ring write with the reference model fed with the captured samples and switch times.
+     - ``make switch-test``; fault ``corrupt_run_start``; ``runs/switch_test.rst``
+   * - C6
+     - The core tree left 0.033 ns of skew margin, and the rate-tag change took it over the limit (0.623 ns): the
+       far SRAMs' long-wire cells loaded two register branches, and single-pin SRAM leaves arrived early.
+     - serious
+     - The long-wire cells hang on their own copy of the branch driver, and each SRAM leaf and the gated tree's
+       first cell are sized to the registers' mean arrival.
+     - ``make clock-check``; ``runs/clock_tree.rst``
+   * - C7
+     - The floorplan derived the outline from the cell area, so an RTL change or an ECO could move the frozen die.
+     - minor
+     - The die and core are fixed figures, the floorplan reports the utilization that results, and the floorplan
+       check fails on any other die.
+     - ``make floorplan-test``; the ``die_area_um2`` goal of the sign-off run
+   * - C8
+     - The unit tests and the netlist checks of the project ran outside CI.
+     - minor
+     - ``make ci`` runs the unit tests, the script tests and the scan, reset, rate-switch and fault cases on the
+       CI flow's netlist.
+     - ``make ci``
+   * - C9
+     - The hand-off constraints fixed the reference register of each port budget at the slow corner, and read hold
+       50 ps better than the flow at the typical corner.
+     - minor
+     - One hand-off constraint file for each mode and corner.
+     - ``make handoff``

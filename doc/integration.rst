@@ -59,10 +59,10 @@ y = 38.08 um and 1,833.28 um and the ``VSS`` straps between y = 24.48 um and 1,8
 chip grid must join every strap at both ends, on the west and the east edge.
 
 Static IR drop was analysed with each net held at its supply at both ends of every strap, 134 feed points per
-net on the straps' centre lines at the two edges, and nowhere else. At the workload's 108.9 mW at tt_025C_1v80,
-with 3 mW added to each SRAM macro, run signoff-ir-1 on layout route-12 gave a worst drop of 5.61 mV (0.31%) on
-``VDD`` and 5.53 mV (0.31%) on ``VSS``, both near x = 1,026 um, y = 1,146 um. The block therefore uses about a
-tenth of its 3% per rail (10.4%). The figures are estimates, because the SRAM power comes from their typical
+net on the straps' centre lines at the two edges, and nowhere else. At the workload's 109.1 mW at tt_025C_1v80,
+with 3 mW added to each SRAM macro, run signoff-full-8 on layout route-15 gave a worst drop of 5.54 mV (0.31%) on
+``VDD`` and 5.50 mV (0.31%) on ``VSS``, both near x = 956 um, y = 749 um. The block therefore uses about a
+tenth of its 3% per rail (10.3%). The figures are estimates, because the SRAM power comes from their typical
 Liberty and the added 3 mW. The limit of 3% is the block's own share, and the drop in the top's grid and package
 comes on top of it. The run is described in *Static IR drop at the strap end feeds*.
 
@@ -98,28 +98,32 @@ the north clock pins by a glitch-free mux on ``clk_hi`` and ``clk_lo``, followed
 A second test mux does the same for ``clk_sys``. The flops of the glitch-free mux are clocked at the pins, ahead
 of either tree.
 
-The trees were measured by ``make clock-check`` on route-12, as recorded in *Clock tree and its delay*:
+The trees were measured by ``make clock-check`` on route-15, the layout of release 1.0, as recorded in *Clock tree
+and its delay*:
 
 .. list-table::
    :header-rows: 1
 
    * - Tree
      - Latest register after the pin
-     - Skew at ss_100C_1v60
+     - Skew
    * - core
-     - 3.357 ns from ``clk_hi`` and 3.337 ns from ``clk_lo`` at ss_100C_1v60, 1.86 ns at tt_025C_1v80, 1.26 ns at
+     - 3.309 ns from ``clk_hi`` and 3.288 ns from ``clk_lo`` at ss_100C_1v60, 1.83 ns at tt_025C_1v80, 1.24 ns at
        ff_n40C_1v95
-     - 0.567 ns
+     - 0.531 ns (``clk_hi``) and 0.529 ns (``clk_lo``) at ss, 0.223 ns at ff
    * - ``clk_sys``
-     - 2.566 ns at ss_100C_1v60
-     - 0.388 ns
+     - 2.573 ns at ss_100C_1v60, 0.950 ns at ff_n40C_1v95
+     - 0.337 ns at ss, 0.138 ns at ff
+   * - core in scan shift, from ``clk_scan``
+     - 5.131 ns at ss_100C_1v60, 1.864 ns at ff_n40C_1v95
+     - 0.705 ns at ss, 0.282 ns at ff (no limit applies)
 
 Starting and stopping the core clocks
 -------------------------------------
 
 After ``rst_core_n`` is released the core runs on ``clk_lo``, so ``clk_lo`` must be running at that time. The core
 clock starts within 4 ``clk_lo`` periods (125 ns) of the release and the core logic leaves reset 2 core cycles
-later. The rate-switch test measured a restart of 81.1 ns (*Rate-switch test*).
+later. The rate-switch test measured a restart of 74.8 ns on the routed netlist (*Rate-switch test*).
 
 Firmware moves the core between the two clocks by writing ``RATE_SEL``. The write holds ``apb_pready`` low until
 ``STATUS`` shows the selected clock running. The core clock, and with it ``adc_clk``, then stops low from the last
@@ -179,7 +183,7 @@ edge after a rate switch, and the ADC sends nothing while ``adc_clk`` is stopped
 
 The ADC inputs must arrive within 45% of the core period, and the wire to the ADC and its setup time on
 ``adc_rate`` may take 40% of it. Both are counted from the mean clock arrival at the block's port registers, whose
-skew was 0.134 ns in signoff-full-6. The constraints make ``adc_clk`` a generated clock on its port in every mode.
+skew was 0.099 ns in signoff-full-8. The constraints make ``adc_clk`` a generated clock on its port in every mode.
 
 System ports
 ============
@@ -254,8 +258,8 @@ the shift paths keep their hold repair. ``scan_out`` is driven low outside test 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` at 25 MHz. Chains 0 to 6 are on the core tree and chain 7
 is on the ``clk_sys`` tree, so no chain crosses between the trees. The flops of the glitch-free clock mux are on no
 chain. The chains are stitched by location, so the split between chains 0 to 6 can move by one flop when the
-layout is built again. ``scripts/scan_shift.py`` traced and shifted every chain of the hand-off netlist of
-route-12 and passed, with 7,749 of 7,749 scan flops on chains:
+layout is built again. ``scripts/scan_shift.py`` traced and shifted every chain of the routed netlist of
+route-15 (``make own-checks``) and passed, with 7,754 of 7,754 scan flops on chains:
 
 .. list-table::
    :header-rows: 1
@@ -263,12 +267,12 @@ route-12 and passed, with 7,749 of 7,749 scan flops on chains:
    * - Chains
      - Tree
      - Flops per chain
-   * - 0, 2, 4
-     - core
-     - 1,056
-   * - 1, 3, 5, 6
+   * - 0, 1, 2, 4, 5
      - core
      - 1,057
+   * - 3, 6
+     - core
+     - 1,058
    * - 7
      - ``clk_sys``
      - 353
@@ -383,7 +387,7 @@ Known limits
 - The IR analysis holds every feed point at the ideal supply and does not cover a top that joins a strap at one
   edge only. A script that is not kept compared the current density of the grid with the technology's limits
   and found no segment over them, so that comparison does not run again on a new layout.
-- The rate-switch test ran on the zero-delay netlist after global placement, before the clock tree existed, with
-  no jitter on either source. The glitches and delays of the clock mux are left to timing analysis.
-- At the slow corner the core tree has 0.033 ns of skew margin and 0.14 ns of insertion margin, and the
-  ``clk_sys`` tree 0.11 ns of skew margin.
+- The rate-switch test ran on the routed netlist of route-15 with zero cell and wire delay and no jitter on
+  either source. The glitches and delays of the clock mux are left to timing analysis.
+- At the slow corner the core tree has 0.069 ns of skew margin and 0.19 ns of insertion margin, and the
+  ``clk_sys`` tree 0.16 ns of skew margin.
