@@ -318,3 +318,8 @@ Sign-off runs
      - all, with ``--record``
      - SIGNOFF PASS: setup 0.602 ns, hold 0.137 ns
      - ``signoff_full.rst``
+   * - signoff-release-1
+     - route-15
+     - all, with ``--release``
+     - SIGNOFF PASS, record matched
+     - ``signoff_full.rst``

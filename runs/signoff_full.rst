@@ -322,3 +322,14 @@ With the row removed, signoff-full-8 (``-j 12``, ``--record``) on the same files
 The setup slack fell by 0.38 ns, on the same canceller multiplier path, since the repairs built the data path
 differently around the new tree (``clock_tree.rst``). The density rules were not checked: the block carries no
 metal fill, which is left to the chip.
+
+Signoff-release-1 (route-15)
+============================
+
+The release run (``signoff run signoff/peppermint_rx.toml --release -j 12``) on commit 84675d1 repeated every check
+with the release bars, in which an open item fails, and compared its figures with the record of signoff-full-8:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS peppermint_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
