@@ -323,3 +323,8 @@ Sign-off runs
      - all, with ``--release``
      - SIGNOFF PASS, record matched
      - ``signoff_full.rst``
+   * - signoff-clean-1
+     - route-15, rebuilt in a fresh clone
+     - ``make signoff``
+     - SIGNOFF PASS, record matched, same netlist; own checks passed
+     - ``signoff_full.rst``

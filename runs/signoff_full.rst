@@ -333,3 +333,21 @@ with the release bars, in which an open item fails, and compared its figures wit
 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS peppermint_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Signoff-clean-1 (route-15 rebuilt)
+==================================
+
+``make signoff THREADS=4`` in a fresh clone of commit 103fd62, with an empty build folder, rebuilt the layout from
+synthesis to GDS, checked the IR feed points, ran the full sign-off and then ``make clock-check`` and
+``make own-checks`` on the routed netlist. The netlist came out byte for byte equal to route-15's (SHA-256
+``1f5310a0f6b81618``...), every figure matched the record of signoff-full-8, and the run ended in:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS peppermint_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   clock trees: PASS, 0 misses
+   scan shift: PASS, 7754 of 7754 scan flops on 8 chains, 1122 shift cycles, simulation 1 s, netlist build/final/peppermint_rx.v
+   switch test: PASS, 5 s
+
+The whole target took 38 minutes.
