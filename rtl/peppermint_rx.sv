@@ -97,6 +97,7 @@ module peppermint_rx #(
   // monitor
   logic        monitor_active;
   logic        monitor_running;
+  logic        monitor_enable;
   logic        record_valid;
   logic        record_rewrite;
   logic [31:0] record_data;
@@ -189,6 +190,7 @@ module peppermint_rx #(
   rx_adc_if u_adc_if (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .adc_i        (adc_i),
     .adc_q        (adc_q),
     .adc_valid    (adc_valid),
@@ -207,9 +209,11 @@ module peppermint_rx #(
   // the monitor starts with the first sample of a high-rate run
   assign monitor_active = adc_sample_high & ctrl_rx_en & ctrl_mon_en;
 
+  assign monitor_enable = monitor_active | monitor_running;
+
   rx_clock_gate u_monitor_gate (
     .clk         (core_clk),
-    .enable      (monitor_active | monitor_running),
+    .enable      (monitor_enable),
     .test_enable (scan_en),
     .gated_clk   (monitor_clk)
   );
@@ -217,6 +221,9 @@ module peppermint_rx #(
   rx_monitor u_monitor (
     .clk            (monitor_clk),
     .rst_n          (core_rst_n),
+    .root_clk       (core_clk),
+    .scan_en        (scan_en),
+    .clock_enable   (monitor_enable),
     .active         (monitor_active),
     .running        (monitor_running),
     .sample_valid   (adc_sample_valid),
@@ -233,6 +240,7 @@ module peppermint_rx #(
   rx_halfband u_halfband (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .restart   (adc_sample_valid & adc_sample_first),
     .in_high   (adc_sample_high),
     .in_valid  (adc_sample_valid),
@@ -250,6 +258,7 @@ module peppermint_rx #(
   ) u_canceller (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .restart        (hb_valid & hb_first),
     .in_high        (hb_high),
     .in_valid       (hb_valid),
@@ -280,6 +289,7 @@ module peppermint_rx #(
   rx_chan_filter u_chan_filter (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .restart   (canc_valid & canc_first),
     .in_high   (canc_high),
     .in_valid  (canc_valid),
@@ -293,6 +303,7 @@ module peppermint_rx #(
   rx_ring_ctrl u_ring_ctrl (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .in_valid        (chan_valid),
     .in_i            (chan_i),
     .in_q            (chan_q),
@@ -317,6 +328,7 @@ module peppermint_rx #(
   rx_despreader u_despreader (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .write_count     (write_count),
     .ring_full       (ring_full),
     .sample_written  (sample_written),
@@ -353,6 +365,7 @@ module peppermint_rx #(
   rx_frame_ctrl u_frame_ctrl (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .slot_claim      (slot_claim),
     .slot_commit     (slot_commit),
     .slot_abort      (slot_abort),
@@ -452,6 +465,7 @@ module peppermint_rx #(
 
   // memories
   rx_sram_ring u_ring0 (
+    .scan_en (scan_en),
     .clk0   (core_clk),
     .en0    (ring_wr_en[0]),
     .addr0  (ring_wr_addr),
@@ -463,6 +477,7 @@ module peppermint_rx #(
   );
 
   rx_sram_ring u_ring1 (
+    .scan_en (scan_en),
     .clk0   (core_clk),
     .en0    (ring_wr_en[1]),
     .addr0  (ring_wr_addr),
@@ -474,6 +489,7 @@ module peppermint_rx #(
   );
 
   rx_sram_ring u_ring2 (
+    .scan_en (scan_en),
     .clk0   (core_clk),
     .en0    (ring_wr_en[2]),
     .addr0  (ring_wr_addr),
@@ -485,6 +501,7 @@ module peppermint_rx #(
   );
 
   rx_sram_ring u_ring3 (
+    .scan_en (scan_en),
     .clk0   (core_clk),
     .en0    (ring_wr_en[3]),
     .addr0  (ring_wr_addr),
@@ -496,6 +513,7 @@ module peppermint_rx #(
   );
 
   rx_sram_256x32 u_coef_ram (
+    .scan_en (scan_en),
     .clk0   (sys_clk),
     .en0    (coef_apb_en),
     .we0    (coef_apb_we),
@@ -509,6 +527,7 @@ module peppermint_rx #(
   );
 
   rx_sram_256x32 u_energy_ram (
+    .scan_en (scan_en),
     .clk0   (core_clk),
     .en0    (energy_en),
     .we0    (energy_we),
@@ -522,6 +541,7 @@ module peppermint_rx #(
   );
 
   rx_sram_1024x8 u_frame_ram (
+    .scan_en (scan_en),
     .clk0   (core_clk),
     .en0    (frame_wr_en),
     .addr0  (frame_wr_addr),

@@ -1,6 +1,7 @@
 module rx_adc_if (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [9:0]  adc_i,
   input  logic [9:0]  adc_q,
   input  logic        adc_valid,
@@ -21,6 +22,10 @@ module rx_adc_if (
   logic       port_valid;
   logic       accept;
   logic       restart_pending;
+  logic       sample_load;
+  logic       sample_clk;
+  logic       count_load;
+  logic       count_clk;
 
   // port registers
   always_ff @(posedge clk) begin
@@ -56,28 +61,51 @@ module rx_adc_if (
       sample_valid <= 1'b0;
       sample_first <= 1'b0;
       sample_high  <= 1'b0;
-      sample_i     <= '0;
-      sample_q     <= '0;
     end else begin
       sample_valid <= accept;
       sample_first <= accept & restart_pending;
       if (accept & restart_pending) begin
         sample_high <= high_rate;
       end
-      if (accept) begin
-        sample_i <= port_i;
-        sample_q <= port_q;
-      end
     end
   end
 
+  assign sample_load = accept;
+
+  rx_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_load),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_i <= '0;
+      sample_q <= '0;
+    end else begin
+      sample_i <= port_i;
+      sample_q <= port_q;
+    end
+  end
+
+  // sample count
+  assign count_load = clear_counts | accept;
+
+  rx_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
   // a strobe in the clearing cycle is counted after the clear
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       adc_count <= '0;
     end else if (clear_counts) begin
       adc_count <= {31'b0, accept};
-    end else if (accept) begin
+    end else begin
       adc_count <= adc_count + 32'd1;
     end
   end

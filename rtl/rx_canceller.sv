@@ -3,6 +3,7 @@ module rx_canceller #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        in_high,
   input  logic        in_valid,
@@ -97,45 +98,68 @@ module rx_canceller #(
   logic               current_adapt;
   logic               current_fresh;
   logic               current_high;
+  logic               waiting_load;
+  logic               waiting_clk;
+  logic               sample_load;
+  logic               sample_clk;
 
   assign arrival_adapt = adapt_mode[1] | (adapt_mode[0] & blocker);
   assign start         = (waiting_valid | in_valid) & (~active | (phase == 3'd7));
   assign start_fresh   = waiting_valid ? waiting_fresh : restart;
 
-  always_ff @(posedge clk) begin
-    if (in_valid & (waiting_valid | ~start)) begin
-      waiting_i     <= in_i;
-      waiting_q     <= in_q;
-      waiting_adapt <= arrival_adapt;
-      waiting_fresh <= restart;
-      waiting_high  <= in_high;
-    end
-
-    if (start) begin
-      current_i    <= waiting_valid ? waiting_i : in_i;
-      current_q    <= waiting_valid ? waiting_q : in_q;
-      current_high <= waiting_valid ? waiting_high : in_high;
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_valid <= 1'b0;
+    end else if (start) begin
+      waiting_valid <= waiting_valid & in_valid;
+    end else if (in_valid) begin
+      waiting_valid <= 1'b1;
+    end
+  end
+
+  // waiting sample
+  assign waiting_load = in_valid & (waiting_valid | ~start);
+
+  rx_clock_gate u_waiting_gate (
+    .clk         (clk),
+    .enable      (waiting_load),
+    .test_enable (scan_en),
+    .gated_clk   (waiting_clk)
+  );
+
+  always_ff @(posedge waiting_clk) begin
+    waiting_i     <= in_i;
+    waiting_q     <= in_q;
+    waiting_adapt <= arrival_adapt;
+    waiting_fresh <= restart;
+    waiting_high  <= in_high;
+  end
+
+  // current sample and delay line
+  assign sample_load = start;
+
+  rx_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_load),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    current_i    <= waiting_valid ? waiting_i : in_i;
+    current_q    <= waiting_valid ? waiting_q : in_q;
+    current_high <= waiting_valid ? waiting_high : in_high;
+  end
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       current_valid <= 1'b0;
       current_adapt <= 1'b0;
       current_fresh <= 1'b0;
     end else begin
-      if (start) begin
-        waiting_valid <= waiting_valid & in_valid;
-      end else if (in_valid) begin
-        waiting_valid <= 1'b1;
-      end
-
-      if (start) begin
-        current_valid <= 1'b1;
-        current_adapt <= waiting_valid ? waiting_adapt : arrival_adapt;
-        current_fresh <= start_fresh;
-      end
+      current_valid <= 1'b1;
+      current_adapt <= waiting_valid ? waiting_adapt : arrival_adapt;
+      current_fresh <= start_fresh;
     end
   end
 
@@ -145,21 +169,19 @@ module rx_canceller #(
   logic signed [11:0] line_q [TAPS+1];
   logic [TAPS:0]      line_filled;
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      line_i[0] <= current_i;
-      line_q[0] <= current_q;
-      for (int k = 1; k <= TAPS; k++) begin
-        line_i[k] <= line_i[k-1];
-        line_q[k] <= line_q[k-1];
-      end
+  always_ff @(posedge sample_clk) begin
+    line_i[0] <= current_i;
+    line_q[0] <= current_q;
+    for (int k = 1; k <= TAPS; k++) begin
+      line_i[k] <= line_i[k-1];
+      line_q[k] <= line_q[k-1];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       line_filled <= '0;
-    end else if (start) begin
+    end else begin
       line_filled <= start_fresh ? '0 : {line_filled[TAPS-1:0], current_valid};
     end
   end
@@ -369,20 +391,28 @@ module rx_canceller #(
     assign write_im[t] = update_load ? load_im : sum_im;
   end
 
-  // coefficient writes
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int k = 0; k < TAPS; k++) begin
+  // coefficient writes, one gate per tap
+  logic [TAPS-1:0] coef_load;
+  logic [TAPS-1:0] coef_clk;
+
+  for (genvar k = 0; k < TAPS; k++) begin : tap
+    assign coef_load[k] = stage2_update && (k / GROUP == int'(stage2_group))
+                        && (update_load ? (k % GROUP == int'(update_step)) : update_adapt);
+
+    rx_clock_gate u_coef_gate (
+      .clk         (clk),
+      .enable      (coef_load[k]),
+      .test_enable (scan_en),
+      .gated_clk   (coef_clk[k])
+    );
+
+    always_ff @(posedge coef_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
         coef_re[k] <= '0;
         coef_im[k] <= '0;
-      end
-    end else if (stage2_update) begin
-      for (int k = 0; k < TAPS; k++) begin
-        if ((k / GROUP == int'(stage2_group))
-            && (update_load ? (k % GROUP == int'(update_step)) : update_adapt)) begin
-          coef_re[k] <= write_re[k % GROUP];
-          coef_im[k] <= write_im[k % GROUP];
-        end
+      end else begin
+        coef_re[k] <= write_re[k % GROUP];
+        coef_im[k] <= write_im[k % GROUP];
       end
     end
   end
@@ -392,6 +422,8 @@ module rx_canceller #(
   logic signed [30:0] group_sum_im;
   logic signed [30:0] group_re;
   logic signed [30:0] group_im;
+  logic               group_load;
+  logic               group_clk;
 
   always_comb begin
     group_sum_re = '0;
@@ -402,22 +434,38 @@ module rx_canceller #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage2_filter) begin
-      group_re <= group_sum_re;
-      group_im <= group_sum_im;
-    end
+  assign group_load = stage2_filter;
+
+  rx_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_load),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    group_re <= group_sum_re;
+    group_im <= group_sum_im;
   end
 
   // accumulation
   logic signed [32:0] acc_re;
   logic signed [32:0] acc_im;
+  logic               acc_load;
+  logic               acc_clk;
 
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      acc_re <= (sum_first ? ROUNDING : acc_re) + 33'(group_re);
-      acc_im <= (sum_first ? ROUNDING : acc_im) + 33'(group_im);
-    end
+  assign acc_load = sum_valid;
+
+  rx_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (acc_load),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_re <= (sum_first ? ROUNDING : acc_re) + 33'(group_re);
+    acc_im <= (sum_first ? ROUNDING : acc_im) + 33'(group_im);
   end
 
   // prediction error
@@ -425,61 +473,87 @@ module rx_canceller #(
   logic signed [19:0] difference_im;
   logic               error_load;
   logic [11:0]        input_magnitude;
+  logic               result_load;
+  logic               result_clk;
 
   assign difference_re = 20'(current_i) - 20'(acc_re >>> 14);
   assign difference_im = 20'(current_q) - 20'(acc_im >>> 14);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid  <= 1'b0;
-      out_first  <= 1'b0;
+      out_valid <= 1'b0;
+      out_first <= 1'b0;
+    end else begin
+      out_valid <= acc_done;
+      out_first <= acc_done & current_fresh;
+    end
+  end
+
+  assign result_load = acc_done;
+
+  rx_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       out_high   <= 1'b0;
       out_i      <= '0;
       out_q      <= '0;
       error_load <= 1'b0;
     end else begin
-      out_valid <= acc_done;
-      out_first <= acc_done & current_fresh;
-      if (acc_done) begin
-        out_high   <= current_high;
-        out_i      <= saturate12(difference_re);
-        out_q      <= saturate12(difference_im);
-        error_load <= update_load;
-      end
+      out_high   <= current_high;
+      out_i      <= saturate12(difference_re);
+      out_q      <= saturate12(difference_im);
+      error_load <= update_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (acc_done) begin
-      input_magnitude <= magnitude(current_i, current_q);
-    end
+  always_ff @(posedge result_clk) begin
+    input_magnitude <= magnitude(current_i, current_q);
   end
 
   // error magnitude and negation
   logic        magnitude_valid;
   logic        magnitude_load;
   logic [11:0] error_magnitude;
+  logic        feedback_load;
+  logic        feedback_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      magnitude_valid  <= 1'b0;
+      magnitude_valid <= 1'b0;
+    end else begin
+      magnitude_valid <= out_valid;
+    end
+  end
+
+  assign feedback_load = out_valid;
+
+  rx_clock_gate u_feedback_gate (
+    .clk         (clk),
+    .enable      (feedback_load),
+    .test_enable (scan_en),
+    .gated_clk   (feedback_clk)
+  );
+
+  always_ff @(posedge feedback_clk or negedge rst_n) begin
+    if (!rst_n) begin
       magnitude_load   <= 1'b0;
       error_negated_re <= '0;
       error_negated_im <= '0;
     end else begin
-      magnitude_valid <= out_valid;
-      if (out_valid) begin
-        magnitude_load   <= error_load;
-        error_negated_re <= -13'(error_re);
-        error_negated_im <= -13'(error_im);
-      end
+      magnitude_load   <= error_load;
+      error_negated_re <= -13'(error_re);
+      error_negated_im <= -13'(error_im);
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_valid) begin
-      error_magnitude <= magnitude(error_re, error_im);
-    end
+  always_ff @(posedge feedback_clk) begin
+    error_magnitude <= magnitude(error_re, error_im);
   end
 
   // convergence averages
@@ -489,15 +563,14 @@ module rx_canceller #(
   logic        average_valid;
   logic        armed;
   logic        converge_now;
+  logic        average_load;
+  logic        average_clk;
 
   assign converge_now = average_valid & armed & (settled_count >= conv_min)
                       & ((error_average <= (input_average >> conv_shift)) | (settled_count == 12'd4095));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_average  <= '0;
-      error_average  <= '0;
-      settled_count  <= '0;
       average_valid  <= 1'b0;
       armed          <= 1'b0;
       converged      <= 1'b0;
@@ -507,34 +580,61 @@ module rx_canceller #(
       converged     <= converge_now;
 
       if (magnitude_valid & magnitude_load) begin
-        input_average  <= '0;
-        error_average  <= '0;
-        settled_count  <= '0;
         armed          <= 1'b1;
         converged_flag <= 1'b0;
-      end else begin
-        if (magnitude_valid) begin
-          input_average <= input_average + 17'(input_magnitude) - (input_average >> 4);
-          error_average <= error_average + 17'(error_magnitude) - (error_average >> 4);
-          if (settled_count != 12'd4095) begin
-            settled_count <= settled_count + 12'd1;
-          end
-        end
-        if (converge_now) begin
-          armed          <= 1'b0;
-          converged_flag <= 1'b1;
-        end
+      end else if (converge_now) begin
+        armed          <= 1'b0;
+        converged_flag <= 1'b1;
+      end
+    end
+  end
+
+  assign average_load = magnitude_valid;
+
+  rx_clock_gate u_average_gate (
+    .clk         (clk),
+    .enable      (average_load),
+    .test_enable (scan_en),
+    .gated_clk   (average_clk)
+  );
+
+  always_ff @(posedge average_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_average <= '0;
+      error_average <= '0;
+      settled_count <= '0;
+    end else if (magnitude_load) begin
+      input_average <= '0;
+      error_average <= '0;
+      settled_count <= '0;
+    end else begin
+      input_average <= input_average + 17'(input_magnitude) - (input_average >> 4);
+      error_average <= error_average + 17'(error_magnitude) - (error_average >> 4);
+      if (settled_count != 12'd4095) begin
+        settled_count <= settled_count + 12'd1;
       end
     end
   end
 
   // samples processed
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic count_load;
+  logic count_clk;
+
+  assign count_load = clear_counts | start;
+
+  rx_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_count <= '0;
     end else if (clear_counts) begin
       sample_count <= {31'b0, start};
-    end else if (start) begin
+    end else begin
       sample_count <= sample_count + 32'd1;
     end
   end

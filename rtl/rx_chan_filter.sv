@@ -1,6 +1,7 @@
 module rx_chan_filter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        in_high,
   input  logic        in_valid,
@@ -57,6 +58,8 @@ module rx_chan_filter (
 
   logic signed [11:0] line_i [LENGTH];
   logic signed [11:0] line_q [LENGTH];
+  logic               line_load;
+  logic               line_clk;
   logic [4:0]         filled;
   logic [4:0]         filled_next;
   logic               stream_high;
@@ -101,6 +104,8 @@ module rx_chan_filter (
   logic signed [23:0] sum_i;
   logic signed [23:0] sum_q;
   logic               done;
+  logic               output_load;
+  logic               output_clk;
 
   // rate, input parity and line fill of the run
   // The rate comes with the first sample of a run, not from the running rate, because samples of the old rate
@@ -133,14 +138,21 @@ module rx_chan_filter (
   end
 
   // delay lines
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      line_i[0] <= in_i;
-      line_q[0] <= in_q;
-      for (int k = 1; k < LENGTH; k++) begin
-        line_i[k] <= line_i[k-1];
-        line_q[k] <= line_q[k-1];
-      end
+  assign line_load = in_valid;
+
+  rx_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_load),
+    .test_enable (scan_en),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_i[0] <= in_i;
+    line_q[0] <= in_q;
+    for (int k = 1; k < LENGTH; k++) begin
+      line_i[k] <= line_i[k-1];
+      line_q[k] <= line_q[k-1];
     end
   end
 
@@ -273,14 +285,27 @@ module rx_chan_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_i     <= '0;
-      out_q     <= '0;
     end else begin
       out_valid <= done;
-      if (done) begin
-        out_i <= limit(sum_i[23:7]);
-        out_q <= limit(sum_q[23:7]);
-      end
+    end
+  end
+
+  assign output_load = done;
+
+  rx_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= limit(sum_i[23:7]);
+      out_q <= limit(sum_q[23:7]);
     end
   end
 

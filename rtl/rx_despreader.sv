@@ -1,6 +1,7 @@
 module rx_despreader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [23:0]  write_count,
   input  logic         ring_full,
   input  logic         sample_written,
@@ -392,6 +393,7 @@ module rx_despreader (
     rx_despreader_context u_context (
       .clk                  (clk),
       .rst_n                (rst_n),
+      .scan_en              (scan_en),
       .live                 (1'(x) == live_index),
       .begin_search         (begin_search[x]),
       .begin_sample         (start_sample),

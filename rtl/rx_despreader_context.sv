@@ -1,6 +1,7 @@
 module rx_despreader_context (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              live,
   input  logic              begin_search,
@@ -110,6 +111,12 @@ module rx_despreader_context (
   logic [7:0]         point_re_2;
   logic [7:0]         point_im_2;
   logic [HISTORY-1:0][4:0] chips;
+  logic               point_load;
+  logic               point_clk;
+  logic               chip_load;
+  logic               chip_clk;
+  logic               accumulator_load;
+  logic               accumulator_clk;
 
   logic               accumulating;
   logic               chip_enable;
@@ -190,13 +197,20 @@ module rx_despreader_context (
   assign earlier_re = point_re_2;
   assign earlier_im = point_im_2;
 
-  always_ff @(posedge clk) begin
-    if (point_valid | flush != 6'd0) begin
-      point_re_1 <= point_valid ? point_re : 8'd0;
-      point_im_1 <= point_valid ? point_im : 8'd0;
-      point_re_2 <= point_re_1;
-      point_im_2 <= point_im_1;
-    end
+  assign point_load = point_valid | flush != 6'd0;
+
+  rx_clock_gate u_point_gate (
+    .clk         (clk),
+    .enable      (point_load),
+    .test_enable (scan_en),
+    .gated_clk   (point_clk)
+  );
+
+  always_ff @(posedge point_clk) begin
+    point_re_1 <= point_valid ? point_re : 8'd0;
+    point_im_1 <= point_valid ? point_im : 8'd0;
+    point_re_2 <= point_re_1;
+    point_im_2 <= point_im_1;
   end
 
   // weighted chips of the last 60 samples, the window taking those of the same parity as the sample
@@ -206,10 +220,17 @@ module rx_despreader_context (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chip_valid | flush != 6'd0) begin
-      chips <= {chips[HISTORY-2:0], chip_valid ? chip_value : 5'd0};
-    end
+  assign chip_load = chip_valid | flush != 6'd0;
+
+  rx_clock_gate u_chip_gate (
+    .clk         (clk),
+    .enable      (chip_load),
+    .test_enable (scan_en),
+    .gated_clk   (chip_clk)
+  );
+
+  always_ff @(posedge chip_clk) begin
+    chips <= {chips[HISTORY-2:0], chip_valid ? chip_value : 5'd0};
   end
 
   // sample update: chip k of a symbol that ends at sample e is at e - 62 + 2k, used for k = 1 to 31, so a
@@ -222,10 +243,17 @@ module rx_despreader_context (
   assign lock_now     = $signed({correlation[9], correlation}) >= $signed({1'b0, threshold});
   assign better       = $signed(correlation) > best;
 
-  always_ff @(posedge clk) begin
-    if (chip_enable) begin
-      accumulator <= accumulator_next;
-    end
+  assign accumulator_load = chip_enable;
+
+  rx_clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (accumulator_load),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
+    accumulator <= accumulator_next;
   end
 
   // symbol decision

@@ -1,6 +1,7 @@
 module rx_frame_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        slot_claim,
   input  logic        slot_commit,
   input  logic        slot_abort,
@@ -44,6 +45,10 @@ module rx_frame_ctrl (
   logic        claimed;
   logic [31:0] descriptor [8];
   logic        drop_toggle;
+  logic        descriptor_load;
+  logic        descriptor_clk;
+  logic        drop_load;
+  logic        drop_clk;
 
   logic [3:0]  write_gray_sys;
   logic [3:0]  read_pointer;
@@ -75,14 +80,23 @@ module rx_frame_ctrl (
   end
 
   // descriptors
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign descriptor_load = slot_commit | slot_claim;
+
+  rx_clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (descriptor_load),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int slot = 0; slot < 8; slot++) begin
         descriptor[slot] <= '0;
       end
     end else if (slot_commit) begin
       descriptor[slot_index] <= {1'b1, slot_descriptor[30:0]};
-    end else if (slot_claim) begin
+    end else begin
       descriptor[slot_index][31] <= 1'b0;
     end
   end
@@ -90,7 +104,16 @@ module rx_frame_ctrl (
   assign desc_rdata = descriptor[desc_select];
 
   // dropped frames
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign drop_load = clear_counts | frame_dropped;
+
+  rx_clock_gate u_drop_gate (
+    .clk         (clk),
+    .enable      (drop_load),
+    .test_enable (scan_en),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk or negedge rst_n) begin
     if (!rst_n) begin
       drop_count  <= '0;
       drop_toggle <= 1'b0;

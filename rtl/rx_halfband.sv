@@ -1,6 +1,7 @@
 module rx_halfband (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        in_high,
   input  logic        in_valid,
@@ -20,6 +21,12 @@ module rx_halfband (
   logic signed [9:0]  even_q [4];
   logic               phase;
   logic               odd_input;
+  logic               odd_load;
+  logic               odd_clk;
+  logic               even_load;
+  logic               even_clk;
+  logic               output_load;
+  logic               output_clk;
   logic               restart_pending;
   logic               run_first;
   logic               run_high;
@@ -40,23 +47,38 @@ module rx_halfband (
   assign odd_input = in_valid & phase & ~restart;
 
   // delay lines
-  always_ff @(posedge clk) begin
-    if (odd_input) begin
-      odd_i[0] <= in_i;
-      odd_q[0] <= in_q;
-      for (int k = 1; k < 8; k++) begin
-        odd_i[k] <= odd_i[k-1];
-        odd_q[k] <= odd_q[k-1];
-      end
-    end
+  assign odd_load  = odd_input;
+  assign even_load = in_valid & ~odd_input;
 
-    if (in_valid & ~odd_input) begin
-      even_i[0] <= in_i;
-      even_q[0] <= in_q;
-      for (int k = 1; k < 4; k++) begin
-        even_i[k] <= even_i[k-1];
-        even_q[k] <= even_q[k-1];
-      end
+  rx_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (odd_load),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  rx_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_load),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge odd_clk) begin
+    odd_i[0] <= in_i;
+    odd_q[0] <= in_q;
+    for (int k = 1; k < 8; k++) begin
+      odd_i[k] <= odd_i[k-1];
+      odd_q[k] <= odd_q[k-1];
+    end
+  end
+
+  always_ff @(posedge even_clk) begin
+    even_i[0] <= in_i;
+    even_q[0] <= in_q;
+    for (int k = 1; k < 4; k++) begin
+      even_i[k] <= even_i[k-1];
+      even_q[k] <= even_q[k-1];
     end
   end
 
@@ -155,17 +177,31 @@ module rx_halfband (
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_first <= 1'b0;
-      out_high  <= 1'b0;
-      out_i     <= '0;
-      out_q     <= '0;
     end else begin
       out_valid <= busy[4];
       out_first <= busy[4] & run_first;
-      if (busy[4]) begin
-        out_high <= run_high;
-        out_i    <= held_i;
-        out_q    <= limited;
-      end
+    end
+  end
+
+  // output registers
+  assign output_load = busy[4];
+
+  rx_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_high <= 1'b0;
+      out_i    <= '0;
+      out_q    <= '0;
+    end else begin
+      out_high <= run_high;
+      out_i    <= held_i;
+      out_q    <= limited;
     end
   end
 

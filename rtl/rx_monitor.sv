@@ -1,6 +1,9 @@
 module rx_monitor (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        root_clk,
+  input  logic        scan_en,
+  input  logic        clock_enable,
   input  logic        active,
   output logic        running,
   input  logic        sample_valid,
@@ -37,14 +40,23 @@ module rx_monitor (
   logic       primed;
   logic       bin_start;
   logic [4:0] write_address;
+  logic       buffer_load;
+  logic       buffer_clk;
 
   assign write_address = clear ? 5'd0 : write_index;
+  assign buffer_load   = accept;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      buffer_i[write_address] <= sample_i;
-      buffer_q[write_address] <= sample_q;
-    end
+  // the top gates the monitor's own clock, so every bank gate also takes that enable
+  rx_clock_gate u_buffer_gate (
+    .clk         (root_clk),
+    .enable      (clock_enable & buffer_load),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
+
+  always_ff @(posedge buffer_clk) begin
+    buffer_i[write_address] <= sample_i;
+    buffer_q[write_address] <= sample_q;
   end
 
   // from sample 24 on, every sample s completes bin s mod 8 of the frame that ends at the next
@@ -189,13 +201,22 @@ module rx_monitor (
   logic signed [11:0] held_q;
   logic [2:0]         held_bin;
   logic               held_loaded;
+  logic               held_load;
+  logic               held_clk;
 
-  always_ff @(posedge clk) begin
-    if (fold_done) begin
-      held_i   <= folded_i;
-      held_q   <= folded_q;
-      held_bin <= fold_bin;
-    end
+  assign held_load = fold_done;
+
+  rx_clock_gate u_held_gate (
+    .clk         (root_clk),
+    .enable      (clock_enable & held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_i   <= folded_i;
+    held_q   <= folded_q;
+    held_bin <= fold_bin;
   end
 
   // the 8-point transform splits exactly into two 4-point ones, because T[r+2] = -j T[r] and
@@ -395,21 +416,40 @@ module rx_monitor (
   logic        even_energy_valid;
   logic        odd_energy_valid;
   logic        odd_energy_end;
+  logic        even_energy_load;
+  logic        even_energy_clk;
+  logic        odd_energy_load;
+  logic        odd_energy_clk;
 
-  always_ff @(posedge clk) begin
-    if (even_magnitude_valid) begin
-      for (int k = 0; k < 3; k++) begin
-        even_energy[k] <= even_energy[k+1];
-      end
-      even_energy[3] <= ((frame_position == 2'd0) ? 18'd0 : even_energy[0]) + 18'(even_magnitude);
-    end
+  assign even_energy_load = even_magnitude_valid;
+  assign odd_energy_load  = odd_magnitude_valid;
 
-    if (odd_magnitude_valid) begin
-      for (int k = 0; k < 3; k++) begin
-        odd_energy[k] <= odd_energy[k+1];
-      end
-      odd_energy[3] <= ((frame_position == 2'd0) ? 25'd0 : odd_energy[0]) + 25'(odd_magnitude);
+  rx_clock_gate u_even_energy_gate (
+    .clk         (root_clk),
+    .enable      (clock_enable & even_energy_load),
+    .test_enable (scan_en),
+    .gated_clk   (even_energy_clk)
+  );
+
+  rx_clock_gate u_odd_energy_gate (
+    .clk         (root_clk),
+    .enable      (clock_enable & odd_energy_load),
+    .test_enable (scan_en),
+    .gated_clk   (odd_energy_clk)
+  );
+
+  always_ff @(posedge even_energy_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      even_energy[k] <= even_energy[k+1];
     end
+    even_energy[3] <= ((frame_position == 2'd0) ? 18'd0 : even_energy[0]) + 18'(even_magnitude);
+  end
+
+  always_ff @(posedge odd_energy_clk) begin
+    for (int k = 0; k < 3; k++) begin
+      odd_energy[k] <= odd_energy[k+1];
+    end
+    odd_energy[3] <= ((frame_position == 2'd0) ? 25'd0 : odd_energy[0]) + 25'(odd_magnitude);
   end
 
   function automatic logic [2:0] band_level(input logic [24:17] value);
@@ -525,6 +565,8 @@ module rx_monitor (
   logic       previous_candidate;
   logic       previous_burst;
   logic [4:0] sequence_number;
+  logic       record_load;
+  logic       record_clk;
 
   always_ff @(posedge clk) begin
     if (levels_ready) begin
@@ -540,7 +582,6 @@ module rx_monitor (
       emit               <= '0;
       record_valid       <= 1'b0;
       record_rewrite     <= 1'b0;
-      record_data        <= '0;
       previous_candidate <= 1'b0;
       previous_burst     <= 1'b0;
       blocker            <= 1'b0;
@@ -558,16 +599,35 @@ module rx_monitor (
       record_valid   <= (emit[0] & rewrite_needed) | emit[2];
       record_rewrite <= emit[0] & rewrite_needed;
 
+      if (emit[2]) begin
+        previous_candidate <= record_candidate;
+        previous_burst     <= record_burst;
+        blocker            <= record_blocker;
+        sequence_number    <= sequence_number + 5'd1;
+      end
+    end
+  end
+
+  // record word, held through a clear
+  assign record_load = ~clear & (emit[2] | (emit[0] & rewrite_needed));
+
+  rx_clock_gate u_record_gate (
+    .clk         (root_clk),
+    .enable      (clock_enable & record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_data <= '0;
+    end else begin
       if (emit[0] & rewrite_needed) begin
         record_data[24] <= 1'b1;
       end
 
       if (emit[2]) begin
-        record_data        <= {sequence_number, record_blocker, 1'b0, record_burst, levels};
-        previous_candidate <= record_candidate;
-        previous_burst     <= record_burst;
-        blocker            <= record_blocker;
-        sequence_number    <= sequence_number + 5'd1;
+        record_data <= {sequence_number, record_blocker, 1'b0, record_burst, levels};
       end
     end
   end

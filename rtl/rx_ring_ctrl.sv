@@ -1,6 +1,7 @@
 module rx_ring_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [15:0] in_i,
   input  logic [15:0] in_q,
@@ -33,25 +34,43 @@ module rx_ring_ctrl (
   logic       neutral_pending;
   logic [7:0] neutral_slot;
   logic       read_now;
+  logic       count_load;
+  logic       count_clk;
+  logic       record_load;
+  logic       record_clk;
 
   // ring write, sample W to bank W[1:0] at W[10:2]
   assign ring_wr_en   = {4{in_valid}} & (4'b0001 << write_count[1:0]);
   assign ring_wr_addr = write_count[10:2];
   assign ring_wr_data = {in_q, in_i};
 
+  // write count
+  assign count_load = in_valid;
+
+  rx_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_count <= '0;
+      ring_full   <= 1'b0;
+    end else begin
+      write_count <= write_count + 24'd1;
+      if (write_count[10:0] == 11'h7ff) begin
+        ring_full <= 1'b1;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_count    <= '0;
-      ring_full      <= 1'b0;
       sample_written <= 1'b0;
     end else begin
       sample_written <= in_valid;
-      if (in_valid) begin
-        write_count <= write_count + 24'd1;
-        if (write_count[10:0] == 11'h7ff) begin
-          ring_full <= 1'b1;
-        end
-      end
     end
   end
 
@@ -81,6 +100,8 @@ module rx_ring_ctrl (
   // energy port: monitor records first, then neutral records, then despreader reads
   assign read_now = ~record_valid & ~neutral_now & ~neutral_pending & energy_rd_req & ~energy_rd_grant;
 
+  assign record_load = record_valid | neutral_now | neutral_pending;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       neutral_pending <= 1'b0;
@@ -88,22 +109,18 @@ module rx_ring_ctrl (
       energy_en       <= 1'b0;
       energy_we       <= 1'b0;
       energy_addr     <= '0;
-      energy_wdata    <= '0;
       energy_rd_grant <= 1'b0;
     end else begin
-      energy_en       <= record_valid | neutral_now | neutral_pending | read_now;
-      energy_we       <= record_valid | neutral_now | neutral_pending;
+      energy_en       <= record_load | read_now;
+      energy_we       <= record_load;
       energy_rd_grant <= read_now;
 
       if (record_valid) begin
-        energy_addr  <= record_rewrite ? kept_slot : record_slot;
-        energy_wdata <= record_data;
+        energy_addr <= record_rewrite ? kept_slot : record_slot;
       end else if (neutral_now) begin
-        energy_addr  <= write_count[10:3];
-        energy_wdata <= NEUTRAL;
+        energy_addr <= write_count[10:3];
       end else if (neutral_pending) begin
-        energy_addr  <= neutral_slot;
-        energy_wdata <= NEUTRAL;
+        energy_addr <= neutral_slot;
       end else if (read_now) begin
         energy_addr <= energy_rd_addr;
       end
@@ -114,6 +131,22 @@ module rx_ring_ctrl (
       end else if (~record_valid) begin
         neutral_pending <= 1'b0;
       end
+    end
+  end
+
+  // record data
+  rx_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy_wdata <= '0;
+    end else begin
+      energy_wdata <= record_valid ? record_data : NEUTRAL;
     end
   end
 

@@ -1,4 +1,5 @@
 module rx_sram_ring (
+  input  logic        scan_en,
   input  logic        clk0,
   input  logic        en0,
   input  logic [8:0]  addr0,
@@ -9,18 +10,35 @@ module rx_sram_ring (
   output logic [31:0] rdata1
 );
 
+  logic        macro_clk0;
+  logic        macro_clk1;
   logic [31:0] macro_rdata1;
+
+  // each port is clocked only in the cycles in which it is selected
+  rx_clock_gate u_port0_gate (
+    .clk         (clk0),
+    .enable      (en0),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk0)
+  );
+
+  rx_clock_gate u_port1_gate (
+    .clk         (clk1),
+    .enable      (en1),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk1)
+  );
 
   // port 0 writes only
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk0),
+    .clk0   (macro_clk0),
     .csb0   (~en0),
     .web0   (1'b0),
     .wmask0 (4'hf),
     .addr0  (addr0),
     .din0   (wdata0),
     .dout0  (),
-    .clk1   (clk1),
+    .clk1   (macro_clk1),
     .csb1   (~en1),
     .addr1  (addr1),
     .dout1  (macro_rdata1)

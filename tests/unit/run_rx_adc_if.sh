@@ -14,15 +14,29 @@ check() {
 
 status=0
 
-verilator --lint-only -Wall -Wno-SYNCASYNCNET "rtl/$module.sv" > "$build/lint.log" 2>&1 || {
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sources=(
+  -f "tests/unit/$module.f"
+  -v "$cells/primitives.v"
+  -v "$cells/sky130_fd_sc_hd.v"
+  -DFUNCTIONAL
+  -DUNIT_DELAY=
+  --timescale 1ns/1ps
+)
+
+# the clock gate cell is read for its ports only
+printf '`verilator_config\nlint_off -file "*/sky130_fd_sc_hd__blackbox.v"\n' > "$build/lint.vlt"
+verilator --lint-only -Wall -Wno-SYNCASYNCNET --timescale 1ns/1ps "$build/lint.vlt" \
+  -v "$cells/sky130_fd_sc_hd__blackbox.v" "rtl/$module.sv" rtl/rx_clock_gate.sv --top-module "$module" \
+  > "$build/lint.log" 2>&1 || {
   echo "$module lint: FAIL"
   cat "$build/lint.log"
   exit 1
 }
 
 if [ "$mode" = verilator ] || [ "$mode" = all ]; then
-  verilator --binary --timing --assert --timescale 1ns/1ps --build-jobs 4 -Wno-fatal \
-    -f "tests/unit/$module.f" --top-module "${module}_tb" -Mdir "$build/verilator" -o sim \
+  verilator --binary --timing --assert --build-jobs 4 -Wno-fatal \
+    "${sources[@]}" --top-module "${module}_tb" -Mdir "$build/verilator" -o sim \
     > "$build/verilator.build.log" 2>&1 || { tail -20 "$build/verilator.build.log"; exit 1; }
   if timeout 300 "$build/verilator/sim" > "$build/verilator.log" 2>&1 && check "$build/verilator.log"; then
     echo "$module verilator: $(grep -E '^[0-9]+ passed' "$build/verilator.log")"
@@ -39,7 +53,7 @@ if [ "$mode" = fourstate ] || [ "$mode" = all ]; then
     echo "$module fourstate: FAIL, FOUR_STATE_SIM is not set"
     exit 1
   fi
-  if timeout 300 $FOUR_STATE_SIM -f "tests/unit/$module.f" --timescale 1ns/1ps --top "${module}_tb" \
+  if timeout 300 $FOUR_STATE_SIM "${sources[@]}" --top "${module}_tb" \
        > "$build/fourstate.log" 2>&1 && check "$build/fourstate.log"; then
     echo "$module fourstate: $(grep -E '^[0-9]+ passed' "$build/fourstate.log")"
   else

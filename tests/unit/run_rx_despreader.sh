@@ -11,6 +11,16 @@ build=build/unit_back/rx_despreader
 : "${FOUR_STATE_SIM:?FOUR_STATE_SIM must name the four-state simulator command}"
 command -v verilator >/dev/null || { echo "missing tool: verilator"; exit 1; }
 
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sources=(
+  -f tests/unit/rx_despreader.f
+  -v "$cells/primitives.v"
+  -v "$cells/sky130_fd_sc_hd.v"
+  -DFUNCTIONAL
+  -DUNIT_DELAY=
+  --timescale 1ns/1ps
+)
+
 passed() {
   grep -q "^PASS rx_despreader $2" "$1" && ! grep -q -E 'FAIL|^%?Error|^ERROR' "$1"
 }
@@ -20,7 +30,7 @@ mkdir -p "$build"
 status=0
 
 for run in live research overlap; do
-  if timeout 300 $FOUR_STATE_SIM -f tests/unit/rx_despreader.f --top "$bench" "+run=$run" \
+  if timeout 300 $FOUR_STATE_SIM "${sources[@]}" --top "$bench" "+run=$run" \
        > "$build/four_state_$run.log" 2>&1 && passed "$build/four_state_$run.log" "$run"; then
     echo "rx_despreader $run four-state: pass"
   else
@@ -29,7 +39,7 @@ for run in live research overlap; do
   fi
 done
 
-if ! timeout 300 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -f tests/unit/rx_despreader.f \
+if ! timeout 300 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style "${sources[@]}" \
      --top-module "$bench" -Mdir "$build/verilator" > "$build/verilator_build.log" 2>&1; then
   echo "rx_despreader verilator: FAIL to build (see $build/verilator_build.log)"
   exit 1

@@ -10,6 +10,16 @@ build=build/unit_back/rx_ring_ctrl
 : "${FOUR_STATE_SIM:?FOUR_STATE_SIM must name the four-state simulator command}"
 command -v verilator >/dev/null || { echo "missing tool: verilator"; exit 1; }
 
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+sources=(
+  -f tests/unit/rx_ring_ctrl.f
+  -v "$cells/primitives.v"
+  -v "$cells/sky130_fd_sc_hd.v"
+  -DFUNCTIONAL
+  -DUNIT_DELAY=
+  --timescale 1ns/1ps
+)
+
 passed() {
   grep -q '^PASS rx_ring_ctrl' "$1" && ! grep -q -E 'FAIL|^%?Error|^ERROR' "$1"
 }
@@ -18,7 +28,7 @@ rm -rf "$build"
 mkdir -p "$build"
 status=0
 
-if timeout 300 $FOUR_STATE_SIM -f tests/unit/rx_ring_ctrl.f --top "$bench" > "$build/four_state.log" 2>&1 \
+if timeout 300 $FOUR_STATE_SIM "${sources[@]}" --top "$bench" > "$build/four_state.log" 2>&1 \
    && passed "$build/four_state.log"; then
   echo "rx_ring_ctrl four-state: pass"
 else
@@ -26,7 +36,7 @@ else
   status=1
 fi
 
-if timeout 300 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -f tests/unit/rx_ring_ctrl.f \
+if timeout 300 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style "${sources[@]}" \
      --top-module "$bench" -Mdir "$build/verilator" > "$build/verilator_build.log" 2>&1 \
    && timeout 300 "$build/verilator/V$bench" > "$build/verilator.log" 2>&1 \
    && passed "$build/verilator.log"; then

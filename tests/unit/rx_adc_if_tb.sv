@@ -36,6 +36,7 @@ module rx_adc_if_tb;
   rx_adc_if dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .adc_i        (adc_i),
     .adc_q        (adc_q),
     .adc_valid    (adc_valid),

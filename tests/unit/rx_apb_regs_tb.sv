@@ -229,6 +229,7 @@ module rx_apb_regs_tb;
   rx_frame_ctrl u_frame_ctrl (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (1'b0),
     .slot_claim      (slot_claim),
     .slot_commit     (slot_commit),
     .slot_abort      (slot_abort),
@@ -251,6 +252,7 @@ module rx_apb_regs_tb;
   );
 
   rx_sram_256x32 u_coef_ram (
+    .scan_en (1'b0),
     .clk0   (sys_clk),
     .en0    (coef_apb_en),
     .we0    (coef_apb_we),
@@ -264,6 +266,7 @@ module rx_apb_regs_tb;
   );
 
   rx_sram_256x32 u_energy_ram (
+    .scan_en (1'b0),
     .clk0   (core_clk),
     .en0    (energy_en),
     .we0    (1'b1),
@@ -277,6 +280,7 @@ module rx_apb_regs_tb;
   );
 
   rx_sram_1024x8 u_frame_ram (
+    .scan_en (1'b0),
     .clk0   (core_clk),
     .en0    (frame_wr_en),
     .addr0  (frame_wr_addr),

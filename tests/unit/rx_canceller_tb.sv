@@ -60,6 +60,7 @@ module rx_canceller_tb #(
   ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (1'b0),
     .restart        (restart),
     .in_high        (in_high),
     .in_valid       (in_valid),

@@ -29,6 +29,7 @@ module rx_chan_filter_tb;
   rx_chan_filter dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .restart   (restart),
     .in_high   (high_rate),
     .in_valid  (in_valid),

@@ -1,3 +1,4 @@
+rtl/rx_clock_gate.sv
 rtl/rx_ring_ctrl.sv
 rtl/rx_despreader_context.sv
 rtl/rx_despreader.sv

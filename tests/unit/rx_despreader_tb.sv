@@ -77,6 +77,7 @@ module rx_despreader_tb;
   rx_ring_ctrl u_ring_ctrl (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .in_valid        (in_valid),
     .in_i            (in_i),
     .in_q            (in_q),
@@ -101,6 +102,7 @@ module rx_despreader_tb;
   rx_despreader dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .write_count     (write_count),
     .ring_full       (ring_full),
     .sample_written  (sample_written),

@@ -49,6 +49,7 @@ module rx_frame_ctrl_tb;
   rx_frame_ctrl dut (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (1'b0),
     .slot_claim      (slot_claim),
     .slot_commit     (slot_commit),
     .slot_abort      (slot_abort),

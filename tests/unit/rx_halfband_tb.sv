@@ -33,6 +33,7 @@ module rx_halfband_tb;
   rx_halfband dut (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .restart   (restart),
     .in_high   (in_high),
     .in_valid  (in_valid),

@@ -44,6 +44,9 @@ module rx_monitor_tb;
   rx_monitor dut (
     .clk            (monitor_clk),
     .rst_n          (rst_n),
+    .root_clk       (clk),
+    .scan_en        (1'b0),
+    .clock_enable   (1'b1),
     .active         (active),
     .running        (running),
     .sample_valid   (sample_valid),

@@ -56,6 +56,7 @@ module rx_ring_ctrl_tb;
   rx_ring_ctrl dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .in_valid        (in_valid),
     .in_i            (in_i),
     .in_q            (in_q),

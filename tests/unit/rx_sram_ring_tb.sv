@@ -19,6 +19,7 @@ module rx_sram_ring_tb;
   int          seed;
 
   rx_sram_ring dut (
+    .scan_en (1'b0),
     .clk0   (clk),
     .en0    (write_enable),
     .addr0  (write_address),
