@@ -17,23 +17,27 @@ set roots [lmap mux {u_clock_ctrl.u_core_test_mux u_clock_ctrl.u_sys_test_mux} {
     [[$block findInst $mux] findITerm X] getNet
 }]
 
-# sram pins, the clock gate and the spare flops wait
+# gates and spare flops wait
 # The tree builder balances every branch against the latest one. Built with the far SRAMs and the gated
-# monitor registers, both trees came out nine or ten levels deep and missed their insertion delay, so the
-# register trees are built first and the others join them after. Built with the spare flops among the registers,
-# the core tree missed its skew limit, so they too join it after.
-set macro_pins {}
-set gates {}
+# registers, both trees came out nine or ten levels deep and missed their insertion delay, so the register
+# trees are built first and the rest joins them after. Built with the spare flops among the registers, the
+# core tree missed its skew limit, so they too join it after.
+set bank_gates {}
+set port_gates {}
 set spare_flops {}
 foreach root $roots {
     foreach sink [clock_sinks $root] {
-        if {[[[$sink getInst] getMaster] isBlock]} {
-            lappend macro_pins $sink $root
-            move_iterm $sink NULL
+        set inst [$sink getInst]
+        if {[[$inst getMaster] isBlock]} {
+            error "[$inst getName] takes its clock from the root and not from a port gate"
         } elseif {[is_clock_gate $sink]} {
-            lappend gates $sink $root
+            if {[drives_macro $inst]} {
+                lappend port_gates $sink $root
+            } else {
+                lappend bank_gates $sink $root
+            }
             move_iterm $sink NULL
-        } elseif {[string match spare_* [[$sink getInst] getName]]} {
+        } elseif {[string match spare_* [$inst getName]]} {
             lappend spare_flops $sink $root
             move_iterm $sink NULL
         }
@@ -45,24 +49,17 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
 
-# gated registers
-# The gate takes its clock straight from the test mux and stands beside it, which puts its own delay in
-# place of the register tree's root buffer.
+# bank trees
+# Each bank gate stands at the centre of its registers, which get a tree of their own below it.
 set gated_nets {}
-foreach {gate root} $gates {
-    move_iterm $gate $root
-    [$gate getInst] setLocation {*}[[driver_of $root] getLocation]
-    lappend gated_nets [[[[$gate getInst] findITerm GCLK] getNet] getName]
+foreach {gate root} $bank_gates {
+    set net [[[$gate getInst] findITerm GCLK] getNet]
+    [$gate getInst] setLocation {*}[centre_of_sinks $net]
+    lappend gated_nets [$net getName]
 }
 clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $clock_root_buffer -max_skew $clock_max_skew \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -clk_nets $gated_nets
-
-# sram clock pins
-set macro_leaves {}
-foreach {pin root} $macro_pins {
-    lappend macro_leaves [[$pin getInst] getName]/[[$pin getMTerm] getName] [hang_macro $pin $root $clock_leaf_reach] $root
-}
 
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
@@ -77,41 +74,44 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# gated tree and sram branches balanced
-set gated_first_drives {4 8 16}
-foreach {gate root} $gates {
-    balance_gate $gate $root $clock_delay_cells $gated_first_drives
-}
-# A near macro's leaf copy hangs on the input net of a register leaf, so it stays at drive 8 or less, or its own
-# input would delay those registers.
-set macro_leaf_drives {2 4 8}
-set macro_trunk_drives {4 8 16}
-foreach {pin leaf root} $macro_leaves {
-    set name [$root getName]
-    if {![info exists register_mean($name)]} {
-        set register_mean($name) [mean_late_arrival [registers_below $root]]
+# bank gates on a tree of their own
+# The bank gates stand beside their registers, far apart, so a tree of buffers from the root brings the clock
+# to them: the first beside the test mux, the others each at the centre of what it drives.
+foreach root $roots {
+    set pins {}
+    foreach {gate gate_root} $bank_gates {
+        if {$gate_root eq $root} {
+            lappend pins $gate
+        }
     }
-    balance_macro $pin $leaf $register_mean($name) $macro_leaf_drives $macro_trunk_drives
+    if {![llength $pins]} continue
+    set top [buffer_tree $pins $clock_gate_fanout $clock_root_buffer [string map {. _} [[driver_of $root] getName]]_gates]
+    move_iterm [$top findITerm A] $root
+    $top setLocation {*}[[driver_of $root] getLocation]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# sram port gates
+foreach {gate root} $port_gates {
+    set port_feed [hang_port_gate $gate $root]
+    set port_pin([[$gate getInst] getName]) [balance_port_gate $gate $port_feed 0.0 $port_gate_drives $port_feed_drives]
 }
 
 # spare flops on a copy of the nearest register leaf
 # On the leaf's own net the wire to a group slowed that leaf's edge past the clock slew limit, so each group gets a
-# copy of the leaf beside it, driven from the leaf's input like an SRAM's, and sized to the registers' mean
-# arrival, since with two loads a full-size copy came 0.17 ns early. The copies come after the SRAM branches,
-# which would otherwise take them for register leaves.
+# copy of the leaf beside it, driven from the leaf's input like an SRAM's. The copies come after the SRAM
+# branches, which would otherwise take them for register leaves.
 set spare_groups [dict create]
 foreach {pin root} $spare_flops {
     dict lappend spare_groups [lindex [split [[$pin getInst] getName] _] 1] $pin $root
 }
-set spare_leaf_drives {1 2 4 8}
+set spare_copies {}
 dict for {group pins} $spare_groups {
     set root [lindex $pins 1]
     set name [$root getName]
     if {![info exists root_leaves($name)]} {
         set root_leaves($name) [leaf_cells $root]
-    }
-    if {![info exists register_mean($name)]} {
-        set register_mean($name) [mean_late_arrival [registers_below $root]]
     }
     set place [[[lindex $pins 0] getInst] getLocation]
     set nearest [lindex $root_leaves($name) 0]
@@ -121,13 +121,66 @@ dict for {group pins} $spare_groups {
         }
     }
     set net [add_cell [$nearest getMaster] spare_${group}_leaf [input_net $nearest] {*}$place]
+    set flops {}
     foreach {pin root} $pins {
         move_iterm $pin $net
+        lappend flops [get_pins [[$pin getInst] getName]/CLK]
     }
-    balance_macro [[[lindex $pins 0] getInst] getName]/CLK spare_${group}_leaf $register_mean($name) $spare_leaf_drives {}
+    lappend spare_copies [$block findInst spare_${group}_leaf] $flops $root
+}
+
+# trees balanced
+# The latest mean of a bank or of a leaf of the ungated registers sets each root's target. Every gate, each
+# leaf of the ungated registers, each SRAM port gate and each spare copy then gets delay cells ahead of it.
+estimate_parasitics -placement
+foreach master $clock_gate_delays {
+    set delay_of($master) $clock_gate_delay_guess($master)
+}
+set targets [dict create]
+proc raise_target {root value} {
+    upvar targets targets
+    set name [$root getName]
+    if {![dict exists $targets $name] || $value > [dict get $targets $name]} {
+        dict set targets $name $value
+    }
+}
+set balanced {}
+foreach {gate root} $bank_gates {
+    set pins [register_pins [[[$gate getInst] findITerm GCLK] getNet]]
+    raise_target $root [mean_arrival $pins]
+    lappend balanced [[$gate getInst] findITerm CLK] $pins $root
+}
+foreach root $roots {
+    foreach leaf [leaf_cells $root] {
+        if {[string match spare_* [$leaf getName]]} continue
+        set pins [register_pins [[output_of $leaf] getNet]]
+        if {![llength $pins]} continue
+        raise_target $root [mean_arrival $pins]
+        lappend balanced [$leaf findITerm A] $pins $root
+    }
+}
+foreach {gate root} $port_gates {
+    set pins [get_pins $port_pin([[$gate getInst] getName])]
+    lappend balanced [[$gate getInst] findITerm CLK] $pins $root
+}
+foreach {copy pins root} $spare_copies {
+    lappend balanced [$copy findITerm A] $pins $root
+}
+dict for {name value} $targets {
+    puts [format "clock tree: target of %s %.3f ns" $name $value]
+}
+# A second round after legalisation takes up what the cells added in the first moved.
+foreach round {1 2} {
+    foreach {iterm pins root} $balanced {
+        delay_ahead $iterm $pins [dict get $targets [$root getName]] $clock_gate_delays $clock_gate_tolerance
+    }
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # repair
+# The root nets, from the test muxes to the root buffers, stay as they are.
+set_dont_touch [get_nets [lmap root $roots { $root getName }]]
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

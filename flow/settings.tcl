@@ -10,7 +10,13 @@ set die_margin 10.0
 set site unithd
 
 # kit cells of the RTL, kept as written
-set kept_cells {u_clock_ctrl.u_core_mux.* u_clock_ctrl.u_core_test_mux u_clock_ctrl.u_sys_test_mux u_monitor_gate.u_cell}
+# The bank gates keep the drive of the RTL; the SRAM port gates are sized in the tree.
+set bank_gates {
+    u_monitor_gate.u_cell u_adc_if.*_gate.u_cell u_halfband.*_gate.u_cell u_canceller.*_gate.u_cell
+    u_chan_filter.*_gate.u_cell u_ring_ctrl.*_gate.u_cell u_despreader.*_gate.u_cell u_frame_ctrl.*_gate.u_cell
+    u_monitor.*_gate.u_cell
+}
+set kept_cells [concat {u_clock_ctrl.u_core_mux.* u_clock_ctrl.u_core_test_mux u_clock_ctrl.u_sys_test_mux} $bank_gates]
 
 # macros
 set macro_rows {north {u_energy_ram u_ring0 u_ring1 u_frame_ram} south {u_coef_ram u_ring2 u_ring3}}
@@ -87,15 +93,27 @@ set cts_cluster_size 30
 set cts_cluster_diameter 120
 
 # clock tree
-# Inverters carry the long wires at about half the delay of a buffer at the slow corner. An SRAM further than
-# the leaf reach from its nearest register leaf gets a copy of that leaf's driver as well.
+# Inverters carry the long wires at about half the delay of a buffer at the slow corner.
 set clock_tree_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.15
 set clock_cluster_size 30
 set clock_cluster_diameter 120
-set clock_leaf_reach 400.0
-set clock_delay_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Each bank, each leaf of the ungated registers, each SRAM port gate and each spare copy is matched to the latest
+# of its root by delay cells ahead of it, to within the tolerance; the delays are first guesses at the slow
+# corner, read back from the timer once a cell is in.
+set clock_gate_delays {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8
+}
+array set clock_gate_delay_guess {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.80 sky130_fd_sc_hd__clkdlybuf4s25_1 0.50 sky130_fd_sc_hd__clkbuf_2 0.25
+    sky130_fd_sc_hd__clkbuf_8 0.15
+}
+set clock_gate_tolerance 0.06
+# the fanout of each buffer of the tree that brings the clock to the bank gates
+set clock_gate_fanout 7
+set port_gate_drives {1 2 4}
+set port_feed_drives {4 8 16}
 set hold_margin 0.1
 
 # routing
