@@ -75,8 +75,9 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # bank gates on a tree of their own
-# The bank gates stand beside their registers, far apart, so a tree of buffers from the root brings the clock
-# to them: the first beside the test mux, the others each at the centre of what it drives.
+# The bank gates stand beside their registers, far apart, so a tree of buffers brings the clock to them, each
+# at the centre of what it drives, fed by a buffer beside the test mux. With the tree's top beside the mux, its
+# seven wires across the core slowed its edge past the slew limit at sign-off.
 foreach root $roots {
     set pins {}
     foreach {gate gate_root} $bank_gates {
@@ -85,9 +86,9 @@ foreach root $roots {
         }
     }
     if {![llength $pins]} continue
-    set top [buffer_tree $pins $clock_gate_fanout $clock_root_buffer [string map {. _} [[driver_of $root] getName]]_gates]
-    move_iterm [$top findITerm A] $root
-    $top setLocation {*}[[driver_of $root] getLocation]
+    set name [string map {. _} [[driver_of $root] getName]]_gates
+    set top [buffer_tree $pins $clock_gate_fanout $clock_root_buffer $name]
+    move_iterm [$top findITerm A] [add_cell [$top getMaster] ${name}_root $root {*}[[driver_of $root] getLocation]]
 }
 detailed_placement
 estimate_parasitics -placement

@@ -4,6 +4,15 @@ source [file join [file dirname [info script]] settings.tcl]
 set both_corners [info exists ::env(SLOW_SPEF)]
 source [file join [file dirname [info script]] [expr {$both_corners ? "corners.tcl" : "libraries.tcl"}]]
 source [file join [file dirname [info script]] port_buffers.tcl]
+# test_mode is a constant in every mode, so the timer leaves the slew of its net out, and repair with it; sign-off
+# judges it. Its net is repaired with the constant lifted.
+proc repair_with_test_mode {args} {
+    set value [expr {[string match *scan_shift* $::env(FLOW_SDC)] ? 1 : 0}]
+    unset_case_analysis [get_ports test_mode]
+    repair_design {*}$args
+    set_case_analysis $value [get_ports test_mode]
+}
+
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -25,8 +34,10 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 # A slew or load within the repair margin of its limit counts as a miss, since sign-off's extraction reads up to a
 # tenth more wire capacitance than the flow's.
+unset_case_analysis [get_ports test_mode]
 set slew_room [sta::max_slew_check_slack_limit]
 set load_room [sta::max_capacitance_check_slack_limit]
+set_case_analysis [expr {[string match *scan_shift* $::env(FLOW_SDC)] ? 1 : 0}] [get_ports test_mode]
 set electrical [expr {$slew_room < $slew_margin / 100.0 || $load_room < $cap_margin / 100.0}]
 puts [format "eco in %s: setup WNS %.3f, hold WNS %.3f, slew %.0f%% and load %.0f%% below their limits at %s, from %s" \
     [file rootname [file tail $::env(FLOW_SDC)]] $setup $hold [expr {100 * $slew_room}] [expr {100 * $load_room}] \
@@ -52,11 +63,11 @@ if {$setup < 0 || $hold < $eco_hold_floor || $electrical} {
     }
 
     global_route -start_incremental
-    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_with_test_mode -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin
     buffer_bare_ports $port_buffer
-    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+    repair_with_test_mode -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 
     # Cells that kept their size are locked, so that only new and resized cells move.
     set locked {}

@@ -1,6 +1,15 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] port_buffers.tcl]
+# test_mode is a constant in every mode, so the timer leaves the slew of its net out, and repair with it; sign-off
+# judges it. Its net is repaired with the constant lifted.
+proc repair_with_test_mode {args} {
+    set value [expr {[string match *scan_shift* $::env(FLOW_SDC)] ? 1 : 0}]
+    unset_case_analysis [get_ports test_mode]
+    repair_design {*}$args
+    set_case_analysis $value [get_ports test_mode]
+}
+
 read_db $::env(IN_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -21,12 +30,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
-repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+repair_with_test_mode -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_ports $port_buffer
 # Timing repair sizes cells down and hold repair adds weak delay cells, which can break slew limits again.
-repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
+repair_with_test_mode -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair.rpt
 estimate_parasitics -global_routing
