@@ -115,3 +115,9 @@ reason = "the layout swaps in the scan flops and stitches the chains; the RTL ti
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are word aligned, so the two low address bits are ignored"
+
+# Release 1.2 gates the clocks of the register banks and of each SRAM port, which takes the workload's power
+# from 109.3 mW to at most 70 mW at the typical corner (runs/power.rst)
+[[goal]]
+figure = "power_mw"
+max = 70
