@@ -35,9 +35,10 @@ CORNER_PATTERN = re.compile(r"^(ss|tt|ff)_(n?)(\d+)C_(\d)v(\d+)$")
 # The hand-off constraints of each corner, timed again, must give the flow's own figures of that corner to the
 # rounding of its reports. They fix each port budget's reference register as the flow chose it there.
 FLOW_TOLERANCE_NS = 0.005
-# Sign-off extracts its own parasitics, and its worst slack was seen up to 0.23 ns away from the flow's own
-# on the same layout, so the comparison with it is looser.
-SIGNOFF_TOLERANCE_NS = 0.25
+# Sign-off extracts its own parasitics, and its worst slack was seen up to 0.32 ns away from the flow's own on
+# the same layout (route-22, func_lo at ss: an SRAM port gate's enable from the APB inputs over long wires, 3.355
+# ns in the flow and 3.677 ns at sign-off), so the comparison with it is looser.
+SIGNOFF_TOLERANCE_NS = 0.35
 
 # the supply net of each LEF pin use, for the netlist of chip LVS
 SUPPLY_NETS = {"power": "VDD", "ground": "VSS"}

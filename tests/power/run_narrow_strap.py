@@ -15,7 +15,8 @@ parser.add_argument("--def", dest="design", default="build/final/peppermint_rx.d
 parser.add_argument("--build", default="build/power/current_faults")
 parser.add_argument("--net", default="VSS")
 parser.add_argument("--length", type=float, default=2.0, help="length of the narrowed piece from the feed, um")
-parser.add_argument("--width", type=float, default=0.05, help="width of the narrowed piece, um")
+# at 0.05 um the narrowed strap still held the current of release 1.2's lower power
+parser.add_argument("--width", type=float, default=0.03, help="width of the narrowed piece, um")
 arguments = parser.parse_args()
 
 build = ROOT / arguments.build
