@@ -33,7 +33,8 @@ divided by the size of a group.
 The gates, the tie cells and the tie nets are marked do-not-touch, so repair leaves them alone. The flops are
 not, because the clock tree stage moves their clock pins. It takes them off the root before the register tree is
 built, and afterwards gives each group a copy of the nearest register leaf (``spare_NN_leaf``), placed beside the
-group, driven from that leaf's input and sized to the registers' mean arrival. A change that uses the flops
+group, driven from that leaf's input, with delay cells ahead of it that bring the flops to the mean arrival of the
+registers, as every register leaf and gated bank of the tree has. A change that uses the flops
 therefore does not touch the tree. The spare flops are on no scan chain, and the scan shift test counts them
 apart from the chained flops.
 

@@ -437,6 +437,11 @@ registers read data at the first rising edge after it arrives, next to the macro
 Read data arrives after the falling edge (3 ns after it in simulation). Where a macro's ports run on different
 clocks, data crosses inside the macro and only pointers and handshakes cross in logic.
 
+Each port's clock passes through a clock gate of its own, enabled in the cycle in which the port is selected, so
+that an idle port draws no clock energy; the port's select is the gate's enable. The wrapper's read-data register
+stays on the register clock. The APB-side ports (port 0 of ``u_coef_ram``, port 1 of ``u_energy_ram`` and
+``u_frame_ram``) take the APB setup-phase decode as their enable, timed from the APB input budget.
+
 Clocks, resets and modes
 ========================
 
@@ -613,7 +618,10 @@ Clock budgets
 
 SRAM read data arrives 3 ns after the falling edge in simulation. The mux and tree delay the falling edge more
 than the rising one, which leaves about 5.8 ns at 80 MHz for the read and its wire to the capture register next to
-the macro.
+the macro. With the port gates the macro sees the gated clock: the gate stands at the macro pin and is matched to
+the mean arrival of the registers, so the gated edges reach the macro within the tree's skew of the capture
+register's, and the read window is the same 5.8 ns less that skew. The read path is timed from the gated clock
+to the capture register, and a gate's enable must be set up at the gate, a tree stage before the macro.
 
 Three clocks are generated in the SDC, all on a single source. ``adc_clk`` is a generated clock on its output port
 in every mode, because the timer otherwise treats it as an unconstrained output. In ``scan_shift`` the clocks

@@ -364,3 +364,116 @@ insertion at ss, and 0.112 and 0.878 ns at ff. The margins are 0.031 ns of skew 
 core tree and 0.19 ns of skew on ``clk_sys`` at the slow corner, less than release 1.0 left on the core tree
 (0.069 and 0.19 ns). Route-17 to route-19 also carry the input diodes and the replacement of ``and2_0``, which
 move cells before the tree, and no run separated their share of the later arrival from that of the spares.
+
+Release 1.2: gated banks
+========================
+
+Release 1.2 puts 47 bank gates (46 in the units and the monitor's) and 14 SRAM port gates into the core and
+``clk_sys`` trees. The plan asked for a tree at placement with at most 3.45 ns of insertion and 0.55 ns of skew
+from ``clk_hi`` and ``clk_lo`` at ss before the structure was fixed. Three structures were tried; none reached
+it. Figures below are at ss, ``func_hi``, at the tree stage with placement parasitics unless a line says routed.
+
+Tree-2: every gate at the root (the plan's structure)
+-----------------------------------------------------
+
+Each bank gate stood beside the core test mux in the place of the root buffer, the ungated registers on a gate
+held enabled, each gate's registers with a tree of their own, and delay cells ahead of each gate to meet the
+latest tree. Latest sink 5.022 ns, skew 1.244 ns; ``clk_sys`` 3.077 and 0.600 ns (its SRAM port gates). The
+path to the latest register showed the causes:
+
+- The test mux drove 48 gates and their delay cells: its output came at 1.83 ns against 1.14 ns in release 1.1,
+  and repair had buffered the root net before that was held.
+- With the tree builder's root buffer taken out, a ``sdlclkp_4`` drove the first level of a tree itself and
+  took 0.9 ns; with the buffer kept, the gate and the buffer together cost about 0.6 ns more than 1.1's root
+  buffer alone.
+- The held gate's tree still spanned the die (2,005 registers, 2.4 ns from the gate), and each bank far from
+  the north edge got a trunk of its own from the root, so small banks in the south arrived as late as the
+  whole 1.1 tree.
+
+A second try with the gates in an 80 um region beside the mux and the root net held from repair gave 5.139 ns
+and 1.763 ns. By these figures the structure needs about 4.0 ns at best in this floorplan (mux 1.14, a buffer
+for the gates, the gate, its tree's root buffer, then the 1.1 tree below), so it was dropped.
+
+Tree-3: gates hung in the register tree
+---------------------------------------
+
+The ungated registers kept the 1.1 tree (no held gate) and each bank gate, at the centre of its registers, took
+its clock from a copy of a register-tree cell whose net had the root's polarity. With the wanted arrival
+computed from each bank's tree delay, every gate wanted an earlier net than any but the root buffer's (bank
+trees took 0.6 to 1.6 ns from the gate's output), so all 48 copies of the root buffer hung on the test mux. All
+trees were then matched to the latest by delay cells ahead of gates and register leaves. Routed (route-20): 5.638
+ns and 1.018 ns at ss, 2.999 and 0.488 ns at tt, 2.013 and 0.372 ns at ff; setup 0.518 ns. Sign-off
+(signoff-gating-1) failed electrical: the test mux drove 424.9 fF against its 339.7 fF limit and 63 pins of the
+copies saw up to 1.857 ns of slew. Leaving the root buffer's net out moved the same load one level down
+(latest 5.54 ns at the tree stage).
+
+Tree-4: a buffer tree to the gates (kept)
+-----------------------------------------
+
+The ungated registers keep the 1.1 tree. Each bank gate stands at the centre of its registers, whose tree the
+builder makes below it with its root buffer. A tree of ``clkbuf_16`` from the root, fanout 7, the first beside
+the test mux and each other one at the centre of what it drives, brings the clock to the gates. Each SRAM port
+gate stands at its pin and takes its clock from a copy of the cell an inverter pair above the nearest register
+leaf. The latest mean of any bank or register leaf sets the target (4.311 ns), and every bank gate, register
+leaf, port gate and spare copy gets delay cells (``clkdlybuf4s50_1``, ``clkdlybuf4s25_1``, ``clkbuf_2``,
+``clkbuf_8``) ahead of it, in two rounds around legalisation. At the tree stage the means came within -0.25 and
++0.09 ns of the target; the latest sink was 4.399 ns and the skew 0.723 ns.
+
+Route-21 routed this tree with its top beside the test mux, at 4.527 ns and 0.764 ns at ss, but sign-off read
+0.82 ns of slew at the seven loads of that top buffer (limit 0.75 ns). In route-22 the top stands at the centre of
+the gates behind a buffer beside the mux, which put 0.38 ns more on the target (4.692 ns at the tree stage).
+Route-22 is the 1.2 layout (``make clock-check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion (ns)
+     - Skew (ns)
+     - Limits (skew, insertion)
+     - Release 1.1
+   * - ``clk_hi``
+     - ss
+     - 4.896
+     - 0.796
+     - 0.6, 3.5
+     - 3.409, 0.569
+   * - ``clk_lo``
+     - ss
+     - 4.899
+     - 0.797
+     - 0.6, 3.5
+     - 3.346, 0.563
+   * - ``clk_hi``
+     - tt
+     - 2.700
+     - 0.466
+     - 0.6, 3.5
+     - 1.87, n.r.
+   * - ``clk_hi``
+     - ff
+     - 1.800
+     - 0.339
+     - 0.6, 3.5
+     - 1.264, 0.239
+   * - ``clk_sys``
+     - ss
+     - 2.537
+     - 0.489
+     - 0.5, 3.0
+     - 2.412, 0.305
+   * - ``clk_sys``
+     - ff
+     - 0.927
+     - 0.209
+     - 0.5, 3.0
+     - 0.878, 0.112
+
+The core tree misses both limits at the slow corner, by 1.40 ns of insertion and 0.20 ns of skew, and meets them
+at tt and ff; ``clk_sys`` meets its limits with 0.011 ns of skew margin at ss. Skew here counts the 5% derates on
+a tree 1.5 ns longer than 1.1's, about 0.15 ns of it. What limits the core tree is the delay of a gate plus its
+bank's own tree (0.6 to 1.6 ns at ss) on top of the distance from the mux at the north edge. Not tried: gates
+cloned per register leaf (one gate for each cluster of about 30 registers, in the place of the leaf's inverter
+pair), which the figures above suggest would keep the 1.1 insertion, at the cost of about 200 gate copies and a
+proof that sign-off's equivalence accepts them.

@@ -127,6 +127,31 @@ Survivors
        rewrites and 5,815 neutral records. No record or rewrite came in the cycle of a ring write, and
        ``neutral_pending`` was never set.
 
+Release 1.2
+===========
+
+The gated RTL changed the draw. signoff-full-11 caught 28 of 30 and 20 of 20 (one more control mutant proved
+equivalent, one set aside by rule). The survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - Status
+   * - 6
+     - ``u_canceller.waiting_q[0]`` inverted in ``waiting_valid ? waiting_q : in_q``, in the logic of
+       ``current_q``
+     - The same fault as release 1.1's mutant 27, the held input sample in bit 0, drawn at another place. The held
+       sample is used only when a half-band output comes while the canceller's schedule still waits for the one
+       before, which needs strobes closer than the interface allows; in the workload the waiting bank's gate never
+       opened (``runs/power.rst``). The bench is locked for this release, so the survivor stays listed.
+   * - 11
+     - ``u_apb_regs.u_acknowledge_sync.last_stage`` never reset
+     - As in release 1.1 (above).
+
+Release 1.1's mutant 99 (control) was not drawn again.
+
 Weaknesses
 ==========
 

@@ -135,3 +135,11 @@ The trial does not cover the supply pins, a block that is turned or mirrored, to
 or timing. No DRC or LVS was run on the top's wires merged with the block's GDS. OpenROAD's router ends its wires
 at the outline, where they meet the block pin edge to edge without overlap, and such a joint was not checked with
 the sign-off decks.
+
+Release 1.2
+===========
+
+Run pin-access-3 repeated the trial on the abstract of layout route-22: 273 of 273 pins reached (72 east on
+met3, 25 north and 104 south on met2, 72 west on met3), no router violation, no pin-access message, no net
+without wire and no net over the antenna limits. ``make pin-access-test`` caught its three broken trials. The
+pins keep their edges and layers, and their order along each edge changed with the gated netlist.

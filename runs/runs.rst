@@ -255,13 +255,43 @@ marks a figure that the run did not reach, and n.r. one that was not recorded.
      - 0
      - 546,570
      - ``signoff_full.rst``, ``clock_tree.rst``, ``spares.rst``, ``decaps.rst``
+   * - route-20
+     - release 1.2 RTL with clock gates; bank gates hung on copies of the register tree's root buffer (tree-3)
+     - 0.52
+     - 0
+     - 0.15
+     - 0
+     - 0
+     - 535,710
+     - ``clock_tree.rst``, ``power.rst``
+   * - route-21
+     - a tree of buffers to the bank gates, its top beside the test mux (tree-4)
+     - 0.62
+     - 0
+     - 0.15
+     - 0
+     - 0
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-22
+     - the gate tree's top at the centre of the gates behind a buffer at the mux; test_mode repaired unmasked
+     - 0.34
+     - 0
+     - 0.12
+     - 0
+     - 0
+     - 532,476
+     - ``clock_tree.rst``, ``power.rst``
 
 The clock figures of each run, against the specification's limits, are in ``clock_tree.rst``. Route-13 to route-15
 were built in a build folder of their own with the fixed outline. Route-13 failed ``make clock-check`` (core skew
 0.623 ns), and route-14 kept its tree. The area of route-15 is sign-off's, and route-15 is the layout of release
 1.0. Route-16 to route-19 are the steps of release 1.1, whose layout is route-19. Route-16 failed DRC at sign-off
 (two npc.2 markers beside ``and2_0``), route-17 failed ``make clock-check`` (core skew 0.614 ns) and route-18 the
-clock slew at sign-off. The areas of route-16 and route-19 are sign-off's. The figures of
+clock slew at sign-off. The areas of route-16 and route-19 are sign-off's. Route-20 to route-22 are the steps of
+release 1.2, whose layout is route-22: route-20 failed electrical at sign-off (signoff-gating-1: the test mux's
+load and 63 slews), and route-21 failed it in a run that was stopped once the failure was read (the gate tree's
+top and the ``test_mode`` net, both at ss). The figures of
 cts-1 and cts-2 are before timing repair. Route-2 was timed without wire parasitics, so its slacks were not
 used. Route-7 was built from the RTL after the despreader's sign extension, which every later run keeps; its
 clock check failed, and its slacks were not kept. The hold miss of route-9 is in ``scan_shift`` at the fast
@@ -390,6 +420,26 @@ Sign-off runs
      - route-19, rebuilt in a fresh clone
      - ``make signoff``
      - SIGNOFF PASS, record matched, same netlist and DEF; own checks passed
+     - ``signoff_full.rst``
+   * - signoff-gating-1
+     - route-20
+     - all
+     - SIGNOFF FAIL: electrical (test mux load, 63 slews), record; power 65.27 mW
+     - ``clock_tree.rst``, ``power.rst``
+   * - signoff-full-11
+     - route-22
+     - all, with ``--record``
+     - SIGNOFF PASS: setup 0.571 ns, hold 0.148 ns, power 65.09 mW
+     - ``signoff_full.rst``, ``power.rst``
+   * - signoff-release-3
+     - route-22
+     - all, with ``--release``
+     - RELEASE_RESULT_ROW
+     - ``signoff_full.rst``
+   * - signoff-clean-3
+     - route-22, rebuilt in a fresh clone
+     - ``make signoff``
+     - CLEAN_RESULT_ROW
      - ``signoff_full.rst``
    * - pin-access-1, pin-access-2
      - route-15, route-19

@@ -434,3 +434,60 @@ the run ended in:
    PASS: every strap and via within its limit
 
 The whole target took 40 minutes.
+
+Signoff-full-11 (route-22)
+==========================
+
+Release 1.2's layout, with the bank and SRAM port gates, checked with ``--record -j 11`` on commit 2d857ba's flow
+and the power goal of commit 53a1a60's configuration. Every check passed, the record was renewed in
+``runs/signoff.csv``, and the run took 36 minutes:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  equiv        6 of 6 items passed, 406 s
+   PASS  placement    4 of 4 items passed, 420 s
+   PASS  crossings    9 of 9 items passed, 426 s
+   PASS  grid         7 of 7 items passed, 557 s
+   PASS  antenna      1 of 1 items passed, 596 s
+   PASS  rtl          7 of 7 items passed, 849 s
+   PASS  lvs          12 of 12 items passed, 892 s
+   PASS  routing      6 of 6 items passed, 956 s
+   PASS  coverage     3 of 3 items passed, 1079 s
+   PASS  bench        17 of 17 items passed, 1098 s
+   PASS  parasitics   3 of 3 items passed, 1123 s
+   PASS  electrical   28 of 28 items passed, 1124 s
+   PASS  slack        75 of 75 items passed, 1126 s
+   PASS  corners      15 of 15 items passed, 1132 s
+   PASS  constrained  26 of 26 items passed, 1351 s
+   PASS  clocks       24 of 24 items passed, 1351 s
+   PASS  exceptions   3 of 3 items passed, 1351 s
+   PASS  sdc          32 of 32 items passed, 1352 s
+   PASS  macros       15 of 15 items passed, 1487 s
+   PASS  gatesim      22 of 22 items passed, 1511 s
+   PASS  power        6 of 6 items passed, 1589 s
+   PASS  ir           2 of 2 items passed, 1661 s
+   PASS  mutants      2 of 2 items passed, 1703 s
+   PASS  drc          3 of 3 items passed, 2115 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: power_mw=65.093 setup_slack_ns=0.57122 hold_slack_ns=0.1483 synth_cells=35255 cell_area_um2=5.3248e+05
+   SIGNOFF PASS peppermint_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Two earlier runs on the 1.2 RTL failed electrical: signoff-gating-1 on route-20 (the test mux drove 424.9 fF
+against 339.7 fF, and 63 pins of the copies that fed the bank gates saw up to 1.857 ns of slew) and a run on
+route-21 that was stopped once the failure was read (the top of the gate tree, 0.82 ns at its loads, and the
+``test_mode`` net, 1.0 ns, both at ss). On route-22 ``make own-checks`` (scan shift through the gated banks,
+reset X-check, rate switch, the four fault cases, the grid current check and its narrowed strap), ``make
+handoff`` with ``make handoff-test`` (7 broken views caught), ``make pin-access`` (273 of 273 pins, no
+violation, no antenna net) and ``make spare-trial`` passed, and ``make clock-check`` failed on the core tree at
+ss (4.896 ns and 0.796 ns, see ``clock_tree.rst``). The flow's timing in ``scan_shift`` at ss times 19,428
+endpoints, the same count as sign-off's, and every one of the 5,396 registers behind a bank gate has a timed
+scan-data endpoint there.
