@@ -99,8 +99,18 @@ set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
 set gap [sites $macro_gap $site_width]
 
 # macros
-# Each read port that is used and on the core clock faces the band, else the one read port that is used.
+# Each read port that is used and on the core clock, through its clock gate, faces the band, else the one read
+# port that is used.
 set core_clock_net [[[$block findInst u_clock_ctrl.u_core_test_mux] findITerm X] getNet]
+# the clock net ahead of the port's clock gate
+proc gate_input {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+            return [[[$iterm getInst] findITerm CLK] getNet]
+        }
+    }
+    return $net
+}
 proc band_port {inst core_clock_net} {
     set best ""
     foreach port {0 1} {
@@ -113,7 +123,7 @@ proc band_port {inst core_clock_net} {
             }
         }
         if {!$used} continue
-        if {[[$inst findITerm clk$port] getNet] eq $core_clock_net} {
+        if {[gate_input [[$inst findITerm clk$port] getNet]] eq $core_clock_net} {
             return $port
         }
         set best $port

@@ -278,7 +278,7 @@ class Checker:
         for port in (0, 1):
             outs = [pin for pin in view["pins"] if pin.startswith(f"dout{port}[")]
             if any(self.used(name, pin) for pin in outs):
-                on_core = self.connections[name].get(f"clk{port}") == core_clock
+                on_core = self.clock_source(self.connections[name].get(f"clk{port}")) == core_clock
                 ports.append((not on_core, port, outs))
         if not ports:
             self.fault(f"macro {name}: no read port in use")
@@ -298,6 +298,13 @@ class Checker:
 
     def core_clock_net(self):
         return self.connections.get("u_clock_ctrl.u_core_test_mux", {}).get("X")
+
+    def clock_source(self, net):
+        """The net ahead of the clock gate that drives a macro's clock pin, or the net itself."""
+        for inst, pins in self.connections.items():
+            if pins.get("GCLK") == net and net is not None:
+                return pins.get("CLK")
+        return net
 
     def keep_out(self, name, box, halo, row):
         master, _, orient = self.macros[name]
