@@ -279,20 +279,20 @@ RTL changed. P1 to P3 are its cases; the rows after them are weaknesses that the
      - The goal is 70 mW of ``power_mw``, set in the project's sign-off configuration, and the table of each unit's
        power by group and each bank's load rate came from release 1.1's power by instance before the banks were
        chosen.
-     - ``runs/power.rst``; the ``goals`` check of signoff-full-11
+     - ``runs/power.rst``; the ``goals`` check of signoff-full-12
    * - P2
      - Gates near their banks would have added about 0.6 ns to branches that already ended at 3.41 ns.
      - serious
      - Not met. The plan's structure (every gate beside the test mux) reached 5.02 ns at placement; gates hung in
        the register tree, 5.44 ns; a tree of buffers to gates beside their banks, 4.40 ns. The layout keeps the
-       last, at 4.90 ns of insertion and 0.80 ns of skew at ss (limits 3.5 and 0.6), and meets the limits at tt
+       last, at 4.79 ns of insertion and 0.93 ns of skew at ss (limits 3.5 and 0.6), and meets the limits at tt
        and ff. Each SRAM port gate hangs an inverter pair above the register leaf nearest its pin.
-     - ``runs/clock_tree.rst`` (tree-2 to tree-4, route-20 to route-22); ``make clock-check`` fails at ss
+     - ``runs/clock_tree.rst`` (tree-2 to tree-4, route-20 to route-23); ``make clock-check`` fails at ss
    * - P3
      - The APB-side SRAM ports are selected by the APB setup-phase decode, which is not registered.
      - minor
      - Their gates take the decode; the enable is timed from the 10.4 ns input budget.
-     - setup in ``func_hi`` and ``func_lo`` of signoff-full-11 (the gating checks of the ``slack`` check); the
+     - setup in ``func_hi`` and ``func_lo`` of signoff-full-12 (the gating checks of the ``slack`` check); the
        ``registers`` and ``frames`` runs of the locked bench
    * - W1
      - The core tree misses its insertion and skew limits at the slow corner (P2).
@@ -305,7 +305,7 @@ RTL changed. P1 to P3 are its cases; the rows after them are weaknesses that the
        27.
      - minor
      - Listed with its reason in ``runs/mutants.rst``; the bench is locked for this release.
-     - mutants check of signoff-full-11
+     - mutants check of signoff-full-12
    * - W3
      - The unit benches do not see every gate: forcing the enable high on the half-band and ADC output banks, the
        monitor's sample buffer and its record word passed them, and so did removing ``flush != 0`` from the
@@ -313,10 +313,17 @@ RTL changed. P1 to P3 are its cases; the rows after them are weaknesses that the
      - minor
      - The locked top-level bench, the equivalence proof and the RTL check cover the gated netlist as a whole; the
        unit benches were not extended for this release.
-     - unit benches (``make unit``); ``equiv`` and ``rtl`` of signoff-full-11
+     - unit benches (``make unit``); ``equiv`` and ``rtl`` of signoff-full-12
    * - W4
      - The monitor's unit bench holds its clock enable high, so the AND of the monitor's enable into each bank
        enable is not exercised there.
      - minor
      - The top-level bench runs the monitor gate through every high-rate run and rate switch.
      - ``workload``, ``switch`` and ``switch_frames`` runs
+   * - W5
+     - The floorplan found the core read port of each SRAM by its clock net, which the port gates hid, and turned
+       ``u_energy_ram`` the other way (route-22); sign-off passed it, and only the floorplan check of ``make ci``
+       saw it.
+     - serious
+     - The floorplan and its check follow a port's clock through its gate; route-23 has the 1.1 orientation.
+     - ``make ci`` (floorplan check); ``make floorplan-test``

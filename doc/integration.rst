@@ -108,7 +108,7 @@ with ``scan_en`` as its test enable, and each SRAM port has its own gate, enable
 is selected; the port's read-data register stays on the ungated clock. Nothing of this reaches the ports: the
 top sees the same clocks, and ``scan_en`` high opens every gate for shift.
 
-The trees were measured by ``make clock-check`` on route-22, the layout of release 1.2, as recorded in *Clock tree
+The trees were measured by ``make clock-check`` on route-23, the layout of release 1.2, as recorded in *Clock tree
 and its delay*. The core tree misses its limits of 3.5 ns and 0.6 ns at the slow corner:
 
 .. list-table::
@@ -118,15 +118,15 @@ and its delay*. The core tree misses its limits of 3.5 ns and 0.6 ns at the slow
      - Latest register after the pin
      - Skew
    * - core
-     - 4.896 ns from ``clk_hi`` and 4.899 ns from ``clk_lo`` at ss_100C_1v60, 2.70 ns at tt_025C_1v80, 1.80 ns at
+     - 4.792 ns from ``clk_hi`` and 4.783 ns from ``clk_lo`` at ss_100C_1v60, 2.57 ns at tt_025C_1v80, 1.70 ns at
        ff_n40C_1v95
-     - 0.796 ns (``clk_hi``) and 0.797 ns (``clk_lo``) at ss, 0.466 ns at tt, 0.339 ns at ff
+     - 0.928 ns (``clk_hi`` and ``clk_lo``) at ss, 0.436 ns at tt, 0.290 ns at ff
    * - ``clk_sys``
-     - 2.537 ns at ss_100C_1v60, 0.927 ns at ff_n40C_1v95
-     - 0.489 ns at ss, 0.209 ns at ff
+     - 2.594 ns at ss_100C_1v60, 0.932 ns at ff_n40C_1v95
+     - 0.483 ns at ss, 0.193 ns at ff
    * - core in scan shift, from ``clk_scan``
-     - 7.170 ns at ss_100C_1v60, 2.567 ns at ff_n40C_1v95
-     - 1.013 ns at ss, 0.412 ns at ff (no limit applies)
+     - 7.525 ns at ss_100C_1v60, 2.609 ns at ff_n40C_1v95
+     - 1.188 ns at ss, 0.376 ns at ff (no limit applies)
 
 Starting and stopping the core clocks
 -------------------------------------
@@ -193,7 +193,7 @@ edge after a rate switch, and the ADC sends nothing while ``adc_clk`` is stopped
 
 The ADC inputs must arrive within 45% of the core period, and the wire to the ADC and its setup time on
 ``adc_rate`` may take 40% of it. Both are counted from the mean clock arrival at the block's port registers, whose
-skew was 0.246 ns at ss in signoff-full-11 (0.099 ns in release 1.0). The constraints make ``adc_clk`` a generated clock on its port in every mode.
+skew was 0.292 ns at ss in signoff-full-12 (0.099 ns in release 1.0). The constraints make ``adc_clk`` a generated clock on its port in every mode.
 
 System ports
 ============
@@ -268,8 +268,8 @@ the shift paths keep their hold repair. ``scan_out`` is driven low outside test 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` at 25 MHz. Chains 0 to 6 are on the core tree and chain 7
 is on the ``clk_sys`` tree, so no chain crosses between the trees. The flops of the glitch-free clock mux are on no
 chain. The chains are stitched by location, so the split between chains 0 to 6 can move by one flop when the
-layout is built again. The 96 spare flops are on no chain. ``scripts/scan_shift.py`` traced and shifted every
-chain of the routed netlist of route-22, through the gated banks, (``make own-checks``) and passed, with 7,754 of 7,754 scan flops on
+layout is built again. The 90 spare flops are on no chain. ``scripts/scan_shift.py`` traced and shifted every
+chain of the routed netlist of route-23, through the gated banks, (``make own-checks``) and passed, with 7,754 of 7,754 scan flops on
 chains:
 
 .. list-table::
@@ -334,7 +334,7 @@ that wires of the top meet them. The abstract has the pin shapes of the signal p
 and ``VSS`` as pins, and obstructs li1 and met1 to met5 over the whole outline. A top can reach each signal pin
 only on the pin's own layer from outside the outline. ``make pin-access`` places the abstract in a trial top
 50 um larger on each side and routes one net from the top's edge to every signal pin. On release 1.1 (run
-pin-access-2) and again on release 1.2 (pin-access-3, route-22) the router reached all 273 pins with no violation
+pin-access-2) and again on release 1.2 (pin-access-3, route-23) the router reached all 273 pins with no violation
 and no net over the antenna limits (*Pin access of the abstract*). The pins of release 1.2 keep their edges and
 layers, but their order along each edge differs from release 1.1's. The pins are the minimum area of their layer, and the met2 pins are 0.485 um
 deep, so a top's pin placement by centre can leave them off the 5 nm grid.
@@ -346,8 +346,8 @@ pins in its LEF. The physical-only cells are therefore included: tap cells, fill
 diodes. The spare cells are in both netlists, with their inputs on their tie cells and their outputs open
 (*Changes with the spare cells*). Every standard cell has ``VPWR`` and ``VPB`` on ``VDD`` and ``VGND`` and
 ``VNB`` on ``VSS`` (a tap cell has ``VPWR`` and ``VGND`` only), and every SRAM macro has ``vccd1`` on ``VDD`` and
-``vssd1`` on ``VSS``. For route-22 it holds 296,188 instances: 47,426 logic, spare and clock cells, 197,181 decaps, 176
-antenna diodes (156 of them on the inputs), 38,482 tap cells, 12,916 fill cells and the 7 macros.
+``vssd1`` on ``VSS``. For route-23 it holds 295,728 instances: 47,684 logic, spare and clock cells, 196,536 decaps, 167
+antenna diodes (156 of them on the inputs), 38,482 tap cells, 12,852 fill cells and the 7 macros.
 
 Timing views
 ------------

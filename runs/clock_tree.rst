@@ -422,7 +422,8 @@ leaf, port gate and spare copy gets delay cells (``clkdlybuf4s50_1``, ``clkdlybu
 Route-21 routed this tree with its top beside the test mux, at 4.527 ns and 0.764 ns at ss, but sign-off read
 0.82 ns of slew at the seven loads of that top buffer (limit 0.75 ns). In route-22 the top stands at the centre of
 the gates behind a buffer beside the mux, which put 0.38 ns more on the target (4.692 ns at the tree stage).
-Route-22 is the 1.2 layout (``make clock-check``):
+Route-22 passed sign-off, but its floorplan had turned ``u_energy_ram`` (the port gates hid which of its ports is
+on the core clock), and route-23, with the macro turned back, is the 1.2 layout (``make clock-check``):
 
 .. list-table::
    :header-rows: 1
@@ -435,43 +436,46 @@ Route-22 is the 1.2 layout (``make clock-check``):
      - Release 1.1
    * - ``clk_hi``
      - ss
-     - 4.896
-     - 0.796
+     - 4.792
+     - 0.928
      - 0.6, 3.5
      - 3.409, 0.569
    * - ``clk_lo``
      - ss
-     - 4.899
-     - 0.797
+     - 4.783
+     - 0.928
      - 0.6, 3.5
      - 3.346, 0.563
    * - ``clk_hi``
      - tt
-     - 2.700
-     - 0.466
+     - 2.570
+     - 0.436
      - 0.6, 3.5
      - 1.87, n.r.
    * - ``clk_hi``
      - ff
-     - 1.800
-     - 0.339
+     - 1.700
+     - 0.290
      - 0.6, 3.5
      - 1.264, 0.239
    * - ``clk_sys``
      - ss
-     - 2.537
-     - 0.489
+     - 2.594
+     - 0.483
      - 0.5, 3.0
      - 2.412, 0.305
    * - ``clk_sys``
      - ff
-     - 0.927
-     - 0.209
+     - 0.932
+     - 0.193
      - 0.5, 3.0
      - 0.878, 0.112
 
-The core tree misses both limits at the slow corner, by 1.40 ns of insertion and 0.20 ns of skew, and meets them
-at tt and ff; ``clk_sys`` meets its limits with 0.011 ns of skew margin at ss. Skew here counts the 5% derates on
+Route-22 had 4.896 ns and 0.796 ns at ss; the same flow on the changed floorplan gave 0.13 ns more skew, which
+shows how far the balance moves with the placement.
+
+The core tree misses both limits at the slow corner, by 1.29 ns of insertion and 0.33 ns of skew, and meets them
+at tt and ff; ``clk_sys`` meets its limits with 0.017 ns of skew margin at ss. Skew here counts the 5% derates on
 a tree 1.5 ns longer than 1.1's, about 0.15 ns of it. What limits the core tree is the delay of a gate plus its
 bank's own tree (0.6 to 1.6 ns at ss) on top of the distance from the mux at the north edge. Not tried: gates
 cloned per register leaf (one gate for each cluster of about 30 registers, in the place of the leaf's inverter

@@ -130,7 +130,7 @@ Survivors
 Release 1.2
 ===========
 
-The gated RTL changed the draw. signoff-full-11 caught 28 of 30 and 20 of 20 (one more control mutant proved
+The gated RTL changed the draw. signoff-full-11 and signoff-full-12 each caught 28 of 30 and 20 of 20 (one more control mutant proved
 equivalent, one set aside by rule). The survivors:
 
 .. list-table::

@@ -139,7 +139,7 @@ the sign-off decks.
 Release 1.2
 ===========
 
-Run pin-access-3 repeated the trial on the abstract of layout route-22: 273 of 273 pins reached (72 east on
+Run pin-access-3 repeated the trial on the abstract of layout route-23: 273 of 273 pins reached (72 east on
 met3, 25 north and 104 south on met2, 72 west on met3), no router violation, no pin-access message, no net
 without wire and no net over the antenna limits. ``make pin-access-test`` caught its three broken trials. The
 pins keep their edges and layers, and their order along each edge changed with the gated netlist.

@@ -3,7 +3,7 @@ Power
 =====
 
 Release 1.2 takes the power of the high-rate workload at tt_025C_1v80 from 109.3 mW (release 1.1, route-19,
-signoff-full-10) to 65.1 mW (route-22, signoff-full-11), against the goal of 70 mW that
+signoff-full-10) to 65.5 mW (route-23, signoff-full-12), against the goal of 70 mW that
 ``signoff/peppermint_rx.toml`` sets. The tables come from ``scripts/power_table.py``, which reads a sign-off run's
 power by instance, its workload activity and the final netlist. Its groups: macro (the SRAMs, with the 3 mW per
 macro that sign-off adds whatever the clocks do), clock (tree cells, gates, delay cells and the clock muxes),
@@ -106,7 +106,7 @@ registers with a reset whose enable synthesis folded into logic show a dash. Fro
 Release 1.2: the gates
 ======================
 
-Same script, gate rows from signoff-full-11 with ``--before`` pointing at signoff-full-10. For each gate: its
+Same script, gate rows from signoff-full-12 with ``--before`` pointing at signoff-full-10. For each gate: its
 registers, their power now, the duty of its enable in the gate-level workload, the share of cycles in which its
 clock ran (toggles at ``GCLK`` over those at ``CLK``), their power in 1.1 with their share of the 1.1 tree, and
 the saving that the clock share predicts. The SRAM port gates drive no registers; their rows give the port's
@@ -134,16 +134,16 @@ select rate.
    u_canceller.tap[7].u_coef_gate.u_cell            52    0.009   0.011     0.011     0.292     0.288
    u_canceller.tap[8].u_coef_gate.u_cell            52    0.009   0.011     0.011     0.292     0.288
    u_canceller.tap[9].u_coef_gate.u_cell            52    0.009   0.011     0.011     0.292     0.288
-   u_canceller.u_acc_gate.u_cell                    66    0.104   0.392     0.393     0.416     0.253
+   u_canceller.u_acc_gate.u_cell                    66    0.106   0.392     0.393     0.416     0.253
    u_canceller.u_average_gate.u_cell                46    0.022   0.098     0.098     0.262     0.236
    u_canceller.u_count_gate.u_cell                  32    0.013   0.098     0.098     0.180     0.163
-   u_canceller.u_feedback_gate.u_cell               39    0.021   0.098     0.098     0.230     0.207
-   u_canceller.u_group_gate.u_cell                  62    0.108   0.392     0.393     0.410     0.249
-   u_canceller.u_result_gate.u_cell                 38    0.021   0.098     0.098     0.224     0.202
-   u_canceller.u_sample_gate.u_cell                453    0.219   0.098     0.098     2.745     2.476
+   u_canceller.u_feedback_gate.u_cell               39    0.022   0.098     0.098     0.230     0.207
+   u_canceller.u_group_gate.u_cell                  62    0.110   0.392     0.393     0.410     0.249
+   u_canceller.u_result_gate.u_cell                 38    0.022   0.098     0.098     0.224     0.202
+   u_canceller.u_sample_gate.u_cell                453    0.228   0.098     0.098     2.745     2.476
    u_canceller.u_waiting_gate.u_cell                27    0.000   0.000     0.000     0.156     0.156
-   u_chan_filter.u_line_gate.u_cell                744    0.347   0.098     0.098     4.493     4.052
-   u_chan_filter.u_output_gate.u_cell               32    0.011   0.049     0.049     0.182     0.173
+   u_chan_filter.u_line_gate.u_cell                744    0.349   0.098     0.098     4.493     4.052
+   u_chan_filter.u_output_gate.u_cell               32    0.012   0.049     0.049     0.182     0.173
    u_coef_ram.u_port0_gate.u_cell (macro)            0    0.000   0.000     0.000     0.000     0.000
    u_coef_ram.u_port1_gate.u_cell (macro)            0    0.000   0.000     0.000     0.000     0.000
    u_despreader.contexts[0].u_context.u_accumulator_gate.u_cell     80    0.008   0.019     0.019     0.467     0.458
@@ -159,14 +159,14 @@ select rate.
    u_frame_ram.u_port0_gate.u_cell (macro)           0    0.000   0.000     0.000     0.000     0.000
    u_frame_ram.u_port1_gate.u_cell (macro)           0    0.000   0.000     0.000     0.000     0.000
    u_halfband.u_even_gate.u_cell                    80    0.036   0.098     0.098     0.482     0.435
-   u_halfband.u_odd_gate.u_cell                    160    0.074   0.098     0.098     0.966     0.872
+   u_halfband.u_odd_gate.u_cell                    160    0.075   0.098     0.098     0.966     0.872
    u_halfband.u_output_gate.u_cell                  25    0.014   0.098     0.098     0.145     0.130
    u_monitor.u_buffer_gate.u_cell                  640    0.557   0.196     0.196     3.744     3.009
    u_monitor.u_even_energy_gate.u_cell              72    0.030   0.098     0.098     0.428     0.386
-   u_monitor.u_held_gate.u_cell                     27    0.031   0.196     0.196     0.180     0.144
-   u_monitor.u_odd_energy_gate.u_cell              100    0.044   0.098     0.098     0.597     0.539
+   u_monitor.u_held_gate.u_cell                     27    0.032   0.196     0.196     0.180     0.144
+   u_monitor.u_odd_energy_gate.u_cell              100    0.043   0.098     0.098     0.597     0.539
    u_monitor.u_record_gate.u_cell                   32    0.001   0.006     0.006     0.179     0.178
-   u_monitor_gate.u_cell                           683    3.334   0.998     0.999     4.595     0.008
+   u_monitor_gate.u_cell                           683    3.331   0.998     0.999     4.595     0.008
    u_ring0.u_port0_gate.u_cell (macro)               0    0.000   0.012     0.012     0.000     0.000
    u_ring0.u_port1_gate.u_cell (macro)               0    0.000   0.012     0.012     0.000     0.000
    u_ring1.u_port0_gate.u_cell (macro)               0    0.000   0.012     0.012     0.000     0.000
@@ -189,34 +189,34 @@ After, by group and by unit:
 
 .. code-block:: text
 
-   total 65.09 mW, fixed macro power 21.0 mW included
+   total 65.49 mW, fixed macro power 21.0 mW included
 
    group                mW
    macro             21.34
-   clock             13.43
-   sequential        14.69
-   combinational     15.63
+   clock             13.23
+   sequential        14.66
+   combinational     16.26
 
    unit                   macro         clock    sequential combinational    total
-   top                     0.00          2.10          0.36          9.56    12.01
-   u_canceller             0.00          3.38          3.66          2.97    10.01
-   u_monitor               0.00          1.62          4.00          1.19     6.80
-   u_despreader            0.00          1.91          2.38          0.17     4.46
-   u_coef_ram              3.01          0.29          0.16          0.00     3.46
-   u_ring3                 3.07          0.22          0.10          0.01     3.40
-   u_ring2                 3.07          0.19          0.10          0.01     3.37
-   u_ring1                 3.07          0.13          0.10          0.00     3.31
-   u_energy_ram            3.03          0.18          0.07          0.01     3.28
-   u_ring0                 3.07          0.09          0.10          0.01     3.27
-   u_frame_ram             3.01          0.16          0.02          0.00     3.19
-   u_chan_filter           0.00          1.02          1.29          0.44     2.75
-   u_passthru              0.00          0.15          0.45          1.04     1.63
-   u_apb_regs              0.00          0.79          0.68          0.02     1.49
-   u_halfband              0.00          0.53          0.80          0.10     1.44
-   u_adc_if                0.00          0.33          0.14          0.03     0.50
-   u_ring_ctrl             0.00          0.15          0.12          0.00     0.27
-   u_clock_ctrl            0.00          0.15          0.05          0.07     0.27
-   u_frame_ctrl            0.00          0.05          0.11          0.00     0.16
+   top                     0.00          2.03          0.33         10.14    12.51
+   u_canceller             0.00          3.44          3.68          3.14    10.26
+   u_monitor               0.00          1.48          3.99          1.22     6.69
+   u_despreader            0.00          1.95          2.38          0.17     4.50
+   u_coef_ram              3.01          0.28          0.16          0.00     3.45
+   u_ring2                 3.07          0.18          0.10          0.01     3.37
+   u_ring3                 3.07          0.16          0.10          0.01     3.35
+   u_ring1                 3.07          0.15          0.10          0.00     3.33
+   u_ring0                 3.07          0.12          0.10          0.01     3.30
+   u_energy_ram            3.03          0.13          0.07          0.01     3.23
+   u_frame_ram             3.01          0.09          0.02          0.00     3.11
+   u_chan_filter           0.00          0.88          1.28          0.44     2.59
+   u_passthru              0.00          0.35          0.43          0.88     1.65
+   u_apb_regs              0.00          0.90          0.68          0.02     1.59
+   u_halfband              0.00          0.58          0.81          0.10     1.49
+   u_adc_if                0.00          0.31          0.14          0.04     0.50
+   u_ring_ctrl             0.00          0.08          0.12          0.00     0.20
+   u_frame_ctrl            0.00          0.07          0.11          0.00     0.18
+   u_clock_ctrl            0.00          0.04          0.05          0.07     0.16
    u_monitor_gate          0.00          0.01          0.00          0.00     0.01
 
 Before and after
@@ -227,26 +227,26 @@ Before and after
 
    * - Group
      - Release 1.1 (signoff-full-10), mW
-     - Release 1.2 (signoff-full-11), mW
+     - Release 1.2 (signoff-full-12), mW
    * - macro
      - 46.07
      - 21.34
    * - clock
      - 13.36
-     - 12.88
+     - 12.50
    * - sequential
      - 31.85
-     - 14.69
+     - 14.66
    * - combinational
      - 18.00
-     - 16.18
+     - 16.99
    * - total (``power_mw``)
      - 109.27
-     - 65.09
+     - 65.49
 
 The macros now draw 0.34 mW beyond the fixed 21 mW. The sequential power fell by 17.2 mW, close to the 16 mW
-expected. The clock group fell by only 0.5 mW against the 9 mW expected: the gated banks' trees stopped, but
+expected. The clock group fell by only 0.9 mW against the 9 mW expected: the gated banks' trees stopped, but
 the buffer tree to the gates, the copies that feed the SRAM port gates and the delay cells that balance every
 branch (release 1.2's tree is about 1.4 ns longer at ss, see ``clock_tree.rst``) run in every cycle, and so do
-the gates' own latches. That is where a better tree would save most. Combinational power fell by 1.8 mW with the
+the gates' own latches. That is where a better tree would save most. Combinational power fell by 1.0 mW with the
 enable multiplexers that gating removed. Synthesis gives 35,255 cells against 36,233 in release 1.1, 2.7% fewer.

@@ -282,16 +282,27 @@ marks a figure that the run did not reach, and n.r. one that was not recorded.
      - 0
      - 532,476
      - ``clock_tree.rst``, ``power.rst``
+   * - route-23
+     - ``u_energy_ram`` turned back to face its core read port toward the band, its port found through its gate
+     - 0.62
+     - 0
+     - 0.14
+     - 0
+     - 0
+     - 540,981
+     - ``clock_tree.rst``, ``power.rst``, ``signoff_full.rst``
 
 The clock figures of each run, against the specification's limits, are in ``clock_tree.rst``. Route-13 to route-15
 were built in a build folder of their own with the fixed outline. Route-13 failed ``make clock-check`` (core skew
 0.623 ns), and route-14 kept its tree. The area of route-15 is sign-off's, and route-15 is the layout of release
 1.0. Route-16 to route-19 are the steps of release 1.1, whose layout is route-19. Route-16 failed DRC at sign-off
 (two npc.2 markers beside ``and2_0``), route-17 failed ``make clock-check`` (core skew 0.614 ns) and route-18 the
-clock slew at sign-off. The areas of route-16 and route-19 are sign-off's. Route-20 to route-22 are the steps of
-release 1.2, whose layout is route-22: route-20 failed electrical at sign-off (signoff-gating-1: the test mux's
+clock slew at sign-off. The areas of route-16 and route-19 are sign-off's. Route-20 to route-23 are the steps of
+release 1.2, whose layout is route-23: route-20 failed electrical at sign-off (signoff-gating-1: the test mux's
 load and 63 slews), and route-21 failed it in a run that was stopped once the failure was read (the gate tree's
-top and the ``test_mode`` net, both at ss). The figures of
+top and the ``test_mode`` net, both at ss). Route-22 passed sign-off and the release run, but the floorplan check
+of ``make ci`` failed on it: with the SRAM port gates no macro clock pin was on the core clock net, and the
+floorplan had turned ``u_energy_ram`` to face its APB read port toward the band. The figures of
 cts-1 and cts-2 are before timing repair. Route-2 was timed without wire parasitics, so its slacks were not
 used. Route-7 was built from the RTL after the despreader's sign extension, which every later run keeps; its
 clock check failed, and its slacks were not kept. The hold miss of route-9 is in ``scan_shift`` at the fast
@@ -434,12 +445,22 @@ Sign-off runs
    * - signoff-release-3
      - route-22
      - all, with ``--release``
-     - RELEASE_RESULT_ROW
+     - SIGNOFF PASS, record matched (layout then rebuilt as route-23)
+     - ``signoff_full.rst``
+   * - signoff-full-12
+     - route-23
+     - all, with ``--record``
+     - SIGNOFF PASS: setup 0.741 ns, hold 0.123 ns, power 65.49 mW
+     - ``signoff_full.rst``, ``power.rst``
+   * - signoff-release-4
+     - route-23
+     - all, with ``--release``
+     - SIGNOFF PASS, record matched
      - ``signoff_full.rst``
    * - signoff-clean-3
-     - route-22, rebuilt in a fresh clone
+     - route-23, rebuilt in a fresh clone
      - ``make signoff``
-     - CLEAN_RESULT_ROW
+     - SIGNOFF PASS, record matched, same netlist and DEF; own checks passed, clock check failed at ss
      - ``signoff_full.rst``
    * - pin-access-1, pin-access-2
      - route-15, route-19

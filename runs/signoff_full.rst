@@ -438,7 +438,7 @@ The whole target took 40 minutes.
 Signoff-full-11 (route-22)
 ==========================
 
-Release 1.2's layout, with the bank and SRAM port gates, checked with ``--record -j 11`` on commit 2d857ba's flow
+The first layout of release 1.2 that passed, with the bank and SRAM port gates, checked with ``--record -j 11`` on commit 2d857ba's flow
 and the power goal of commit 53a1a60's configuration. Every check passed, the record was renewed in
 ``runs/signoff.csv``, and the run took 36 minutes:
 
@@ -491,3 +491,98 @@ violation, no antenna net) and ``make spare-trial`` passed, and ``make clock-che
 ss (4.896 ns and 0.796 ns, see ``clock_tree.rst``). The flow's timing in ``scan_shift`` at ss times 19,428
 endpoints, the same count as sign-off's, and every one of the 5,396 registers behind a bank gate has a timed
 scan-data endpoint there.
+
+Signoff-release-3 (route-22)
+============================
+
+``signoff run signoff/peppermint_rx.toml --release -j 11`` on commit 53a1a60, after the record of signoff-full-11,
+repeated every check with the release bars on route-22; the pending list was empty. The floorplan check of
+``make ci`` then failed on route-22 (``u_energy_ram`` turned), so route-23 replaced it:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS peppermint_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Signoff-full-12 (route-23)
+==========================
+
+Release 1.2's layout, with ``u_energy_ram`` in its release 1.1 orientation, checked with ``--record -j 11`` on
+commit f6d39c7. Every check passed and the record was renewed in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 28 s
+   PASS  equiv        6 of 6 items passed, 227 s
+   PASS  grid         7 of 7 items passed, 526 s
+   PASS  placement    4 of 4 items passed, 532 s
+   PASS  crossings    9 of 9 items passed, 542 s
+   PASS  lvs          12 of 12 items passed, 1128 s
+   PASS  routing      6 of 6 items passed, 1240 s
+   PASS  parasitics   3 of 3 items passed, 1311 s
+   PASS  electrical   28 of 28 items passed, 1312 s
+   PASS  slack        75 of 75 items passed, 1314 s
+   PASS  antenna      1 of 1 items passed, 1315 s
+   PASS  corners      15 of 15 items passed, 1319 s
+   PASS  coverage     3 of 3 items passed, 1453 s
+   PASS  bench        17 of 17 items passed, 1518 s
+   PASS  rtl          7 of 7 items passed, 1554 s
+   PASS  macros       15 of 15 items passed, 1574 s
+   PASS  power        6 of 6 items passed, 1577 s
+   PASS  constrained  26 of 26 items passed, 1582 s
+   PASS  clocks       24 of 24 items passed, 1582 s
+   PASS  exceptions   3 of 3 items passed, 1582 s
+   PASS  sdc          32 of 32 items passed, 1583 s
+   PASS  ir           2 of 2 items passed, 1644 s
+   PASS  mutants      2 of 2 items passed, 1822 s
+   PASS  gatesim      22 of 22 items passed, 1929 s
+   PASS  drc          3 of 3 items passed, 2000 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: power_mw=65.488 setup_slack_ns=0.74111 hold_slack_ns=0.12343 synth_cells=35255 cell_area_um2=5.4098e+05
+   SIGNOFF PASS peppermint_rx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+On route-23 ``make own-checks`` (scan shift through the gated banks, 7,754 of 7,754 flops and 90 spare flops off
+the chains; reset X-check; rate switch, 66 and 65 switches, shortest phase 6.250 ns; the four fault cases; the grid
+current check, worst via4 at 10.3% of its limit, and its narrowed strap), ``make handoff`` with ``make
+handoff-test`` (7 broken views caught), ``make pin-access`` with ``make pin-access-test`` and ``make
+spare-trial`` passed, and ``make clock-check`` failed on the core tree at ss (4.792 ns and 0.928 ns). The flow's
+timing in ``scan_shift`` at ss times 19,428 endpoints, as many as sign-off's, and all 5,396 registers behind a
+bank gate have a timed scan-data endpoint there. The SRAM read paths from the gated macro clocks keep at least
+3.03 ns of setup slack at ss in the flow's timing (``u_ring3`` port 1).
+
+Signoff-clean-3 (route-23 rebuilt)
+==================================
+
+``make -k signoff THREADS=4`` in a fresh clone of commit f6d39c7, with an empty build folder, rebuilt the layout
+from synthesis to GDS. The routed netlist and DEF came out byte for byte equal to route-23's (SHA-256 of the
+netlist ``b751251fcd8fbedc``...), sign-off matched the record of signoff-full-12 (its lock check had nothing to
+compare in the clone), the clock check failed at ss as on route-23, and the own checks passed; 51 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS peppermint_rx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   clock trees: FAIL, 4 misses
+   scan shift: PASS, 7754 of 7754 scan flops on 8 chains, 1122 shift cycles, 90 spare flops off the chains, ...
+   switch test: PASS, 13 s
+   PASS: every strap and via within its limit
+
+Signoff-release-4 (route-23)
+============================
+
+``signoff run signoff/peppermint_rx.toml --release -j 11`` on commit e070420, after the record of signoff-full-12,
+with the pending list empty:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS peppermint_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults

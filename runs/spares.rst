@@ -293,9 +293,9 @@ from the group's centre to the furthest register for which it is the nearest gro
 Release 1.2
 ===========
 
-On route-22 the cover gave 48 groups (96 flops) where route-19 had 49, since it follows the registers'
-placement, and every register lies within 134 um of a group (``make spare-map``, ``runs/spares.png``). Each
+On route-23 the cover gave 45 groups (90 flops) where route-19 had 49, since it follows the registers'
+placement, and every register lies within 133 um of a group (``make spare-map``, ``runs/spares.png``). Each
 group's flops hang on their own copy of the nearest ungated register leaf, with delay cells ahead of the copy
-that bring them to the mean arrival of the registers; the map counts those delay cells with the groups (826 cells,
-7,869 um2). ``make spare-trial`` passed sign-off's frozen check on route-22: no cell added, removed, resized or
+that bring them to the mean arrival of the registers; the map counts those delay cells with the groups (747 cells,
+7,204 um2). ``make spare-trial`` passed sign-off's frozen check on route-23: no cell added, removed, resized or
 moved, two nets rerouted, met5 and via4 unchanged.
