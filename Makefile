@@ -77,3 +77,15 @@ power-sources:
 
 power-sources-test:
 	python3 tests/power/run_bad_straps.py --def $(SOURCES_DEF) --build $(BUILD)/power/faults
+
+# start of the frozen check, regenerated from the final layout, which must be route-23
+FROZEN_LAYOUT ?= route-23
+FROZEN_DEF ?= $(BUILD)/final/$(TOP).def
+FROZEN_FRESH ?= $(BUILD)/frozen/$(TOP).pins.def
+
+.PHONY: frozen-start
+frozen-start:
+	@mkdir -p $(dir $(FROZEN_FRESH))
+	python3 scripts/frozen_pins.py --def $(FROZEN_DEF) --layout $(FROZEN_LAYOUT) --cell u_coef_ram.u_macro -o $(FROZEN_FRESH)
+	@diff -u signoff/frozen/$(TOP).pins.def $(FROZEN_FRESH) || \
+	    { echo "signoff/frozen/$(TOP).pins.def differs from $(FROZEN_DEF), which must be the layout $(FROZEN_LAYOUT)"; exit 1; }

@@ -54,6 +54,40 @@ pin that diffusion area (0.4347 um2). The top's wire to an input can then be abo
 reaches the antenna limit, where one gate alone allowed about 40 um. Outputs are driven by a buffer and need no
 diode.
 
+Frozen pins and outline
+-----------------------
+
+Release 1.3 rebuilds the clock tree and the clock mux, and keeps the pins, their order and the outline of release
+1.2 (layout route-23), so that a top placed against release 1.2 stays valid. Sign-off's frozen check compares
+every later layout with ``signoff/frozen/peppermint_rx.pins.def``. That file holds the header, the die, the rows,
+the macro ``u_coef_ram.u_macro`` and the pins of the routed DEF of route-23, and nothing else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Fails on
+   * - ``pins``
+     - any change of the layer or rectangle of a signal pin
+   * - ``pin_order``
+     - a signal pin on another edge, or in another place along its edge
+   * - ``outline``
+     - any change of the die, or of the core, which is the bounding box of the rows
+
+The supply pins are not compared by the check. They are the met5 straps, which the power grid makes into pins,
+and the straps are held by ``make power-sources``, which fails when the feed points that it reads from the
+layout's supply wires differ from the committed ones.
+Sign-off refuses a start that holds no cell, so the file keeps one macro. Because the layout's other cells and
+nets are missing from the start, the check's figures count nearly all of them as added or rerouted and carry no
+meaning here.
+
+``make frozen-start`` regenerates the file from ``build/final/peppermint_rx.def`` with ``scripts/frozen_pins.py``
+into ``build/frozen/`` and fails when the result differs from the committed file. It must be run on a build of
+route-23 (commit f6d39c7). A file regenerated from a later layout would freeze that layout instead of release 1.2.
+On route-23 the check passed all three items. It failed on copies of that DEF with one pin moved by a track, two
+pins swapped, the die one site wider or the top row removed, and on the DEF of route-19, whose pin order differs
+(*Frozen pins and outline against route-23*).
+
 Power
 =====
 

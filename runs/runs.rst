@@ -477,3 +477,8 @@ Sign-off runs
      - ``make spare-trial``
      - frozen check passed: no cell added, moved or resized, two nets rerouted
      - ``spares.rst``
+   * - frozen-1
+     - route-23, copies of it with signal pins or the outline changed, route-19
+     - frozen, against the start taken from route-23
+     - passed on route-23, failed on each changed copy and on route-19
+     - ``frozen_pins.rst``

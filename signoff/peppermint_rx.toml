@@ -11,6 +11,12 @@ synth = "$build/synth/peppermint_rx.v"
 def = "$build/final/peppermint_rx.def"
 gds = "$build/final/peppermint_rx.gds"
 
+# the die, rows and pins of route-23, the layout of release 1.2 (make frozen-start)
+[frozen]
+start = "signoff/frozen/peppermint_rx.pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.3 rebuilds the clock tree and the clock mux, and keeps the pin shapes, the pin order along each edge and the die and core of release 1.2, against which a top may already be placed"
+
 [[mode]]
 name = "func_hi"
 sdc = ["constraints/func_hi.sdc"]
