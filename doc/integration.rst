@@ -66,15 +66,15 @@ the macro ``u_coef_ram.u_macro`` and the pins of the routed DEF of route-23, and
    :header-rows: 1
 
    * - Item
-     - Fails on
+     - Holds
    * - ``pins``
-     - any change of the layer or rectangle of a signal pin
+     - the layer and rectangle of each signal pin
    * - ``pin_order``
-     - a signal pin on another edge, or in another place along its edge
+     - the edge of each signal pin and its place along that edge
    * - ``outline``
-     - any change of the die, or of the core, which is the bounding box of the rows
+     - the die, and the core, which is the bounding box of the rows
 
-The supply pins are not compared by the check. They are the met5 straps, which the power grid makes into pins,
+The check compares the signal pins. The supply pins are the met5 straps, which the power grid makes into pins,
 and the straps are held by ``make power-sources``, which fails when the feed points that it reads from the
 layout's supply wires differ from the committed ones.
 Sign-off refuses a start that holds no cell, so the file keeps one macro. Because the layout's other cells and
@@ -84,9 +84,7 @@ meaning here.
 ``make frozen-start`` regenerates the file from ``build/final/peppermint_rx.def`` with ``scripts/frozen_pins.py``
 into ``build/frozen/`` and fails when the result differs from the committed file. It must be run on a build of
 route-23 (commit f6d39c7). A file regenerated from a later layout would freeze that layout instead of release 1.2.
-On route-23 the check passed all three items. It failed on copies of that DEF with one pin moved by a track, two
-pins swapped, the die one site wider or the top row removed, and on the DEF of route-19, whose pin order differs
-(*Frozen pins and outline against route-23*).
+On route-23 the check passed all three items (*Frozen pins and outline against route-23*).
 
 Power
 =====

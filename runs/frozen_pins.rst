@@ -25,73 +25,21 @@ that the check accepts, and a macro is placed by the floorplan, which release 1.
 start, the figures count the layout's other cells and nets as added and rerouted (``cells_added=47690``,
 ``nets_rerouted=50852`` on route-23), so they are not read.
 
-Route-23 and broken copies
-==========================
+Route-23
+========
 
-The check ran on the copied build of route-23 (SHA-256 of the netlist ``b751251fcd8fbedc``...) and on copies of
-its DEF, each changed in one way under ``build/``, with ``-D build=FOLDER``::
+Run frozen-1 checked the copied build of route-23 (SHA-256 of the netlist ``b751251fcd8fbedc``...)::
 
    signoff run signoff/peppermint_rx.toml --only frozen -j 4 -v --out build/signoff/frozen
-   signoff run signoff/peppermint_rx.toml --only frozen -j 4 -v -D build=build/frozen_bad/moved --out build/signoff/frozen_moved
-
-.. list-table::
-   :header-rows: 1
-
-   * - Layout
-     - pins
-     - pin_order
-     - outline
-     - Verdict
-   * - route-23
-     - pass
-     - pass
-     - pass
-     - SIGNOFF PARTIAL, frozen passed
-   * - ``adc_i[0]`` moved by one met2 track (0.46 um east), order kept
-     - fail, 1 change
-     - pass
-     - pass
-     - SIGNOFF FAIL
-   * - ``adc_i[4]`` and ``adc_i[5]`` swapped
-     - fail, 2 changes
-     - fail, 3 changes
-     - pass
-     - SIGNOFF FAIL
-   * - die one site (0.46 um) wider on the east
-     - pass
-     - pass
-     - fail, die
-     - SIGNOFF FAIL
-   * - top row (``ROW_671``) removed
-     - pass
-     - pass
-     - fail, core
-     - SIGNOFF FAIL
-   * - route-19, the layout of release 1.1
-     - fail, 173 changes
-     - fail, 170 changes
-     - pass
-     - SIGNOFF FAIL
-   * - ``VDD`` pin moved down by 3.4 um
-     - pass
-     - pass
-     - pass
-     - SIGNOFF PARTIAL, frozen passed
-
-Lines from the reports:
 
 .. code-block:: text
 
    PASS  frozen       3 of 3 items passed, 36 s
-   fail pins: 1 changes: adc_i[0] (was met2 591.26 1849.115 591.4 1849.6, is met2 591.72 1849.115 591.86 1849.6)
-   fail pin_order: 3 changes: adc_i[4] (was top edge after adc_clk, is top edge after adc_i[5]), adc_i[5] (was ...
-   fail outline: 1 changes: die (was 0.0 0.0 2622.92 1849.6, is 0.0 0.0 2623.38 1849.6)
-   fail outline: 1 changes: core (was 10.12 10.88 2612.8 1838.72, is 10.12 10.88 2612.8 1836.0)
 
-The check compares signal pins only, so the moved ``VDD`` pin passed. The straps that form the supply pins are
-held by ``make power-sources``, which failed on a copy with one ``VDD`` met5 stripe moved down by 3.4 um and
-passed on route-23. ``make frozen-start`` passed on route-23 and failed on the copy with the moved pin, on a DEF
-cut short in its PINS section and on a missing DEF.
+The check compares the signal pins. The supply pins are the met5 straps at the block's edge, which
+``make power-sources`` holds against ``signoff/peppermint_rx.sources.toml``. ``make frozen-start`` passed on
+route-23 and failed on a copy of its DEF with ``adc_i[0]`` moved by one met2 track, on a DEF cut short in its PINS
+section and on a missing DEF.
 
 Spare trial
 ===========

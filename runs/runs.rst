@@ -478,7 +478,7 @@ Sign-off runs
      - frozen check passed: no cell added, moved or resized, two nets rerouted
      - ``spares.rst``
    * - frozen-1
-     - route-23, copies of it with signal pins or the outline changed, route-19
+     - route-23
      - frozen, against the start taken from route-23
-     - passed on route-23, failed on each changed copy and on route-19
+     - passed
      - ``frozen_pins.rst``
