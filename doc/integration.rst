@@ -430,8 +430,11 @@ which reads the views back and fails on any of these:
   from the flow's own report of that mode and corner, an unconstrained endpoint, or other slew, capacitance and
   fanout counts than the flow's.
 
-Where the sign-off report belongs to the same DEF, the re-timed WNS must also lie within 0.25 ns of it.
-``make handoff-test`` breaks the views on purpose and expects the check to fail on each.
+Where the sign-off report belongs to the same DEF, the hand-off constraints are timed once more on the
+parasitics that sign-off extracted from the layout, and each setup and hold WNS must lie within 0.25 ns of
+sign-off's. The comparison is made on sign-off's parasitics because the flow's extraction differs from sign-off's
+(see Known limits). The check then fails if that timing is missing. ``make handoff-test`` breaks the views on
+purpose and expects the check to fail on each.
 
 Known limits
 ============
@@ -442,8 +445,41 @@ Known limits
 - The macros' Liberty sets a 0.04 ns slew limit on their address and mask pins that no cell meets. The flow reads
   a copy without that limit and holds the whole block to 0.75 ns instead. A flat top-level timing run with the
   kit's own macro views would report those pins.
-- The SPEF files come from the flow's extraction. Sign-off's extraction read up to a tenth more wire capacitance on
-  some nets (signoff-full-5).
+- The SPEF files and the timing views come from the flow's extraction, which differs from sign-off's. On
+  route-23 at ss_100C_1v60 the flow's SPEF holds 494.3 pF of wire and coupling capacitance and sign-off's
+  456.2 pF, while sign-off's has 4% more wire resistance. On the flow's parasitics the slack of single endpoints
+  at ss_100C_1v60 lies between 0.44 ns below and 0.25 ns above sign-off's in the functional modes and up to
+  0.64 ns below it in scan shift. At tt_025C_1v80 and ff_n40C_1v95 it lies within 0.31 ns. The views are
+  therefore mostly pessimistic against sign-off, but at ss a hold slack can read up to 0.25 ns better and a
+  setup slack 0.14 ns better, and at ff a hold slack 0.06 ns better. The largest difference on a mode's worst
+  path was the enable of ``u_frame_ram``'s port 1 clock gate from ``apb_psel``, in ``func_lo`` at
+  ss_100C_1v60:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Layout
+       - Setup slack, flow (ns)
+       - Setup slack, sign-off (ns)
+       - ``apb_psel`` setup arc, view (ns)
+       - The same arc from sign-off's path (ns)
+     * - route-22
+       - 3.355
+       - 3.677
+       - 3.970
+       - 3.611
+     * - route-23
+       - 4.471
+       - 4.535
+       - 2.816
+       - 2.746
+
+  The arc is read at the clock and data slews of sign-off's path. Of the 0.32 ns on route-22, 0.28 ns is the
+  extraction and 0.04 ns the reference register of the APB budgets. On route-23 the two parts are about
+  0.04 ns and 0.02 ns.
+- The reference register of each port budget is chosen when the constraints are read, before the parasitics,
+  so it can differ from the register that sign-off chooses. On route-22 the APB budgets started 0.044 ns later
+  at sign-off.
 - The IR analysis and the current density check hold every feed point at the ideal supply and do not cover a top
   that joins a strap at one edge only. The current limits of the technology LEF hold at 90 C, while the slow
   corner is at 100 C.

@@ -256,13 +256,18 @@ HANDOFF_LAYOUT = $(HANDOFF)/$(TOP).odb $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).g
 HANDOFF_TIMING = $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF)/timing/timing_$(mode)_%.rpt))
 FINAL_TIMING = $(foreach mode,$(MODES),$(CORNERS:%=$(BUILD)/final/timing_$(mode)_%.rpt))
 SIGNOFF_REPORT = $(BUILD)/signoff/$(TOP)/report.json
+SIGNOFF_PARASITICS = $(BUILD)/signoff/$(TOP)/parasitics
+# the hand-off constraints on sign-off's own parasitics, once a sign-off run has left a report
+HANDOFF_SIGNOFF_RC = $(if $(wildcard $(SIGNOFF_REPORT)),\
+  $(foreach mode,$(MODES),$(CORNERS:%=$(HANDOFF)/timing/signoff_parasitics/timing_$(mode)_%.rpt)))
 
 HANDOFF_CHECK = python3 scripts/check_handoff.py --top $(TOP) --interface doc/interface.rst \
   --modes "$(MODES)" --view-modes "$(FUNCTIONAL)" --corners "$(CORNERS)" \
   --final-timing $(BUILD)/final --signoff-report $(SIGNOFF_REPORT) --def $(FINAL_DEF) \
   --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %)
 
-handoff: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF)/pin_order.rst $(HANDOFF_TIMING) $(FINAL_TIMING)
+handoff: $(HANDOFF_LAYOUT) $(HANDOFF_SPEF) $(HANDOFF_SDC) $(HANDOFF_LIBS) $(HANDOFF)/pin_order.rst $(HANDOFF_TIMING) $(FINAL_TIMING) \
+  $(HANDOFF_SIGNOFF_RC)
 	diff -u doc/pin_order.rst $(HANDOFF)/pin_order.rst
 	$(HANDOFF_CHECK) --folder $(HANDOFF)
 
@@ -320,6 +325,21 @@ $(HANDOFF)/timing/timing_$(1)_$(2).rpt: $(FINAL) $(HANDOFF)/$(TOP)_$(2).spef $(H
 	  $(PNR_REPORT) $$(@D)/timing_$(1)_$(2).log flow/timing.tcl > /dev/null
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
+
+# The same constraints timed on the parasitics that sign-off extracted from this layout. The flow's extraction
+# moves single paths over long wires by several tenths of a nanosecond against sign-off's, so only these figures
+# are held to sign-off's.
+define handoff_signoff_timing
+$(HANDOFF)/timing/signoff_parasitics/timing_$(1)_$(2).rpt: $(FINAL) $(SIGNOFF_PARASITICS)/$(2).spef $(HANDOFF)/$(TOP)_$(1)_$(2).sdc flow/timing.tcl
+	mkdir -p $$(@D)
+	IN_DB=$(FINAL) FLOW_SDC=$(HANDOFF)/$(TOP)_$(1)_$(2).sdc OUT=$$(@D) MODE=$(1) CORNER=$(2) CLOCK_TREE=1 \
+	  CELL_LIB=$(call corner_lib,$(2)) SPEF=$(SIGNOFF_PARASITICS)/$(2).spef \
+	  $(PNR_REPORT) $$(@D)/timing_$(1)_$(2).log flow/timing.tcl > /dev/null
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call handoff_signoff_timing,$(mode),$(corner)))))
+
+$(SIGNOFF_PARASITICS)/%.spef:
+	@echo "$@ is missing: sign-off's timing run on this layout extracts it"; exit 1
 
 # pin order, generated from the routed DEF and the hand-off constraints
 $(HANDOFF)/pin_order.rst: $(FINAL_DEF) $(HANDOFF_SDC) scripts/pin_order.py

@@ -35,10 +35,11 @@ CORNER_PATTERN = re.compile(r"^(ss|tt|ff)_(n?)(\d+)C_(\d)v(\d+)$")
 # The hand-off constraints of each corner, timed again, must give the flow's own figures of that corner to the
 # rounding of its reports. They fix each port budget's reference register as the flow chose it there.
 FLOW_TOLERANCE_NS = 0.005
-# Sign-off extracts its own parasitics, and its worst slack was seen up to 0.32 ns away from the flow's own on
-# the same layout (route-22, func_lo at ss: an SRAM port gate's enable from the APB inputs over long wires, 3.355
-# ns in the flow and 3.677 ns at sign-off), so the comparison with it is looser.
-SIGNOFF_TOLERANCE_NS = 0.35
+# Sign-off extracts its own parasitics, which differ from the flow's by up to 0.32 ns of slack on one path over
+# long wires (route-22, func_lo at ss: an SRAM port gate's enable from apb_psel, 3.355 ns in the flow and 3.677 ns
+# at sign-off, 0.28 ns of it the extraction). The hand-off constraints are therefore held to sign-off's figures only
+# as timed on sign-off's parasitics. What is left is the timer and the reference register of each port budget.
+SIGNOFF_TOLERANCE_NS = 0.25
 
 # the supply net of each LEF pin use, for the netlist of chip LVS
 SUPPLY_NETS = {"power": "VDD", "ground": "VSS"}
@@ -314,14 +315,19 @@ def check_timing(folder, top, modes, corners, final, signoff_report, design):
         recorded = {Path(key).name: value for key, value in content.get("inputs", {}).items()}
         if recorded.get(Path(design).name) == digest:
             signoff = content.get("figures", {})
-            print(f"reference: {report} on this layout, within {SIGNOFF_TOLERANCE_NS} ns, and the flow's reports")
+            print(f"reference: {report} on this layout, within {SIGNOFF_TOLERANCE_NS} ns on its own parasitics, "
+                  f"and the flow's reports")
         else:
             print(f"reference: {report} is for another layout and is not used, only the flow's reports")
     else:
         print(f"reference: no sign-off report at {report}, only the flow's reports")
     print(f"flow's reports: {final}/timing_*.rpt, within {FLOW_TOLERANCE_NS} ns, each corner with its own constraints")
 
-    print(f"{'mode':<11} {'corner':<13} {'setup':>8} {'flow':>8} {'sign-off':>8} {'hold':>8} {'flow':>8} {'sign-off':>8}")
+    # each side: the hand-off constraints on the flow's parasitics, the flow's report, the hand-off constraints on
+    # sign-off's parasitics, sign-off
+    columns = f"{'hand-off':>8} {'flow':>8} {'on rc':>8} {'sign-off':>8}"
+    print(f"{'':<25} {'setup':<35}   hold")
+    print(f"{'mode':<11} {'corner':<13} {columns}   {columns}")
     for mode in modes:
         for corner in corners:
             tag = f"{mode}_{corner}"
@@ -334,28 +340,41 @@ def check_timing(folder, top, modes, corners, final, signoff_report, design):
             if handoff is None or flow is None:
                 fail(f"{tag}: a timing report has no design summary")
                 continue
-            row = {"setup": [handoff["setup"], flow["setup"], None], "hold": [handoff["hold"], flow["hold"], None]}
-            tolerance = FLOW_TOLERANCE_NS
+            on_signoff = None
+            if signoff is not None:
+                signoff_path = folder / "timing" / "signoff_parasitics" / f"timing_{tag}.rpt"
+                if not signoff_path.exists():
+                    fail(f"{tag}: missing {signoff_path}, the hand-off constraints on sign-off's parasitics")
+                else:
+                    on_signoff = flow_figures(signoff_path)
+                    if on_signoff is None:
+                        fail(f"{tag}: {signoff_path} has no design summary")
+            row = {side: [handoff[side], flow[side], None, None] for side in ("setup", "hold")}
             for side in ("setup", "hold"):
-                if abs(handoff[side] - flow[side]) > tolerance + 1e-9:
+                if abs(handoff[side] - flow[side]) > FLOW_TOLERANCE_NS + 1e-9:
                     fail(f"{tag}: {side} WNS {handoff[side]:.3f} ns with the hand-off constraints, "
                          f"{flow[side]:.3f} ns in the flow's report")
-                if signoff is not None:
-                    key = f"{side}_slack_{tag}_ns"
-                    if key not in signoff:
-                        fail(f"{tag}: the sign-off report has no {key}")
-                        continue
-                    row[side][2] = signoff[key]
-                    if abs(handoff[side] - signoff[key]) > SIGNOFF_TOLERANCE_NS:
-                        fail(f"{tag}: {side} WNS {handoff[side]:.3f} ns with the hand-off constraints, "
-                             f"{signoff[key]:.3f} ns at sign-off")
+                if signoff is None:
+                    continue
+                key = f"{side}_slack_{tag}_ns"
+                if key not in signoff:
+                    fail(f"{tag}: the sign-off report has no {key}")
+                    continue
+                row[side][3] = signoff[key]
+                if on_signoff is None:
+                    continue
+                row[side][2] = on_signoff[side]
+                if abs(on_signoff[side] - signoff[key]) > SIGNOFF_TOLERANCE_NS:
+                    fail(f"{tag}: {side} WNS {on_signoff[side]:.3f} ns with the hand-off constraints on sign-off's "
+                         f"parasitics, {signoff[key]:.3f} ns at sign-off")
             if handoff["open"]:
                 fail(f"{tag}: {handoff['open']} unconstrained endpoints with the hand-off constraints")
             if handoff["electrical"] != flow["electrical"]:
                 fail(f"{tag}: slew, capacitance and fanout violations {handoff['electrical']} "
                      f"with the hand-off constraints, {flow['electrical']} in the flow's report")
-            cells = [f"{value:8.3f}" if value is not None else f"{'-':>8}" for value in row["setup"] + row["hold"]]
-            print(f"{mode:<11} {corner:<13} {' '.join(cells)}")
+            cells = [" ".join(f"{value:8.3f}" if value is not None else f"{'-':>8}" for value in row[side])
+                     for side in ("setup", "hold")]
+            print(f"{mode:<11} {corner:<13} {'   '.join(cells)}")
 
 
 def lef_supply_pins(paths):

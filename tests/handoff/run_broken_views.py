@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
+import json
 import re
 import shutil
 import subprocess
@@ -59,6 +61,44 @@ def shift_hold(folder):
     path.write_text(text[:match.start()] + shifted + text[match.end():])
 
 
+def signoff_report(folder):
+    """a sign-off report of this layout whose figures equal the hand-off timing on the flow's parasitics"""
+    figures = {}
+    for path in (folder / "timing").glob("timing_*.rpt"):
+        tag = path.stem[len("timing_"):]
+        setup, hold = re.search(r"design setup WNS (\S+) TNS \S+, hold WNS (\S+) TNS", path.read_text()).groups()
+        figures[f"setup_slack_{tag}_ns"] = float(setup)
+        figures[f"hold_slack_{tag}_ns"] = float(hold.rstrip(","))
+    digest = hashlib.sha256((folder / f"{TOP}.def").read_bytes()).hexdigest()
+    report = folder / "report.json"
+    report.write_text(json.dumps({"inputs": {f"{TOP}.def": digest}, "figures": figures}))
+    return ["--signoff-report", str(report)]
+
+
+def shift_signoff_parasitics(folder):
+    extra = signoff_report(folder)
+    target = folder / "timing" / "signoff_parasitics"
+    if target.exists():
+        shutil.rmtree(target)
+    target.mkdir()
+    for path in (folder / "timing").glob("timing_*.rpt"):
+        shutil.copyfile(path, target / path.name)
+    path = target / "timing_func_lo_ss_100C_1v60.rpt"
+    text = path.read_text()
+    match = re.search(r"setup WNS (-?[\d.]+) TNS", text)
+    shifted = f"setup WNS {float(match.group(1)) + 0.3:.3f} TNS"
+    path.write_text(text[:match.start()] + shifted + text[match.end():])
+    return extra
+
+
+def drop_signoff_parasitics(folder):
+    extra = signoff_report(folder)
+    target = folder / "timing" / "signoff_parasitics"
+    if target.exists():
+        shutil.rmtree(target)
+    return extra
+
+
 def drop_supply_pin(folder):
     path = folder / f"{TOP}_supply.v"
     text = path.read_text()
@@ -77,6 +117,10 @@ CASES = [
     ("constraints that source a helper", source_helper, "reads another file"),
     ("hand-off timing 20 ps off the flow", shift_hold, "func_lo_ss_100C_1v60: hold WNS"),
     ("fill cell without its VNB connection", drop_supply_pin, "has no connection on VNB"),
+    ("timing on sign-off's parasitics 0.3 ns off sign-off", shift_signoff_parasitics,
+     "with the hand-off constraints on sign-off's parasitics, "),
+    ("no timing on sign-off's parasitics", drop_signoff_parasitics,
+     "timing_func_hi_ss_100C_1v60.rpt, the hand-off constraints on sign-off's parasitics"),
 ]
 
 
@@ -85,10 +129,10 @@ def link_copy(source, target):
     for item in source.iterdir():
         if item.is_file():
             (target / item.name).symlink_to(item.resolve())
-    timing = target / "timing"
-    timing.mkdir()
-    for item in (source / "timing").glob("timing_*.rpt"):
-        (timing / item.name).symlink_to(item.resolve())
+    for item in (source / "timing").rglob("timing_*.rpt"):
+        link = target / item.relative_to(source)
+        link.parent.mkdir(parents=True, exist_ok=True)
+        link.symlink_to(item.resolve())
 
 
 def main():
@@ -114,8 +158,8 @@ def main():
                 real = item.resolve()
                 item.unlink()
                 shutil.copyfile(real, item)
-        breaker(folder)
-        result = subprocess.run(command + ["--folder", str(folder)], capture_output=True, text=True)
+        extra = breaker(folder) or []
+        result = subprocess.run(command + ["--folder", str(folder)] + extra, capture_output=True, text=True)
         lines = [line for line in result.stdout.splitlines() if line.startswith("FAIL")]
         if result.returncode == 1 and any(expected in line for line in lines):
             passed += 1
