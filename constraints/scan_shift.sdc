@@ -15,16 +15,16 @@ set_case_analysis 1 [get_ports scan_en]
 # Each tree gets a clock of its own, so that every port is timed against the tree of its registers, and the
 # functional paths between the trees, which no chain takes, are bounded as crossings below.
 create_generated_clock -name scan_core -source [get_ports clk_scan] -master_clock clk_scan -divide_by 1 \
-    [get_pins u_clock_ctrl.u_core_test_mux/X]
+    [get_pins u_clock_ctrl.u_core_clock_inv/Y]
 create_generated_clock -name scan_sys -source [get_ports clk_scan] -master_clock clk_scan -divide_by 1 \
-    [get_pins u_clock_ctrl.u_sys_test_mux/X]
+    [get_pins u_clock_ctrl.u_sys_clock_inv/Y]
 set_clock_uncertainty -setup 1.2 [get_clocks {scan_core scan_sys}]
 set_clock_uncertainty -hold 0.05 [get_clocks {scan_core scan_sys}]
 
 # forwarded core clock
 # adc_clk carries the core tree's clock in this mode, so it is a generated clock on its port and no
 # unconstrained output.
-create_generated_clock -name adc_clk -source [get_pins u_clock_ctrl.u_core_test_mux/X] -master_clock scan_core \
+create_generated_clock -name adc_clk -source [get_pins u_clock_ctrl.u_core_clock_inv/Y] -master_clock scan_core \
     -divide_by 1 [get_ports adc_clk]
 
 source [file join [file dirname [info script]] environment.sdc]

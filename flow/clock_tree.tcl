@@ -32,6 +32,10 @@ proc is_clock_gate {iterm} {
     string match *dlclkp* [[[$iterm getInst] getMaster] getName]
 }
 
+proc is_gate_cell {inst} {
+    string match *dlclkp* [[$inst getMaster] getName]
+}
+
 proc is_tree_cell {inst} {
     regexp {__clk(buf|inv)_} [[$inst getMaster] getName]
 }
@@ -45,38 +49,49 @@ proc output_of {inst} {
     return NULL
 }
 
-# tree cells below a net whose outputs drive registers, not gates or macros
+# the clock input of a tree cell or a clock gate
+proc clock_input {inst} {
+    set clock [$inst findITerm CLK]
+    if {$clock ne "NULL"} {
+        return $clock
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no clock input"
+}
+
+proc input_net {inst} {
+    [clock_input $inst] getNet
+}
+
+proc drives_macro {inst} {
+    foreach iterm [[[output_of $inst] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# register leaves of a tree: the clock gates below a net, through the tree cells, that drive registers
 proc leaf_cells {net} {
     set leaves {}
     foreach sink [clock_sinks $net] {
         set inst [$sink getInst]
-        if {![is_tree_cell $inst]} continue
-        set below [[output_of $inst] getNet]
-        set registers 0
-        foreach load [clock_sinks $below] {
-            if {![is_tree_cell [$load getInst]] && ![[[$load getInst] getMaster] isBlock] && ![is_clock_gate $load]} {
-                incr registers
-            }
-        }
-        if {$registers} {
+        if {[is_tree_cell $inst]} {
+            lappend leaves {*}[leaf_cells [[output_of $inst] getNet]]
+        } elseif {[is_clock_gate $sink] && ![drives_macro $inst] && ![string match spare_* [$inst getName]]} {
             lappend leaves $inst
         }
-        lappend leaves {*}[leaf_cells $below]
     }
     return $leaves
 }
 
 proc distance {first second} {
     expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
-}
-
-proc input_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal]} {
-            return [$iterm getNet]
-        }
-    }
-    return NULL
 }
 
 proc add_cell {master name input x y} {
@@ -92,6 +107,32 @@ proc add_cell {master name input x y} {
     }
     $copy setLocation $x $y
     $copy setPlacementStatus PLACED
+    return $net
+}
+
+# a clock gate with its clock, enable and test enable nets, driving a new net
+proc add_gate {master name clock enable test x y} {
+    set block [ord::get_db_block]
+    set gate [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$gate findITerm GCLK] connect $net
+    [$gate findITerm CLK] connect $clock
+    [$gate findITerm GATE] connect $enable
+    [$gate findITerm SCE] connect $test
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    return $gate
+}
+
+proc tie_high {master name x y} {
+    set block [ord::get_db_block]
+    set tie [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_high]
+    [$tie findITerm HI] connect $net
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    $tie setDoNotTouch 1
     return $net
 }
 
@@ -115,221 +156,312 @@ proc registers_below {net {through_gates 1}} {
     return $names
 }
 
-proc is_inverter {inst} {
-    string match *inv* [[$inst getMaster] getName]
-}
-
-# clock pins of the registers below a gate, for arrival queries
-proc register_pins {net} {
-    set pins {}
-    foreach name [registers_below $net 0] {
-        lappend pins [get_pins $name/CLK]
+proc location_of {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
     }
-    return $pins
+    list $x $y
 }
 
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+proc centre_of {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [location_of $iterm] item_x item_y
+        set x [expr {$x + $item_x}]
+        set y [expr {$y + $item_y}]
     }
-    expr {$sum / [llength $pins]}
+    list [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
 }
 
-# Delay cells go ahead of a clock input, one at a time, each the longest whose expected delay fits the gap
-# between the target and the mean arrival at the pins below, until the gap is under the tolerance. Each cell's
-# delay is read back from the timer and kept for the next.
-proc delay_ahead {iterm pins target masters tolerance} {
-    global delay_of
-    set block [ord::get_db_block]
-    set inst [$iterm getInst]
-    set base [string map {. _ \\ {} [ _ ] _} [$inst getName]]_delay
-    set chain {}
-    set gap [expr {$target - [mean_arrival $pins]}]
-    while {$gap > $tolerance && [llength $chain] < 12} {
-        set chosen ""
-        foreach master $masters {
-            if {$delay_of($master) <= $gap + $tolerance / 2} {
-                set chosen $master
+# the load of a leaf on its pins, estimated from their count and box
+proc leaf_load {iterms} {
+    global clock_leaf_pin_cap clock_leaf_wire_cap
+    set xs [lmap iterm $iterms { lindex [location_of $iterm] 0 }]
+    set ys [lmap iterm $iterms { lindex [location_of $iterm] 1 }]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] -
+        [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    expr {[llength $iterms] * $clock_leaf_pin_cap + $box * $clock_leaf_wire_cap}
+}
+
+proc box_fits {iterms span} {
+    set xs [lmap iterm $iterms { lindex [location_of $iterm] 0 }]
+    set ys [lmap iterm $iterms { lindex [location_of $iterm] 1 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] <= $span &&
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= $span}
+}
+
+# Clock pins split into leaves by halving their box along its longer side, each part taking its share of the
+# leaves, until a part holds at most count pins and load within span on either side.
+proc leaf_groups {iterms count load span} {
+    set places [lmap iterm $iterms { concat [list $iterm] [location_of $iterm] }]
+    set xs [lmap place $places { lindex $place 1 }]
+    set ys [lmap place $places { lindex $place 2 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set parts [expr {max(int(ceil([llength $iterms] / double($count))), int(ceil([leaf_load $iterms] / $load)))}]
+    if {[llength $iterms] == 1 || ($parts < 2 && $wide <= $span && $tall <= $span)} {
+        return [list $iterms]
+    }
+    set parts [expr {max($parts, 2)}]
+    set sorted [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $places]
+    set first [expr {int(round([llength $sorted] * ($parts / 2) / double($parts)))}]
+    set first [expr {max(1, min($first, [llength $sorted] - 1))}]
+    set low [lmap place [lrange $sorted 0 [expr {$first - 1}]] { lindex $place 0 }]
+    set high [lmap place [lrange $sorted $first end] { lindex $place 0 }]
+    concat [leaf_groups $low $count $load $span] [leaf_groups $high $count $load $span]
+}
+
+# A leaf of a few registers joins its nearest neighbour where the two fit one leaf within half as much span again.
+proc merge_small_groups {groups count load span} {
+    set small [expr {max(1, $count / 3)}]
+    set changed 1
+    while {$changed} {
+        set changed 0
+        for {set index 0} {$index < [llength $groups]} {incr index} {
+            set group [lindex $groups $index]
+            if {[llength $group] > $small} continue
+            set centre [centre_of $group]
+            set best -1
+            for {set other 0} {$other < [llength $groups]} {incr other} {
+                if {$other == $index} continue
+                set joined [concat $group [lindex $groups $other]]
+                if {[llength $joined] > $count || [leaf_load $joined] > $load || ![box_fits $joined [expr {1.5 * $span}]]} {
+                    continue
+                }
+                set gap [distance $centre [centre_of [lindex $groups $other]]]
+                if {$best < 0 || $gap < $nearest} {
+                    set best $other
+                    set nearest $gap
+                }
+            }
+            if {$best >= 0} {
+                lset groups $best [concat [lindex $groups $best] $group]
+                set groups [lreplace $groups $index $index]
+                set changed 1
                 break
             }
         }
-        if {$chosen eq ""} break
-        for {set index 0} {[$block findInst ${base}_$index] ne "NULL"} {incr index} {}
-        set name ${base}_$index
-        set net [add_cell [[ord::get_db] findMaster $chosen] $name [$iterm getNet] {*}[$inst getLocation]]
-        move_iterm $iterm $net
-        lappend chain $chosen
-        estimate_parasitics -placement
-        set delay_of($chosen) [expr {[get_property [get_pins $name/X] arrival_max_rise] -
-                                     [get_property [get_pins $name/A] arrival_max_rise]}]
-        set gap [expr {$target - [mean_arrival $pins]}]
     }
-    puts [format "clock tree: %s, %d sinks, %.3f ns from the target, with %s ahead" [$inst getName] \
-        [llength $pins] [expr {-$gap}] [expr {$chain eq "" ? "nothing" : [join $chain " "]}]]
+    return $groups
 }
 
-# The net above a leaf where the tree has the leaf's polarity again after a pair of inverters, or the highest
-# net of that polarity below the root gate.
-proc pair_above {leaf} {
-    set net [input_net $leaf]
-    set inverters [expr {[is_inverter $leaf] ? 1 : 0}]
-    set best ""
-    while 1 {
-        set driver [driver_of $net]
-        if {![is_tree_cell $driver]} break
-        if {$inverters % 2 == 0} {
-            set best $net
-            if {$inverters >= 2} break
-        }
-        if {[is_inverter $driver]} {
-            incr inverters
-        }
-        set net [input_net $driver]
+proc mean_late_arrival {names} {
+    set sum 0.0
+    foreach name $names {
+        set sum [expr {$sum + [get_property [get_pins $name/CLK] arrival_max_rise]}]
     }
-    if {$best eq "" && $inverters % 2 == 0} {
-        set best $net
-    }
-    return $best
+    expr {$sum / [llength $names]}
 }
 
-# Each SRAM port gate stands beside its macro pin and takes its clock from a copy of the tree cell that drives
-# the net an inverter pair above the register leaf nearest the pin, placed beside that cell, so that the gate
-# takes the place of the pair and the long wire loads no register branch. Returns the copy.
-proc hang_port_gate {gate root} {
+# A copy of the tree cell above the bank's leaves, for a sink that hangs on its own branch: one level higher,
+# to keep the copy's input load off the leaves' net.
+proc branch_feed {driver} {
+    global branch_feeds
+    set upstream [driver_of [input_net $driver]]
+    if {![is_tree_cell $upstream]} {
+        return [input_net $driver]
+    }
+    set name [$upstream getName]
+    if {![info exists branch_feeds($name)]} {
+        set master [with_drive [$upstream getMaster] 8]
+        if {$master eq "NULL"} {
+            set master [$upstream getMaster]
+        }
+        set branch_feeds($name) [add_cell $master ${name}_feed [input_net $upstream] {*}[$upstream getLocation]]
+    }
+    return $branch_feeds($name)
+}
+
+# A port gate or a spare leaf takes its clock where the nearest register leaf does, at the input of that leaf.
+# Beyond the reach it gets a copy of the leaf's driver beside that driver to carry the long wire, fed one level
+# higher. Returns the copy, or an empty string.
+proc hang_on_tree {iterm leaves reach} {
     set block [ord::get_db_block]
-    set inst [$gate getInst]
-    set macro_pin ""
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set macro_pin $iterm
-        }
-    }
-    lassign [$macro_pin getAvgXY] found x y
+    set dbu [$block getDbUnitsPerMicron]
+    set place [[$iterm getInst] getLocation]
     set best NULL
-    foreach leaf [leaf_cells $root] {
-        set gap [distance [list $x $y] [$leaf getLocation]]
+    foreach leaf $leaves {
+        set gap [distance $place [$leaf getLocation]]
         if {$best eq "NULL" || $gap < $nearest} {
             set best $leaf
             set nearest $gap
         }
     }
-    set source [pair_above $best]
-    if {$source eq ""} {
-        error "no net of the leaf's polarity above [$best getName]"
+    set input [input_net $best]
+    set driver [driver_of $input]
+    set trunk ""
+    if {$nearest > $reach * $dbu && [is_tree_cell $driver]} {
+        set trunk [string map {. _ / _} [[$iterm getInst] getName]]_trunk
+        set input [add_cell [$driver getMaster] $trunk [branch_feed $driver] {*}[$driver getLocation]]
     }
-    set driver [driver_of $source]
-    set name [string map {. _} [$inst getName]]_feed
-    set feed [add_cell [$driver getMaster] $name [input_net $driver] {*}[$driver getLocation]]
-    move_iterm $gate $feed
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set dbu [$block getDbUnitsPerMicron]
-    puts [format "clock tree: %s hangs on a copy of %s above %s, %.0f um from the pin" [$inst getName] \
-        [$driver getName] [$best getName] [expr {$nearest / double($dbu)}]]
-    return $name
+    move_iterm $iterm $input
+    puts [format "clock tree: %s hangs beside %s, %.0f um away%s" [[$iterm getInst] getName] [$best getName] \
+        [expr {$nearest / double($dbu)}] [expr {$trunk eq "" ? "" : ", on a copy of [$driver getName]"}]]
+    return $trunk
 }
 
-# A port gate and its feed are resized together to the drives that bring the macro pin's late arrival nearest
-# the target. Returns the macro pin.
-proc balance_port_gate {gate feed_name target gate_drives feed_drives} {
-    set block [ord::get_db_block]
-    set inst [$gate getInst]
-    set feed [$block findInst $feed_name]
-    set macro_pin ""
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set macro_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+# The cells on a sink's branch are resized together to the drives that bring the pin's late arrival nearest
+# the target.
+proc size_to_target {pin cells target} {
+    set choices {{}}
+    foreach {cell drives} $cells {
+        set longer {}
+        foreach choice $choices {
+            foreach drive $drives {
+                set master [with_drive [$cell getMaster] $drive]
+                if {$master ne "NULL"} {
+                    lappend longer [concat $choice [list $cell $master]]
+                }
+            }
         }
+        set choices $longer
     }
     set best ""
-    foreach gate_drive $gate_drives {
-        set gate_master [with_drive [$inst getMaster] $gate_drive]
-        if {$gate_master eq "NULL"} continue
-        foreach feed_drive $feed_drives {
-            set feed_master [with_drive [$feed getMaster] $feed_drive]
-            if {$feed_master eq "NULL"} continue
-            $inst swapMaster $gate_master
-            $feed swapMaster $feed_master
-            estimate_parasitics -placement
-            set gap [expr {[get_property [get_pins $macro_pin] arrival_max_rise] - $target}]
-            if {$best eq "" || abs($gap) < abs($best_gap)} {
-                set best [list $gate_master $feed_master]
-                set best_gap $gap
+    foreach choice $choices {
+        foreach {cell master} $choice {
+            $cell swapMaster $master
+        }
+        estimate_parasitics -placement
+        set gap [expr {[get_property [get_pins $pin] arrival_max_rise] - $target}]
+        if {$best eq "" || abs($gap) < abs($best_gap)} {
+            set best $choice
+            set best_gap $gap
+        }
+    }
+    foreach {cell master} $best {
+        $cell swapMaster $master
+    }
+    estimate_parasitics -placement
+    puts [format "clock tree: %s %.3f ns from the mean of its registers, with %s" $pin $best_gap \
+        [join [lmap {cell master} $best { $master getName }] " and "]]
+    return $best_gap
+}
+
+# A sink cell sized alone, and then with a buffer of the given kind ahead of it, sized with it; the buffer stays
+# only if it brings the pin nearer the target.
+proc size_with_buffer {pin cell drives others buffer buffer_drives target} {
+    set block [ord::get_db_block]
+    set alone [size_to_target $pin [concat [list $cell $drives] $others] $target]
+    set clock [$cell findITerm CLK]
+    set input [$clock getNet]
+    set name [string map {. _ / _} [$cell getName]]_feed
+    move_iterm $clock [add_cell [[ord::get_db] findMaster $buffer] $name $input {*}[$cell getLocation]]
+    set feed [$block findInst $name]
+    set buffered [size_to_target $pin [concat [list $cell $drives $feed $buffer_drives] $others] $target]
+    if {abs($buffered) >= abs($alone)} {
+        set net [[output_of $feed] getNet]
+        move_iterm $clock $input
+        odb::dbInst_destroy $feed
+        odb::dbNet_destroy $net
+        size_to_target $pin [concat [list $cell $drives] $others] $target
+    }
+}
+
+# Each cell is resized, one at a time, to the drive among those given that brings the late arrival at the outputs
+# of the leaves below it nearest the target, by the worst of them, keeping the slew at the leaves' loads within
+# the limit.
+proc leaf_outputs {inst} {
+    if {[is_gate_cell $inst]} {
+        return [list [get_pins [$inst getName]/GCLK]]
+    }
+    set pins {}
+    foreach sink [clock_sinks [[output_of $inst] getNet]] {
+        set below [$sink getInst]
+        if {[is_clock_gate $sink] && ![drives_macro $below] && ![string match spare_* [$below getName]]} {
+            lappend pins [get_pins [$below getName]/GCLK]
+        } elseif {[is_tree_cell $below]} {
+            lappend pins {*}[leaf_outputs $below]
+        }
+    }
+    return $pins
+}
+
+# the tree cells below a net, those nearest the leaves first
+proc tree_levels {net} {
+    set levels {}
+    foreach sink [clock_sinks $net] {
+        set inst [$sink getInst]
+        if {![is_tree_cell $inst]} continue
+        set below [tree_levels [[output_of $inst] getNet]]
+        lappend below [list $inst]
+        for {set level 0} {$level < [llength $below]} {incr level} {
+            if {$level < [llength $levels]} {
+                lset levels $level [concat [lindex $levels $level] [lindex $below $level]]
+            } else {
+                lappend levels [lindex $below $level]
             }
         }
     }
-    lassign $best gate_master feed_master
-    $inst swapMaster $gate_master
-    $feed swapMaster $feed_master
-    estimate_parasitics -placement
-    puts [format "clock tree: %s %.3f ns from the target, with %s and %s" $macro_pin $best_gap \
-        [$gate_master getName] [$feed_master getName]]
-    return $macro_pin
+    return $levels
 }
 
-proc drives_macro {inst} {
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            return 1
+proc worst_load_slew {outputs} {
+    set slew 0.0
+    foreach output $outputs {
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+            set slew [expr {max($slew, [get_property $load slew_max_rise])}]
         }
     }
-    return 0
+    return $slew
 }
 
-proc centre_of_sinks {net} {
-    set x 0.0
-    set y 0.0
-    set count 0
-    foreach sink [clock_sinks $net] {
-        lassign [[$sink getInst] getLocation] sink_x sink_y
-        set x [expr {$x + $sink_x}]
-        set y [expr {$y + $sink_y}]
-        incr count
-    }
-    list [expr {round($x / $count)}] [expr {round($y / $count)}]
-}
-
-# A tree of buffers to the pins, by halving them along the longer side of their box until a group fits the
-# fanout, with each buffer at the centre of what it drives. Returns the top buffer, whose input is left open.
-proc buffer_tree {pins fanout master name} {
-    set block [ord::get_db_block]
-    set places {}
-    foreach pin $pins {
-        lassign [$pin getAvgXY] found x y
-        lappend places [list $pin $x $y]
-    }
-    if {[llength $pins] <= $fanout} {
-        set children $places
-    } else {
-        set xs [lmap place $places { lindex $place 1 }]
-        set ys [lmap place $places { lindex $place 2 }]
-        set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-        set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        set sorted [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $places]
-        set size [expr {int(ceil([llength $sorted] / double($fanout)))}]
-        set children {}
-        for {set first 0; set part 0} {$first < [llength $sorted]} {incr first $size; incr part} {
-            set group [lmap place [lrange $sorted $first [expr {$first + $size - 1}]] { lindex $place 0 }]
-            set child [buffer_tree $group $fanout $master ${name}_$part]
-            lassign [$child getLocation] x y
-            lappend children [list [$child findITerm A] $x $y]
+proc size_toward {cells drives target slew_limit {bounds {}}} {
+    set moved 0
+    foreach inst $cells {
+        set outputs [leaf_outputs $inst]
+        if {![llength $outputs]} continue
+        set start [$inst getMaster]
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        set best $start
+        set best_gap [output_gap $outputs $target $bounds]
+        foreach drive $drives {
+            set master [with_drive $start $drive]
+            if {$master eq "NULL" || $master eq $start} continue
+            $inst swapMaster $master
+            set gap [output_gap $outputs $target $bounds]
+            if {$gap < $best_gap - 0.005 && [worst_load_slew $outputs] <= $slew_limit} {
+                set best $master
+                set best_gap $gap
+            }
+        }
+        $inst swapMaster $best
+        $inst setDoNotTouch $kept
+        if {$best ne $start} {
+            incr moved
         }
     }
-    set x 0.0
-    set y 0.0
-    foreach child $children {
-        set x [expr {$x + [lindex $child 1]}]
-        set y [expr {$y + [lindex $child 2]}]
+    return $moved
+}
+
+# The worst distance of the outputs from the target or, given bounds, the distance of their mean, as long as none
+# leaves the bounds.
+proc output_gap {outputs target bounds} {
+    set arrivals [lmap output $outputs { get_property $output arrival_max_rise }]
+    if {![llength $bounds]} {
+        return [tcl::mathfunc::max {*}[lmap arrival $arrivals { expr {abs($arrival - $target)} }]]
     }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block ${name}_net]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    foreach child $children {
-        move_iterm [lindex $child 0] $net
+    lassign $bounds low high
+    if {[tcl::mathfunc::min {*}$arrivals] < $low || [tcl::mathfunc::max {*}$arrivals] > $high} {
+        return inf
     }
-    $buffer setLocation [expr {round($x / [llength $children])}] [expr {round($y / [llength $children])}]
-    $buffer setPlacementStatus PLACED
-    return $buffer
+    expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target)}
+}
+
+
+# the buffer that size_with_buffer left ahead of a cell, with its drives, if any
+proc branch_feed_of {inst drives} {
+    set feed [[ord::get_db_block] findInst [string map {. _ / _} [$inst getName]]_feed]
+    expr {$feed eq "NULL" ? {} : [list $feed $drives]}
+}
+
+proc leaf_net_load {net} {
+    with_output_to_variable text { report_net -digits 4 [$net getName] }
+    if {![regexp {Total capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low - high]} {
+        error "no capacitance reported for [$net getName]"
+    }
+    expr {$high eq "" ? $low : $high}
 }

@@ -7,25 +7,24 @@ source $::env(PLATFORM)/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # clock nets
 # The nets from the clock ports and their buffers to the muxes stay as they are, so that the mux's own flops
 # are clocked at the pins and are not delayed to match the trees.
 set_dont_touch [get_nets -of_objects [get_ports {clk_hi clk_lo clk_sys clk_scan}]]
 set_dont_touch [get_nets port_buffer_clk_*_net]
-set roots [lmap mux {u_clock_ctrl.u_core_test_mux u_clock_ctrl.u_sys_test_mux} {
-    [[$block findInst $mux] findITerm X] getNet
+set roots [lmap {cell pin} $clock_roots {
+    [[$block findInst $cell] findITerm $pin] getNet
 }]
 
-# gates and spare flops wait
-# The tree builder balances every branch against the latest one. Built with the far SRAMs and the gated
-# registers, both trees came out nine or ten levels deep and missed their insertion delay, so the register
-# trees are built first and the rest joins them after. Built with the spare flops among the registers, the
-# core tree missed its skew limit, so they too join it after.
-set bank_gates {}
+# sinks by kind
+# SRAM port gates and spare flops leave the roots, since the builder would balance the registers against them.
+set banks {}
 set port_gates {}
 set spare_flops {}
 foreach root $roots {
+    set free {}
     foreach sink [clock_sinks $root] {
         set inst [$sink getInst]
         if {[[$inst getMaster] isBlock]} {
@@ -33,33 +32,93 @@ foreach root $roots {
         } elseif {[is_clock_gate $sink]} {
             if {[drives_macro $inst]} {
                 lappend port_gates $sink $root
-            } else {
-                lappend bank_gates $sink $root
+                move_iterm $sink NULL
+                continue
             }
-            move_iterm $sink NULL
+            set registers [clock_sinks [[output_of $inst] getNet]]
+            foreach register $registers {
+                set below [$register getInst]
+                if {[is_clock_gate $register] || [is_tree_cell $below] || [[$below getMaster] isBlock]} {
+                    error "[$inst getName] drives [$below getName], which is no register"
+                }
+            }
+            lappend banks $root $inst $registers
         } elseif {[string match spare_* [$inst getName]]} {
             lappend spare_flops $sink $root
             move_iterm $sink NULL
+        } elseif {![is_tree_cell $inst] && [[$sink getMTerm] getName] eq "CLK"} {
+            lappend free $sink
         }
+    }
+    lappend banks $root "" $free
+}
+
+# register leaves
+# Each bank's gate is cloned so that one copy drives each leaf of its registers from the leaf's centre. The
+# ungated registers get the same cell with its enables tied high, so that every leaf has the same cell and load.
+set leaf_master [$db findMaster $clock_leaf_cell]
+set tie_master [$db findMaster $clock_tie_cell]
+set leaf_count 0
+set made {}
+foreach {root gate registers} $banks {
+    if {![llength $registers]} continue
+    set span [expr {round($clock_leaf_span * [$block getDbUnitsPerMicron])}]
+    set groups [leaf_groups $registers $clock_leaf_registers $clock_leaf_load $span]
+    set groups [merge_small_groups $groups $clock_leaf_registers $clock_leaf_load $span]
+    set index 0
+    foreach group $groups {
+        lassign [centre_of $group] x y
+        if {$gate eq ""} {
+            set name [format "clock_leaf_%s_%03d" [string map {. _} [[driver_of $root] getName]] $index]
+            set high [tie_high $tie_master ${name}_tie $x $y]
+            set leaf [add_gate $leaf_master $name $root $high $high $x $y]
+            $leaf setDoNotTouch 1
+            $high setDoNotTouch 1
+        } elseif {$index == 0} {
+            set leaf $gate
+            $leaf setLocation $x $y
+        } else {
+            set leaf [add_gate [$gate getMaster] [$gate getName]_leaf$index $root \
+                [[$gate findITerm GATE] getNet] [[$gate findITerm SCE] getNet] $x $y]
+            $leaf setDoNotTouch [$gate isDoNotTouch]
+        }
+        set net [[$leaf findITerm GCLK] getNet]
+        foreach register $group {
+            if {[$register getNet] ne $net} {
+                move_iterm $register $net
+            }
+        }
+        lappend made $leaf $gate $root
+        incr index
+        incr leaf_count
     }
 }
 
+puts "clock tree: $leaf_count register leaves"
+
 # register trees
+# The builder balances the leaves' clock inputs and adds nothing below them. Its root buffer is taken out
+# again, so that the tree starts at the root cell itself.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter
-
-# bank trees
-# Each bank gate stands at the centre of its registers, which get a tree of their own below it.
-set gated_nets {}
-foreach {gate root} $bank_gates {
-    set net [[[$gate getInst] findITerm GCLK] getNet]
-    [$gate getInst] setLocation {*}[centre_of_sinks $net]
-    lappend gated_nets [$net getName]
+    -max_slew $clock_max_slew -sink_clustering_size $clock_cluster_size \
+    -sink_clustering_max_diameter $clock_cluster_diameter -clk_nets [lmap root $roots { $root getName }] \
+    -no_insertion_delay
+foreach root $roots {
+    foreach sink [clock_sinks $root] {
+        set inst [$sink getInst]
+        if {[$inst getMaster] ne [$db findMaster $clock_root_buffer] || ![string match clkbuf_0_* [$inst getName]]} {
+            continue
+        }
+        set below [[output_of $inst] getNet]
+        foreach load [clock_sinks $below] {
+            move_iterm $load $root
+        }
+        puts "clock tree: root buffer [$inst getName] taken out"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $below
+    }
 }
-clock_tree_synthesis -buf_list $clock_tree_cells -root_buf $clock_root_buffer -max_skew $clock_max_skew \
-    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-    -clk_nets $gated_nets
 
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
@@ -74,113 +133,153 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# bank gates on a tree of their own
-# The bank gates stand beside their registers, far apart, so a tree of buffers brings the clock to them, each
-# at the centre of what it drives, fed by a buffer beside the test mux. With the tree's top beside the mux, its
-# seven wires across the core slowed its edge past the slew limit at sign-off.
-foreach root $roots {
-    set pins {}
-    foreach {gate gate_root} $bank_gates {
-        if {$gate_root eq $root} {
-            lappend pins $gate
-        }
+# heavy leaves split
+# The estimate misses some leaves by up to 0.012 pF, so a leaf whose net reads more than the limit with the
+# tree's parasitics is split in two, the new half on the same leaf driver.
+estimate_parasitics -placement
+set split 0
+foreach {leaf gate root} $made {
+    set net [[$leaf findITerm GCLK] getNet]
+    if {[leaf_net_load $net] <= $clock_leaf_limit} continue
+    set registers [clock_sinks $net]
+    set half [expr {int(ceil([llength $registers] / 2.0))}]
+    lassign [leaf_groups $registers $half inf inf] kept moved
+    lassign [centre_of $moved] x y
+    set name [$leaf getName]_split
+    if {$gate eq ""} {
+        set high [tie_high $tie_master ${name}_tie $x $y]
+        set other [add_gate $leaf_master $name [[$leaf findITerm CLK] getNet] $high $high $x $y]
+        $high setDoNotTouch 1
+    } else {
+        set other [add_gate [$leaf getMaster] $name [[$leaf findITerm CLK] getNet] [[$leaf findITerm GATE] getNet] \
+            [[$leaf findITerm SCE] getNet] $x $y]
     }
-    if {![llength $pins]} continue
-    set name [string map {. _} [[driver_of $root] getName]]_gates
-    set top [buffer_tree $pins $clock_gate_fanout $clock_root_buffer $name]
-    move_iterm [$top findITerm A] [add_cell [$top getMaster] ${name}_root $root {*}[[driver_of $root] getLocation]]
+    $other setDoNotTouch [$leaf isDoNotTouch]
+    foreach register $moved {
+        move_iterm $register [[$other findITerm GCLK] getNet]
+    }
+    $leaf setLocation {*}[centre_of $kept]
+    incr split
+    incr leaf_count
+}
+puts "clock tree: $split heavy leaves split"
+detailed_placement
+estimate_parasitics -placement
+
+# leaves balanced by their sizes
+# The builder leaves the leaves' inputs some 0.27 ns apart, and a leaf of a few registers switches up to 0.25 ns
+# sooner than a full one. The leaves, then the tree cells level by level from the leaves up, and then the leaves
+# again are resized toward a target near the late end of the leaves' outputs, since a late branch can seldom be
+# made faster and an early one can be made slower, and no branch is padded. A leaf's driver takes the
+# size that brings its worst leaf nearest; a cell higher up, the one that brings the mean of its leaves nearest
+# without taking any leaf outside the range that all of them span.
+foreach root $roots {
+    set leaves [leaf_cells $root]
+    set arrivals [lmap leaf $leaves { get_property [get_pins [$leaf getName]/GCLK] arrival_max_rise }]
+    set target [lindex [lsort -real $arrivals] [expr {int([llength $arrivals] * $clock_leaf_target)}]]
+    set moved_leaves [size_toward $leaves $leaf_drives $target $clock_leaf_slew]
+    set moved_drivers 0
+    for {set round 0} {$round < $clock_size_rounds} {incr round} {
+        set levels [tree_levels $root]
+        incr moved_drivers [size_toward [lindex $levels 0] $leaf_driver_drives $target $clock_leaf_slew]
+        foreach level [lrange $levels 1 end] {
+            set arrivals [lmap leaf $leaves { get_property [get_pins [$leaf getName]/GCLK] arrival_max_rise }]
+            set bounds [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+            incr moved_drivers [size_toward $level $leaf_driver_drives $target $clock_leaf_slew $bounds]
+        }
+        incr moved_leaves [size_toward $leaves $leaf_drives $target $clock_leaf_slew]
+    }
+    set arrivals [lmap leaf $leaves { get_property [get_pins [$leaf getName]/GCLK] arrival_max_rise }]
+    puts [format "clock tree: %d tree cells and %d leaves of %s resized toward %.3f ns, leaves now %.3f to %.3f ns" \
+        $moved_drivers $moved_leaves [$root getName] $target [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
 detailed_placement
 estimate_parasitics -placement
 
-# sram port gates
-foreach {gate root} $port_gates {
-    set port_feed [hang_port_gate $gate $root]
-    set port_pin([[$gate getInst] getName]) [balance_port_gate $gate $port_feed 0.0 $port_gate_drives $port_feed_drives]
+# register means
+foreach root $roots {
+    set name [$root getName]
+    set register_mean($name) [mean_late_arrival [registers_below $root]]
+    set root_leaves($name) [leaf_cells $root]
+    puts [format "clock tree: registers of %s at %.3f ns on average" $name $register_mean($name)]
 }
 
-# spare flops on a copy of the nearest register leaf
-# On the leaf's own net the wire to a group slowed that leaf's edge past the clock slew limit, so each group gets a
-# copy of the leaf beside it, driven from the leaf's input like an SRAM's. The copies come after the SRAM
-# branches, which would otherwise take them for register leaves.
+# sram port gates
+set hung {}
+# A gate that drives one pin, like a leaf of two spare flops, switches some 0.12 ns before a full leaf, so either
+# may get a buffer of the tree's kind ahead of it, sized with it.
+foreach {gate root} $port_gates {
+    set inst [$gate getInst]
+    set macro_pin ""
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set macro_pin $iterm
+        }
+    }
+    $inst setLocation {*}[location_of $macro_pin]
+    $inst setPlacementStatus PLACED
+    set trunk [hang_on_tree $gate $root_leaves([$root getName]) $clock_leaf_reach]
+    set others {}
+    if {$trunk ne ""} {
+        set others [list [$block findInst $trunk] $port_trunk_drives]
+    }
+    set pin [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]
+    size_with_buffer $pin $inst $port_gate_drives $others $clock_root_buffer $feed_drives $register_mean([$root getName])
+    lappend hung $pin [concat [list $inst $port_gate_drives] [branch_feed_of $inst $feed_drives] $others] $root
+}
+
+# spare flops on a leaf of their own
+# Each group's flops get a held-open leaf beside them, tied high by the group's own tie cell and hung like a port
+# gate, so that a change that uses them touches no register leaf.
 set spare_groups [dict create]
 foreach {pin root} $spare_flops {
     dict lappend spare_groups [lindex [split [[$pin getInst] getName] _] 1] $pin $root
 }
-set spare_copies {}
 dict for {group pins} $spare_groups {
     set root [lindex $pins 1]
-    set name [$root getName]
-    if {![info exists root_leaves($name)]} {
-        set root_leaves($name) [leaf_cells $root]
+    set flops [lmap {pin flop_root} $pins { set pin }]
+    lassign [[[lindex $flops 0] getInst] getLocation] x y
+    set tie [$block findInst spare_${group}_tie]
+    set high [odb::dbNet_create $block spare_${group}_high]
+    $tie setDoNotTouch 0
+    [$tie findITerm HI] connect $high
+    $tie setDoNotTouch 1
+    set leaf [add_gate $leaf_master spare_${group}_leaf $root $high $high $x $y]
+    $high setDoNotTouch 1
+    foreach flop $flops {
+        move_iterm $flop [[$leaf findITerm GCLK] getNet]
     }
-    set place [[[lindex $pins 0] getInst] getLocation]
-    set nearest [lindex $root_leaves($name) 0]
-    foreach leaf $root_leaves($name) {
-        if {[distance [$leaf getLocation] $place] < [distance [$nearest getLocation] $place]} {
-            set nearest $leaf
-        }
+    set trunk [hang_on_tree [$leaf findITerm CLK] $root_leaves([$root getName]) $clock_leaf_reach]
+    set others {}
+    if {$trunk ne ""} {
+        set others [list [$block findInst $trunk] $port_trunk_drives]
     }
-    set net [add_cell [$nearest getMaster] spare_${group}_leaf [input_net $nearest] {*}$place]
-    set flops {}
-    foreach {pin root} $pins {
-        move_iterm $pin $net
-        lappend flops [get_pins [[$pin getInst] getName]/CLK]
-    }
-    lappend spare_copies [$block findInst spare_${group}_leaf] $flops $root
+    set pin [[[lindex $flops 0] getInst] getName]/CLK
+    size_with_buffer $pin $leaf $spare_leaf_drives $others $clock_root_buffer $feed_drives $register_mean([$root getName])
+    lappend hung $pin [concat [list $leaf $spare_leaf_drives] [branch_feed_of $leaf $feed_drives] $others] $root
 }
-
-# trees balanced
-# The latest mean of a bank or of a leaf of the ungated registers sets each root's target. Every gate, each
-# leaf of the ungated registers, each SRAM port gate and each spare copy then gets delay cells ahead of it.
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
 estimate_parasitics -placement
-foreach master $clock_gate_delays {
-    set delay_of($master) $clock_gate_delay_guess($master)
-}
-set targets [dict create]
-proc raise_target {root value} {
-    upvar targets targets
-    set name [$root getName]
-    if {![dict exists $targets $name] || $value > [dict get $targets $name]} {
-        dict set targets $name $value
-    }
-}
-set balanced {}
-foreach {gate root} $bank_gates {
-    set pins [register_pins [[[$gate getInst] findITerm GCLK] getNet]]
-    raise_target $root [mean_arrival $pins]
-    lappend balanced [[$gate getInst] findITerm CLK] $pins $root
-}
+
+# last balance
+# Legalising the cells added above moves some leaves and branches by up to 0.1 ns, so the leaves are resized once
+# more toward the same share of their outputs, and each port gate and spare branch toward the registers' mean.
 foreach root $roots {
-    foreach leaf [leaf_cells $root] {
-        if {[string match spare_* [$leaf getName]]} continue
-        set pins [register_pins [[output_of $leaf] getNet]]
-        if {![llength $pins]} continue
-        raise_target $root [mean_arrival $pins]
-        lappend balanced [$leaf findITerm A] $pins $root
-    }
+    set leaves [leaf_cells $root]
+    set arrivals [lmap leaf $leaves { get_property [get_pins [$leaf getName]/GCLK] arrival_max_rise }]
+    set target [lindex [lsort -real $arrivals] [expr {int([llength $arrivals] * $clock_leaf_target)}]]
+    size_toward $leaves $leaf_drives $target $clock_leaf_slew
+    set register_mean([$root getName]) [mean_late_arrival [registers_below $root]]
 }
-foreach {gate root} $port_gates {
-    set pins [get_pins $port_pin([[$gate getInst] getName])]
-    lappend balanced [[$gate getInst] findITerm CLK] $pins $root
+foreach {pin cells root} $hung {
+    size_to_target $pin $cells $register_mean([$root getName])
 }
-foreach {copy pins root} $spare_copies {
-    lappend balanced [$copy findITerm A] $pins $root
-}
-dict for {name value} $targets {
-    puts [format "clock tree: target of %s %.3f ns" $name $value]
-}
-# A second round after legalisation takes up what the cells added in the first moved.
-foreach round {1 2} {
-    foreach {iterm pins root} $balanced {
-        delay_ahead $iterm $pins [dict get $targets [$root getName]] $clock_gate_delays $clock_gate_tolerance
-    }
-    detailed_placement
-    estimate_parasitics -placement
-}
+detailed_placement
+estimate_parasitics -placement
 
 # repair
-# The root nets, from the test muxes to the root buffers, stay as they are.
+# The root nets stay as they are. The enables of the cloned gates are data and are buffered here.
 set_dont_touch [get_nets [lmap root $roots { $root getName }]]
 repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin
 repair_timing -setup

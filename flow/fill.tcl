@@ -125,7 +125,7 @@ foreach inst [$block getInsts] {
 
 set leaves {}
 foreach inst [$block getInsts] {
-    if {![regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} continue
+    if {![regexp {__clk(buf|inv)_|__s?dlclkp_} [[$inst getMaster] getName]]} continue
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {

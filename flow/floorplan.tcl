@@ -101,7 +101,7 @@ set gap [sites $macro_gap $site_width]
 # macros
 # Each read port that is used and on the core clock, through its clock gate, faces the band, else the one read
 # port that is used.
-set core_clock_net [[[$block findInst u_clock_ctrl.u_core_test_mux] findITerm X] getNet]
+set core_clock_net [[[$block findInst [lindex $clock_roots 0]] findITerm [lindex $clock_roots 1]] getNet]
 # the clock net ahead of the port's clock gate
 proc gate_input {net} {
     foreach iterm [$net getITerms] {
@@ -207,26 +207,37 @@ foreach inst $macros {
 }
 
 # pins
-# Clock and ADC pins use the north gap beside u_energy_ram, and the south pins take the row's wide gap.
-proc edge_of {inst side} {
-    set box [$inst getBBox]
-    dict get [list left [microns [$box xMin]] right [microns [$box xMax]] bottom [microns [$box yMin]] top [microns [$box yMax]]] $side
+# The signal pins keep the layers, shapes and places of release 1.2, which a top may already have placed against,
+# and are read from the start file of sign-off's frozen check.
+set pin_file [open $pin_placement]
+set pin_count 0
+set name ""
+foreach line [split [read $pin_file] \n] {
+    if {[regexp {^\s+- (\S+) \+ NET} $line -> found]} {
+        set name [expr {[string match "*+ SPECIAL*" $line] ? "" : $found}]
+    } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x1 y1 x2 y2]} {
+        set shape [list $layer $x1 $y1 $x2 $y2]
+    } elseif {$name ne "" && [regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $line -> x y]} {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin $name of $pin_placement is no port of the design"
+        }
+        lassign $shape layer x1 y1 x2 y2
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [[$db getTech] findLayer $layer] [expr {$x + $x1}] [expr {$y + $y1}] \
+            [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus PLACED
+        incr pin_count
+        set name ""
+    }
 }
-set band_bottom [expr {[tcl::mathfunc::max {*}[lmap inst [dict get $rows south] { edge_of $inst top }]] + $macro_halo}]
-set band_top [expr {[tcl::mathfunc::min {*}[lmap inst [dict get $rows north] { edge_of $inst bottom }]] - $macro_halo}]
-lassign [dict get $windows north] north_left north_right
-lassign [dict get $windows south] south_left south_right
-set regions [dict create \
-    top [format "top:%.2f-%.2f" [expr {$north_left + $macro_halo}] [expr {$north_right - $macro_halo}]] \
-    bottom [format "bottom:%.2f-%.2f" [expr {$south_left + $macro_halo}] [expr {$south_right - $macro_halo}]] \
-    left [format "left:%.2f-%.2f" $band_bottom $band_top] \
-    right [format "right:%.2f-%.2f" $band_bottom $band_top]]
-dict for {side patterns} $pin_sides {
-    set names [lmap port [get_ports $patterns] { get_name $port }]
-    set_io_pin_constraint -pin_names $names -region [dict get $regions $side]
-    puts "pins $side [dict get $regions $side]: [llength $names]"
+close $pin_file
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+        error "port [$bterm getName] has no pin in $pin_placement"
+    }
 }
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+puts "pins: $pin_count from $pin_placement"
 
 # clock cells at their pins
 # The mux, its flops and the core test mux stand in a region under the north clock pins, and the system test
@@ -236,8 +247,8 @@ proc pin_centre {block name} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set clock_regions [dict create \
-    core_clock [list clk_hi {u_clock_ctrl.u_core_mux.* u_clock_ctrl.u_core_test_mux}] \
-    sys_clock [list clk_sys {u_clock_ctrl.u_sys_test_mux}]]
+    core_clock [list clk_hi {u_clock_ctrl.u_core_mux.* u_clock_ctrl.u_core_test_mux u_clock_ctrl.u_core_clock_inv}] \
+    sys_clock [list clk_sys {u_clock_ctrl.u_sys_test_mux u_clock_ctrl.u_sys_clock_inv}]]
 dict for {name spec} $clock_regions {
     lassign $spec pin patterns
     lassign [pin_centre $block $pin] x y

@@ -71,7 +71,7 @@ $(BUILD)/synth/units/unit_cells.txt: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $
 # floorplan, power grid and scan flops
 floorplan: $(FLOORPLAN)
 
-$(FLOORPLAN): $(NETLIST) $(FLOW_SCRIPTS) $(SDC_FILES)
+$(FLOORPLAN): $(NETLIST) $(FLOW_SCRIPTS) $(SDC_FILES) signoff/frozen/$(TOP).pins.def
 	mkdir -p $(@D)
 	NETLIST=$(NETLIST) FLOW_SDC=constraints/func_hi.sdc OUT=$(@D) \
 	  $(PNR_RUN) $(@D)/floorplan.log flow/floorplan.tcl > /dev/null
@@ -162,13 +162,19 @@ CLOCK_LIMITS = clk_hi:0.6:3.5 clk_lo:0.6:3.5 clk_sys:0.5:3.0
 # clk_scan at the two test mux outputs in scan_shift, which has no limit of its own and is reported only
 CLOCK_REPORTED = scan_core scan_sys
 # the mux's own flops are clocked at the ports, ahead of either tree
+PORT_CLOCKED = u_clock_ctrl.u_core_mux.*
 CLOCK_REPORT = python3 scripts/clock_report.py $(CLOCK_LIMITS:%=--clock %) $(CLOCK_REPORTED:%=--report %) \
-  --exclude 'u_clock_ctrl.u_core_mux.*'
+  --exclude '$(PORT_CLOCKED)'
 
-# clock tree, then repair at both corners; the tree is judged in every mode at the slow and fast corners
+# clock tree, then repair at both corners; the tree is judged in every mode at the slow and fast corners, and its
+# leaves by their delay at the slow corner and their slew at the typical one
 CLOCK_FAST = $(MODES:%=$(BUILD)/clock/timing_%_ff_n40C_1v95.rpt)
-cts: $(CLOCKED) $(MODES:%=$(BUILD)/clock/timing_%.rpt) $(CLOCK_FAST)
+CLOCK_TYPICAL = $(BUILD)/clock/timing_func_hi_tt_025C_1v80.rpt
+LEAF_LIMITS = --delay 0.50 --slew 0.150
+cts: $(CLOCKED) $(MODES:%=$(BUILD)/clock/timing_%.rpt) $(CLOCK_FAST) $(CLOCK_TYPICAL)
 	$(CLOCK_REPORT) $(MODES:%=$(BUILD)/clock/latency_%.tsv) $(MODES:%=$(BUILD)/clock/latency_%_ff_n40C_1v95.tsv)
+	python3 scripts/clock_leaves.py --slow $(BUILD)/clock/leaves_func_hi.tsv \
+	  --typical $(BUILD)/clock/leaves_func_hi_tt_025C_1v80.tsv $(LEAF_LIMITS)
 
 $(CLOCKED): $(PLACED) flow/cts.tcl flow/clock_tree.tcl flow/corners.tcl flow/settings.tcl
 	mkdir -p $(@D)
@@ -178,6 +184,10 @@ $(CLOCKED): $(PLACED) flow/cts.tcl flow/clock_tree.tcl flow/corners.tcl flow/set
 $(BUILD)/clock/timing_%.rpt: $(CLOCKED) constraints/%.sdc
 	IN_DB=$(CLOCKED) FLOW_SDC=constraints/$*.sdc OUT=$(@D) MODE=$* CLOCK_TREE=1 \
 	  $(PNR_REPORT) $(@D)/timing_$*.log flow/timing.tcl > /dev/null
+
+$(BUILD)/clock/timing_%_tt_025C_1v80.rpt: $(CLOCKED) constraints/%.sdc
+	IN_DB=$(CLOCKED) FLOW_SDC=constraints/$*.sdc OUT=$(@D) MODE=$* CORNER=tt_025C_1v80 CLOCK_TREE=1 CELL_LIB=$(TYPICAL_LIB) \
+	  $(PNR_REPORT) $(@D)/timing_$*_tt_025C_1v80.log flow/timing.tcl > /dev/null
 
 $(BUILD)/clock/timing_%_ff_n40C_1v95.rpt: $(CLOCKED) constraints/%.sdc
 	IN_DB=$(CLOCKED) FLOW_SDC=constraints/$*.sdc OUT=$(@D) MODE=$* CORNER=ff_n40C_1v95 CLOCK_TREE=1 CELL_LIB=$(FAST_LIB) \
@@ -234,6 +244,27 @@ timing-final: $(foreach mode,$(MODES),$(CORNERS:%=$(BUILD)/final/timing_$(mode)_
 
 clock-check: $(foreach mode,$(MODES),$(CORNERS:%=$(BUILD)/final/timing_$(mode)_%.rpt))
 	$(CLOCK_REPORT) $(foreach mode,$(MODES),$(CORNERS:%=$(BUILD)/final/latency_$(mode)_%.tsv))
+
+# clock path by stage to the latest and the earliest register of each tree, in each functional mode
+# STAGE=clock reads the tree stage with placement parasitics, a routed stage (route, eco, final) its SPEF.
+# The root is the output of the last cell ahead of each tree.
+STAGE ?= final
+STAGE_CORNER ?= ss_100C_1v60
+CORE_CLOCK_ROOT ?= u_clock_ctrl.u_core_clock_inv/Y
+SYS_CLOCK_ROOT ?= u_clock_ctrl.u_sys_clock_inv/Y
+stage_roots = $(if $(filter func_lo,$1),clk_lo,clk_hi):$(CORE_CLOCK_ROOT) clk_sys:$(SYS_CLOCK_ROOT)
+STAGE_SPEF = $(if $(filter route eco final,$(STAGE)),$(BUILD)/$(STAGE)/$(STAGE_CORNER).spef)
+CLOCK_STAGES = $(FUNCTIONAL:%=$(BUILD)/$(STAGE)/clock_stages_%_$(STAGE_CORNER).txt)
+
+.PHONY: clock-stages
+clock-stages: $(CLOCK_STAGES)
+	cat $^
+
+$(BUILD)/$(STAGE)/clock_stages_%_$(STAGE_CORNER).txt: $(BUILD)/$(STAGE)/$(TOP).odb $(STAGE_SPEF) constraints/%.sdc \
+  flow/clock_stages.tcl
+	IN_DB=$< FLOW_SDC=constraints/$*.sdc MODE=$* STAGE=$(STAGE) CELL_LIB=$(call corner_lib,$(STAGE_CORNER)) \
+	  $(if $(STAGE_SPEF),SPEF=$(STAGE_SPEF)) CLOCK_ROOTS="$(call stage_roots,$*)" EXCLUDED='$(PORT_CLOCKED)' \
+	  REPORT=$@ $(PNR_REPORT) $(@D)/clock_stages_$*_$(STAGE_CORNER).log flow/clock_stages.tcl > /dev/null
 
 # gds: the kit's cell layouts and the SRAM layouts merged into the final layout
 SRAM_GDS = $(SRAM_MACROS:%=$(SRAM_VIEWS)/gds/%.gds)

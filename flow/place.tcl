@@ -35,7 +35,11 @@ foreach {ports master} $port_buffers {
 source [file join [file dirname [info script]] spares.tcl]
 
 # repair
-# The fanout limit gives scan_en and the other wide nets their buffer trees.
+# The fanout limit gives scan_en and the other wide nets their buffer trees. The nets from the test muxes to the
+# root inverters carry the clocks and stay as they are.
+foreach {cell pin} $clock_roots {
+    [[[$block findInst $cell] findITerm A] getNet] setDoNotTouch 1
+}
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 repair_design

@@ -54,7 +54,7 @@ proc port_net {block name} {
 # flops by clock tree
 # Chains 0 to 6 take the flops of the core tree and chain 7 those of the system tree, so that no chain
 # crosses between the two trees.
-set roots [dict create u_clock_ctrl.u_core_test_mux core u_clock_ctrl.u_sys_test_mux sys]
+set roots [dict create [lindex $clock_roots 0] core [lindex $clock_roots 2] sys]
 set core_flops {}
 set sys_flops {}
 foreach inst [$block getInsts] {

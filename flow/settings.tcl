@@ -16,7 +16,12 @@ set bank_gates {
     u_chan_filter.*_gate.u_cell u_ring_ctrl.*_gate.u_cell u_despreader.*_gate.u_cell u_frame_ctrl.*_gate.u_cell
     u_monitor.*_gate.u_cell
 }
-set kept_cells [concat {u_clock_ctrl.u_core_mux.* u_clock_ctrl.u_core_test_mux u_clock_ctrl.u_sys_test_mux} $bank_gates]
+set kept_cells [concat {u_clock_ctrl.u_core_mux.* u_clock_ctrl.u_core_test_mux u_clock_ctrl.u_core_clock_inv
+    u_clock_ctrl.u_sys_test_mux u_clock_ctrl.u_sys_clock_inv} $bank_gates]
+
+# clock roots
+# the cells whose outputs are the core clock and the system clock, with those pins
+set clock_roots {u_clock_ctrl.u_core_clock_inv Y u_clock_ctrl.u_sys_clock_inv Y}
 
 # macros
 set macro_rows {north {u_energy_ram u_ring0 u_ring1 u_frame_ram} south {u_coef_ram u_ring2 u_ring3}}
@@ -30,6 +35,8 @@ set macro_top_offset 0.8
 set macro_orientations {R0 MX}
 
 # pins
+# the shapes and places of release 1.2, held by sign-off's frozen check
+set pin_placement signoff/frozen/peppermint_rx.pins.def
 set pin_sides {
     top {clk_hi clk_lo adc_*}
     bottom {clk_sys clk_scan rst_* apb_* irq test_mode scan_*}
@@ -97,23 +104,39 @@ set cts_cluster_diameter 120
 set clock_tree_cells {sky130_fd_sc_hd__clkinv_4 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_max_skew 0.15
+# With the libraries' slew limit the builder left leaf drivers with up to 0.27 ns of slew at the leaves, which
+# spread the leaves' delays; 0.20 ns at ss kept the edges sharper and the tree no deeper.
+set clock_max_slew 0.20
 set clock_cluster_size 30
 set clock_cluster_diameter 120
-# Each bank, each leaf of the ungated registers, each SRAM port gate and each spare copy is matched to the latest
-# of its root by delay cells ahead of it, to within the tolerance; the delays are first guesses at the slow
-# corner, read back from the timer once a cell is in.
-set clock_gate_delays {
-    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_8
-}
-array set clock_gate_delay_guess {
-    sky130_fd_sc_hd__clkdlybuf4s50_1 0.80 sky130_fd_sc_hd__clkdlybuf4s25_1 0.50 sky130_fd_sc_hd__clkbuf_2 0.25
-    sky130_fd_sc_hd__clkbuf_8 0.15
-}
-set clock_gate_tolerance 0.06
-# the fanout of each buffer of the tree that brings the clock to the bank gates
-set clock_gate_fanout 7
+# Every register leaf is a clock gate, a bank's clone or one held open. Into 0.045 pF a sdlclkp_4 takes 0.47 ns
+# at ss and its loads see 147 ps of slew at tt. Leaves are planned at 0.036 pF, estimated from the clock pins and
+# their box by a fit to the tree stage's estimates of 1,000 leaves (0.003 pF rms, 0.012 pF at worst). Planned so,
+# some reached 0.052 pF and 165 ps once routed, so those that read over 0.038 pF at placement are split.
+set clock_leaf_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_tie_cell sky130_fd_sc_hd__conb_1
+set clock_leaf_registers 12
+set clock_leaf_load 0.036
+# a leaf that reads more than this with the placement's parasitics is split in two
+set clock_leaf_limit 0.038
+set clock_leaf_pin_cap 0.0021
+set clock_leaf_wire_cap 0.00021
+set clock_leaf_span 60.0
+# Leaves and their drivers are then resized within these drives, keeping the clock slew at ss under 0.21 ns,
+# about 130 ps at tt.
+set leaf_drives {1 2 4}
+set leaf_driver_drives {4 8 16}
+set clock_leaf_slew 0.21
+set clock_size_rounds 1
+# the share of the leaves whose outputs come before the target
+set clock_leaf_target 0.75
+# SRAM port gates and spare leaves hang beside the nearest register leaf, with a copy of its driver beyond the
+# reach, sized to the registers' mean arrival.
+set clock_leaf_reach 400.0
 set port_gate_drives {1 2 4}
-set port_feed_drives {4 8 16}
+set port_trunk_drives {4 8 16}
+set spare_leaf_drives {1 2 4}
+set feed_drives {1 2 4 8 16}
 set hold_margin 0.1
 
 # routing

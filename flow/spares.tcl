@@ -94,8 +94,8 @@ puts [format "spares: %d groups of %d cells for %d logic cells, reach %.0f um" \
 # clock roots
 # A spare flop hangs on the root of its nearest register's tree, behind any clock gate, so that a later change
 # uses it without touching the tree.
-set clock_roots [lmap mux {u_clock_ctrl.u_core_test_mux u_clock_ctrl.u_sys_test_mux} {
-    [[$block findInst $mux] findITerm X] getNet
+set root_nets [lmap {cell pin} $clock_roots {
+    [[$block findInst $cell] findITerm $pin] getNet
 }]
 set registers {}
 foreach inst [$block getInsts] {
@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
     set net [$clock getNet]
-    if {$net ni $clock_roots} {
+    if {$net ni $root_nets} {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -115,7 +115,7 @@ foreach inst [$block getInsts] {
         if {$gate_clock eq "NULL"} continue
         set net [$gate_clock getNet]
     }
-    if {$net in $clock_roots} {
+    if {$net in $root_nets} {
         lappend registers [$inst getLocation] $net
     }
 }

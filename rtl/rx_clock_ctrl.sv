@@ -19,6 +19,8 @@ module rx_clock_ctrl (
 );
 
   logic mux_clk;
+  logic core_clk_n;
+  logic sys_clk_n;
   logic hi_enable;
   logic lo_enable;
 
@@ -33,19 +35,31 @@ module rx_clock_ctrl (
     .lo_enable (lo_enable)
   );
 
-  sky130_fd_sc_hd__mux2_4 u_core_test_mux (
+  // The inverting test muxes and the inverters after them are faster than a mux2 at the root of each tree. Each
+  // inverter's output is the clock of its tree.
+  sky130_fd_sc_hd__mux2i_4 u_core_test_mux (
     .A0 (mux_clk),
     .A1 (clk_scan),
     .S  (test_mode),
-    .X  (core_clk)
+    .Y  (core_clk_n)
+  );
+
+  sky130_fd_sc_hd__clkinv_16 u_core_clock_inv (
+    .A (core_clk_n),
+    .Y (core_clk)
   );
 
   // system clock
-  sky130_fd_sc_hd__mux2_4 u_sys_test_mux (
+  sky130_fd_sc_hd__mux2i_4 u_sys_test_mux (
     .A0 (clk_sys),
     .A1 (clk_scan),
     .S  (test_mode),
-    .X  (sys_clk)
+    .Y  (sys_clk_n)
+  );
+
+  sky130_fd_sc_hd__clkinv_16 u_sys_clock_inv (
+    .A (sys_clk_n),
+    .Y (sys_clk)
   );
 
   // resets

@@ -13,13 +13,13 @@ module rx_clock_mux (
   logic hi_other_first;
   logic hi_other_synced;
   logic hi_next;
-  logic hi_clock;
+  logic hi_clock_n;
   logic lo_select_first;
   logic lo_select_synced;
   logic lo_other_first;
   logic lo_other_synced;
   logic lo_next;
-  logic lo_clock;
+  logic lo_clock_n;
 
   // The other-side synchronizers preset to 1 so that each enable flop leaves reset with D low,
   // because that release is asynchronous to its clock.
@@ -109,22 +109,24 @@ module rx_clock_mux (
   );
 
   // gates and merge
-  sky130_fd_sc_hd__and2_4 u_hi_gate (
+  // The NAND pair merges the two gated clocks with one stage less than an AND-OR, and stays glitch-free because
+  // each enable changes only while its clock is low.
+  sky130_fd_sc_hd__nand2_4 u_hi_gate (
     .A (clk_hi),
     .B (hi_enable),
-    .X (hi_clock)
+    .Y (hi_clock_n)
   );
 
-  sky130_fd_sc_hd__and2_4 u_lo_gate (
+  sky130_fd_sc_hd__nand2_4 u_lo_gate (
     .A (clk_lo),
     .B (lo_enable),
-    .X (lo_clock)
+    .Y (lo_clock_n)
   );
 
-  sky130_fd_sc_hd__or2_4 u_merge (
-    .A (hi_clock),
-    .B (lo_clock),
-    .X (clk_out)
+  sky130_fd_sc_hd__nand2_4 u_merge (
+    .A (hi_clock_n),
+    .B (lo_clock_n),
+    .Y (clk_out)
   );
 
 endmodule

@@ -297,7 +297,7 @@ class Checker:
                 self.fault(f"macro {name}: {count} via4 drops from met5 on {net}, at least 2")
 
     def core_clock_net(self):
-        return self.connections.get("u_clock_ctrl.u_core_test_mux", {}).get("X")
+        return self.connections.get("u_clock_ctrl.u_core_clock_inv", {}).get("Y")
 
     def clock_source(self, net):
         """The net ahead of the clock gate that drives a macro's clock pin, or the net itself."""
@@ -390,7 +390,7 @@ class Checker:
             for inst, pin in terms:
                 if direction.get((inst, pin)) == "OUTPUT":
                     drivers[net] = (inst, pin)
-        roots = {"u_clock_ctrl.u_core_test_mux": "core", "u_clock_ctrl.u_sys_test_mux": "sys"}
+        roots = {"u_clock_ctrl.u_core_clock_inv": "core", "u_clock_ctrl.u_sys_clock_inv": "sys"}
 
         def tree(flop):
             net = self.connections[flop].get("CLK")
@@ -458,7 +458,8 @@ class Checker:
             if domains != {wanted}:
                 self.fault(f"scan chain {chain}: flops on the {' and '.join(sorted(map(str, domains)))} trees, planned {wanted} alone")
             print(f"scan chain {chain}: {len(flops)} flops on the {wanted} tree")
-        unchained = scannable - seen
+        # spare flops stay off the chains until a change uses them
+        unchained = {inst for inst in scannable - seen if not inst.startswith("spare_")}
         if unchained:
             self.fault(f"{len(unchained)} scan flops are in no chain, such as {sorted(unchained)[0]}")
 
