@@ -481,3 +481,138 @@ bank's own tree (0.6 to 1.6 ns at ss) on top of the distance from the mux at the
 cloned per register leaf (one gate for each cluster of about 30 registers, in the place of the leaf's inverter
 pair), which the figures above suggest would keep the 1.1 insertion, at the cost of about 200 gate copies and a
 proof that sign-off's equivalence accepts them.
+
+Release 1.3: budget
+===================
+
+Release 1.3 budgets the core tree by stage, along the clock path of the latest register. ``make clock-stages``
+(``flow/clock_stages.tcl``) finds, for each tree in each functional mode, the register clock pin with the latest
+late arrival, walks its clock path back to the port cell by cell, and splits its arrival into three stages: the
+pins to the core clock root (the output of the root cell), the tree from the root's output to the input of the
+leaf driver (the cell that drives the register's own clock net), and the leaf from that input to the register
+pin. It does the same for the register with the earliest early arrival, so that the skew can be read. SRAM clock
+pins and the clock mux's own flops are left out, and the figures in this section are of registers only. The
+root is the core test mux output in releases 1.1 and 1.2. It is given to the report as ``CORE_CLOCK_ROOT``
+(``SYS_CLOCK_ROOT`` for ``clk_sys``), because release 1.3 moves it to an inverter after the mux.
+``STAGE=clock`` reads the tree stage with placement parasitics, and the default, ``STAGE=final``, the final
+layout with its extracted parasitics. The report stops with an error and writes nothing when a root pin is
+missing or is not on the path ahead of the leaf driver, or when a clock has no register sink. Given the
+``clk_sys`` root for the core tree, it stopped with:
+
+.. code-block:: text
+
+   clock stages failed in func_hi: root pin u_clock_ctrl.u_sys_test_mux/X is not on the clock path of u_canceller.coef_re[9][20]$_DFF_PP0_/CLK from clk_hi
+
+Route-19 (release 1.1, built from commit 08174ac) and route-23 (release 1.2, built from commit f6d39c7) were
+rebuilt from their commits, and ``make clock-check`` gave their recorded figures again. The stages below are
+from ``make clock-stages`` on those layouts at ss_100C_1v60, in ``func_hi`` for ``clk_hi`` and in ``func_lo`` for
+``clk_lo``. Skew is taken between the two registers and can differ by 0.001 ns from the clock check, which works
+from rounded tables. The budget of release 1.3 holds at placement and allows routing to add up to 0.13 ns of
+insertion and 0.06 ns of skew, which gives 3.40 and 0.55 ns on the final layout.
+
+.. list-table:: Core tree by stage, final layout, ss (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Route-19, ``clk_hi``
+     - Route-19, ``clk_lo``
+     - Route-23, ``clk_hi``
+     - Route-23, ``clk_lo``
+     - Budget of 1.3, at placement
+   * - pins to the core clock root
+     - 1.185
+     - 1.122
+     - 1.155
+     - 1.146
+     - 0.75, to the core clock inverter's output
+   * - tree, to the leaf driver's input
+     - 1.931
+     - 1.931
+     - 3.486
+     - 3.486
+     - 1.95
+   * - leaf, with the leaf driver's load
+     - 0.293 (``clkinv_4``, 0.050 pF)
+     - 0.293 (0.050 pF)
+     - 0.151 (``clkinv_8``, 0.041 pF)
+     - 0.151 (0.041 pF)
+     - 0.50
+   * - total, latest register
+     - 3.409
+     - 3.346
+     - 4.792
+     - 4.783
+     - 3.27
+   * - earliest register, early arrival
+     - 2.840
+     - 2.783
+     - 3.864
+     - 3.855
+     -
+   * - skew
+     - 0.570
+     - 0.563
+     - 0.928
+     - 0.927
+     - 0.49
+
+In release 1.2 the tree overran: it takes 3.486 ns from the test mux output to the leaf driver's input, 1.54 ns
+over its 1.95 ns and 1.56 ns more than in route-19. The latest register is a canceller coefficient under the
+gate of tap 9, and its tree holds the three ``clkbuf_16`` of the gate tree (1.89 ns, the middle one driving
+0.40 pF), two delay cells ahead of the gate (0.50 ns), the ``sdlclkp_4`` gate (0.38 ns) and two levels of the
+bank's tree (0.72 ns). The stage to the root is over its budget in both releases, by 0.41 ns in route-23 and
+0.44 ns in route-19, so the 1.3 mux path must reach its inverter's output about 0.4 ns sooner than either
+release reaches the test mux output. The leaf stays within its budget in both.
+
+At the tree stage, where the budget holds, the same report gives:
+
+.. list-table:: Core tree by stage, tree stage with placement parasitics, ss (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Route-19, ``clk_hi``
+     - Route-19, ``clk_lo``
+     - Route-23, ``clk_hi``
+     - Route-23, ``clk_lo``
+     - Budget of 1.3
+   * - pins to the core clock root
+     - 1.175
+     - 1.117
+     - 1.144
+     - 1.136
+     - 0.75
+   * - tree, to the leaf driver's input
+     - 1.857
+     - 1.857
+     - 3.110
+     - 3.110
+     - 1.95
+   * - leaf, with the leaf driver's load
+     - 0.239 (``clkinv_4``, 0.037 pF)
+     - 0.239 (0.037 pF)
+     - 0.316 (``clkbuf_16``, 0.079 pF)
+     - 0.316 (0.079 pF)
+     - 0.50
+   * - total, latest register
+     - 3.271
+     - 3.212
+     - 4.570
+     - 4.562
+     - 3.27
+   * - skew
+     - 0.468
+     - 0.463
+     - 0.744
+     - 0.743
+     - 0.49
+
+The latest register at the tree stage of route-23 is in the monitor's held bank (``u_monitor.held_q``), whose
+tree is a single ``clkbuf_16`` below its gate, and a ``clkdlybuf4s50_1`` ahead of that gate takes 0.98 ns of the
+stage.
+The stage budgets add up to 3.20 ns, 0.07 ns under the insertion budget. From the tree stage to the final layout
+the latest register moved by 0.138 ns in route-19 and 0.222 ns in route-23, and the skew by 0.102 and 0.184 ns
+(``clk_hi``), more than the allowance for routing in both releases. The ``clk_sys`` registers reach 2.399 ns with
+0.291 ns of skew in route-19 and 2.536 and 0.333 ns in route-23 on the final layout (2.327 and 0.255 ns, 2.536
+and 0.327 ns at the tree stage), within 3.0 and 0.35 ns. The 0.483 ns of ``clk_sys`` skew that the clock check
+gives for route-23 is set by two SRAM clock pins (``u_frame_ram`` earliest, ``u_energy_ram`` latest), which this
+report leaves out. The other corners were not run.
