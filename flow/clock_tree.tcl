@@ -1,3 +1,6 @@
+# Placement parasitics are estimated again after each change, unless a stage has read extracted ones.
+set ::clock_estimate 1
+
 proc clock_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -149,7 +152,7 @@ proc registers_below {net {through_gates 1}} {
         set inst [$sink getInst]
         if {[is_tree_cell $inst] || ($through_gates && [is_clock_gate $sink])} {
             lappend names {*}[registers_below [[output_of $inst] getNet] $through_gates]
-        } elseif {![[$inst getMaster] isBlock] && ![is_clock_gate $sink]} {
+        } elseif {![[$inst getMaster] isBlock] && ![is_clock_gate $sink] && [[$sink getMTerm] getName] eq "CLK"} {
             lappend names [$inst getName]
         }
     }
@@ -322,9 +325,11 @@ proc size_to_target {pin cells target} {
     set best ""
     foreach choice $choices {
         foreach {cell master} $choice {
-            $cell swapMaster $master
+            swap_kept $cell $master
         }
-        estimate_parasitics -placement
+        if {$::clock_estimate} {
+            estimate_parasitics -placement
+        }
         set gap [expr {[get_property [get_pins $pin] arrival_max_rise] - $target}]
         if {$best eq "" || abs($gap) < abs($best_gap)} {
             set best $choice
@@ -332,9 +337,11 @@ proc size_to_target {pin cells target} {
         }
     }
     foreach {cell master} $best {
-        $cell swapMaster $master
+        swap_kept $cell $master
     }
-    estimate_parasitics -placement
+    if {$::clock_estimate} {
+        estimate_parasitics -placement
+    }
     puts [format "clock tree: %s %.3f ns from the mean of its registers, with %s" $pin $best_gap \
         [join [lmap {cell master} $best { $master getName }] " and "]]
     return $best_gap
@@ -464,4 +471,80 @@ proc leaf_net_load {net} {
         error "no capacitance reported for [$net getName]"
     }
     expr {$high eq "" ? $low : $high}
+}
+
+proc swap_kept {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+}
+
+# The leaves and the port gate and spare branches of each root, resized toward their targets on the parasitics in
+# hand. Returns the cells whose size changed.
+proc balance_leaves {roots leaf_drives target_share slew_limit branch_drives feed_drives trunk_drives late} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        if {[is_gate_cell $inst] || [is_tree_cell $inst]} {
+            dict set before [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    foreach root $roots {
+        set leaves [leaf_cells $root]
+        set arrivals [lsort -real [lmap leaf $leaves { get_property [get_pins [$leaf getName]/GCLK] arrival_max_rise }]]
+        set target [lindex $arrivals [expr {int([llength $arrivals] * $target_share)}]]
+        size_toward $leaves $leaf_drives $target $slew_limit
+        set mean [mean_late_arrival [registers_below $root]]
+        foreach gate [hung_gates $root] {
+            set pin [hung_pin $gate]
+            set cells [concat [list $gate $branch_drives] [branch_feed_of $gate $feed_drives]]
+            set trunk [$block findInst [string map {. _ / _} [$gate getName]]_trunk]
+            if {$trunk ne "NULL"} {
+                lappend cells $trunk $trunk_drives
+            }
+            set gap [size_to_target $pin $cells $mean]
+            set feed [branch_feed_of $gate $feed_drives]
+            if {$gap > $late && [llength $feed]} {
+                set feed [lindex $feed 0]
+                set net [[output_of $feed] getNet]
+                move_iterm [$gate findITerm CLK] [input_net $feed]
+                odb::dbInst_destroy $feed
+                odb::dbNet_destroy $net
+                size_to_target $pin [lreplace $cells 2 3] $mean
+            }
+        }
+    }
+    set changed {}
+    dict for {name master} $before {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+            lappend changed $name
+        }
+    }
+    return $changed
+}
+
+# port gates and spare leaves below a root
+proc hung_gates {net} {
+    set gates {}
+    foreach sink [clock_sinks $net] {
+        set inst [$sink getInst]
+        if {[is_tree_cell $inst]} {
+            lappend gates {*}[hung_gates [[output_of $inst] getNet]]
+        } elseif {[is_clock_gate $sink] && ([drives_macro $inst] || [string match spare_* [$inst getName]])} {
+            lappend gates $inst
+        }
+    }
+    return $gates
+}
+
+# the macro pin of a port gate, or the first flop of a spare leaf
+proc hung_pin {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK")} {
+            return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+    }
+    error "[$gate getName] drives no clock pin"
 }

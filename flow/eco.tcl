@@ -44,12 +44,13 @@ puts [format "eco in %s: setup WNS %.3f, hold WNS %.3f, slew %.0f%% and load %.0
     [expr {$both_corners ? "both corners" : "the fast corner"}] [file dirname $::env(FAST_SPEF)]]
 
 # repair
-# ECO_HOLD_FLOOR raises the hold slack under which a round runs, to force one.
+# ECO_HOLD_FLOOR raises the hold slack under which a round runs, to force one. The last round always runs, for
+# the clock leaves.
+set block [ord::get_db_block]
 if {[info exists ::env(ECO_HOLD_FLOOR)]} {
     set eco_hold_floor $::env(ECO_HOLD_FLOOR)
 }
-if {$setup < 0 || $hold < $eco_hold_floor || $electrical} {
-    set block [ord::get_db_block]
+if {$setup < 0 || $hold < $eco_hold_floor || $electrical || $both_corners} {
 
     # decaps and fill out
     foreach inst [$block getInsts] {
@@ -63,6 +64,20 @@ if {$setup < 0 || $hold < $eco_hold_floor || $electrical} {
     }
 
     global_route -start_incremental
+
+    # clock leaves balanced
+    # Routing moves the leaves' arrivals by up to 0.1 ns against the tree stage's estimate, so in the last round
+    # the leaves and the port gate and spare branches are resized again, on the extracted parasitics, as the tree
+    # stage did on estimated ones. A branch still late behind its buffer loses the buffer.
+    if {$both_corners} {
+        source [file join [file dirname [info script]] clock_tree.tcl]
+        set ::clock_estimate 0
+        set roots [lmap {cell pin} $clock_roots { [[$block findInst $cell] findITerm $pin] getNet }]
+        set balanced [balance_leaves $roots $leaf_drives $clock_leaf_target $clock_leaf_slew $port_gate_drives \
+            $feed_drives $port_trunk_drives $clock_feed_late]
+        puts "eco: [llength $balanced] clock cells resized or taken out"
+    }
+
     repair_with_test_mode -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
     repair_timing -setup
     repair_timing -hold -hold_margin $hold_margin

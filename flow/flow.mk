@@ -217,7 +217,7 @@ ECO_PARASITICS ?= $(BUILD)/route
 ECO = $(BUILD)/eco/$(TOP).odb
 eco final: $(FINAL)
 
-$(ECO): $(ROUTED) flow/eco.tcl flow/fill.tcl $(ECO_PARASITICS)/ff_n40C_1v95.spef
+$(ECO): $(ROUTED) flow/eco.tcl flow/clock_tree.tcl flow/fill.tcl $(ECO_PARASITICS)/ff_n40C_1v95.spef
 	mkdir -p $(@D)
 	IN_DB=$(ROUTED) FLOW_SDC=constraints/scan_shift.sdc OUT=$(@D) \
 	  CELL_LIB=$(FAST_LIB) FAST_SPEF=$(ECO_PARASITICS)/ff_n40C_1v95.spef \

@@ -137,6 +137,8 @@ set port_gate_drives {1 2 4}
 set port_trunk_drives {4 8 16}
 set spare_leaf_drives {1 2 4}
 set feed_drives {1 2 4 8 16}
+# a branch later than this behind its buffer, once routed, loses the buffer
+set clock_feed_late 0.1
 set hold_margin 0.1
 
 # routing
