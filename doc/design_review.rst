@@ -327,3 +327,79 @@ RTL changed. P1 to P3 are its cases; the rows after them are weaknesses that the
      - serious
      - The floorplan and its check follow a port's clock through its gate; route-23 has the 1.1 orientation.
      - ``make ci`` (floorplan check); ``make floorplan-test``
+
+Release 1.3 review
+==================
+
+The clock tree plan of release 1.3 was read against the requirements, the release 1.2 records and the flow's
+clock stage before the RTL and the flow changed. T1 to T5 are its cases; the rows after them are weaknesses that
+the work found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Fault
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - T1
+     - A gate copy on 16 to 40 registers overran the leaf budget and the clock slew limit.
+     - serious
+     - Leaves are sized by estimated load, planned at 0.036 pF with at most 12 registers within 60 um, and a leaf
+       that reads over 0.038 pF after the tree is built is split. Ungated registers hang on the same
+       ``sdlclkp_4`` with its enables tied high. At the tree stage every leaf takes at most 0.490 ns at ss and
+       its loads see at most 141 ps at tt; routed, seven leaves take 0.502 to 0.509 ns and the worst tt slew is
+       148 ps.
+     - ``runs/clock_leaves.tsv`` (tree-12); leaf table of ``make cts``; ``clocks`` of signoff-full-13
+   * - T2
+     - SRAM port gates and spares as sinks of the builder brought back the trial tree.
+     - serious
+     - The builder balances the register leaves only. Port gates and spare leaves hang beside the nearest leaf,
+       fed from its input (a copy of its driver beyond 400 um), sized by measurement to the registers' mean, with a
+       buffer of the tree's kind ahead where that comes nearer; the last layout step resizes them on extracted
+       parasitics and takes the buffer out of a branch still 0.1 ns late.
+     - latency by group in ``runs/clock_tree.rst``; ``make clock-check`` on route-33 (``clk_sys`` 2.023 ns,
+       0.405 ns)
+   * - T3
+     - An inverter added by the tree builder behind an inverting test mux would have put ``adc_clk``, the reset
+       synchronizer and the rate status flop on the inverted edge.
+     - serious
+     - A ``clkinv_16`` in the RTL after each inverting test mux is the clock of its tree; the builder's root
+       buffer is taken out, so nothing stands between that inverter and the tree's top.
+     - locked bench on the routed netlist (gate-level, switch and stop-high cases) and ``equiv``, ``rtl`` and
+       ``electrical`` of signoff-full-13; ``make switch-test`` on route-33; root at 1.003 to 1.109 ns at ss
+   * - T4
+     - A frozen logic check would fail on the rebuilt mux.
+     - minor
+     - Sign-off's frozen check holds the pins, their order and the outline against route-23; the floorplan places
+       the pins from the same start file; the logic is proved by equivalence.
+     - ``frozen``, ``equiv`` and ``rtl`` of signoff-full-13
+   * - T5
+     - The plan's wire step was already in the flow.
+     - minor
+     - Dropped; the budget is 0.75 ns to the root inverter, 1.95 ns of tree, 0.50 ns of leaf, and the placement
+       trial is held to 3.27 ns and 0.49 ns.
+     - stages by run in ``runs/clock_tree.rst`` (``make clock-stages``)
+   * - W6
+     - The core tree misses its skew limit at ss on route-33 by 0.011 ns (0.611 ns from ``clk_hi``, 0.614 ns from
+       ``clk_lo``, limit 0.6 ns), and the placement trial missed its 0.49 ns (0.574 ns); ``clk_sys`` keeps 0.095
+       ns of skew margin against the 0.15 ns asked.
+     - serious
+     - Open after eight tree structures and ten routed layouts. The builder leaves its last levels 0.38 ns apart
+       at the leaves' inputs, and the 5% derates on some 2.8 ns of latency take 0.28 ns; resizing leaves and tree
+       cells narrowed the middle of the spread but not its ends. Insertion is met with 0.38 ns to spare.
+     - ``make clock-check`` fails; ``runs/clock_tree.rst``
+   * - W7
+     - The stage from the pins to the root inverter overran its 0.75 ns budget (1.12 ns at placement), since the
+       root inverter now drives the tree's top (0.38 pF) that the builder's root buffer drove before.
+     - minor
+     - The tree stage ended 0.47 ns under its own budget, so insertion is met; recorded as found.
+     - ``make clock-stages STAGE=clock``
+   * - W8
+     - ``make place`` had failed its floorplan check since release 1.1 on the spare flops, which are on no scan
+       chain by design; neither ``make gds`` nor CI runs that target.
+     - minor
+     - The check leaves flops named ``spare_*`` out of the unchained count.
+     - ``make place``

@@ -28,14 +28,17 @@ divided by the size of a group.
      - every input on the tie net, output open
    * - ``conb_1``
      - ``spare_NN_tie``
-     - ``LO`` drives the tie net ``spare_NN_low``; ``HI`` open
+     - ``LO`` drives the tie net ``spare_NN_low``; ``HI`` drives ``spare_NN_high``, both enables of the
+       group's clock leaf
 
 The gates, the tie cells and the tie nets are marked do-not-touch, so repair leaves them alone. The flops are
 not, because the clock tree stage moves their clock pins. It takes them off the root before the register tree is
-built, and afterwards gives each group a copy of the nearest register leaf (``spare_NN_leaf``), placed beside the
-group, driven from that leaf's input, with delay cells ahead of it that bring the flops to the mean arrival of the
-registers, as every register leaf and gated bank of the tree has. A change that uses the flops
-therefore does not touch the tree. The spare flops are on no scan chain, and the scan shift test counts them
+built, and afterwards gives each group a leaf of its own (``spare_NN_leaf``), the clock gate of the register
+leaves with both enables on ``spare_NN_high``, placed beside the group and driven from the input of the nearest
+register leaf. The leaf is sized, with a buffer of the tree's kind ahead of it (``spare_NN_leaf_feed``) where that
+brings the flops nearer, to the mean arrival of the registers; the last layout step resizes it again on the
+extracted parasitics. A change that uses the flops therefore does not touch the tree, and a new register that
+belongs to a gated bank can take the bank's enable on the leaf's ``GATE`` pin in place of the tie. The spare flops are on no scan chain, and the scan shift test counts them
 apart from the chained flops.
 
 The groups, their reach and their cost in area and leakage are recorded in *Spare cell groups*.
@@ -43,7 +46,7 @@ The groups, their reach and their cost in area and leakage are recorded in *Spar
 Procedure
 ---------
 
-A change starts from the routed database of the release that it patches, rebuilt from that release's tag with
+A change starts from the routed database of the release that it patches, rebuilt from that release's commit with
 ``make gds`` and compared by the SHA-256 of the routed netlist with the release record. Every step below runs as
 a script in the flow's place-and-route tool, on a copy of that database.
 

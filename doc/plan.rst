@@ -610,22 +610,27 @@ Clock budgets
    * - core clock, from ``clk_hi`` and from ``clk_lo``
      - 3.5 ns
      - 0.6 ns
-     - 1.2 ns from the pins to the mux output, 2.3 ns for the tree
+     - at placement 0.75 ns from the pins to the root inverter's output, 1.95 ns of tree to the leaf gates'
+       inputs and 0.50 ns of leaf gate with its load
    * - ``clk_sys``
      - 3.0 ns
      - 0.5 ns
-     - one tree from the test mux, which must reach three macros at the corners of the core
+     - one tree from its root inverter, which must reach three macros at the corners of the core
 
-SRAM read data arrives 3 ns after the falling edge in simulation. The mux and tree delay the falling edge more
-than the rising one, which leaves about 5.8 ns at 80 MHz for the read and its wire to the capture register next to
-the macro. With the port gates the macro sees the gated clock: the gate stands at the macro pin and is matched to
-the mean arrival of the registers, so the gated edges reach the macro within the tree's skew of the capture
-register's, and the read window is the same 5.8 ns less that skew. The read path is timed from the gated clock
-to the capture register, and a gate's enable must be set up at the gate, a tree stage before the macro.
+SRAM read data arrives 3 ns after the falling edge in simulation. Each port gate stands at its macro pin, takes
+its clock from the input of the nearest register leaf and is sized to the mean arrival of the registers, so the
+gated edges reach the macro within the tree's skew of the capture register's. Since release 1.3 the clock
+reaches the tree through an inverting test mux and a root inverter, whose rising and falling delays differ
+from the mux2 of earlier releases. On the 1.3 layout (route-33) at ss the eleven core-side port pins rise 2.54 to
+3.03 ns after the clock pin, against 2.51 to 3.12 ns at the registers, and each sees its clock high for at least
+6.42 ns and low for at least 5.29 ns of the 12.5 ns period; the three ``clk_sys`` pins rise 1.72 to 2.02 ns
+after ``clk_sys``, within the 1.62 to 2.01 ns of their registers. The read window is the low phase less the
+3 ns of the read and that skew. The read path is timed from the gated clock to the capture register, and a
+gate's enable must be set up at the gate, a tree stage before the macro.
 
 Three clocks are generated in the SDC, all on a single source. ``adc_clk`` is a generated clock on its output port
 in every mode, because the timer otherwise treats it as an unconstrained output. In ``scan_shift`` the clocks
-``scan_core`` and ``scan_sys`` stand at the two test-mux outputs. ``clk_scan`` reaches the core tree at the north
+``scan_core`` and ``scan_sys`` stand at the two root inverters' outputs. ``clk_scan`` reaches the core tree at the north
 pins and the ``clk_sys`` tree at the south, about 2 ns apart, and the two generated clocks let each tree be timed
 from its own root.
 
