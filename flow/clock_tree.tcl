@@ -39,8 +39,14 @@ proc is_gate_cell {inst} {
     string match *dlclkp* [[$inst getMaster] getName]
 }
 
+# A clock buffer or inverter that drives a net. The antenna repair can hang a clkinv_1 on a long clock net as a
+# load alone, with its output open; that one is a load, not a tree cell.
 proc is_tree_cell {inst} {
-    regexp {__clk(buf|inv)_} [[$inst getMaster] getName]
+    if {![regexp {__clk(buf|inv)_} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    set output [output_of $inst]
+    expr {$output ne "NULL" && [$output getNet] ne "NULL"}
 }
 
 proc output_of {inst} {
@@ -547,4 +553,141 @@ proc hung_pin {gate} {
         }
     }
     error "[$gate getName] drives no clock pin"
+}
+
+# the clock pins below a hung gate: a macro pin or a spare group's flops
+proc hung_pins {gate} {
+    set pins {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ([[[$iterm getInst] getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK")} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+# The sinks of a tree grouped by the tree cell that drives their leaf; the hung gates' pins join the group "",
+# which counts in the spread but is never resized.
+proc end_groups {root} {
+    set groups [dict create]
+    foreach leaf [leaf_cells $root] {
+        set driver [driver_of [input_net $leaf]]
+        set key [expr {[is_tree_cell $driver] ? [$driver getName] : ""}]
+        foreach name [registers_below [[output_of $leaf] getNet] 0] {
+            dict lappend groups $key [get_pins $name/CLK]
+        }
+    }
+    foreach gate [hung_gates $root] {
+        foreach pin [hung_pins $gate] {
+            dict lappend groups "" $pin
+        }
+    }
+    return $groups
+}
+
+# The spread of a tree's sinks, with the groups within the window of either end. It is taken between late
+# arrivals, because with both corners loaded the early arrival is the fast corner's; the early arrival at the slow
+# corner follows the late one along the same path.
+proc end_spread {groups window} {
+    set lates [dict create]
+    set earlies [dict create]
+    dict for {key pins} $groups {
+        dict set lates $key [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+        dict set earlies $key [tcl::mathfunc::min {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $lates]]
+    set earliest [tcl::mathfunc::min {*}[dict values $earlies]]
+    set late_keys [dict keys [dict filter $lates script {key value} { expr {$value > $latest - $window} }]]
+    set early_keys [dict keys [dict filter $earlies script {key value} { expr {$value < $earliest + $window} }]]
+    list [expr {$latest - $earliest}] $late_keys $early_keys
+}
+
+# the next drive of a cell's family up (step 1) or down (step -1) among the drives given
+proc next_drive {master drives step} {
+    regexp {_([0-9]+)$} [$master getName] -> drive
+    set sorted [lsort -integer $drives]
+    set index [lsearch -exact $sorted $drive]
+    if {$index < 0} {
+        return NULL
+    }
+    set next [lindex $sorted [expr {$index + $step}]]
+    expr {$next eq "" || $index + $step < 0 ? "NULL" : [with_drive $master $next]}
+}
+
+# The resizing of one step at one end: the tree cells given (level 0) or the tree cells that drive them (level 1),
+# each one drive larger (step 1) or smaller (step -1), as a list of cell, old master and new master; empty where
+# the end is a hung branch, or a cell is kept or has no such drive.
+proc end_moves {keys drives step level} {
+    set block [ord::get_db_block]
+    set cells {}
+    foreach key $keys {
+        if {$key eq ""} {
+            return {}
+        }
+        set inst [$block findInst $key]
+        if {$level} {
+            set inst [driver_of [input_net $inst]]
+            if {![is_tree_cell $inst]} {
+                return {}
+            }
+        }
+        lappend cells $inst
+    }
+    set moves {}
+    foreach inst [lsort -unique $cells] {
+        set master [next_drive [$inst getMaster] $drives $step]
+        if {$master eq "NULL" || [$inst isDoNotTouch]} {
+            return {}
+        }
+        lappend moves $inst [$inst getMaster] $master
+    }
+    return $moves
+}
+
+# The ends of each tree, on the parasitics in hand. The tree cells above the leaves nearest the late end are made
+# one drive larger, and those nearest the early end one drive smaller, a step at a time; where that does not serve,
+# the cells one level higher are resized instead. A step stays only if it narrows the tree's spread by more than
+# the tolerance and keeps the slew at the resized cells' loads within the limit; an end is done when neither level
+# serves. No cell is added. Returns the cells whose size changed.
+proc balance_tree_ends {roots drives window slew_limit rounds} {
+    set changed {}
+    foreach root $roots {
+        set groups [end_groups $root]
+        lassign [end_spread $groups $window] spread late_keys early_keys
+        set start_spread $spread
+        set ends {late 1 early -1}
+        for {set round 0} {$round < $rounds && [llength $ends]} {incr round} {
+            set still {}
+            foreach {end step} $ends {
+                foreach level {0 1} {
+                    set moves [end_moves [expr {$end eq "late" ? $late_keys : $early_keys}] $drives $step $level]
+                    if {![llength $moves]} continue
+                    foreach {inst from to} $moves {
+                        swap_kept $inst $to
+                    }
+                    lassign [end_spread $groups $window] new_spread new_late new_early
+                    set slew [worst_load_slew [lmap {inst from to} $moves { get_pins [$inst getName]/Y }]]
+                    set kept [expr {$new_spread < $spread - $::clock_end_tolerance && $slew <= $slew_limit}]
+                    puts [format "clock tree ends: %s end, level %d, %s to %s, spread %.3f ns, slew %.3f ns%s" $end \
+                        $level [join [lmap {inst from to} $moves { $inst getName }] " "] \
+                        [join [lsort -unique [lmap {inst from to} $moves { $to getName }]] " "] $new_spread $slew \
+                        [expr {$kept ? "" : ", undone"}]]
+                    if {$kept} {
+                        set spread $new_spread
+                        set late_keys $new_late
+                        set early_keys $new_early
+                        lappend changed {*}[lmap {inst from to} $moves { $inst getName }]
+                        lappend still $end $step
+                        break
+                    }
+                    foreach {inst from to} $moves {
+                        swap_kept $inst $from
+                    }
+                }
+            }
+            set ends $still
+        }
+        puts [format "clock tree ends: %s spread %.3f to %.3f ns" [$root getName] $start_spread $spread]
+    }
+    lsort -unique $changed
 }

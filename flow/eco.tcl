@@ -68,7 +68,8 @@ if {$setup < 0 || $hold < $eco_hold_floor || $electrical || $both_corners} {
     # clock leaves balanced
     # Routing moves the leaves' arrivals by up to 0.1 ns against the tree stage's estimate, so in the last round
     # the leaves and the port gate and spare branches are resized again, on the extracted parasitics, as the tree
-    # stage did on estimated ones. A branch still late behind its buffer loses the buffer.
+    # stage did on estimated ones. A branch still late behind its buffer loses the buffer. Then the tree cells just
+    # above the latest and the earliest leaves are resized a drive at a time while that narrows the tree's spread.
     if {$both_corners} {
         source [file join [file dirname [info script]] clock_tree.tcl]
         set ::clock_estimate 0
@@ -76,6 +77,8 @@ if {$setup < 0 || $hold < $eco_hold_floor || $electrical || $both_corners} {
         set balanced [balance_leaves $roots $leaf_drives $clock_leaf_target $clock_leaf_slew $port_gate_drives \
             $feed_drives $port_trunk_drives $clock_feed_late]
         puts "eco: [llength $balanced] clock cells resized or taken out"
+        set ended [balance_tree_ends $roots $clock_end_drives $clock_end_window $clock_max_slew $clock_end_rounds]
+        puts "eco: [llength $ended] tree cells at the ends of the trees resized"
     }
 
     repair_with_test_mode -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin

@@ -139,6 +139,12 @@ set spare_leaf_drives {1 2 4}
 set feed_drives {1 2 4 8 16}
 # a branch later than this behind its buffer, once routed, loses the buffer
 set clock_feed_late 0.1
+# Once routed, the tree cells above the leaves within the window of either end of a tree are resized a drive at a
+# time while the tree's spread narrows by more than the tolerance.
+set clock_end_drives {1 2 4 8 16}
+set clock_end_window 0.01
+set clock_end_tolerance 0.002
+set clock_end_rounds 20
 set hold_margin 0.1
 
 # routing
