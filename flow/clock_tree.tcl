@@ -309,6 +309,12 @@ proc hang_on_tree {iterm leaves reach} {
     move_iterm $iterm $input
     puts [format "clock tree: %s hangs beside %s, %.0f um away%s" [[$iterm getInst] getName] [$best getName] \
         [expr {$nearest / double($dbu)}] [expr {$trunk eq "" ? "" : ", on a copy of [$driver getName]"}]]
+    # Within the reach but beyond a leaf's span, the hung cell stands beside the leaf, so that its own output and
+    # not the leaf's net carries the wire to its pins.
+    if {$trunk eq "" && $nearest > $::clock_leaf_span * $dbu} {
+        [$iterm getInst] setLocation {*}[$best getLocation]
+        puts [format "clock tree: %s moved beside %s" [[$iterm getInst] getName] [$best getName]]
+    }
     return $trunk
 }
 
@@ -615,20 +621,20 @@ proc next_drive {master drives step} {
 }
 
 # The resizing of one step at one end: the tree cells given (level 0) or the tree cells that drive them (level 1),
-# each one drive larger (step 1) or smaller (step -1), as a list of cell, old master and new master; empty where
-# the end is a hung branch, or a cell is kept or has no such drive.
+# each one drive larger (step 1) or smaller (step -1), as a list of cell, old master and new master. Hung branches,
+# kept cells and cells without such a drive are left as they are.
 proc end_moves {keys drives step level} {
     set block [ord::get_db_block]
     set cells {}
     foreach key $keys {
         if {$key eq ""} {
-            return {}
+            continue
         }
         set inst [$block findInst $key]
         if {$level} {
             set inst [driver_of [input_net $inst]]
             if {![is_tree_cell $inst]} {
-                return {}
+                continue
             }
         }
         lappend cells $inst
@@ -637,7 +643,7 @@ proc end_moves {keys drives step level} {
     foreach inst [lsort -unique $cells] {
         set master [next_drive [$inst getMaster] $drives $step]
         if {$master eq "NULL" || [$inst isDoNotTouch]} {
-            return {}
+            continue
         }
         lappend moves $inst [$inst getMaster] $master
     }
@@ -660,8 +666,13 @@ proc balance_tree_ends {roots drives window slew_limit rounds} {
             set still {}
             foreach {end step} $ends {
                 foreach level {0 1} {
-                    set moves [end_moves [expr {$end eq "late" ? $late_keys : $early_keys}] $drives $step $level]
-                    if {![llength $moves]} continue
+                    set keys [expr {$end eq "late" ? $late_keys : $early_keys}]
+                    set moves [end_moves $keys $drives $step $level]
+                    if {![llength $moves]} {
+                        puts "clock tree ends: $end end, level $level, nothing to resize among [llength $keys] groups:\
+                            [join [lmap key $keys { expr {$key eq "" ? "hung branches" : $key} }] " "]"
+                        continue
+                    }
                     foreach {inst from to} $moves {
                         swap_kept $inst $to
                     }

@@ -130,8 +130,8 @@ set clock_leaf_slew 0.21
 set clock_size_rounds 1
 # the share of the leaves whose outputs come before the target
 set clock_leaf_target 0.75
-# SRAM port gates and spare leaves hang beside the nearest register leaf, with a copy of its driver beyond the
-# reach, sized to the registers' mean arrival.
+# SRAM port gates and spare leaves hang on the input of the nearest register leaf, with a copy of its driver beyond
+# the reach, sized to the registers' mean arrival; within the reach but beyond a leaf's span they stand beside it.
 set clock_leaf_reach 400.0
 set port_gate_drives {1 2 4}
 set port_trunk_drives {4 8 16}
