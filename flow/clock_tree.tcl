@@ -309,12 +309,6 @@ proc hang_on_tree {iterm leaves reach} {
     move_iterm $iterm $input
     puts [format "clock tree: %s hangs beside %s, %.0f um away%s" [[$iterm getInst] getName] [$best getName] \
         [expr {$nearest / double($dbu)}] [expr {$trunk eq "" ? "" : ", on a copy of [$driver getName]"}]]
-    # Within the reach but beyond a leaf's span, the hung cell stands beside the leaf, so that its own output and
-    # not the leaf's net carries the wire to its pins.
-    if {$trunk eq "" && $nearest > $::clock_leaf_span * $dbu} {
-        [$iterm getInst] setLocation {*}[$best getLocation]
-        puts [format "clock tree: %s moved beside %s" [[$iterm getInst] getName] [$best getName]]
-    }
     return $trunk
 }
 

@@ -216,7 +216,6 @@ foreach {gate root} $port_gates {
             set macro_pin $iterm
         }
     }
-    # at its macro pin, unless it hangs within the reach and beyond a leaf's span, where it stands beside the leaf
     $inst setLocation {*}[location_of $macro_pin]
     $inst setPlacementStatus PLACED
     set trunk [hang_on_tree $gate $root_leaves([$root getName]) $clock_leaf_reach]

@@ -130,9 +130,10 @@ set clock_leaf_slew 0.21
 set clock_size_rounds 1
 # the share of the leaves whose outputs come before the target
 set clock_leaf_target 0.75
-# SRAM port gates and spare leaves hang on the input of the nearest register leaf, with a copy of its driver beyond
-# the reach, sized to the registers' mean arrival; within the reach but beyond a leaf's span they stand beside it.
-set clock_leaf_reach 400.0
+# SRAM port gates and spare leaves hang beside the nearest register leaf, with a copy of its driver beyond the
+# reach, sized to the registers' mean arrival. A gate nearer than the reach hangs on the leaf's own net, whose
+# leaves its wire slows: at 400 um, a port gate 393 um away set the core tree's latest leaves.
+set clock_leaf_reach 150.0
 set port_gate_drives {1 2 4}
 set port_trunk_drives {4 8 16}
 set spare_leaf_drives {1 2 4}
