@@ -350,9 +350,9 @@ the work found.
      - Leaves are sized by estimated load, planned at 0.036 pF with at most 12 registers within 60 um, and a leaf
        that reads over 0.038 pF after the tree is built is split. Ungated registers hang on the same
        ``sdlclkp_4`` with its enables tied high. At the tree stage every leaf takes at most 0.490 ns at ss and
-       its loads see at most 141 ps at tt; routed, seven leaves take 0.502 to 0.509 ns and the worst tt slew is
-       148 ps.
-     - ``runs/clock_leaves.tsv`` (tree-12); leaf table of ``make cts``; ``clocks`` of signoff-full-13
+       its loads see at most 141 ps at tt (tree-12); routed (route-37), four leaves take 0.501 to 0.507 ns and
+       the worst tt slew is 146 ps.
+     - ``runs/clock_leaves.tsv`` (tree-12); leaf table of ``make cts``; ``clocks`` of signoff-full-15
    * - T2
      - SRAM port gates and spares as sinks of the builder brought back the trial tree.
      - serious
@@ -360,8 +360,8 @@ the work found.
        fed from its input (a copy of its driver beyond 400 um), sized by measurement to the registers' mean, with a
        buffer of the tree's kind ahead where that comes nearer; the last layout step resizes them on extracted
        parasitics and takes the buffer out of a branch still 0.1 ns late.
-     - latency by group in ``runs/clock_tree.rst``; ``make clock-check`` on route-33 (``clk_sys`` 2.023 ns,
-       0.405 ns)
+     - latency by group in ``runs/clock_tree.rst``; ``make clock-check`` on route-37 (``clk_sys`` 2.015 ns,
+       0.395 ns)
    * - T3
      - An inverter added by the tree builder behind an inverting test mux would have put ``adc_clk``, the reset
        synchronizer and the rate status flop on the inverted edge.
@@ -369,13 +369,13 @@ the work found.
      - A ``clkinv_16`` in the RTL after each inverting test mux is the clock of its tree; the builder's root
        buffer is taken out, so nothing stands between that inverter and the tree's top.
      - locked bench on the routed netlist (gate-level, switch and stop-high cases) and ``equiv``, ``rtl`` and
-       ``electrical`` of signoff-full-13; ``make switch-test`` on route-33; root at 1.003 to 1.109 ns at ss
+       ``electrical`` of signoff-full-15; ``make switch-test`` on route-37; root at 0.994 to 1.099 ns at ss
    * - T4
      - A frozen logic check would fail on the rebuilt mux.
      - minor
      - Sign-off's frozen check holds the pins, their order and the outline against route-23; the floorplan places
        the pins from the same start file; the logic is proved by equivalence.
-     - ``frozen``, ``equiv`` and ``rtl`` of signoff-full-13
+     - ``frozen``, ``equiv`` and ``rtl`` of signoff-full-15
    * - T5
      - The plan's wire step was already in the flow.
      - minor
@@ -383,14 +383,17 @@ the work found.
        trial is held to 3.27 ns and 0.49 ns.
      - stages by run in ``runs/clock_tree.rst`` (``make clock-stages``)
    * - W6
-     - The core tree misses its skew limit at ss on route-33 by 0.011 ns (0.611 ns from ``clk_hi``, 0.614 ns from
-       ``clk_lo``, limit 0.6 ns), and the placement trial missed its 0.49 ns (0.574 ns); ``clk_sys`` keeps 0.095
-       ns of skew margin against the 0.15 ns asked.
+     - The core tree keeps 0.029 ns of skew margin at ss on route-37 (0.571 ns from ``clk_hi``, 0.574 ns from
+       ``clk_lo``, limit 0.6 ns) against the 0.05 ns asked, after missing the limit on route-33 (0.611 ns); the
+       placement trial missed its 0.49 ns (0.574 ns); ``clk_sys`` keeps 0.105 ns of skew margin against the 0.15
+       ns asked.
      - serious
-     - Open after eight tree structures and ten routed layouts. The builder leaves its last levels 0.38 ns apart
-       at the leaves' inputs, and the 5% derates on some 2.8 ns of latency take 0.28 ns; resizing leaves and tree
-       cells narrowed the middle of the spread but not its ends. Insertion is met with 0.38 ns to spare.
-     - ``make clock-check`` fails; ``runs/clock_tree.rst``
+     - The limits are met; the margins stay open after eight tree structures and fourteen routed layouts. The
+       builder leaves its last levels 0.38 ns apart at the leaves' inputs, and the 5% derates on some 2.8 ns of
+       latency take 0.28 ns. The last ECO step resizes the inverters just above the earliest and the latest
+       leaves; it stops at the early end on the 0.20 ns slew limit, and at the late end where a larger inverter
+       loads the level above. Insertion is met with 0.37 ns to spare.
+     - ``make clock-check`` on route-37; ``runs/clock_tree.rst``
    * - W7
      - The stage from the pins to the root inverter overran its 0.75 ns budget (1.12 ns at placement), since the
        root inverter now drives the tree's top (0.38 pF) that the builder's root buffer drove before.
@@ -403,3 +406,18 @@ the work found.
      - minor
      - The check leaves flops named ``spare_*`` out of the unchained count.
      - ``make place``
+   * - W9
+     - The antenna repair hung a ``clkinv_1`` with its output open on a long clock trunk net as a load; the walk
+       down the tree took it for a tree cell and stopped the last ECO round.
+     - minor
+     - A clock buffer or inverter counts as a tree cell only where it drives a net.
+     - route-34's ECO database; route-35 to route-37
+   * - W10
+     - An SRAM port gate within the 400 um reach hung directly on a leaf's net: ``u_ring2.u_port0_gate`` at 393 um
+       put 0.095 pF of wire on the net of the seven latest leaves of route-33, whose slew at ss was 0.237 ns
+       against about 0.10 ns on their neighbours. Moved beside its leaf, the gate drove that wire itself with
+       0.21 ns of clock slew at tt, over the 150 ps limit (route-36).
+     - moderate
+     - The reach is 150 um: three more gates hang on a copy of their leaf's driver, at their SRAM pins. Alone that
+       loaded the level above (route-34, 0.650 ns); with the ECO step at the tree's ends it gave route-37.
+     - route-34 to route-37 in ``runs/clock_tree.rst``

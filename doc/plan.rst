@@ -618,15 +618,16 @@ Clock budgets
      - one tree from its root inverter, which must reach three macros at the corners of the core
 
 SRAM read data arrives 3 ns after the falling edge in simulation. Each port gate stands at its macro pin, takes
-its clock from the input of the nearest register leaf and is sized to the mean arrival of the registers, so the
-gated edges reach the macro within the tree's skew of the capture register's. Since release 1.3 the clock
-reaches the tree through an inverting test mux and a root inverter, whose rising and falling delays differ
-from the mux2 of earlier releases. On the 1.3 layout (route-33) at ss the eleven core-side port pins rise 2.54 to
-3.03 ns after the clock pin, against 2.51 to 3.12 ns at the registers, and each sees its clock high for at least
-6.42 ns and low for at least 5.29 ns of the 12.5 ns period; the three ``clk_sys`` pins rise 1.72 to 2.02 ns
-after ``clk_sys``, within the 1.62 to 2.01 ns of their registers. The read window is the low phase less the
-3 ns of the read and that skew. The read path is timed from the gated clock to the capture register, and a
-gate's enable must be set up at the gate, a tree stage before the macro.
+its clock from the input of the nearest register leaf, through a copy of that leaf's driver where the leaf is more
+than 150 um away, and is sized to the mean arrival of the registers, so the gated edges reach the macro within the
+tree's skew of the capture register's. Since release 1.3 the clock reaches the tree through an inverting test mux
+and a root inverter, whose rising and falling delays differ from the mux2 of earlier releases. On the 1.3 layout
+(route-37) at ss the eleven core-side port pins rise 2.59 to 3.02 ns after the clock pin, against 2.52 to 3.10 ns
+at the registers, and each sees its clock high for at least 6.42 ns and low for at least 5.30 ns of the 12.5 ns
+period; the three ``clk_sys`` pins rise 1.71 to 2.02 ns after ``clk_sys``, within the 1.62 to 2.01 ns of their
+registers. The read window is the low phase less the 3 ns of the read and that skew. The read path is timed from
+the gated clock to the capture register, and a gate's enable must be set up at the gate, a tree stage before the
+macro.
 
 Three clocks are generated in the SDC, all on a single source. ``adc_clk`` is a generated clock on its output port
 in every mode, because the timer otherwise treats it as an unconstrained output. In ``scan_shift`` the clocks
