@@ -1,16 +1,16 @@
 name,figure,value
 peppermint_rx,bench_canceller_msps,8
 peppermint_rx,bench_canceller_msps_lo,4
-peppermint_rx,cell_area_um2,533614
+peppermint_rx,cell_area_um2,540522
 peppermint_rx,core_area_um2,4.75728e+06
 peppermint_rx,die_area_um2,4.85135e+06
 peppermint_rx,excepted_endpoints,7134
 peppermint_rx,exceptions,29
-peppermint_rx,hold_slack_ns,0.145644
+peppermint_rx,hold_slack_ns,0.146345
 peppermint_rx,max_delays_ns,104.583
 peppermint_rx,period_ns,12.5
-peppermint_rx,power_mw,66.0761
-peppermint_rx,setup_slack_ns,0.618217
+peppermint_rx,power_mw,66.4788
+peppermint_rx,setup_slack_ns,0.632283
 peppermint_rx,synth_cells,35531
 peppermint_rx,timed_endpoints,77614
-peppermint_rx,wire_length_um,2.4381e+06
+peppermint_rx,wire_length_um,2.43702e+06
