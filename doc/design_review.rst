@@ -421,3 +421,13 @@ the work found.
      - The reach is 150 um: three more gates hang on a copy of their leaf's driver, at their SRAM pins. Alone that
        loaded the level above (route-34, 0.650 ns); with the ECO step at the tree's ends it gave route-37.
      - route-34 to route-37 in ``runs/clock_tree.rst``
+   * - W11
+     - The tree stage's leaf check (``make cts``) fails on route-37: ``u_energy_ram.u_port0_gate.u_cell``, on a copy
+       of its leaf's driver 169 um away, drives its SRAM pin with 0.153 ns of slew at tt on the placement
+       estimate, over 0.150 ns. The port gates are sized to the registers' mean arrival without a slew bound.
+       Routed, after the last ECO round resized it, that slew is 0.090 ns; four leaves take 0.501 to 0.507 ns at
+       ss, over the 0.50 ns planned.
+     - minor
+     - Open, recorded as found; sign-off's clock slew check passes (137 ps at the worst clock pin at tt). A slew
+       bound on the branch sizing is the fix; it was not made for this release.
+     - ``make cts`` and ``make clock-check`` on route-37

@@ -84,7 +84,8 @@ meaning here.
 ``make frozen-start`` regenerates the file from ``build/final/peppermint_rx.def`` with ``scripts/frozen_pins.py``
 into ``build/frozen/`` and fails when the result differs from the committed file. It must be run on a build of
 route-23 (commit f6d39c7). A file regenerated from a later layout would freeze that layout instead of release 1.2.
-On route-23 the check passed all three items (*Frozen pins and outline against route-23*).
+On route-23 the check passed all three items (*Frozen pins and outline against route-23*), and on route-37 it
+passed in signoff-full-15.
 
 Power
 =====
@@ -140,8 +141,13 @@ with ``scan_en`` as its test enable, and each SRAM port has its own gate, enable
 is selected; the port's read-data register stays on the ungated clock. Nothing of this reaches the ports: the
 top sees the same clocks, and ``scan_en`` high opens every gate for shift.
 
-The trees were measured by ``make clock-check`` on route-23, the layout of release 1.2, as recorded in *Clock tree
-and its delay*. The core tree misses its limits of 3.5 ns and 0.6 ns at the slow corner:
+Release 1.3 keeps every gate of release 1.2 and clones each bank gate once for each leaf of about ten
+registers; the ungated registers hang on the same gate cell held open. The clock mux merges its two sides in NAND
+gates, and each test mux is an inverting cell followed by a ``clkinv_16``, the root of its tree. The ports, the
+clocks that the top sees and their relation to ``adc_clk`` are those of release 1.2.
+
+The trees were measured by ``make clock-check`` on route-37, the layout of release 1.3, as recorded in *Clock tree
+and its delay*. Every limit is met:
 
 .. list-table::
    :header-rows: 1
@@ -150,15 +156,15 @@ and its delay*. The core tree misses its limits of 3.5 ns and 0.6 ns at the slow
      - Latest register after the pin
      - Skew
    * - core
-     - 4.792 ns from ``clk_hi`` and 4.783 ns from ``clk_lo`` at ss_100C_1v60, 2.57 ns at tt_025C_1v80, 1.70 ns at
+     - 3.095 ns from ``clk_hi`` and 3.127 ns from ``clk_lo`` at ss_100C_1v60, 1.71 ns at tt_025C_1v80, 1.15 ns at
        ff_n40C_1v95
-     - 0.928 ns (``clk_hi`` and ``clk_lo``) at ss, 0.436 ns at tt, 0.290 ns at ff
+     - 0.571 ns from ``clk_hi`` and 0.574 ns from ``clk_lo`` at ss, 0.334 ns at tt, 0.236 ns at ff
    * - ``clk_sys``
-     - 2.594 ns at ss_100C_1v60, 0.932 ns at ff_n40C_1v95
-     - 0.483 ns at ss, 0.193 ns at ff
+     - 2.015 ns at ss_100C_1v60, 0.714 ns at ff_n40C_1v95
+     - 0.395 ns at ss, 0.155 ns at ff
    * - core in scan shift, from ``clk_scan``
-     - 7.525 ns at ss_100C_1v60, 2.609 ns at ff_n40C_1v95
-     - 1.188 ns at ss, 0.376 ns at ff (no limit applies)
+     - 5.845 ns at ss_100C_1v60, 2.060 ns at ff_n40C_1v95
+     - 0.832 ns at ss, 0.324 ns at ff (no limit applies)
 
 Starting and stopping the core clocks
 -------------------------------------
@@ -300,9 +306,9 @@ the shift paths keep their hold repair. ``scan_out`` is driven low outside test 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` at 25 MHz. Chains 0 to 6 are on the core tree and chain 7
 is on the ``clk_sys`` tree, so no chain crosses between the trees. The flops of the glitch-free clock mux are on no
 chain. The chains are stitched by location, so the split between chains 0 to 6 can move by one flop when the
-layout is built again. The 90 spare flops are on no chain. ``scripts/scan_shift.py`` traced and shifted every
-chain of the routed netlist of route-23, through the gated banks, (``make own-checks``) and passed, with 7,754 of 7,754 scan flops on
-chains:
+layout is built again. The 94 spare flops are on no chain. ``scripts/scan_shift.py`` traced and shifted every
+chain of the routed netlist of route-37, through the gate copies (``make own-checks``), and passed, with 7,754 of
+7,754 scan flops on chains:
 
 .. list-table::
    :header-rows: 1
@@ -366,10 +372,11 @@ that wires of the top meet them. The abstract has the pin shapes of the signal p
 and ``VSS`` as pins, and obstructs li1 and met1 to met5 over the whole outline. A top can reach each signal pin
 only on the pin's own layer from outside the outline. ``make pin-access`` places the abstract in a trial top
 50 um larger on each side and routes one net from the top's edge to every signal pin. On release 1.1 (run
-pin-access-2) and again on release 1.2 (pin-access-3, route-23) the router reached all 273 pins with no violation
-and no net over the antenna limits (*Pin access of the abstract*). The pins of release 1.2 keep their edges and
-layers, but their order along each edge differs from release 1.1's. The pins are the minimum area of their layer, and the met2 pins are 0.485 um
-deep, so a top's pin placement by centre can leave them off the 5 nm grid.
+pin-access-2), on release 1.2 (pin-access-3, route-23) and on release 1.3 (pin-access-4, route-37) the router
+reached all 273 pins with no violation and no net over the antenna limits (*Pin access of the abstract*). The
+pins of release 1.2 keep their edges and layers, but their order along each edge differs from release 1.1's;
+release 1.3 keeps release 1.2's pins and order. The pins are the minimum area of their layer, and the met2 pins
+are 0.485 um deep, so a top's pin placement by centre can leave them off the 5 nm grid.
 
 ``peppermint_rx.v`` lists the fill and tap cells without connections. ``peppermint_rx_supply.v`` is the netlist
 for chip LVS, written in the same session from the routed database. It has the signal ports of ``peppermint_rx.v``
@@ -378,8 +385,8 @@ pins in its LEF. The physical-only cells are therefore included: tap cells, fill
 diodes. The spare cells are in both netlists, with their inputs on their tie cells and their outputs open
 (*Changes with the spare cells*). Every standard cell has ``VPWR`` and ``VPB`` on ``VDD`` and ``VGND`` and
 ``VNB`` on ``VSS`` (a tap cell has ``VPWR`` and ``VGND`` only), and every SRAM macro has ``vccd1`` on ``VDD`` and
-``vssd1`` on ``VSS``. For route-23 it holds 295,728 instances: 47,684 logic, spare and clock cells, 196,536 decaps, 167
-antenna diodes (156 of them on the inputs), 38,482 tap cells, 12,852 fill cells and the 7 macros.
+``vssd1`` on ``VSS``. For route-37 it holds 294,376 instances: 46,259 logic, spare and clock cells, 196,305 decaps, 167
+antenna diodes, 38,482 tap cells, 13,156 fill cells and the 7 macros.
 
 Timing views
 ------------
@@ -486,5 +493,5 @@ Known limits
 - The block carries no metal fill, so the kit's density rules were not checked.
 - The rate-switch test ran on the routed netlist with zero cell and wire delay and no jitter on either source.
   The glitches and delays of the clock mux are left to timing analysis.
-- At the slow corner the core tree has 0.031 ns of skew margin and 0.09 ns of insertion margin, and the
-  ``clk_sys`` tree 0.19 ns of skew margin.
+- At the slow corner on route-37 the core tree has 0.026 ns of skew margin and 0.373 ns of insertion margin, and
+  the ``clk_sys`` tree 0.105 ns of skew margin.

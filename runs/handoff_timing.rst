@@ -85,9 +85,27 @@ notes*, section Known limits, gives the difference.
      - 0.123, ``func_hi`` setup at ss
      - 0.011, ``scan_shift`` hold at ff
      - pass before and after
+   * - route-37
+     - 0.103, ``func_hi`` setup at ss
+     - 0.021, ``func_hi`` setup at tt
+     - pass
 
 ``make handoff-test`` passed 9 of 9 cases on route-23, two of them new: a report on sign-off's parasitics
-0.3 ns off sign-off, and a missing one.
+0.3 ns off sign-off, and a missing one. On route-37, the layout of release 1.3, ``make handoff`` passed with the table below and
+``make handoff-test`` again caught 9 of 9:
+
+.. code-block:: text
+
+                             setup                                 hold
+   mode        corner        hand-off     flow    on rc sign-off   hand-off     flow    on rc sign-off
+   func_hi     ss_100C_1v60     0.529    0.529    0.632    0.632      0.579    0.579    0.561    0.563
+   func_hi     tt_025C_1v80     4.286    4.286    4.181    4.202      0.265    0.265    0.260    0.260
+   func_hi     ff_n40C_1v95     4.667    4.667    4.599    4.620      0.149    0.149    0.146    0.146
+   func_lo     ss_100C_1v60     4.006    4.006    4.018    4.018      0.579    0.579    0.561    0.563
+   scan_shift  ss_100C_1v60     4.006    4.006    4.018    4.018      0.626    0.626    0.610    0.620
+   scan_shift  ff_n40C_1v95     5.369    5.369    5.371    5.371      0.149    0.149    0.146    0.146
+
+(six of the nine rows; "on rc" is the hand-off constraints timed on sign-off's SPEF).
 
 Not checked
 ===========

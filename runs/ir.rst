@@ -143,6 +143,30 @@ while sign-off's solution seems to take it in at fewer points. The cause was not
 reads a higher drop than sign-off's IR check (7.9 and 8.2 mV against 5.5 mV on route-15), which is not
 explained either. Even at three times the figures of grid-current-1 every shape stays under its limit.
 
+Release 1.3
+===========
+
+Sign-off's IR check on route-37 (signoff-full-15) read 0.21% on ``VDD`` (3.79 mV) and 0.21% on ``VSS`` (3.77
+mV). Run grid-current-2, on route-37 with the power of signoff-full-15 (66.48 mW, 36.93 mA out of the feed points
+of each net):
+
+.. code-block:: text
+
+   layer            shapes        limit  worst mA  fraction  place (um)         net  from feed
+   met1 rails          673    2.8 mA/um     0.027     0.020  (335.80, 1240.32)  VSS      335.9
+   met4 straps         191    6.8 mA/um     0.508     0.047  (580.06, 1369.52)  VDD      580.1
+   met5 straps         134  10.17 mA/um     0.501     0.031  (19.03, 745.28)    VDD       19.0
+   via arrays        38904  0.29 mA/cut     0.011     0.039  (580.06, 1482.40)  VDD      580.1
+   via2 arrays       38904  0.48 mA/cut     0.014     0.029  (580.06, 1482.40)  VDD      580.1
+   via3 arrays       38904  0.48 mA/cut     0.014     0.029  (580.06, 1482.40)  VDD      580.1
+   via4 arrays        8145  2.49 mA/cut     0.278     0.112  (580.06, 500.48)   VDD      580.1
+   met3 macro pins      28    6.8 mA/um     0.142     0.012  (310.27, 1378.83)  VSS      310.3
+   met4 macro pins      28    6.8 mA/um     0.376     0.032  (72.61, 1381.65)   VSS       72.7
+   PASS: every strap and via within its limit
+
+``make grid-current-test`` failed on its narrowed strap as it must (1.51 times the limit) and passed on the intact
+grid.
+
 Not checked
 ===========
 

@@ -152,6 +152,28 @@ equivalent, one set aside by rule). The survivors:
 
 Release 1.1's mutant 99 (control) was not drawn again.
 
+Release 1.3
+===========
+
+The clock mux path changed in the RTL, and the draw changed with it. Signoff-full-15 caught 28 of 30 and 20 of 20
+in control logic (one more control mutant proved equivalent; mutant 105 set aside by rule, since it changes only a
+RAM's idle pins, unused reads, the order of words or scan mode, and redrawn). No new mutant survives; the two
+survivors are release 1.2's, one under a new number:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Fault
+     - Status
+   * - 6
+     - ``u_canceller.waiting_q[0]`` inverted in ``waiting_valid ? waiting_q : in_q``, in the logic of
+       ``current_q``
+     - As in release 1.2 (above). The bench is locked, so the survivor stays listed.
+   * - 10
+     - ``u_apb_regs.u_acknowledge_sync.last_stage`` never reset
+     - Release 1.2's mutant 11, as in release 1.1 (above).
+
 Weaknesses
 ==========
 

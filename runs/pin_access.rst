@@ -143,3 +143,11 @@ Run pin-access-3 repeated the trial on the abstract of layout route-23: 273 of 2
 met3, 25 north and 104 south on met2, 72 west on met3), no router violation, no pin-access message, no net
 without wire and no net over the antenna limits. ``make pin-access-test`` caught its three broken trials. The
 pins keep their edges and layers, and their order along each edge changed with the gated netlist.
+
+Release 1.3
+===========
+
+Run pin-access-4 repeated the trial on the abstract of layout route-37: 273 of 273 pins reached (72 east on
+met3, 25 north and 104 south on met2, 72 west on met3), no router violation, no pin-access message, no net
+without wire and no net over the antenna limits. ``make pin-access-test`` caught its three broken trials. The
+pins, their edges, layers and order are those of release 1.2.

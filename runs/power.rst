@@ -4,7 +4,8 @@ Power
 
 Release 1.2 takes the power of the high-rate workload at tt_025C_1v80 from 109.3 mW (release 1.1, route-19,
 signoff-full-10) to 65.5 mW (route-23, signoff-full-12), against the goal of 70 mW that
-``signoff/peppermint_rx.toml`` sets. The tables come from ``scripts/power_table.py``, which reads a sign-off run's
+``signoff/peppermint_rx.toml`` sets; release 1.3, with the gates cloned at the leaves, gives 66.5 mW (route-37,
+signoff-full-15). The tables come from ``scripts/power_table.py``, which reads a sign-off run's
 power by instance, its workload activity and the final netlist. Its groups: macro (the SRAMs, with the 3 mW per
 macro that sign-off adds whatever the clocks do), clock (tree cells, gates, delay cells and the clock muxes),
 sequential (flops) and combinational (the rest). A cell without a unit in its name counts with the unit of the
@@ -250,3 +251,96 @@ the buffer tree to the gates, the copies that feed the SRAM port gates and the d
 branch (release 1.2's tree is about 1.4 ns longer at ss, see ``clock_tree.rst``) run in every cycle, and so do
 the gates' own latches. That is where a better tree would save most. Combinational power fell by 1.0 mW with the
 enable multiplexers that gating removed. Synthesis gives 35,255 cells against 36,233 in release 1.1, 2.7% fewer.
+
+Release 1.3: gates at the leaves
+================================
+
+Release 1.3 clones each bank gate once per register leaf, hangs the ungated registers on held leaf gates and
+takes the delay cells out of the trees (``clock_tree.rst``). ``python3 scripts/power_table.py --run RUN --netlist
+NETLIST`` on signoff-full-15 (route-37), beside signoff-full-12 (route-23) and signoff-full-10 (route-19):
+
+.. list-table:: Workload power at tt_025C_1v80, sign-off's figures
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1 (signoff-full-10), mW
+     - Release 1.2 (signoff-full-12), mW
+     - Release 1.3 (signoff-full-15), mW
+   * - macro
+     - 46.07
+     - 21.34
+     - 21.34
+   * - clock
+     - 14.33
+     - 13.23
+     - 14.25
+   * - sequential
+     - 31.85
+     - 14.66
+     - 14.71
+   * - combinational
+     - 17.03
+     - 16.26
+     - 16.18
+   * - total (``power_mw``)
+     - 109.27
+     - 65.49
+     - 66.48
+
+The groups here are the script's, whose clock group counts the gates and the clock muxes (the 1.1 and 1.2 columns
+of the table above give sign-off's own split, which counts fewer cells as clock cells). The total stays 3.5 mW
+under the 70 mW goal. The clock group rose by 1.0 mW: the delay cells and the buffer tree to the bank gates are
+gone, but 1,213 gate copies now run their latches in every cycle. By unit:
+
+.. code-block:: text
+
+   unit                   macro         clock    sequential combinational    total
+   top                     0.00          0.88          0.35          9.83    11.06
+   u_canceller             0.00          4.07          3.66          3.30    11.04
+   u_monitor               0.00          1.08          4.02          1.20     6.30
+   u_despreader            0.00          2.17          2.38          0.17     4.73
+   u_ring3                 3.07          0.15          0.10          0.01     3.34
+   u_coef_ram              3.01          0.14          0.16          0.00     3.31
+   u_ring0                 3.07          0.09          0.10          0.01     3.27
+   u_ring2                 3.07          0.07          0.10          0.01     3.26
+   u_ring1                 3.07          0.07          0.10          0.00     3.25
+   u_chan_filter           0.00          1.47          1.29          0.41     3.18
+   u_frame_ram             3.01          0.15          0.02          0.00     3.17
+   u_energy_ram            3.03          0.07          0.07          0.00     3.16
+   u_passthru              0.00          0.17          0.46          1.02     1.65
+   u_halfband              0.00          0.64          0.80          0.11     1.55
+   u_monitor_gate          0.00          1.43          0.00          0.00     1.43
+   u_apb_regs              0.00          0.44          0.68          0.02     1.13
+   u_frame_ctrl            0.00          0.43          0.11          0.00     0.54
+   u_ring_ctrl             0.00          0.31          0.12          0.00     0.43
+   u_adc_if                0.00          0.21          0.14          0.03     0.38
+   u_clock_ctrl            0.00          0.21          0.05          0.05     0.30
+   
+
+Against release 1.2 the canceller's clock rose by 0.6 mW, the top's fell by 1.2 mW and ``u_monitor_gate`` went
+from 0.01 to 1.43 mW while ``u_monitor``'s clock fell by 0.4 mW. The script credits a cell without a unit in its
+name to the unit of the first named cell that it drives, so the gate copies, named by their bank, now carry power
+that the unnamed tree cells below one gate carried in release 1.2.
+
+Every copy's clock ran in the share of cycles in which its enable was high, within 0.001: 793 bank copies, 359
+held copies (enable 1.000, clock 1.000), 47 spare leaves (never enabled in the workload) and 14 SRAM port gates.
+``runs/power_gates.txt`` lists each copy with its registers' power, its enable duty and its clock share (generated
+by the same script). For example the canceller's accumulator bank, in ten copies, and the monitor's gate, which the
+workload keeps open:
+
+.. code-block:: text
+
+   gate                                          flops  flop mW  enable clock ran
+   u_canceller.u_acc_gate.u_cell                     7    0.011   0.392     0.393
+   u_canceller.u_acc_gate.u_cell_leaf1               7    0.011   0.392     0.393
+   u_canceller.u_acc_gate.u_cell_leaf2               7    0.011   0.392     0.393
+   u_canceller.u_acc_gate.u_cell_leaf3               7    0.011   0.392     0.393
+   u_canceller.u_acc_gate.u_cell_leaf4              10    0.016   0.392     0.393
+   u_canceller.u_acc_gate.u_cell_leaf5               5    0.008   0.392     0.393
+   u_canceller.u_acc_gate.u_cell_leaf6               4    0.006   0.392     0.393
+   u_canceller.u_acc_gate.u_cell_leaf7               5    0.008   0.392     0.393
+   u_canceller.u_acc_gate.u_cell_leaf8               5    0.008   0.392     0.393
+   u_canceller.u_acc_gate.u_cell_leaf9               9    0.013   0.392     0.393
+   u_monitor_gate.u_cell                             6    0.031   0.998     0.999
+   u_monitor_gate.u_cell_leaf1                       6    0.032   0.998     0.999
+   u_ring0.u_port0_gate.u_cell (macro)               0    0.000   0.012     0.012

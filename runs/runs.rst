@@ -291,6 +291,132 @@ marks a figure that the run did not reach, and n.r. one that was not recorded.
      - 0
      - 540,981
      - ``clock_tree.rst``, ``power.rst``, ``signoff_full.rst``
+   * - route-24
+     - release 1.3 RTL; bank gates cloned at the leaves, held leaves for the ungated registers (tree-9)
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-25
+     - leaves planned at 0.030 pF (tree-10)
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-26
+     - leaves over 0.038 pF split after the tree (tree-12)
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-27
+     - route-26, leaves and branches resized again in the last ECO round
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-28
+     - leaf drivers resized at the tree stage and in the ECO round, late branches lose their buffer
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-29
+     - leaf drivers resized at the tree stage only
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-30
+     - no leaf driver resized
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-31
+     - leaves over 0.033 pF split
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-32
+     - leaf drivers made larger only
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-33
+     - route-30 rebuilt from commit 23a49a9
+     - 0.51
+     - 0
+     - 0.15
+     - 0
+     - 0
+     - 533,614
+     - ``clock_tree.rst``, ``signoff_full.rst``
+   * - route-34
+     - port gates beyond 150 um on a copy of the tree cell
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-35
+     - route-33 with the ECO step at the tree ends (commit 058f774)
+     - 0.51
+     - 0
+     - 0.12
+     - 0
+     - 0
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-36
+     - port gates within the reach stand beside their leaf (commit a89c48b)
+     - 0.39
+     - 0
+     - 0.15
+     - 0
+     - 0
+     - n.r.
+     - ``clock_tree.rst``
+   * - route-37
+     - 150 um reach with the ECO step at the tree ends (commit 05a2422)
+     - 0.53
+     - 0
+     - 0.15
+     - 0
+     - 0
+     - 540,522
+     - ``clock_tree.rst``, ``signoff_full.rst``, ``power.rst``
 
 The clock figures of each run, against the specification's limits, are in ``clock_tree.rst``. Route-13 to route-15
 were built in a build folder of their own with the fixed outline. Route-13 failed ``make clock-check`` (core skew
@@ -302,7 +428,11 @@ release 1.2, whose layout is route-23: route-20 failed electrical at sign-off (s
 load and 63 slews), and route-21 failed it in a run that was stopped once the failure was read (the gate tree's
 top and the ``test_mode`` net, both at ss). Route-22 passed sign-off and the release run, but the floorplan check
 of ``make ci`` failed on it: with the SRAM port gates no macro clock pin was on the core clock net, and the
-floorplan had turned ``u_energy_ram`` to face its APB read port toward the band. The figures of
+floorplan had turned ``u_energy_ram`` to face its APB read port toward the band. Route-24 to route-37 are the
+steps of release 1.3, whose layout is route-37; the flow's figures of route-24 to route-32 and route-34 were not
+kept, only their clock figures. Route-33 passed sign-off (signoff-full-13) with the core skew 0.011 ns over its
+limit, and route-36 was not kept: two SRAM port gates drove their pins with 0.21 ns of clock slew at tt. The areas
+of route-33 and route-37 are sign-off's. The figures of
 cts-1 and cts-2 are before timing repair. Route-2 was timed without wire parasitics, so its slacks were not
 used. Route-7 was built from the RTL after the despreader's sign extension, which every later run keeps; its
 clock check failed, and its slacks were not kept. The hold miss of route-9 is in ``scan_shift`` at the fast
@@ -482,3 +612,58 @@ Sign-off runs
      - frozen, against the start taken from route-23
      - passed
      - ``frozen_pins.rst``
+   * - signoff-full-13
+     - route-33
+     - all, with ``--record``
+     - SIGNOFF PASS: setup 0.618 ns, hold 0.146 ns, power 66.08 mW; the clock check then failed (core skew 0.611 ns)
+     - ``signoff_full.rst``, ``clock_tree.rst``
+   * - signoff-release-5
+     - route-33
+     - all, with ``--release``
+     - stopped after 27 checks had passed, when route-35 replaced the layout
+     - ``signoff_full.rst``
+   * - signoff-clean-4
+     - route-33, rebuilt in a fresh clone
+     - ``make signoff``
+     - stopped in sign-off, when route-35 replaced the layout; netlist and DEF equal to route-33's
+     - ``signoff_full.rst``
+   * - signoff-full-14
+     - route-35
+     - all, with ``--record``
+     - stopped after five checks had passed, when route-36 and route-37 followed
+     - ``signoff_full.rst``
+   * - signoff-full-15
+     - route-37
+     - all, with ``--record``
+     - SIGNOFF PASS: setup 0.632 ns, hold 0.146 ns, power 66.48 mW
+     - ``signoff_full.rst``, ``power.rst``
+   * - signoff-release-6
+     - route-37
+     - all, with ``--release``
+     - SIGNOFF PASS, lock and record matched
+     - ``signoff_full.rst``
+   * - signoff-clean-5
+     - route-37, rebuilt in a fresh clone
+     - ``make signoff``
+     - SIGNOFF PASS, record matched, same netlist and DEF; clock check and own checks passed
+     - ``signoff_full.rst``
+   * - handoff (route-37)
+     - route-37
+     - ``make handoff``, ``make handoff-test``
+     - HANDOFF PASS, views within 0.25 ns of sign-off on its parasitics; 9 of 9 broken views caught
+     - ``handoff_timing.rst``
+   * - grid-current-2
+     - route-37, power of signoff-full-15
+     - ``make grid-current``
+     - passed: worst via4 cut at 11.2% of its limit, every strap under 5%
+     - ``ir.rst``
+   * - spare-trial-2
+     - route-37
+     - ``make spare-trial``
+     - frozen check passed: no cell added, moved or resized, two nets rerouted
+     - ``spares.rst``
+   * - pin-access-4
+     - route-37
+     - ``make pin-access``
+     - 273 of 273 pins reached, no violation, no net over the antenna limits
+     - ``pin_access.rst``

@@ -353,7 +353,7 @@ synthesis to GDS, checked the IR feed points, ran the full sign-off and then ``m
 The whole target took 38 minutes.
 
 Signoff-trial-1 (route-16) and signoff-full-9 (route-18)
-=======================================================
+========================================================
 
 The first layout with decaps and spare groups was signed off in a scratch build folder (signoff-trial-1). Every
 check passed but DRC and the record, whose figures had moved:
@@ -586,3 +586,100 @@ with the pending list empty:
    PASS  goals        4 of 4 items passed, 0 s
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS peppermint_rx: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Signoff-full-13 (route-33)
+==========================
+
+The first layout of release 1.3, with the gates at the leaves, checked with ``--record -j 11`` on commit 23a49a9:
+**SIGNOFF PASS**, 30 checks passed with the lock and the frozen pins, power 66.08 mW, setup 0.618 ns, hold
+0.146 ns, 35,531 cells at synthesis and 533,614 um2 of cells. ``make clock-check`` then failed on it (core skew
+0.611 ns at ss, ``clock_tree.rst``), so route-34 to route-37 followed. The release run on route-33
+(signoff-release-5) was stopped after 27 of its checks had passed, when route-35 replaced the layout, and so was a
+clean run of it (signoff-clean-4) once its routed netlist and DEF had come out equal to route-33's. Signoff-full-14,
+on route-35, was stopped after five checks when route-36 and route-37 followed.
+
+Signoff-full-15 (route-37)
+==========================
+
+Release 1.3's layout, checked with ``--record -j 12`` in a fresh clone of commit 05a2422, whose ``make gds`` rebuilt
+the same netlist and DEF as the trial build of route-37. Every check passed and the record was renewed in
+``runs/signoff.csv`` (commit fffbe0e); the clone had no lock to compare:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 36 s
+   PASS  frozen       3 of 3 items passed, 121 s
+   PASS  equiv        6 of 6 items passed, 514 s
+   PASS  placement    4 of 4 items passed, 552 s
+   PASS  crossings    9 of 9 items passed, 587 s
+   PASS  bench        17 of 17 items passed, 632 s
+   PASS  grid         7 of 7 items passed, 634 s
+   PASS  antenna      1 of 1 items passed, 651 s
+   PASS  parasitics   3 of 3 items passed, 1254 s
+   PASS  electrical   28 of 28 items passed, 1254 s
+   PASS  slack        75 of 75 items passed, 1257 s
+   PASS  corners      15 of 15 items passed, 1260 s
+   PASS  coverage     3 of 3 items passed, 1279 s
+   PASS  rtl          7 of 7 items passed, 1402 s
+   PASS  clocks       24 of 24 items passed, 1590 s
+   PASS  constrained  26 of 26 items passed, 1590 s
+   PASS  exceptions   3 of 3 items passed, 1590 s
+   PASS  sdc          32 of 32 items passed, 1591 s
+   PASS  lvs          12 of 12 items passed, 1604 s
+   PASS  macros       15 of 15 items passed, 1614 s
+   PASS  routing      6 of 6 items passed, 1728 s
+   PASS  power        6 of 6 items passed, 1776 s
+   PASS  ir           2 of 2 items passed, 1868 s
+   PASS  gatesim      22 of 22 items passed, 2063 s
+   PASS  mutants      2 of 2 items passed, 2111 s
+   PASS  drc          3 of 3 items passed, 2704 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_canceller_msps=8 bench_canceller_msps_lo=4 synth_cells=35531 die_area_um2=4.8514e+06
+     core_area_um2=4.7573e+06 cell_area_um2=5.4052e+05 wire_length_um=2.437e+06 power_mw=66.479 period_ns=12.5
+     setup_slack_ns=0.63228 hold_slack_ns=0.14635 timed_endpoints=77614 exceptions=29 excepted_endpoints=7134
+     max_delays_ns=104.58
+   SIGNOFF PASS peppermint_rx: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The worst setup path runs from ``u_canceller.error_magnitude[0]`` to ``u_canceller.error_average[16]`` (0.632 ns at
+ss in ``func_hi``); the worst hold is 0.146 ns at ff, inside a despreader context's chip line. The clock slew at tt
+is at most 137 ps (a despreader context's quality register), the port registers' skew at most 0.153 ns against
+0.5 ns, and the frozen check found the pins, their order and the outline as on route-23. The surviving mutants are
+listed in ``mutants.rst``.
+
+Signoff-release-6 (route-37)
+============================
+
+``signoff run signoff/peppermint_rx.toml --release -j 7`` on commit fffbe0e, after the record of signoff-full-15,
+with the pending list empty:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  mutants      2 of 2 items passed, 3594 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS peppermint_rx: 31 passed; not applicable: rebuilt, levels, faults
+
+Signoff-clean-5 (route-37 rebuilt)
+==================================
+
+``make -k signoff THREADS=8`` in a fresh clone of commit fffbe0e, with an empty build folder, rebuilt the layout
+from synthesis to GDS. The routed netlist and DEF came out byte for byte equal to route-37's (SHA-256 of the
+netlist ``f421eb6e70826719``...), sign-off matched the record of signoff-full-15 (its lock check had nothing to
+compare in the clone), and the clock check and the own checks passed; 64 minutes:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS peppermint_rx: 30 passed; not applicable: lock, rebuilt, levels, faults
+   clock trees: PASS, 0 misses
+   scan shift: PASS, 7754 of 7754 scan flops on 8 chains, 1122 shift cycles, 94 spare flops off the chains, ...
+   switch test: PASS, 13 s
+   PASS: every strap and via within its limit

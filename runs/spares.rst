@@ -299,3 +299,14 @@ group's flops hang on their own copy of the nearest ungated register leaf, with 
 that bring them to the mean arrival of the registers; the map counts those delay cells with the groups (747 cells,
 7,204 um2). ``make spare-trial`` passed sign-off's frozen check on route-23: no cell added, removed, resized or
 moved, two nets rerouted, met5 and via4 unchanged.
+
+Release 1.3
+===========
+
+On route-37 the cover gave 47 groups (94 flops), and every register lies within 134 um of a group, furthest from
+group 28 (``make spare-map``, ``runs/spares.png``, which now shows route-37; the table above stays route-19's).
+Each group's flops hang on a clock gate of their own held open by the group's tie cell (``spare_NN_leaf``), beside
+the nearest register leaf, sized to the registers' mean arrival with a buffer ahead where that comes nearer; no
+delay cell is used. The map counts 669 cells and 7,010 um2 in the groups. ``make spare-trial`` (run spare-trial-2) connected ``spare_00_inv_1/A`` to the Q
+of ``u_chan_filter.line_q[14][10]`` and passed sign-off's frozen check against route-37: no cell added, removed,
+resized or moved, two nets rerouted, met5 and via4 unchanged.
