@@ -8,6 +8,8 @@ THREADS ?= 4
 SYNTH_SCRIPT  = tools/synth.tcl
 SYNTH_RUN     = $(SYNTH) --run-record $(BUILD)/synth/run.json $(SYNTH_SCRIPT)
 SYNTH_COUNT   = $(SYNTH) $(SYNTH_SCRIPT)
+# a synthesis run whose record goes into the folder given
+SYNTH_RUN_IN  = $(SYNTH) --run-record $(1)/run.json $(SYNTH_SCRIPT)
 SYNTH_SUMMARY = grep -E "FLOW-04[0-6]"
 
 # place and route: a stage with the flow's threads, a report with one; each takes its log file first
