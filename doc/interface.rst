@@ -341,7 +341,8 @@ Fields
    * - ``IRQ_STATUS``, ``IRQ_ENABLE``
      - 0
      - ``FRAME``
-     - at least one published frame is waiting (level, not cleared by a write)
+     - more published frames are waiting than ``IRQ_ENABLE.FRAME_LEVEL`` (level, not cleared by a write). Before
+       release 1.4, and at a level of 0, at least one published frame is waiting
    * - 
      - 1
      - ``DROP``
@@ -358,6 +359,11 @@ Fields
      - 4
      - ``TIMEOUT``
      - a core or ``RATE_SEL`` access ended by the time limit
+   * - ``IRQ_ENABLE``
+     - 10:8
+     - ``FRAME_LEVEL``
+     - from release 1.4, the number of waiting frames, 0 to 7, that ``FRAME_STATUS.PENDING`` must exceed to set
+       ``IRQ_STATUS.FRAME``. Bits 7:5 and 31:11 are ignored and read 0
    * - ``FRAME_STATUS``
      - 3:0
      - ``WR_COUNT``
@@ -559,9 +565,21 @@ A frame is published when its last byte is written, which increments ``WR_COUNT`
 slot. Firmware reads the head slot's descriptor and bytes, then writes ``FRAME_POP``. ``irq`` is high while any bit
 of ``IRQ_STATUS & IRQ_ENABLE`` is set, registered on ``clk_sys``.
 
+From release 1.4, ``IRQ_STATUS.FRAME`` is set while ``FRAME_STATUS.PENDING`` is greater than
+``IRQ_ENABLE.FRAME_LEVEL``, so firmware can let frames collect and drain them in batches. ``PENDING`` runs from 0
+to 8 and the level from 0 to 7, so a level of 7 signals only a full buffer of eight frames. The flag rises with the
+publication that takes ``PENDING`` above the level and falls with the pop that brings it back to the level. At the
+reset level of 0 the block behaves exactly as release 1.3 in every cycle.
+
+A write of ``IRQ_ENABLE`` loads the enables and ``FRAME_LEVEL`` together, at the ``clk_sys`` edge that ends its access
+phase, so a write of the level takes effect with the same cycle offsets as a write of the enable bits. From that
+edge ``IRQ_STATUS.FRAME`` compares ``PENDING`` with the new level, and ``irq`` follows at the next edge. A write of
+any other register leaves the level unchanged.
+
 The core cycle in which a frame is published and the cycle of a convergence signal are given in *Peppermint-RX
 design* (Re-search). When ``irq`` was low and the bit is enabled, ``irq`` rises more than 2 and at most 3 ``clk_sys``
 periods after the core edge of a publication, and more than 3 and at most 4 after that of a convergence signal.
+From release 1.4 the publication is the one that takes ``PENDING`` above ``FRAME_LEVEL``.
 
 Resets
 ======
@@ -577,10 +595,11 @@ Resets
      - 62.5 ns (two ``clk_lo`` periods)
      - the core domain, the clock mux (restarts on ``clk_lo``), ``RATE_SEL``, both frame pointers, the ``clk_sys`` side
        of core handshakes, ``STATUS.PENDING``
-     - ``IRQ_STATUS``, ``IRQ_ENABLE``, memory contents, the pass-through
+     - ``IRQ_STATUS``, ``IRQ_ENABLE`` (with ``FRAME_LEVEL`` from release 1.4), memory contents, the pass-through
    * - ``rst_sys_n``
      - 41.7 ns (two ``clk_sys`` periods)
-     - the APB slave, ``IRQ_STATUS``, ``IRQ_ENABLE``, ``irq``, the request of a core access in flight
+     - the APB slave, ``IRQ_STATUS``, ``IRQ_ENABLE`` (with ``FRAME_LEVEL`` from release 1.4), ``irq``, the request of
+       a core access in flight
      - ``RATE_SEL``, the frame pointers, the core domain, the pass-through
 
 Both resets are asserted asynchronously and released on each clock by a two-flop synchronizer. After
@@ -608,6 +627,8 @@ Collisions
      - both take effect
    * - ``IRQ_STATUS`` write-one-to-clear in the cycle in which the event sets the bit
      - the bit stays set
+   * - ``IRQ_ENABLE`` write that ends at the ``clk_sys`` edge at which ``PENDING`` changes (from release 1.4)
+     - both take effect, and ``IRQ_STATUS.FRAME`` compares the new ``PENDING`` with the new level from that edge
    * - ``CMD.LOAD`` or a channel change during a load
      - the load restarts from its first schedule
    * - A frame that completes when all eight slots are full

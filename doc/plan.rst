@@ -386,6 +386,13 @@ frame is decoded and dropped, and ``DROP_COUNT`` counts it. When the last byte i
 is set and the slot is published to ``clk_sys`` through the frame write pointer. An abandoned frame releases its
 slot unpublished.
 
+On the ``clk_sys`` side, ``PENDING`` is the number of published frames not yet popped, 0 to 8. From release 1.4,
+``IRQ_STATUS.FRAME`` is set while ``PENDING`` is greater than ``IRQ_ENABLE.FRAME_LEVEL`` (0 to 7), so the MAC's
+firmware can drain frames in batches with fewer wake-ups. A level of 7 signals only a full buffer. At the reset
+level of 0 the flag is set while any frame waits, and the block behaves exactly as release 1.3. ``FRAME_LEVEL`` is
+written together with the enables and takes effect with the same cycle offsets, and ``irq`` is set one ``clk_sys``
+cycle after any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
+
 Timing rules
 ------------
 
@@ -506,7 +513,8 @@ every clock they feed. ``rst_core_n`` clears the core domain, the clock mux, ``R
 every core handshake. ``rst_sys_n`` clears the rest of the ``clk_sys`` domain. The pass-through has no reset. The
 core reset releases the mux first, which restarts on ``clk_lo``, and then the ``core_clk`` logic. In test mode the
 synchronizers are bypassed, so the reset ports reach the flops directly. Minimum lengths and the effect of each
-reset alone are in the interface document.
+reset alone are in the interface document. ``IRQ_ENABLE``, with ``FRAME_LEVEL`` from release 1.4, is cleared by
+``rst_sys_n`` and kept through a core reset.
 
 Scan
 ====
