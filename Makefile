@@ -5,6 +5,7 @@ SIGNOFF_CORES ?= 12
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/change.mk
 
 .PHONY: all ci test lock bench cases model signoff early-check clean unit scan-test reset-test switch-test netsim-faults \
         netlist-checks own-checks

@@ -271,6 +271,9 @@ def main():
     spares = sorted(inst for inst in cells if is_scan_flop(cells, inst) and inst.startswith("spare_"))
     off_chains = sorted(inst for inst in cells if is_scan_flop(cells, inst) and inst not in on_chains
                         and inst not in spares)
+    # A spare flop that a metal-only change puts to use keeps its scan pins tied, so it stays off the chains and
+    # its logic goes without scan coverage.
+    in_use = [inst for inst in spares if not cells[inst][1].get("Q", "spare_").startswith("spare_")]
     lengths = [len(traced[0]) if traced else None for traced in chains]
     scan_flops = sum(is_scan_flop(cells, inst) for inst in cells) - len(spares)
 
@@ -347,8 +350,10 @@ def main():
         failed = True
         print(f"  {len(off_chains)} scan flops are on no chain, first {off_chains[0]}")
     print(f"scan shift: {'FAIL' if failed else 'PASS'}, {len(on_chains)} of {scan_flops} scan flops on {CHAINS} chains, "
-          f"{cycles} shift cycles, {len(spares)} spare flops off the chains, simulation {elapsed:.0f} s, "
+          f"{cycles} shift cycles, {len(spares)} spare flops off the chains ({len(in_use)} in use), simulation {elapsed:.0f} s, "
           f"netlist {args.netlist}")
+    for inst in in_use:
+        print(f"  spare flop in use off the chains, without scan coverage: {inst} ({cells[inst][1]['Q']})")
     if failed and simulation_problems:
         print(f"  simulation log: {log_path}")
     return 1 if failed else 0
