@@ -13,7 +13,7 @@ include flow/change.mk
 all: place
 
 # checks that every landing runs, then the unit tests and the own netlist checks on the CI flow's netlist
-ci: lock bench flow-check floorplan-test early-check equivalence script-tests unit netlist-checks
+ci: lock bench flow-check floorplan-test early-check equivalence script-tests unit netlist-checks change-ci
 
 test: ci
 
@@ -29,11 +29,15 @@ cases:
 early-check: early
 	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
 
-# the whole sign-off from a clean checkout, then the project's own checks
+# the whole sign-off from a clean checkout, then the project's own checks; then release 1.4's change on the same
+# layout, its sign-off and its own checks
 signoff: gds
 	$(MAKE) power-sources
 	signoff run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) clock-check own-checks SIM_NETLIST=$(BUILD)/final/$(TOP).v
+	$(MAKE) change
+	signoff run signoff/$(TOP)-$(CHANGE).toml -j 8 --out $(CHANGE_SIGNOFF)
+	$(MAKE) change-checks
 
 # unit tests of the RTL against the reference model
 unit:

@@ -201,3 +201,21 @@ change: change-map change-compare change-masks change-clock-check
 
 # everything after the change's sign-off run
 change-checks: change-netlist-checks change-grid change-handoff change-pin-access
+
+# checks of the change that need no layout, for CI: the changed bench, the model's own test, and the register diff
+# against the CI flow's netlist, which must find what the change builds and reject a change that leaves one out
+CHANGE_DIFF_CI = python3 scripts/change_diff.py --old $(BUILD)/global/$(TOP).v --new $(CHANGE_NETLIST) $(CHANGE_LIBS) \
+  --inserted 'scan_out*'
+.PHONY: change-ci change-bench change-model-test change-diff-ci
+change-ci: change-bench change-model-test change-diff-ci
+
+change-bench: $(CHANGE_SRC)/design.json
+	signoff run signoff/$(TOP)-$(CHANGE).toml --only design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/change_bench
+
+change-model-test: $(CHANGE_SRC)/design.json
+	cd $(CHANGE_SRC) && python3 tests/model/run_interrupt.py
+
+change-diff-ci: $(GLOBAL) $(CHANGE_NETLIST)
+	mkdir -p $(CHANGE_DIR)/diff
+	$(CHANGE_DIFF_CI) --change $(CHANGE_SPEC) -o $(CHANGE_DIR)/diff/registers_ci.tsv
+	python3 tests/change/run_stale_change.py --change $(CHANGE_SPEC) --scratch $(CHANGE_DIR)/diff/stale -- $(CHANGE_DIFF_CI)
