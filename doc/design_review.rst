@@ -431,3 +431,81 @@ the work found.
      - Open, recorded as found; sign-off's clock slew check passes (137 ps at the worst clock pin at tt). A slew
        bound on the branch sizing is the fix; it was not made for this release.
      - ``make cts`` and ``make clock-check`` on route-37
+
+Review of the metal-only change
+===============================
+
+The plan of release 1.4 was read against the requirements, route-37's records, *Changes with the spare cells* and
+the register block before the change was made. Rows W12 onward are weaknesses found while it was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A spare leaf has ``GATE`` and ``SCE`` on its group's high tie, and either opens it. With the write enable
+       on ``GATE`` alone, the field would load the random ``pwdata`` between transfers on every ``clk_sys`` edge.
+     - serious
+     - The change moves ``SCE`` of ``spare_22_leaf`` and ``spare_01_leaf`` to ``scan_en`` with the enable on
+       ``GATE``.
+     - ``frame_level`` run: writes of other registers with bits 10:8 different, idle bus cycles, then a read;
+       sign-off's gating check on the two leaves (signoff-change-1)
+   * - E2
+     - The flops near the ``clk_sys`` groups clear on the core reset or have no reset, while the field must keep
+       its value through a core reset and clear on ``rst_sys_n``.
+     - serious
+     - Each flop of the field takes the net on ``RESET_B`` of ``u_apb_regs.irq_enable[0]``, and the far one
+       through ``spare_24_buf_1``.
+     - ``frame_level`` run: a core reset alone at level 5 with frames waiting, a ``clk_sys`` reset alone; reset
+       X-check on the patched netlist
+   * - E3
+     - The patched netlist as ``files.synth`` would make the equivalence check compare the layout with itself.
+     - serious
+     - ``files.synth`` is the synthesis of the changed RTL, and ``design`` lists the patched copy.
+     - sign-off's equiv and rtl items (signoff-change-1)
+   * - E4
+     - Route-37 keeps 0.026 ns of core skew margin and 0.105 ns on ``clk_sys``, and a metal-only change cannot
+       touch the tree.
+     - serious
+     - The change is held to the limits and to route-37's own skew; the shortfall stays open from release 1.3.
+     - ``make change-clock-check``: 0.571 and 0.574 ns core, 0.394 ns ``clk_sys``
+   * - E5
+     - Given the whole database, the router moves neighbours and clock trunks, and the frozen layers see only
+       via4 and met5.
+     - serious
+     - The changed nets are routed in a scratch design where every other net is special wiring, and spliced back;
+       the DEF comparison fails on any other net that moved.
+     - ``make change-compare`` and ``change-compare-test`` (a moved clock wire fails); sign-off's
+       ``nets_rerouted``
+   * - W12
+     - The change must read about ten one-drive nets beside the APB registers, where the only spare group
+       (``spare_22``) has ten cells and one ``buf_4``; a one-drive net carried 130 um to the next group, or a
+       one-drive spare output between groups, reaches 0.78 to 0.92 ns of slew at ss.
+     - serious
+     - Open. 23 pins stay over the 0.75 ns limit at ss after three layouts (change-1 to change-3); the pending row
+       says so, and the next spare plan places a group within 60 um of such register banks.
+     - sign-off's electrical check (signoff-change-1); *Changes with the spare cells*, section "Release 1.4"
+   * - W13
+     - The register diff and the lookup of existing nets rest on random patterns, which can miss a difference
+       that only a rare state shows.
+     - moderate
+     - Registers that read a new register are listed by structure; half of the patterns hold the APB decode; the
+       reconnected netlist is compared again before routing, and sign-off proves the result.
+     - ``change-verify`` (0 of 7,767 registers differ), ``tests/change/run_stale_change.py``; sign-off's equiv
+   * - W14
+     - In the scratch design the clock nets are special wiring without their wide-spacing rule, so the router may
+       bring a changed wire to the default spacing of a clock wire.
+     - minor
+     - Open; the spacing rule of the tree is the flow's choice, not a rule of the kit, and DRC passes.
+     - sign-off's DRC (signoff-change-1)
+   * - W15
+     - The three flops of the field keep their scan pins tied and are on no chain, so their logic has no scan
+       coverage.
+     - minor
+     - Listed by the scan test, which names them among the spare flops in use.
+     - ``make change-netlist-checks``

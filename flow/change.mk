@@ -219,3 +219,10 @@ change-diff-ci: $(GLOBAL) $(CHANGE_NETLIST)
 	mkdir -p $(CHANGE_DIR)/diff
 	$(CHANGE_DIFF_CI) --change $(CHANGE_SPEC) -o $(CHANGE_DIR)/diff/registers_ci.tsv
 	python3 tests/change/run_stale_change.py --change $(CHANGE_SPEC) --scratch $(CHANGE_DIR)/diff/stale -- $(CHANGE_DIFF_CI)
+
+# picture of the change: its wires, the spares used and the groups
+change-picture: runs/change.png
+
+runs/change.png: $(CHANGE_DEF) scripts/change_picture.py eco/$(CHANGE)/spares_used.rst
+	python3 scripts/change_picture.py --def $(CHANGE_DEF) --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %) \
+	  --nets eco/$(CHANGE)/nets.txt --used eco/$(CHANGE)/spares_used.rst --out $@
