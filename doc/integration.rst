@@ -443,6 +443,38 @@ sign-off's. The comparison is made on sign-off's parasitics because the flow's e
 (see Known limits). The check then fails if that timing is missing. ``make handoff-test`` breaks the views on
 purpose and expects the check to fail on each.
 
+Release 1.4
+===========
+
+Release 1.4 adds ``FRAME_LEVEL`` in ``IRQ_ENABLE`` bits 10:8 (*Peppermint-RX interface*, section "Frames and
+interrupt"). At its reset value the block behaves as release 1.3 in every cycle, so firmware of release 1.3 runs
+unchanged. The change is made in the metal and via layers of route-37 alone, on the spare cells: the base layers,
+the pins, their order along each edge and the outline are those of release 1.3, so a top placed against release
+1.3 keeps its floorplan, and only the masks below are new.
+
+.. list-table:: Masks of release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - Layers
+     - Change
+   * - li1, mcon
+     - the access vias of the reconnected pins
+   * - met1, via, met2, via2, met3, via3, met4
+     - the wiring of the 58 nets of the change list
+   * - via4, met5, every base layer and cell, the pin shapes
+     - none
+
+The comparison is made on the two GDS files by ``make change-masks``, and on the DEF files by ``make
+change-compare``, which also shows that no other net, clock nets included, moved. The abstract, the pin order and
+the supply netlist are those of release 1.3; the netlist, the SPEF and the timing views of release 1.4 are written
+from the patched layout by ``make change-handoff``.
+
+The three flops of the field are on no scan chain, so the chains, their lengths and the test patterns of release
+1.3 are unchanged, and the field's logic has no scan coverage. The spares that the change used and those left for
+the next change are listed in *Changes with the spare cells*, section "Release 1.4". Of the 47 groups, 7 were
+touched and 40 are whole. ``spare_22`` has one ``nor2_1`` left and no flop, so ``spare_01`` holds the last free
+``clk_sys`` flop.
+
 Known limits
 ============
 
@@ -495,3 +527,6 @@ Known limits
   The glitches and delays of the clock mux are left to timing analysis.
 - At the slow corner on route-37 the core tree has 0.026 ns of skew margin and 0.373 ns of insertion margin, and
   the ``clk_sys`` tree 0.105 ns of skew margin.
+- Release 1.4's change leaves 23 pins over the constraints' 0.75 ns slew limit at the slow corner, at worst
+  0.916 ns, all on the change's own nets between spare groups; the typical and fast corners are within it. Timing
+  at the slow corner holds, and the slews are well within the cells' own 1.5 ns limits.

@@ -117,7 +117,7 @@ change-final: $(CHANGE_FINAL)/$(TOP).odb
 # The own checks below reach the layout through a make that may not remake it, so they would not see it change:
 # what they derived from an older one goes first.
 $(CHANGE_FINAL)/$(TOP).odb $(CHANGE_FINAL)/$(TOP).v &: $(CHANGE_DEF) flow/change_final.tcl
-	rm -f $(CHANGE_FINAL)/*.spef $(CHANGE_FINAL)/timing_* $(CHANGE_FINAL)/latency_* $(CHANGE_FINAL)/leaves_* \
+	rm -f $(CHANGE_FINAL)/*.spef $(CHANGE_FINAL)/timing_* $(CHANGE_FINAL)/latency_* $(CHANGE_FINAL)/leaves_* $(CHANGE_FINAL)/change_paths_* \
 	  $(CHANGE_FINAL)/paths_*
 	rm -rf $(CHANGE_DIR)/handoff $(CHANGE_DIR)/pin_access $(CHANGE_DIR)/power
 	IN_DEF=$< OUT=$(CHANGE_FINAL) $(PNR_RUN) $(CHANGE_FINAL)/final.log flow/change_final.tcl > /dev/null
@@ -197,7 +197,7 @@ change-pin-access: $(CHANGE_LAYOUT)
 	$(CHANGE_MAKE) -o $(CHANGE_VIEWS) pin-access pin-access-test
 
 # the change from route-37 to its patched layout and the checks that need no sign-off run
-change: change-map change-compare change-masks change-clock-check
+change: change-map change-compare change-masks change-clock-check change-paths
 
 # everything after the change's sign-off run
 change-checks: change-netlist-checks change-grid change-handoff change-pin-access
@@ -226,3 +226,31 @@ change-picture: runs/change.png
 runs/change.png: $(CHANGE_DEF) scripts/change_picture.py eco/$(CHANGE)/spares_used.rst
 	python3 scripts/change_picture.py --def $(CHANGE_DEF) --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %) \
 	  --nets eco/$(CHANGE)/nets.txt --used eco/$(CHANGE)/spares_used.rst --out $@
+
+# setup and hold through every net of the change, in each mode at each corner, at least 0.1 ns
+CHANGE_SLACK_MIN = 0.1
+CHANGE_PATHS = $(foreach mode,$(MODES),$(CORNERS:%=$(CHANGE_FINAL)/change_paths_$(mode)_%.tsv))
+.PHONY: change-paths
+change-paths: $(CHANGE_PATHS)
+	@awk -F'\t' 'FNR > 1 && (($$2 != "-" && $$2 < $(CHANGE_SLACK_MIN)) || ($$3 != "-" && $$3 < $(CHANGE_SLACK_MIN))) \
+	  { print FILENAME ": " $$0; bad = 1 } \
+	  FNR > 1 && $$2 != "-" { if (setup == "" || $$2 < setup) setup = $$2 } \
+	  FNR > 1 && $$3 != "-" { if (hold == "" || $$3 < hold) hold = $$3 } \
+	  END { printf "change paths: %s, worst setup %s ns, worst hold %s ns, at least $(CHANGE_SLACK_MIN) ns asked\n", \
+	  bad ? "FAIL" : "PASS", setup, hold; exit bad }' $^
+
+define change_paths
+$(CHANGE_FINAL)/change_paths_$(1)_$(2).tsv: $(CHANGE_FINAL)/$(TOP).odb $(CHANGE_FINAL)/$(2).spef eco/$(CHANGE)/nets.txt \
+  flow/change_paths.tcl
+	IN_DB=$(CHANGE_FINAL)/$(TOP).odb FLOW_SDC=constraints/$(1).sdc SPEF=$(CHANGE_FINAL)/$(2).spef \
+	  CELL_LIB=$(call corner_lib,$(2)) NETS=eco/$(CHANGE)/nets.txt REPORT=$$@ \
+	  $(PNR_REPORT) $(CHANGE_FINAL)/change_paths_$(1)_$(2).log flow/change_paths.tcl > /dev/null
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(eval $(call change_paths,$(mode),$(corner)))))
+
+define change_spef
+$(CHANGE_FINAL)/$(1).spef: $(CHANGE_FINAL)/$(TOP).odb flow/spef.tcl $(CHANGE_VIEWS)
+	IN_DB=$$< CELL_LIB=$(call corner_lib,$(1)) RCX_RULES=$(call corner_rc,$(1)) SPEF=$$@ \
+	  $(PNR_RUN) $$(@D)/spef_$(1).log flow/spef.tcl > /dev/null
+endef
+$(foreach corner,$(CORNERS),$(eval $(call change_spef,$(corner))))

@@ -120,6 +120,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in the scan flops and stitches the chains; the RTL ties scan_out low"
 
+# The synthesis of the changed RTL builds the canceller's complex multipliers in another structure than release
+# 1.3's synthesis, whose structure route-37 keeps: no net of the canceller is in the change list, as make
+# change-compare shows, and signoff-full-15 proved route-37's multipliers equal to release 1.3's synthesis. Two
+# structures of one multiplier are beyond the proof here, so these registers rest on the random runs.
+[[retimed]]
+registers = ["u_canceller.*u_cmul.*"]
+reason = "the changed RTL's synthesis restructures the canceller's multipliers, which the metal-only layout keeps as route-37 built them; route-37's own equivalence run proved them"
+
 [[allow]]
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
