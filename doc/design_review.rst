@@ -509,3 +509,19 @@ the register block before the change was made. Rows W12 onward are weaknesses fo
      - minor
      - Listed by the scan test, which names them among the spare flops in use.
      - ``make change-netlist-checks``
+   * - W16
+     - Sign-off's equivalence check leaves 220 registers of the canceller's complex multipliers undecided: the
+       synthesis of the changed RTL builds them in another structure than the one that route-37 keeps.
+     - serious
+     - Open. No net of the canceller is in the change list, route-37's multipliers were proved against release
+       1.3's synthesis (signoff-full-15), and the rtl check of the patched layout passes; the ``[[retimed]]``
+       entry did not help.
+     - signoff-change-1, signoff-release-7
+   * - W17
+     - A new control mutant survives: ``research_frame`` of the despreader's second context inverted after a lock,
+       which then toggles on each sample; where a frame's decision falls an odd number of samples after the lock
+       the descriptor is right again, as in ``hi_research``.
+     - minor
+     - Open. Bit 7 of the descriptor is checked (a context-1 ``live`` inversion fails the ``research`` run in
+       1.6 s); a run with frames whose refine step ends at the other phase was planned and not written.
+     - signoff-change-1 mutant 111; ``runs/mutants.rst``

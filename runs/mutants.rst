@@ -192,3 +192,17 @@ fails the run, which a copy with ``PUBLISHED zero 42983`` showed.
 
 ``hi_convergence`` rests on a narrow margin by design: its error average meets the input average at sample 969
 only just, so any change to the canceller's arithmetic at ``MU_SHIFT`` 0 moves it, wanted or not.
+
+Release 1.4
+===========
+
+On the bench of the change (the patched copy, with the ``frame_level`` run), signoff-change-1 caught 28 of 30 and
+19 of 20. Mutants 6 and 10 are release 1.3's survivors above. The draw of the control mutants moved with the RTL
+and brought a new survivor, mutant 111 in ``u_despreader.contexts[1].u_context``: the whole ``case (state)`` result
+of ``research_frame`` inverted, so the lock writes ``live`` and the flag then toggles on each sample of the context.
+At the decision and at the descriptor it holds ``live`` XOR the parity of the samples since the lock, which in
+``hi_research`` is odd, so the descriptor came out right and the ``research`` run passed on the mutant (3.7 s).
+The check of descriptor bit 7 does see the flag: with context 1's ``live`` inverted instead, the ``research`` run
+fails in 1.6 s (``DESC c000ca06, expected c000ca86``). A better test, frames replayed from a few samples later so
+that a refine step ends at the other phase, was planned and not written in this release; the mutant stays a
+survivor.

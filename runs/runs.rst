@@ -667,3 +667,19 @@ Sign-off runs
      - ``make pin-access``
      - 273 of 273 pins reached, no violation, no net over the antenna limits
      - ``pin_access.rst``
+   * - signoff-change-1
+     - change-4 (release 1.4)
+     - all, with ``--record``, on ``signoff/peppermint_rx-frame_level.toml``
+     - SIGNOFF FAIL: equiv (220 multiplier registers undecided); electrical open (23 slews at ss); frozen passed
+       with 58 nets rerouted and no cell changed
+     - ``change.rst``
+   * - signoff-release-7
+     - change-4 (release 1.4)
+     - all, with ``--release``
+     - SIGNOFF FAIL: equiv and electrical as above; 29 checks passed, record matched
+     - ``change.rst``
+   * - change-1 to change-4
+     - route-37 with the change
+     - ``make change`` and the change's own checks
+     - change-4 kept; slew misses of change-1 to change-3 in ``change.rst``
+     - ``change.rst``

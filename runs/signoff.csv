@@ -14,3 +14,18 @@ peppermint_rx,setup_slack_ns,0.632283
 peppermint_rx,synth_cells,35531
 peppermint_rx,timed_endpoints,77614
 peppermint_rx,wire_length_um,2.43702e+06
+peppermint_rx-frame_level,bench_canceller_msps,8
+peppermint_rx-frame_level,bench_canceller_msps_lo,4
+peppermint_rx-frame_level,cell_area_um2,540522
+peppermint_rx-frame_level,core_area_um2,4.75728e+06
+peppermint_rx-frame_level,die_area_um2,4.85135e+06
+peppermint_rx-frame_level,excepted_endpoints,7148
+peppermint_rx-frame_level,exceptions,29
+peppermint_rx-frame_level,hold_slack_ns,0.145563
+peppermint_rx-frame_level,max_delays_ns,104.583
+peppermint_rx-frame_level,period_ns,12.5
+peppermint_rx-frame_level,power_mw,66.4708
+peppermint_rx-frame_level,setup_slack_ns,0.632283
+peppermint_rx-frame_level,synth_cells,35268
+peppermint_rx-frame_level,timed_endpoints,77642
+peppermint_rx-frame_level,wire_length_um,2.44378e+06
