@@ -61,7 +61,14 @@ if {$counting} {
     exit
 }
 
-synthesize -stages $out/stages -removed $out/removed.txt
+# A later synthesis of a changed text (a metal-only change) builds its operators as this one did, from the
+# choices that this one writes, so that its netlist can be proved against this layout.
+set like {}
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+    set like [list -like $::env(SYNTH_LIKE)]
+}
+synthesize -stages $out/stages -removed $out/removed.txt {*}$like
+report_choices > $out/choices.txt
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cell_usage.txt
 write_netlist $out/$top.v
