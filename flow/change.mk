@@ -19,16 +19,19 @@ $(CHANGE_SRC)/design.json: $(CHANGE_PATCHES) $(RTL_FILES) design.json scripts/ch
 	python3 scripts/change_design.py --copy $(CHANGE_SRC) --design $@ -o $@.paths
 	mv $@.paths $@
 
-# synthesis of the changed RTL, with release 1.3's script and settings
+# synthesis of the changed RTL, with release 1.3's script and settings; its operators follow the choices that
+# release 1.3's synthesis wrote beside its netlist
 CHANGE_NETLIST = $(CHANGE_DIR)/synth/$(TOP).v
 CHANGE_RTL     = $(addprefix $(CHANGE_SRC)/,$(RTL_FILES))
+BASE_CHOICES   = $(BUILD)/synth/choices.txt
 .PHONY: change-synth
 change-synth: $(CHANGE_NETLIST)
 
-$(CHANGE_NETLIST): $(CHANGE_SRC)/design.json $(SDC_FILES) $(SYNTH_SCRIPT) $(MACRO_LIBS) $(MACRO_LEFS)
+$(CHANGE_NETLIST): $(CHANGE_SRC)/design.json $(SDC_FILES) $(SYNTH_SCRIPT) $(MACRO_LIBS) $(MACRO_LEFS) $(NETLIST)
 	rm -rf $(CHANGE_DIR)/synth
 	mkdir -p $(CHANGE_DIR)/synth
 	SYNTH_DIR=$(CHANGE_DIR)/synth SYNTH_THREADS=$(THREADS) RTL_FILES="$(CHANGE_RTL)" SYNTH_SDC=constraints/func_hi.sdc \
+	  SYNTH_LIKE=$(BASE_CHOICES) \
 	  $(call SYNTH_RUN_IN,$(CHANGE_DIR)/synth) > $(CHANGE_DIR)/synth/synth.log 2>&1 \
 	  || (tail -20 $(CHANGE_DIR)/synth/synth.log; rm -f $@; exit 1)
 	$(SYNTH_SUMMARY) $(CHANGE_DIR)/synth/synth.log
@@ -69,7 +72,8 @@ $(CHANGE_MAP)/connections.tsv: $(CHANGE_DIR)/diff/registers.tsv $(CHANGE_SPEC) s
 	mkdir -p $(@D)
 	python3 scripts/change_map.py --change $(CHANGE_SPEC) --netlist $(BUILD)/final/$(TOP).v --def $(FINAL_DEF) \
 	  $(CHANGE_LIBS) --layout route-37 --connections $@.part --nets $(@D)/nets.txt \
-	  --spares $(@D)/spares_used.rst --left $(@D)/spares_left.rst
+	  --spares $(@D)/spares_used.rst --left $(@D)/spares_left.rst --first $(@D)/first.txt
+	grep -vxF -f $(@D)/first.txt $(@D)/nets.txt > $(@D)/rest.txt
 	mv $@.part $@
 
 # the connections made on a copy of route-37's database, the changed nets unrouted
@@ -97,9 +101,32 @@ CHANGE_DEF = $(CHANGE_FINAL)/$(TOP).def
 CHANGE_GDS = $(CHANGE_FINAL)/$(TOP).gds
 change-route: $(CHANGE_DEF)
 
-$(CHANGE_ROUTE)/scratch.def: $(CHANGE_CONNECTED) $(CHANGE_DIR)/connect/verify.tsv scripts/change_route_def.py
+# A new wire keeps one track clear of the clock wires on met3 and met4, so that the clock trees' loads, and their
+# skew, stay as route-37's.
+CHANGE_KEEP_OUT = --clock-keep-out met3=0.68 --clock-keep-out met4=0.92
+
+# The nets of one-drive cells that the change reads go first and alone, so that the others do not take their
+# shortest tracks.
+$(CHANGE_ROUTE)/first/scratch.def: $(CHANGE_CONNECTED) $(CHANGE_DIR)/connect/verify.tsv scripts/change_route_def.py
 	mkdir -p $(@D)
-	python3 scripts/change_route_def.py hold --def $(CHANGE_CONNECTED) --nets $(CHANGE_MAP)/nets.txt --lef $(TECH_LEF) -o $@.part
+	python3 scripts/change_route_def.py hold --def $(CHANGE_CONNECTED) --nets $(CHANGE_MAP)/first.txt --lef $(TECH_LEF) \
+	  $(CHANGE_KEEP_OUT) -o $@.part
+	mv $@.part $@
+
+# The router's result hangs on its thread count, so the change routes at eight, as recorded.
+$(CHANGE_ROUTE)/first/$(TOP).def $(CHANGE_ROUTE)/$(TOP).def: THREADS = 8
+
+$(CHANGE_ROUTE)/first/$(TOP).def: $(CHANGE_ROUTE)/first/scratch.def flow/change_route.tcl
+	IN_DEF=$< OUT=$(@D) $(PNR_RUN) $(@D)/route.log flow/change_route.tcl > /dev/null
+
+$(CHANGE_ROUTE)/first.def: $(CHANGE_ROUTE)/first/$(TOP).def scripts/change_route_def.py
+	python3 scripts/change_route_def.py splice --def $(CHANGE_CONNECTED) --nets $(CHANGE_MAP)/first.txt --lef $(TECH_LEF) \
+	  --routed $< -o $@.part
+	mv $@.part $@
+
+$(CHANGE_ROUTE)/scratch.def: $(CHANGE_ROUTE)/first.def scripts/change_route_def.py
+	python3 scripts/change_route_def.py hold --def $< --nets $(CHANGE_MAP)/rest.txt --lef $(TECH_LEF) $(CHANGE_KEEP_OUT) \
+	  -o $@.part
 	mv $@.part $@
 
 $(CHANGE_ROUTE)/$(TOP).def: $(CHANGE_ROUTE)/scratch.def flow/change_route.tcl
@@ -107,8 +134,8 @@ $(CHANGE_ROUTE)/$(TOP).def: $(CHANGE_ROUTE)/scratch.def flow/change_route.tcl
 
 $(CHANGE_DEF): $(CHANGE_ROUTE)/$(TOP).def scripts/change_route_def.py
 	mkdir -p $(@D)
-	python3 scripts/change_route_def.py splice --def $(CHANGE_CONNECTED) --nets $(CHANGE_MAP)/nets.txt --lef $(TECH_LEF) \
-	  --routed $< -o $@.part
+	python3 scripts/change_route_def.py splice --def $(CHANGE_ROUTE)/first.def --nets $(CHANGE_MAP)/rest.txt \
+	  --lef $(TECH_LEF) --routed $< -o $@.part
 	mv $@.part $@
 
 # database and netlist of the patched layout

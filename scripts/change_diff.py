@@ -84,6 +84,8 @@ def main():
         spec.loader.exec_module(change)
         guide = change.GUIDE
         targets = {register for register, *rest in change.REGISTERS} | set(change.MOVED)
+        targets |= {register for signal, new_signal, registers in getattr(change, "REREAD", [])
+                    for register in registers}
     old = netlist_logic.load(args.old, cells, hold=hold, width=args.patterns, guide=guide)
     new = netlist_logic.load(args.new, cells, hold=hold, cut_values=old.cut_values, width=args.patterns, guide=guide)
     spare_prefix = args.spares.rstrip("*")

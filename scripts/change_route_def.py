@@ -390,6 +390,11 @@ def hold(args):
     held = 0
     shapes = Counter()
     directory = Path(args.output).resolve().parent
+    keep_out = {}
+    for item in args.clock_keep_out or []:
+        layer, distance = item.split("=")
+        keep_out[layer] = round(float(distance) * 1000)
+    blockages = []
 
     # held nets as special wiring, into a temporary file
     with tempfile.TemporaryFile("w+", dir=directory) as special:
@@ -402,6 +407,12 @@ def hold(args):
                 found.add(name)
                 continue
             net_shapes = regular_shapes(name, attributes, technology)
+            if ["CLOCK"] in [words for keyword, words in attributes if keyword == "USE"]:
+                for shape in net_shapes:
+                    if shape[0] == "wire" and shape[1] in keep_out:
+                        box = wire_box(*shape[1:], shape[2] // 2)
+                        margin = keep_out[shape[1]]
+                        blockages.append((shape[1], box[2] - margin, box[3] - margin, box[4] + margin, box[5] + margin))
             for shape in net_shapes:
                 shapes[shape[0]] += 1
             special.writelines(special_entry(name, connections, attributes, net_shapes))
@@ -410,12 +421,25 @@ def hold(args):
         if missing:
             raise Unreadable(f"listed nets not in {args.design}: {' '.join(missing)}")
 
-        # the scratch DEF
+        # the scratch DEF, with the clock keep-outs among its blockages
+        keep_out_lines = [f"    - LAYER {layer} RECT ( {x1} {y1} ) ( {x2} {y2} ) ;\n"
+                          for layer, x1, y1, x2, y2 in blockages]
+        blocked = False
         special.seek(0)
         with open(args.output, "w") as out:
             for section, lines in sections(args.design):
                 first = lines[0].split()
-                if section == "SPECIALNETS" and first[:1] == ["SPECIALNETS"]:
+                if not section and first[:1] == ["BLOCKAGES"] and blockages:
+                    out.write(f"BLOCKAGES {int(first[1]) + len(blockages)} ;\n")
+                    blocked = True
+                elif not section and first == ["END", "BLOCKAGES"] and blockages:
+                    out.writelines(keep_out_lines)
+                    out.writelines(lines)
+                elif section == "SPECIALNETS" and first[:1] == ["SPECIALNETS"]:
+                    if blockages and not blocked:
+                        out.write(f"BLOCKAGES {len(blockages)} ;\n")
+                        out.writelines(keep_out_lines)
+                        out.write("END BLOCKAGES\n")
                     out.write(f"SPECIALNETS {int(first[1]) + held} ;\n")
                 elif section == "SPECIALNETS" and first == ["END", "SPECIALNETS"]:
                     for line in special:
@@ -434,7 +458,8 @@ def hold(args):
                 else:
                     out.writelines(lines)
     print(f"change route def: held {held} nets as special wiring ({shapes['wire']} wires, {shapes['via']} vias, "
-          f"{shapes['rect']} patches), {len(listed)} nets left to route, in {args.output}")
+          f"{shapes['rect']} patches), {len(listed)} nets left to route, {len(blockages)} clock keep-outs, "
+          f"in {args.output}")
 
 
 def splice(args):
@@ -539,6 +564,9 @@ def main():
         sub.add_argument("-o", dest="output", required=True)
         if command == "splice":
             sub.add_argument("--routed", required=True, help="the routed scratch DEF")
+        else:
+            sub.add_argument("--clock-keep-out", action="append", metavar="LAYER=UM",
+                             help="a routing blockage this far beside the clock wires on a layer")
     args = parser.parse_args()
     if not args.lef:
         if not os.environ.get("TECH_LEF"):

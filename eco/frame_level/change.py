@@ -35,20 +35,14 @@ def signals(design):
     read_pointer = design.reg_bus("u_frame_ctrl.read_pointer", 4)
     pending = design.subtract(write_count, read_pointer)
 
-    flags = [design.reg(f"u_apb_regs.irq_flags[{bit}]") for bit in range(1, 5)]
-    enables = [design.reg(f"u_apb_regs.irq_enable[{bit}]") for bit in range(5)]
-    other_sources = design.any(flag & enable for flag, enable in zip(flags, enables[1:]))
-
     return {
         "enable_write": psel & penable & pready & pwrite & system & design.equal(word, 4),
-        "status_read": start & ~pwrite & system & design.equal(word, 3),
         "enable_read": start & ~pwrite & system & design.equal(word, 4),
         "pending[0]": pending[0],
         "pending[1]": pending[1],
         "pending[2]": pending[2],
         "pending_n[3]": ~pending[3],
-        "other_sources_n": ~other_sources,
-        "frame_enable": enables[0],
+        "pending_nonzero": design.any(pending),
         "reset": design.pin_net(RESET_OF, "RESET_B"),
         **{f"write_data[{bit}]": design.port(f"apb_pwdata[{bit}]") for bit in (8, 9, 10)},
     }
@@ -64,55 +58,61 @@ REGISTERS = [
 
 # registers whose data pin moves to a new gate; their old data net is named "next:REGISTER"
 MOVED = {
-    "u_apb_regs.irq": "irq_next",
-    "u_apb_regs.apb_prdata[0]": "read_data_next[0]",
     "u_apb_regs.apb_prdata[8]": "read_data_next[8]",
     "u_apb_regs.apb_prdata[9]": "read_data_next[9]",
     "u_apb_regs.apb_prdata[10]": "read_data_next[10]",
 }
 
-# Gates by cluster, each cluster on one spare group: the nearest to what it connects that still holds its cells, in
-# the order given, or the group named in CLUSTER_GROUPS. An input left out stays on the group's low tie, and
+# IRQ_STATUS.FRAME was PENDING != 0: the readers of that net whose fan-out reaches only irq and the read data
+# take the new status instead, and the others (the pop command) keep it
+REREAD = [("pending_nonzero", "frame_status", ["u_apb_regs.irq", "u_apb_regs.apb_prdata[0]"])]
+
+# Gates by cluster, each cluster on the spare group named. An input left out stays on the group's low tie, and
 # "high" takes the group's high tie.
 #
-# PENDING and the old read data of bits 9 and 10 come from one-drive cells that reach the 0.75 ns slew limit at about
-# 20 fF, so they are read in the local group alone, as mux selects and gate inputs. A net that leaves its group
-# is driven by a cell with a buffered output, a NAND, an inverter, a buf_4 or a register.
-CLUSTER_GROUPS = {"level_copy": "spare_01"}
+# PENDING and the old read data come from one-drive cells beside the APB registers, of which spare_22 is the only
+# group within 130 um. A cell with a single-stage output (AOI, OAI, NOR, XOR) keeps its net inside its group or
+# next to it. A net that crosses to spare_04, 130 to 160 um away, is driven by a cell with a buffered output, a
+# NAND or an inverter, and one that goes further by a buf_4.
+CLUSTER_GROUPS = {
+    "local": "spare_22",
+    "compare": "spare_04",
+    "carry": "spare_34",
+    "level_read": "spare_39",
+    "level_copy": "spare_01",
+    "data_far": "spare_34",
+}
 GATES = [
-    # local: the comparator's upper bits, irq, and the read data of bits 9 and 10
-    ("local", "mux2_1", "frame_above[1]", {"S": "pending[1]", "A0": "frame_carry_and[1]", "A1": "frame_carry_or[1]"}),
-    ("local", "a21oi_1", "frame_above_n[2]", {"A1": "pending[2]", "A2": "frame_carry_or[2]",
-                                              "B1": "frame_carry_and[2]"}),
-    ("local", "nand2_1", "frame_status", {"A": "pending_n[3]", "B": "frame_above_n[2]"}),
-    ("local", "o21ai_1", "frame_irq_n", {"A1": "frame_status", "A2": "frame_status", "B1": "frame_enable"}),
-    ("local", "and2_1", "irq_next_n", {"A": "frame_irq_n", "B": "other_sources_n"}),
-    ("local", "inv_1", "irq_next", {"A": "irq_next_n"}),
-    ("local", "or2_1", "read_data_next[9]", {"A": "next:u_apb_regs.apb_prdata[9]", "B": "level_read[1]"}),
-    # the old data is low whenever the level is read, so XOR merges the two
-    ("local", "xor2_1", "read_data_next[10]", {"A": "next:u_apb_regs.apb_prdata[10]", "B": "level_read[2]"}),
+    # local: the comparator's last stage, the read data of bits 8 to 10, and what goes north
+    ("local", "o21ai_1", "frame_above_n[2]", {"A1": "pending[2]", "A2": "frame_carry_and[2]",
+                                              "B1": "frame_carry_or[2]"}),
+    ("local", "a21oi_1", "frame_status", {"A1": "pending_n[3]", "A2": "frame_above_n[2]"}),
+    ("local", "and2_1", "pending_copy[0]", {"A": "pending[0]", "B": "high"}),
+    ("local", "or2_1", "pending_copy[1]", {"A": "pending[1]"}),
     ("local", "buf_4", "enable_read_copy", {"A": "enable_read"}),
+    # the old read data is low whenever IRQ_ENABLE is read
+    ("local", "mux2_1", "read_data_next[8]", {"S": "enable_read_copy", "A0": "next:u_apb_regs.apb_prdata[8]",
+                                              "A1": "u_apb_regs.frame_level[0]"}),
+    ("local", "nor2_1", "read_data_next_n[9]", {"A": "next:u_apb_regs.apb_prdata[9]", "B": "level_read[1]"}),
+    ("local", "inv_1", "read_data_next[9]", {"A": "read_data_next_n[9]"}),
+    ("local", "xor2_1", "read_data_old_n[10]", {"A": "next:u_apb_regs.apb_prdata[10]", "B": "high"}),
+    ("local", "nand2_1", "read_data_next[10]", {"A": "read_data_old_n[10]", "B": "level_read_n[2]"}),
 
-    # the comparator's lower bits: above[k] = pending[k] ? (above[k-1] | !level[k]) : (above[k-1] & !level[k])
-    ("compare_low", "mux2_1", "frame_above[0]", {"S": "u_apb_regs.frame_level[0]", "A0": "pending[0]"}),
-    ("compare_low", "buf_4", "frame_level_copy[1]", {"A": "u_apb_regs.frame_level[1]"}),
-    ("compare_low", "inv_1", "frame_level_n[1]", {"A": "frame_level_copy[1]"}),
-    ("compare_low", "or2_1", "frame_carry_or[1]", {"A": "frame_level_n[1]", "B": "frame_above[0]"}),
-    ("compare_low", "and2_1", "frame_carry_and[1]", {"A": "frame_level_n[1]", "B": "frame_above[0]"}),
-    ("compare_high", "inv_1", "frame_level_n[2]", {"A": "frame_level_copy[2]"}),
-    ("compare_high", "or2_1", "frame_carry_or[2]", {"A": "frame_level_n[2]", "B": "frame_above[1]"}),
-    ("compare_high", "and2_1", "frame_carry_and[2]", {"A": "frame_level_n[2]", "B": "frame_above[1]"}),
+    # the comparator: above[k] = pending[k] ? (above[k-1] | !level[k]) : (above[k-1] & !level[k])
+    ("compare", "mux2_1", "frame_above[0]", {"S": "u_apb_regs.frame_level[0]", "A0": "pending_copy[0]"}),
+    ("compare", "inv_1", "frame_level_n[1]", {"A": "u_apb_regs.frame_level[1]"}),
+    ("carry", "or2_1", "frame_carry_or[1]", {"A": "frame_above[0]", "B": "frame_level_n[1]"}),
+    ("carry", "and2_1", "frame_carry_and[1]", {"A": "frame_above[0]", "B": "frame_level_n[1]"}),
+    ("compare", "o21ai_1", "frame_above_n[1]", {"A1": "pending_copy[1]", "A2": "frame_carry_and[1]",
+                                                "B1": "frame_carry_or[1]"}),
+    ("compare", "nand2_1", "frame_carry_or[2]", {"A": "frame_above_n[1]", "B": "frame_level_copy[2]"}),
+    ("compare", "nor2_1", "frame_carry_and_early[2]", {"A": "frame_above_n[1]", "B": "frame_level_copy[2]"}),
+    ("compare", "buf_4", "frame_carry_and[2]", {"A": "frame_carry_and_early[2]"}),
 
-    # read data of IRQ_ENABLE bits 8 to 10
-    ("level_read", "a21oi_1", "read_data_next_n[8]", {"A1": "enable_read_copy", "A2": "u_apb_regs.frame_level[0]",
-                                                      "B1": "next:u_apb_regs.apb_prdata[8]"}),
-    ("level_read", "inv_1", "read_data_next[8]", {"A": "read_data_next_n[8]"}),
-    ("level_read", "and2_1", "level_read[1]", {"A": "enable_read_copy", "B": "frame_level_copy[1]"}),
-    ("level_read", "mux2_1", "level_read[2]", {"S": "enable_read_copy", "A1": "frame_level_copy[2]"}),
-
-    # IRQ_STATUS.FRAME in the read data
-    ("status_read", "mux2_1", "read_data_next[0]", {"S": "status_read", "A0": "next:u_apb_regs.apb_prdata[0]",
-                                                    "A1": "frame_status"}),
+    # IRQ_ENABLE read, bits 9 and 10
+    ("compare", "and2_1", "level_read[1]", {"A": "enable_read_copy", "B": "u_apb_regs.frame_level[1]"}),
+    ("level_read", "nand2_1", "level_read_early_n[2]", {"A": "enable_read_copy", "B": "frame_level_copy[2]"}),
+    ("level_read", "buf_4", "level_read_n[2]", {"A": "level_read_early_n[2]"}),
 
     # the third flop's own group, and the nets that cross to it
     ("level_copy", "buf_4", "frame_level_copy[2]", {"A": "u_apb_regs.frame_level[2]"}),
@@ -120,3 +120,6 @@ GATES = [
     ("reset_far", "buf_4", "reset_far", {"A": "reset"}),
     ("data_far", "buf_4", "write_data_far[10]", {"A": "write_data[10]"}),
 ]
+
+# the nets of one-drive cells beside the APB registers that the change reads, routed first
+ROUTE_FIRST = ["pending[0]", "pending[1]", "pending[2]", "pending_n[3]"]

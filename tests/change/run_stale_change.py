@@ -18,9 +18,9 @@ def main():
     scratch.mkdir(parents=True, exist_ok=True)
 
     text = Path(args.change).read_text()
-    stale, count = re.subn(r'\n    "u_apb_regs\.irq": "irq_next",', "", text)
+    stale, count = re.subn(r'"u_apb_regs\.irq", ', "", text)
     if count != 1:
-        sys.exit("stale change: the change has no data pin move of u_apb_regs.irq to drop")
+        sys.exit("stale change: the change names no u_apb_regs.irq to drop")
     (scratch / "stale.py").write_text(stale)
 
     failures = 0
