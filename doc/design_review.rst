@@ -487,9 +487,12 @@ the register block before the change was made. Rows W12 onward are weaknesses fo
        (``spare_22``) has ten cells and one ``buf_4``; a one-drive net carried 130 um to the next group, or a
        one-drive spare output between groups, reaches 0.78 to 0.92 ns of slew at ss.
      - serious
-     - Open. 23 pins stay over the 0.75 ns limit at ss after three layouts (change-1 to change-3); the pending row
-       says so, and the next spare plan places a group within 60 um of such register banks.
-     - sign-off's electrical check (signoff-change-1); *Changes with the spare cells*, section "Release 1.4"
+     - Closed by change-5: the readers of ``PENDING != 0`` move to the new comparator, so ``irq`` and read data
+       bit 0 need no gates; single-stage spare outputs stay inside their group, the weak nets are forwarded by
+       buffered outputs and inverters, and they are routed first. No pin is over; the worst is 0.706 ns. Change-1 to
+       change-4 left 23 to 42 pins over.
+     - sign-off's electrical check (signoff-change-2; signoff-change-1 on change-4); *Changes with the spare cells*,
+       section "Release 1.4"
    * - W13
      - The register diff and the lookup of existing nets rest on random patterns, which can miss a difference
        that only a rare state shows.
@@ -501,8 +504,10 @@ the register block before the change was made. Rows W12 onward are weaknesses fo
      - In the scratch design the clock nets are special wiring without their wide-spacing rule, so the router may
        bring a changed wire to the default spacing of a clock wire.
      - minor
-     - Open; the spacing rule of the tree is the flow's choice, not a rule of the kit, and DRC passes.
-     - sign-off's DRC (signoff-change-1)
+     - On met3 and met4 a routing blockage one track wide now runs beside each clock wire in the scratch design,
+       so no changed wire comes to the default spacing of a clock trunk there; on met1 and met2 it still may. The
+       tree's rule is the flow's choice, not a rule of the kit, and DRC passes.
+     - sign-off's DRC (signoff-change-2); ``make change-clock-check``
    * - W15
      - The three flops of the field keep their scan pins tied and are on no chain, so their logic has no scan
        coverage.
@@ -513,10 +518,12 @@ the register block before the change was made. Rows W12 onward are weaknesses fo
      - Sign-off's equivalence check leaves 220 registers of the canceller's complex multipliers undecided: the
        synthesis of the changed RTL builds them in another structure than the one that route-37 keeps.
      - serious
-     - Open. No net of the canceller is in the change list, route-37's multipliers were proved against release
-       1.3's synthesis (signoff-full-15), and the rtl check of the patched layout passes; the ``[[retimed]]``
-       entry did not help.
-     - signoff-change-1, signoff-release-7
+     - Open, under a pending row. No net of the canceller is in the change list, route-37's multipliers were
+       proved against release 1.3's synthesis (signoff-full-15), and the rtl check of the patched layout passes.
+       Three attempts left the same 220 registers: plain synthesis, the ``[[retimed]]`` entry, and synthesis that
+       builds the operators as release 1.3's did, which still maps the multipliers to other cells (62 full adders
+       against 49 in one product bit's cone).
+     - signoff-change-1, signoff-release-7, signoff-equiv-1, signoff-change-2
    * - W17
      - A new control mutant survives: ``research_frame`` of the despreader's second context inverted after a lock,
        which then toggles on each sample; where a frame's decision falls an odd number of samples after the lock
@@ -525,3 +532,18 @@ the register block before the change was made. Rows W12 onward are weaknesses fo
      - Open. Bit 7 of the descriptor is checked (a context-1 ``live`` inversion fails the ``research`` run in
        1.6 s); a run with frames whose refine step ends at the other phase was planned and not written.
      - signoff-change-1 mutant 111; ``runs/mutants.rst``
+   * - W18
+     - Moving the readers of an existing net changes logic that the change does not rebuild, and a reader that
+       also fed another register would change that register too.
+     - moderate
+     - The map moves a reader only when its whole fan-out reaches registers of the change and stops on a reader
+       that reaches both; the pop command's reader kept the old net. The register diff of the reconnected netlist
+       and sign-off's rtl check compare every register with the changed RTL.
+     - ``change-verify`` (0 of 7,767 registers differ), ``make change-map-test``; signoff-change-2's rtl
+   * - W19
+     - The ``clk_sys`` tree of route-37 has 0.105 ns of skew margin, and its skew moves by a few picoseconds with
+       wiring that the change lays near its trunks (0.394 to 0.400 ns across the trials, against a bar of
+       0.3955 ns).
+     - minor
+     - Keep-outs beside the clock wires on met3 and met4; change-5 keeps 0.395 ns.
+     - ``make change-clock-check``

@@ -52,7 +52,9 @@ The RTL, model and bench of the change are patches in ``eco/NAME/``, applied by 
 the release's sources in ``build/NAME/src``, so that the release itself still rebuilds byte for byte. Each step
 below is a stage of ``flow/change.mk`` and writes into ``build/NAME``.
 
-1. ``change-synth`` synthesizes the copy's RTL with the release's script and settings.
+1. ``change-synth`` synthesizes the copy's RTL with the release's script and settings. The release's synthesis
+   writes how it built each operator beside its netlist, and this synthesis builds the operators that the change
+   leaves alone in the same way (167 of 179 in release 1.4).
 2. ``change-diff`` evaluates the release's routed netlist and the new synthesis on the same random states of
    their registers (paired by name), ports and macro outputs, with ``scan_en`` low, and lists the registers whose
    next state differs. A register of the old netlist whose logic reads a register that only the new one has is
@@ -62,10 +64,13 @@ below is a stage of ``flow/change.mk`` and writes into ``build/NAME``.
    existing net that it reads by its function over registers and ports (a structural name, such as the net on a
    register's reset pin, where the function is not enough), the new registers with their spare group, the registers
    whose data pin moves, and the new gates in clusters. Each function is looked up among the nets of the layout by
-   its signature; where several nets compute it, the one whose driver reaches the new load best is taken. Each
-   cluster goes to the nearest spare group that still holds all its cells. The stage writes the pin connections,
-   the list of nets that change (``eco/NAME/nets.txt``) and the tables of spares used and left, and fails where the
-   last three differ from the committed copies.
+   its signature; where several nets compute it, the one whose driver reaches the new load best is taken. A cluster
+   goes to the spare group that the change names, or else to the nearest group that still holds all its cells.
+   Where the change replaces the function of an existing net, the readers of that net whose fan-out reaches only
+   registers of the change move to the new net, and the others keep the old one; a reader that reaches both
+   stops the stage, as ``change-map-test`` shows on a copy of the change that asks for it. The stage writes the pin connections, the list of nets that change (``eco/NAME/nets.txt``),
+   the nets to be routed first, and the tables of spares used and left, and fails where the list and the tables
+   differ from the committed copies.
 4. ``change-connect`` makes the connections on a copy of the routed database with the database's own terminal
    calls, and removes the wiring of every net in the list. A new register's flop loads on its group leaf: the
    enable goes to ``GATE`` and ``SCE`` moves from the high tie to ``scan_en`` (taken from the nearest clock gate
@@ -76,8 +81,12 @@ below is a stage of ``flow/change.mk`` and writes into ``build/NAME``.
 6. ``change-route`` routes the changed nets alone. The reconnected DEF is turned into a scratch DEF in which every
    other net is special wiring with its exact shapes, the router's global and detailed stages run on the scratch
    design, and the routed nets are spliced back into the reconnected DEF, which is otherwise copied byte for byte.
-   The splice fails if any held net moved. The router mends antenna violations by a bridge to another layer
-   (``-bridge_antennas``), never a diode, and the remaining violations are reported.
+   The splice fails if any held net moved. It runs twice: first the nets of one-drive cells that the change names,
+   alone, so that they take the shortest tracks, then the others with those held. In both scratch designs a
+   routing blockage one track wide runs beside every clock wire on met3 and met4, so that no new wire couples to a
+   clock trunk and the trees keep their skew. The router mends antenna violations by a bridge to another layer
+   (``-bridge_antennas``), never a diode, and the remaining violations are reported. Its result depends on its
+   thread count, which the stage holds at eight.
 7. ``change-final`` and ``change-gds`` read the spliced DEF into a database, write the netlist and merge the GDS.
 8. ``change-compare`` compares the two DEF files: everything outside the nets section is equal, no net outside
    the list changed in connections or wiring, clock nets included, and no changed net reaches via4 or met5.
@@ -108,11 +117,14 @@ Reach of one-drive nets
 -----------------------
 
 The groups stand about 130 to 170 um apart where the logic is dense. At the slow corner a one-drive cell meets the
-0.75 ns slew limit of the constraints at about 20 fF (``xnor2_1``, ``a21oi_1``) to 50 fF (``and2_1``, ``mux2_1``),
-which is less wire than the distance to a second group. A net of the layout that comes from such a cell can
-therefore be read only in the group beside it, and a net that crosses to another group needs a ``buf_4``, of which
-each group has one. A change whose logic must read many weak nets in one place is bounded by the cells of the
-nearest group, as release 1.4 found.
+0.75 ns slew limit of the constraints at about 20 fF when its output is a single stage (``xnor2_1``, ``a21oi_1``,
+``o21ai_1``, ``nor2_1``, ``xor2_1``) and at about 47 to 61 fF for a buffered output, a NAND or an inverter
+(``and2_1``, ``or2_1``, ``mux2_1``, ``nand2_1``, ``inv_1``). Routed wire near the APB registers carries about
+0.23 fF per um. A net of the layout from a single-stage cell can therefore be read only by a spare within about
+40 um, which at one group per 130 um means the group beside it. The change reads such a net there with a cell of
+the second kind, which can carry it on to the next group, and any net that goes further than about 170 um is
+driven by a ``buf_4``, of which each group has one. The number of such cells in the group beside the weak nets
+bounds what a change can read there.
 
 ``make spare-trial`` still runs the procedure's first trial on the final layout: it connects the input of
 ``spare_00_inv_1`` to the output of the nearest register, reroutes the two nets, and sign-off's frozen check
@@ -127,40 +139,58 @@ Release 1.4
 Release 1.4 adds ``FRAME_LEVEL`` to ``IRQ_ENABLE`` (*Peppermint-RX interface*, section "Frames and interrupt").
 The register diff finds eight registers: the three bits of the field, ``irq``, and bits 0, 8, 9 and 10 of the read
 data. The field takes two flops of ``spare_22``, beside the APB registers, and one of ``spare_01``; these are the only
-groups on ``clk_sys``. The comparator ``PENDING > FRAME_LEVEL`` is a carry chain: its upper bits are decided in
-``spare_22`` with ``PENDING`` as mux select and gate inputs, and the terms of the field's bits come from
-``spare_04`` and ``spare_39``. The old logic of the eight registers stays in place, its outputs without loads.
+groups on ``clk_sys``.
+
+``IRQ_STATUS.FRAME`` was ``PENDING != 0``, one net of the layout that feeds ``irq``, the read data of ``IRQ_STATUS``
+and the pop command. Its first two readers move to the output of the comparator ``PENDING > FRAME_LEVEL``, and
+the pop command keeps the old net, so ``irq`` and read data bit 0 need no new gates. Read data bits 8 to 10 take
+new gates ahead of their registers. The read strobe of ``IRQ_ENABLE`` selects the field for bit 8, since the old
+data is low whenever it is high, and bits 9 and 10 merge the old data with the field's terms from the north.
+
+The comparator is a carry chain. Its last stage and ``IRQ_STATUS.FRAME`` are in ``spare_22``, where ``PENDING[3:2]``
+is read; ``PENDING[1:0]`` is read there too and forwarded by an ``or2_1`` and an ``and2_1``. The lower stages are in
+``spare_04`` (140 um north) and ``spare_34``, and the two carries into the last stage come back from ``spare_04``
+through a ``nand2_1`` and its ``buf_4``. The read strobe goes north through ``spare_22``'s ``buf_4``, and the
+field's term for bit 10 comes back through the ``buf_4`` of ``spare_39``. The old logic of the changed gates stays in
+place, its outputs without loads.
 
 .. include:: ../eco/frame_level/spares_used.rst
 
-The change misses the slew limit of the constraints at the slow corner: 23 pins on 9 nets stay over 0.75 ns,
-at worst 0.916 ns at sign-off, and the typical and fast corners are clean. Every such net is a one-drive net of the
-layout (old read data, ``PENDING`` and the read strobe) that the change must carry to a second group, or a
-one-drive spare output that crosses between groups. The change needs about 13 cells next to the APB registers,
-where ``spare_22`` has ten, and only its ``buf_4`` can drive a net to the next group. Three layouts were tried:
+Four layouts missed the slew limit before the fifth met it; the figures are the flow's, at ss.
 
 .. list-table::
    :header-rows: 1
 
    * - Layout
      - Spares
-     - Slew at ss (flow's parasitics)
+     - Slew at ss
    * - change-1
      - each gate on the nearest free spare of its cell, ``buf_4`` on nets longer than 150 um, muxes to hold the
        field
      - 42 pins over, 3 over capacitance, worst 2.152 ns
    * - change-2
-     - the field held by its leaf's ``GATE``, gates in clusters, weak nets read in ``spare_22`` and copied out
-       through buffered outputs
+     - the field held by its leaf's ``GATE``, gates in clusters, ``irq`` and all four read data bits rebuilt ahead
+       of their registers, weak nets read in ``spare_22`` and copied out
      - 23 pins over, worst 0.898 ns
    * - change-3
      - change-2 with the clock tree's wide-spacing rule on the changed nets
      - 29 pins over, worst 1.050 ns; the longer detours outweighed the lower coupling
+   * - change-4
+     - change-2 rerouted with bridges for antennas
+     - 23 pins over, worst 0.898 ns
+   * - change-5
+     - the readers of ``IRQ_STATUS.FRAME`` moved, every single-stage output kept inside its group, the nets of
+       ``PENDING`` routed first, clock keep-outs
+     - none over, worst 0.706 ns (the field's reset net)
 
-The layout of release 1.4 is change-2 rerouted with bridges for antennas (change-4). To meet the limit the
-spares would have needed a second group, or two more ``buf_4``, within about 60 um of the APB registers; the next
-spare plan places a group within that distance of each register bank whose logic is built from one-drive cells.
-
-The change list has 58 nets. The spares left, by group and cell:
+The change list has 53 nets. The spares left, by group and cell:
 
 .. include:: ../eco/frame_level/spares_left.rst
+
+The equivalence check of release 1.4's sign-off stays open. The synthesis of the changed RTL maps the canceller's
+complex multipliers to other cells than release 1.3's synthesis did (its cone of one product bit holds 62 full
+adders where release 1.3's has 49), and the layout keeps route-37's, so 220 registers of the multipliers stay undecided.
+Plain synthesis, the multipliers listed under ``[[retimed]]``, and synthesis that follows release 1.3's operator
+choices all left the same 220. The rtl check compares the patched layout with the changed RTL and runs 412 of
+its 23,812 compare points, the multipliers among them, on random cycles, no net of the canceller is in the change list, and release
+1.3's sign-off proved route-37's multipliers equal to its synthesis.

@@ -460,7 +460,7 @@ the pins, their order along each edge and the outline are those of release 1.3, 
    * - li1, mcon
      - the access vias of the reconnected pins
    * - met1, via, met2, via2, met3, via3, met4
-     - the wiring of the 58 nets of the change list
+     - the wiring of the 53 nets of the change list
    * - via4, met5, every base layer and cell, the pin shapes
      - none
 
@@ -472,8 +472,9 @@ from the patched layout by ``make change-handoff``.
 The three flops of the field are on no scan chain, so the chains, their lengths and the test patterns of release
 1.3 are unchanged, and the field's logic has no scan coverage. The spares that the change used and those left for
 the next change are listed in *Changes with the spare cells*, section "Release 1.4". Of the 47 groups, 7 were
-touched and 40 are whole. ``spare_22`` has one ``nor2_1`` left and no flop, so ``spare_01`` holds the last free
-``clk_sys`` flop.
+touched and 40 are whole. ``spare_22``, the group beside the APB registers, has no cell left, and ``spare_01`` holds
+the last free ``clk_sys`` flop, so a further change to the APB registers would have to reach them from groups 140 um
+or more away.
 
 Known limits
 ============
@@ -527,6 +528,9 @@ Known limits
   The glitches and delays of the clock mux are left to timing analysis.
 - At the slow corner on route-37 the core tree has 0.026 ns of skew margin and 0.373 ns of insertion margin, and
   the ``clk_sys`` tree 0.105 ns of skew margin.
-- Release 1.4's change leaves 23 pins over the constraints' 0.75 ns slew limit at the slow corner, at worst
-  0.916 ns, all on the change's own nets between spare groups; the typical and fast corners are within it. Timing
-  at the slow corner holds, and the slews are well within the cells' own 1.5 ns limits.
+- Release 1.4's sign-off leaves its equivalence check open: the canceller's multipliers in the patched layout are
+  those of release 1.3's synthesis, which the check cannot prove equal to the differently mapped multipliers of
+  the changed RTL's synthesis. The rtl check compares the patched layout with the changed RTL, and runs those
+  points on random cycles.
+- Release 1.4's ``clk_sys`` tree keeps route-37's skew (0.395 ns at ss) with half a picosecond to spare against
+  the bar, and its worst new slew at ss is 0.706 ns on the field's reset net.

@@ -40,7 +40,7 @@ $(CHANGE_NETLIST): $(CHANGE_SRC)/design.json $(SDC_FILES) $(SYNTH_SCRIPT) $(MACR
 CHANGE_BASE = eco/$(CHANGE)/base.sha256
 CHANGE_LIBS = --lib $(TYPICAL_LIB) $(MACRO_LIBS:%=--lib %)
 CHANGE_SPEC = eco/$(CHANGE)/change.py
-.PHONY: change-base change-diff change-map change-connect change-verify change-route change-final change-gds \
+.PHONY: change-base change-diff change-map change-map-test change-connect change-verify change-route change-final change-gds \
         change-compare change-compare-test change-masks change-checks change
 
 change-base: $(CHANGE_DIR)/base.ok
@@ -75,6 +75,14 @@ $(CHANGE_MAP)/connections.tsv: $(CHANGE_DIR)/diff/registers.tsv $(CHANGE_SPEC) s
 	  --spares $(@D)/spares_used.rst --left $(@D)/spares_left.rst --first $(@D)/first.txt
 	grep -vxF -f $(@D)/first.txt $(@D)/nets.txt > $(@D)/rest.txt
 	mv $@.part $@
+
+# the map refuses to move a reader that reaches registers of the change and others
+change-map-test: $(CHANGE_MAP)/connections.tsv tests/change/run_reread_rule.py
+	python3 tests/change/run_reread_rule.py --change $(CHANGE_SPEC) --scratch $(CHANGE_MAP)/reread -- \
+	  python3 scripts/change_map.py --netlist $(BUILD)/final/$(TOP).v --def $(FINAL_DEF) $(CHANGE_LIBS) \
+	  --layout route-37 --connections $(CHANGE_MAP)/reread/connections.tsv --nets $(CHANGE_MAP)/reread/nets.txt \
+	  --spares $(CHANGE_MAP)/reread/spares_used.rst --left $(CHANGE_MAP)/reread/spares_left.rst \
+	  --first $(CHANGE_MAP)/reread/first.txt
 
 # the connections made on a copy of route-37's database, the changed nets unrouted
 CHANGE_CONNECTED = $(CHANGE_DIR)/connect/$(TOP).def
@@ -224,7 +232,7 @@ change-pin-access: $(CHANGE_LAYOUT)
 	$(CHANGE_MAKE) -o $(CHANGE_VIEWS) pin-access pin-access-test
 
 # the change from route-37 to its patched layout and the checks that need no sign-off run
-change: change-map change-compare change-masks change-clock-check change-paths
+change: change-map change-map-test change-compare change-masks change-clock-check change-paths
 
 # everything after the change's sign-off run
 change-checks: change-netlist-checks change-grid change-handoff change-pin-access

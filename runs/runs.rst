@@ -681,5 +681,26 @@ Sign-off runs
    * - change-1 to change-4
      - route-37 with the change
      - ``make change`` and the change's own checks
-     - change-4 kept; slew misses of change-1 to change-3 in ``change.rst``
+     - change-4 kept for release 1.4's first sign-off; slew misses of change-1 to change-3 in ``change.rst``
+     - ``change.rst``
+   * - signoff-equiv-1
+     - change-4, synthesis that follows release 1.3's operator choices
+     - ``--only equiv,rtl``
+     - equiv: the same 220 multiplier registers undecided; rtl passed
+     - ``change.rst``
+   * - change-5
+     - route-37 with the change
+     - ``make change`` (trials 5a to 5e) and the change's own checks
+     - no slew over 0.75 ns at ss (worst 0.706 ns); clock check, DEF and mask comparisons passed; 53 nets
+     - ``change.rst``
+   * - signoff-elec-1
+     - change-5
+     - ``--only slack,electrical,frozen``
+     - every slew item passed; failed only on the pending row for the slew, then removed
+     - ``change.rst``
+   * - signoff-change-2
+     - change-5 (release 1.4)
+     - all, with ``--record``
+     - SIGNOFF OPEN: 29 checks passed; equiv open under its pending row (220 multiplier registers undecided);
+       frozen passed with 53 nets rerouted and no cell changed
      - ``change.rst``

@@ -21,11 +21,11 @@ peppermint_rx-frame_level,core_area_um2,4.75728e+06
 peppermint_rx-frame_level,die_area_um2,4.85135e+06
 peppermint_rx-frame_level,excepted_endpoints,7148
 peppermint_rx-frame_level,exceptions,29
-peppermint_rx-frame_level,hold_slack_ns,0.145563
+peppermint_rx-frame_level,hold_slack_ns,0.146193
 peppermint_rx-frame_level,max_delays_ns,104.583
 peppermint_rx-frame_level,period_ns,12.5
-peppermint_rx-frame_level,power_mw,66.4708
+peppermint_rx-frame_level,power_mw,66.4664
 peppermint_rx-frame_level,setup_slack_ns,0.632283
-peppermint_rx-frame_level,synth_cells,35268
+peppermint_rx-frame_level,synth_cells,35202
 peppermint_rx-frame_level,timed_endpoints,77642
-peppermint_rx-frame_level,wire_length_um,2.44378e+06
+peppermint_rx-frame_level,wire_length_um,2.44222e+06
