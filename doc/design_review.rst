@@ -529,9 +529,10 @@ the register block before the change was made. Rows W12 onward are weaknesses fo
        which then toggles on each sample; where a frame's decision falls an odd number of samples after the lock
        the descriptor is right again, as in ``hi_research``.
      - minor
-     - Open. Bit 7 of the descriptor is checked (a context-1 ``live`` inversion fails the ``research`` run in
-       1.6 s); a run with frames whose refine step ends at the other phase was planned and not written.
-     - signoff-change-1 mutant 111; ``runs/mutants.rst``
+     - Closed by a third part of the ``research`` run: thresholds that lock two samples ahead of the correlation
+       peak, in a commanded re-search and again live, so the flag is judged after an even count; it failed on the
+       mutant made by hand and passes on the design.
+     - signoff-release-8 (20 of 20 control mutants); ``runs/mutants.rst``
    * - W18
      - Moving the readers of an existing net changes logic that the change does not rebuild, and a reader that
        also fed another register would change that register too.

@@ -532,5 +532,5 @@ Known limits
   those of release 1.3's synthesis, which the check cannot prove equal to the differently mapped multipliers of
   the changed RTL's synthesis. The rtl check compares the patched layout with the changed RTL, and runs those
   points on random cycles.
-- Release 1.4's ``clk_sys`` tree keeps route-37's skew (0.395 ns at ss) with half a picosecond to spare against
-  the bar, and its worst new slew at ss is 0.706 ns on the field's reset net.
+- Release 1.4's ``clk_sys`` tree keeps route-37's skew, 0.395 ns at ss against a bar of 0.3955 ns, and the
+  change's worst slew at ss is 0.706 ns on the field's reset net, on the flow's parasitics.

@@ -195,5 +195,17 @@ hold 0.146 ns; power 66.47 mW (clock 13.63, sequential 14.70, combinational 16.8
 antennas clean; coverage 98.1% of lines and 97.1% of branches; mutants 28 of 30 and 19 of 20 (the bench before
 the third part of the ``research`` run); bench 12 runs in 32.2 s of simulation; gatesim 24 of 24.
 
+signoff-release-8 (``--release``, -j 8) on change-5, with the third part of the ``research`` run in the bench,
+matched the record of signoff-change-2 in all 17 items and passed 30 checks. It ended in SIGNOFF FAIL on equiv
+alone, because a release run takes no pending row::
+
+   ERROR equiv        5 of 6 items passed
+           error registers: 220 of 7781 registers' next states are undecided: ...
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF FAIL peppermint_rx-frame_level (not signed off): 30 passed; failed: equiv
+
+Its mutants: 28 of 30 and 20 of 20, with mutant 111 caught; the bench's 12 runs took 35.3 s of simulation.
+
 Not run: ``make signoff`` from a clean checkout through the change (about two and a half hours); the release run
 on release 1.3's configuration, which is unchanged.

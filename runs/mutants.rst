@@ -203,6 +203,40 @@ of ``research_frame`` inverted, so the lock writes ``live`` and the flag then to
 At the decision and at the descriptor it holds ``live`` XOR the parity of the samples since the lock, which in
 ``hi_research`` is odd, so the descriptor came out right and the ``research`` run passed on the mutant (3.7 s).
 The check of descriptor bit 7 does see the flag: with context 1's ``live`` inverted instead, the ``research`` run
-fails in 1.6 s (``DESC c000ca06, expected c000ca86``). A better test, frames replayed from a few samples later so
-that a refine step ends at the other phase, was planned and not written in this release; the mutant stays a
-survivor.
+fails in 1.6 s (``DESC c000ca06, expected c000ca86``).
+
+The parity is that of the samples from the lock to the correlation peak, since every symbol then ends a multiple
+of 64 samples later, and the mutant is right only where the lock falls one sample before the peak. In
+``hi_research`` the correlations at ring samples 310 to 313 are 18, 66, 200 and 208, so the case's thresholds lock
+at 312 and the peak is at 313. The bench of the change (``eco/frame_level/3_research_phase.patch``) gives the
+``research`` run a third part that replays the case with a threshold of 40, which locks at 311, two samples ahead.
+First a re-search is commanded at ADC sample 4000 with the live search held off, and the re-search context takes
+the frame over, descriptor ``c000ca86``; then the same samples are played again with the live threshold at 40,
+and the frame is found live, descriptor ``c000ca06``. The reference model gives both descriptors, for a command
+anywhere between ADC samples 1400 and 7000.
+
+.. list-table:: The third part of ``research`` against mutant 111, made by hand in ``contexts[1]`` alone
+   :header-rows: 1
+
+   * - Design
+     - Simulator
+     - Result
+   * - mutant, new bench
+     - Verilator, and the four-state simulator
+     - fails: ``early lock, re-search frame 0: DESC c000ca06, expected c000ca86`` and ``early lock, live frame 0:
+       DESC c000ca86, expected c000ca06``
+   * - mutant, the bench before it
+     - four-state, all 12 runs
+     - passes, as sign-off's mutant 111 did
+   * - the design, new bench
+     - Verilator, all 12 runs
+     - passes; ``research`` now simulates 2,844.8 us (1,896.9 us before)
+
+signoff-release-8 then caught 28 of 30 and 20 of 20, and the bench's 12 runs took 35.3 s of simulation against
+32.2 s in signoff-change-2. Mutants 6 and 10 remain, as in release 1.3.
+
+The part rests on the correlations of ``hi_research``: if the case or the correlator's arithmetic changes, the
+threshold of 40 has to be checked again against the model, and nothing in the bench would show that it no longer
+locks two samples ahead. Its live step relies on the re-search context staying live after the takeover, which
+was seen in temporary displays of the RTL and is not checked by the bench. The same mutant in ``contexts[0]`` is
+caught by ``workload`` in the live role; in the re-search role of ``contexts[0]`` it is not checked.

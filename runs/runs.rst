@@ -704,3 +704,9 @@ Sign-off runs
      - SIGNOFF OPEN: 29 checks passed; equiv open under its pending row (220 multiplier registers undecided);
        frozen passed with 53 nets rerouted and no cell changed
      - ``change.rst``
+   * - signoff-release-8
+     - change-5 (release 1.4)
+     - all, with ``--release``
+     - SIGNOFF FAIL on equiv alone (no pending row in a release run); 30 checks passed, record matched; mutants 28
+       of 30 and 20 of 20
+     - ``change.rst``, ``mutants.rst``
