@@ -59,6 +59,29 @@ $(CHANGE_DIR)/diff/registers.tsv: $(CHANGE_DIR)/base.ok $(CHANGE_NETLIST) $(CHAN
 	  --inserted 'scan_out*' --change $(CHANGE_SPEC) -o $@.part
 	mv $@.part $@
 
+# The incremental synthesis that sign-off's equivalence check takes as files.synth: release 1.3's synthesis, with
+# the registers of the diff and their input logic from the synthesis of the changed RTL. Two syntheses of the
+# unchanged RTL may build its multipliers from other cells, which the layout, keeping release 1.3's, could not be
+# proved against; this one keeps them. It must match the full synthesis of the changed RTL in every register and
+# output, and the match must fail when a register of the diff is left out.
+CHANGE_INCREMENTAL = $(CHANGE_DIR)/incremental/$(TOP).v
+CHANGE_INCREMENTAL_COMPARE = python3 scripts/change_diff.py --new $(CHANGE_NETLIST) $(CHANGE_LIBS) --inserted 'scan_out*' \
+  --change $(CHANGE_SPEC) --patched
+.PHONY: change-incremental change-incremental-test
+change-incremental: $(CHANGE_INCREMENTAL)
+
+$(CHANGE_INCREMENTAL): $(CHANGE_DIR)/diff/registers.tsv $(CHANGE_NETLIST) $(NETLIST) scripts/change_incremental.py \
+                       scripts/change_diff.py scripts/netlist_logic.py
+	mkdir -p $(@D)
+	python3 scripts/change_incremental.py --old $(NETLIST) --new $(CHANGE_NETLIST) --diff $< $(CHANGE_LIBS) -o $@.part
+	$(CHANGE_INCREMENTAL_COMPARE) --old $@.part -o $(@D)/compare.tsv
+	mv $@.part $@
+
+change-incremental-test: $(CHANGE_INCREMENTAL) tests/change/run_incremental_partial.py
+	python3 tests/change/run_incremental_partial.py --diff $(CHANGE_DIR)/diff/registers.tsv --scratch $(CHANGE_DIR)/incremental/test \
+	  --build "python3 scripts/change_incremental.py --old $(NETLIST) --new $(CHANGE_NETLIST) $(CHANGE_LIBS)" \
+	  --compare "$(CHANGE_INCREMENTAL_COMPARE)"
+
 # spares and connections, checked against the committed change list and spare tables
 CHANGE_MAP = $(CHANGE_DIR)/map
 CHANGE_RECORDS = nets.txt spares_used.rst spares_left.rst
@@ -232,7 +255,7 @@ change-pin-access: $(CHANGE_LAYOUT)
 	$(CHANGE_MAKE) -o $(CHANGE_VIEWS) pin-access pin-access-test
 
 # the change from route-37 to its patched layout and the checks that need no sign-off run
-change: change-map change-map-test change-compare change-masks change-clock-check change-paths
+change: change-incremental change-incremental-test change-map change-map-test change-compare change-masks change-clock-check change-paths
 
 # everything after the change's sign-off run
 change-checks: change-netlist-checks change-grid change-handoff change-pin-access

@@ -64,7 +64,7 @@ def main():
     parser.add_argument("--inserted", action="append", default=[], help="output ports that the layout adds (PREFIX*)")
     parser.add_argument("--patterns", type=int, default=65536)
     parser.add_argument("--change", help="the change, whose GUIDE biases half of the patterns")
-    parser.add_argument("--patched", action="store_true", help="the old netlist is the patched layout: nothing may differ")
+    parser.add_argument("--patched", action="store_true", help="the old netlist is the patched layout or the incremental synthesis: nothing may differ")
     parser.add_argument("--expect", help="the changed registers and ports, one a line; fail on any other")
     parser.add_argument("-o", "--out", required=True)
     args = parser.parse_args()
@@ -150,7 +150,7 @@ def main():
             sys.exit(1)
         print(f"change diff: the {len(found)} registers that differ are those that {args.change} builds")
     if args.patched and rows:
-        print("change diff: FAIL, the patched layout differs from the new synthesis")
+        print(f"change diff: FAIL, {args.old} differs from the new synthesis, and --patched allows no difference")
         sys.exit(1)
 
     if args.expect:

@@ -6,10 +6,11 @@ patience = 4
 [vars]
 build = "build"
 
-# files.synth is the synthesis of the changed RTL, which sign-off proves equal to the netlist that it writes from
-# the patched layout
+# files.synth is the incremental synthesis of the changed RTL: release 1.3's synthesis with the registers that the
+# change rebuilds, and their input logic, from the full synthesis of the changed RTL (make change-incremental, which
+# also compares it with that synthesis). Sign-off proves it equal to the netlist that it writes from the patched layout.
 [files]
-synth = "$build/frame_level/synth/peppermint_rx.v"
+synth = "$build/frame_level/incremental/peppermint_rx.v"
 def = "$build/frame_level/final/peppermint_rx.def"
 gds = "$build/frame_level/final/peppermint_rx.gds"
 
@@ -119,14 +120,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in the scan flops and stitches the chains; the RTL ties scan_out low"
-
-# The synthesis of the changed RTL builds the canceller's complex multipliers in another structure than release
-# 1.3's synthesis, whose structure route-37 keeps: no net of the canceller is in the change list, as make
-# change-compare shows, and signoff-full-15 proved route-37's multipliers equal to release 1.3's synthesis. Two
-# structures of one multiplier are beyond the proof here, so these registers rest on the random runs.
-[[retimed]]
-registers = ["u_canceller.*u_cmul.*"]
-reason = "the changed RTL's synthesis restructures the canceller's multipliers, which the metal-only layout keeps as route-37 built them; route-37's own equivalence run proved them"
 
 [[allow]]
 what = "unread_input"
