@@ -77,10 +77,12 @@ $(CHANGE_INCREMENTAL): $(CHANGE_DIR)/diff/registers.tsv $(CHANGE_NETLIST) $(NETL
 	$(CHANGE_INCREMENTAL_COMPARE) --old $@.part -o $(@D)/compare.tsv
 	mv $@.part $@
 
+CHANGE_INCREMENTAL_TEST = python3 tests/change/run_incremental_partial.py \
+  --build "python3 scripts/change_incremental.py --old $(NETLIST) --new $(CHANGE_NETLIST) $(CHANGE_LIBS)" \
+  --compare "$(CHANGE_INCREMENTAL_COMPARE)"
+
 change-incremental-test: $(CHANGE_INCREMENTAL) tests/change/run_incremental_partial.py
-	python3 tests/change/run_incremental_partial.py --diff $(CHANGE_DIR)/diff/registers.tsv --scratch $(CHANGE_DIR)/incremental/test \
-	  --build "python3 scripts/change_incremental.py --old $(NETLIST) --new $(CHANGE_NETLIST) $(CHANGE_LIBS)" \
-	  --compare "$(CHANGE_INCREMENTAL_COMPARE)"
+	$(CHANGE_INCREMENTAL_TEST) --diff $(CHANGE_DIR)/diff/registers.tsv --scratch $(CHANGE_DIR)/incremental/test
 
 # spares and connections, checked against the committed change list and spare tables
 CHANGE_MAP = $(CHANGE_DIR)/map
@@ -264,8 +266,8 @@ change-checks: change-netlist-checks change-grid change-handoff change-pin-acces
 # against the CI flow's netlist, which must find what the change builds and reject a change that leaves one out
 CHANGE_DIFF_CI = python3 scripts/change_diff.py --old $(BUILD)/global/$(TOP).v --new $(CHANGE_NETLIST) $(CHANGE_LIBS) \
   --inserted 'scan_out*'
-.PHONY: change-ci change-bench change-model-test change-diff-ci
-change-ci: change-bench change-model-test change-diff-ci
+.PHONY: change-ci change-bench change-model-test change-diff-ci change-incremental-ci
+change-ci: change-bench change-model-test change-diff-ci change-incremental-ci
 
 change-bench: $(CHANGE_SRC)/design.json
 	signoff run signoff/$(TOP)-$(CHANGE).toml --only design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/change_bench
@@ -277,6 +279,10 @@ change-diff-ci: $(GLOBAL) $(CHANGE_NETLIST)
 	mkdir -p $(CHANGE_DIR)/diff
 	$(CHANGE_DIFF_CI) --change $(CHANGE_SPEC) -o $(CHANGE_DIR)/diff/registers_ci.tsv
 	python3 tests/change/run_stale_change.py --change $(CHANGE_SPEC) --scratch $(CHANGE_DIR)/diff/stale -- $(CHANGE_DIFF_CI)
+
+# the incremental synthesis from the CI flow's register diff, with and without one of its registers
+change-incremental-ci: change-diff-ci
+	$(CHANGE_INCREMENTAL_TEST) --diff $(CHANGE_DIR)/diff/registers_ci.tsv --scratch $(CHANGE_DIR)/incremental/test_ci
 
 # picture of the change: its wires, the spares used and the groups
 change-picture: runs/change.png
