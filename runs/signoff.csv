@@ -26,6 +26,6 @@ peppermint_rx-frame_level,max_delays_ns,104.583
 peppermint_rx-frame_level,period_ns,12.5
 peppermint_rx-frame_level,power_mw,66.4664
 peppermint_rx-frame_level,setup_slack_ns,0.632283
-peppermint_rx-frame_level,synth_cells,35202
+peppermint_rx-frame_level,synth_cells,35626
 peppermint_rx-frame_level,timed_endpoints,77642
 peppermint_rx-frame_level,wire_length_um,2.44222e+06
