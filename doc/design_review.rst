@@ -466,8 +466,11 @@ the register block before the change was made. Rows W12 onward are weaknesses fo
    * - E3
      - The patched netlist as ``files.synth`` would make the equivalence check compare the layout with itself.
      - serious
-     - ``files.synth`` is the synthesis of the changed RTL, and ``design`` lists the patched copy.
-     - sign-off's equiv and rtl items (signoff-change-1)
+     - ``files.synth`` is the synthesis of the changed RTL, and ``design`` lists the patched copy. Since release
+       1.4's fourth attempt at equivalence it is the incremental synthesis: release 1.3's synthesis with the
+       changed registers and their input logic from the full synthesis of the changed RTL, never the patched
+       netlist (W16).
+     - sign-off's equiv and rtl items (signoff-change-1, signoff-change-3); ``make change-incremental``
    * - E4
      - Route-37 keeps 0.026 ns of core skew margin and 0.105 ns on ``clk_sys``, and a metal-only change cannot
        touch the tree.
@@ -518,12 +521,14 @@ the register block before the change was made. Rows W12 onward are weaknesses fo
      - Sign-off's equivalence check leaves 220 registers of the canceller's complex multipliers undecided: the
        synthesis of the changed RTL builds them in another structure than the one that route-37 keeps.
      - serious
-     - Open, under a pending row. No net of the canceller is in the change list, route-37's multipliers were
-       proved against release 1.3's synthesis (signoff-full-15), and the rtl check of the patched layout passes.
-       Three attempts left the same 220 registers: plain synthesis, the ``[[retimed]]`` entry, and synthesis that
-       builds the operators as release 1.3's did, which still maps the multipliers to other cells (62 full adders
-       against 49 in one product bit's cone).
-     - signoff-change-1, signoff-release-7, signoff-equiv-1, signoff-change-2
+     - Closed by the fourth attempt. Three attempts had left the same 220 registers: plain synthesis, the
+       ``[[retimed]]`` entry, and synthesis that builds the operators as release 1.3's did, which still maps the
+       multipliers to other cells (62 full adders against 49 in one product bit's cone). ``files.synth`` is now
+       the incremental synthesis of ``make change-incremental``: release 1.3's synthesis, with the eight registers
+       of the register diff and their input logic as the synthesis of the changed RTL built them. Equivalence
+       proves all 7,781 registers; the ``[[retimed]]`` entry and the pending row are gone. What this leaves
+       unproved is W20.
+     - signoff-change-1, signoff-release-7, signoff-equiv-1, signoff-change-2, signoff-equiv-2, signoff-change-3
    * - W17
      - A new control mutant survives: ``research_frame`` of the despreader's second context inverted after a lock,
        which then toggles on each sample; where a frame's decision falls an odd number of samples after the lock
@@ -548,3 +553,15 @@ the register block before the change was made. Rows W12 onward are weaknesses fo
      - minor
      - Keep-outs beside the clock wires on met3 and met4; change-5 keeps 0.395 ns.
      - ``make change-clock-check``
+   * - W20
+     - Sign-off's equivalence check proves the patched layout against the incremental synthesis, whose logic
+       outside the eight changed registers is release 1.3's synthesis. That this logic computes what the full
+       synthesis of the changed RTL computes is not proved: the multipliers' two structures are beyond the
+       proof.
+     - minor
+     - The RTL outside ``IRQ_ENABLE``'s field, ``IRQ_STATUS`` and the interrupt is release 1.3's, which
+       signoff-full-15 proved route-37 against. ``make change-incremental`` compares the incremental and the full
+       synthesis on 65,536 random patterns a register (0 of 7,767 registers and 117 outputs differ), and sign-off's
+       rtl check proves the patched layout against the changed RTL where it can and runs the rest, the
+       multipliers among them, on random cycles.
+     - ``make change-incremental change-incremental-test``; signoff-change-3's rtl

@@ -60,7 +60,15 @@ below is a stage of ``flow/change.mk`` and writes into ``build/NAME``.
    next state differs. A register of the old netlist whose logic reads a register that only the new one has is
    listed too, because a rare difference can escape random patterns. The list must be exactly the set that the
    change builds.
-3. ``change-map`` maps the change, a Python file (``eco/NAME/change.py``), onto the spares. The change names each
+3. ``change-incremental`` writes the netlist that sign-off's equivalence check takes: the release's synthesis,
+   with each register of the list and its whole input logic (back to register outputs, ports, macro outputs and
+   the named cells of the clock and reset control) as the new synthesis built them. The release's input logic of
+   those registers that no longer reaches a load is removed, and nothing else changes. Two syntheses of RTL that
+   the change leaves alone may still build it from other cells, and a layout that keeps the release's cells is
+   then not provable against the other structure. The stage compares the result with the new synthesis as step 2
+   does, where nothing may differ, and ``change-incremental-test`` shows that comparison failing when one
+   register is left out of the list.
+4. ``change-map`` maps the change, a Python file (``eco/NAME/change.py``), onto the spares. The change names each
    existing net that it reads by its function over registers and ports (a structural name, such as the net on a
    register's reset pin, where the function is not enough), the new registers with their spare group, the registers
    whose data pin moves, and the new gates in clusters. Each function is looked up among the nets of the layout by
@@ -71,14 +79,14 @@ below is a stage of ``flow/change.mk`` and writes into ``build/NAME``.
    stops the stage, as ``change-map-test`` shows on a copy of the change that asks for it. The stage writes the pin connections, the list of nets that change (``eco/NAME/nets.txt``),
    the nets to be routed first, and the tables of spares used and left, and fails where the list and the tables
    differ from the committed copies.
-4. ``change-connect`` makes the connections on a copy of the routed database with the database's own terminal
+5. ``change-connect`` makes the connections on a copy of the routed database with the database's own terminal
    calls, and removes the wiring of every net in the list. A new register's flop loads on its group leaf: the
    enable goes to ``GATE`` and ``SCE`` moves from the high tie to ``scan_en`` (taken from the nearest clock gate
    that has it), since either pin opens the leaf. Its ``RESET_B`` takes the reset named by the change, through a
    spare ``buf_4`` where the group is far. Its scan pins stay tied, so it is on no chain, and the scan test names
    it among the spare flops in use.
-5. ``change-verify`` repeats the comparison of step 2 on the reconnected netlist, where nothing may differ.
-6. ``change-route`` routes the changed nets alone. The reconnected DEF is turned into a scratch DEF in which every
+6. ``change-verify`` repeats the comparison of step 2 on the reconnected netlist, where nothing may differ.
+7. ``change-route`` routes the changed nets alone. The reconnected DEF is turned into a scratch DEF in which every
    other net is special wiring with its exact shapes, the router's global and detailed stages run on the scratch
    design, and the routed nets are spliced back into the reconnected DEF, which is otherwise copied byte for byte.
    The splice fails if any held net moved. It runs twice: first the nets of one-drive cells that the change names,
@@ -87,16 +95,20 @@ below is a stage of ``flow/change.mk`` and writes into ``build/NAME``.
    clock trunk and the trees keep their skew. The router mends antenna violations by a bridge to another layer
    (``-bridge_antennas``), never a diode, and the remaining violations are reported. Its result depends on its
    thread count, which the stage holds at eight.
-7. ``change-final`` and ``change-gds`` read the spliced DEF into a database, write the netlist and merge the GDS.
-8. ``change-compare`` compares the two DEF files: everything outside the nets section is equal, no net outside
+8. ``change-final`` and ``change-gds`` read the spliced DEF into a database, write the netlist and merge the GDS.
+9. ``change-compare`` compares the two DEF files: everything outside the nets section is equal, no net outside
    the list changed in connections or wiring, clock nets included, and no changed net reaches via4 or met5.
    ``change-compare-test`` shows it failing on a copy of the release DEF with one clock wire moved by a track.
    ``change-masks`` compares the two GDS files layer by layer and fails if via4, met5 or any cell changed.
 
 The change then has its own sign-off configuration (``signoff/peppermint_rx-NAME.toml``), with the release's
-locked limits and goals. ``files.synth`` is the synthesis of step 1, not the patched netlist, because sign-off
-writes the final netlist from the layout and proves it equal to ``files.synth`` and to the design's RTL, which is
-the copy's. Its ``[frozen]`` table starts from the release DEF:
+locked limits and goals. ``files.synth`` is the incremental synthesis of step 3, not the patched netlist, because
+sign-off writes the final netlist from the layout and proves it equal to ``files.synth`` and to the design's RTL,
+which is the copy's. Equivalence then proves the change against the new synthesis and the rest of the layout
+against the release's synthesis, as the release's own sign-off did. That the rest of the new synthesis computes
+the same rests on the comparison of step 3, which is by random patterns, and on the rtl check, which proves the
+layout against the changed RTL and runs what it cannot prove on random cycles. Its ``[frozen]`` table starts from
+the release DEF:
 
 .. code-block:: toml
 
@@ -187,10 +199,10 @@ The change list has 53 nets. The spares left, by group and cell:
 
 .. include:: ../eco/frame_level/spares_left.rst
 
-The equivalence check of release 1.4's sign-off stays open. The synthesis of the changed RTL maps the canceller's
-complex multipliers to other cells than release 1.3's synthesis did (its cone of one product bit holds 62 full
-adders where release 1.3's has 49), and the layout keeps route-37's, so 220 registers of the multipliers stay undecided.
-Plain synthesis, the multipliers listed under ``[[retimed]]``, and synthesis that follows release 1.3's operator
-choices all left the same 220. The rtl check compares the patched layout with the changed RTL and runs 412 of
-its 23,812 compare points, the multipliers among them, on random cycles, no net of the canceller is in the change list, and release
-1.3's sign-off proved route-37's multipliers equal to its synthesis.
+The synthesis of the changed RTL maps the canceller's complex multipliers to other cells than release 1.3's
+synthesis did (its cone of one product bit holds 62 full adders where release 1.3's has 49), and the layout keeps
+route-37's. With that synthesis as ``files.synth``, 220 registers of the multipliers stayed undecided, and so they
+did with the multipliers listed under ``[[retimed]]`` and with a synthesis that follows release 1.3's operator
+choices. The incremental synthesis of step 3 takes 8 flops and 126 gates from the synthesis of the changed RTL into
+release 1.3's and removes the five old flops and the 34 gates of their old logic; against it, equivalence proves all 7,781 registers, 109
+outputs and 384 macro inputs (signoff-equiv-2, 24 s).

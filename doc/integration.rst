@@ -528,9 +528,10 @@ Known limits
   The glitches and delays of the clock mux are left to timing analysis.
 - At the slow corner on route-37 the core tree has 0.026 ns of skew margin and 0.373 ns of insertion margin, and
   the ``clk_sys`` tree 0.105 ns of skew margin.
-- Release 1.4's sign-off leaves its equivalence check open: the canceller's multipliers in the patched layout are
-  those of release 1.3's synthesis, which the check cannot prove equal to the differently mapped multipliers of
-  the changed RTL's synthesis. The rtl check compares the patched layout with the changed RTL, and runs those
-  points on random cycles.
+- Release 1.4's equivalence check proves the patched layout against an incremental synthesis: release 1.3's
+  synthesis with the eight changed registers and their input logic from the synthesis of the changed RTL. The
+  canceller's multipliers in the layout are release 1.3's, and their equality with the differently mapped
+  multipliers of the full synthesis of the changed RTL is not proved; the rtl check compares the patched layout
+  with the changed RTL and runs those points on random cycles.
 - Release 1.4's ``clk_sys`` tree keeps route-37's skew, 0.395 ns at ss against a bar of 0.3955 ns, and the
   change's worst slew at ss is 0.706 ns on the field's reset net, on the flow's parasitics.

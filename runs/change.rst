@@ -11,7 +11,7 @@ with the spare cells*. The layout of release 1.4 is change-5.
 Register diff and map
 =====================
 
-The synthesis of the patched copy follows release 1.3's operator choices (167 of 179 operators, FLOW-063) and
+The synthesis of the patched copy follows release 1.3's operator choices (167 of 179 operators) and
 differs from route-37's routed netlist in eight registers, the set that the change builds (``make change-diff``)::
 
    change diff: 7764 registers and 117 outputs compared, 8 differ
@@ -188,7 +188,8 @@ change list. Their cones are mapped to other cells in the two syntheses: the con
 full adders in release 1.3's synthesis, which route-37 keeps, and 62 in the synthesis of the changed RTL, with
 about as many cells in all (571 and 572). Plain synthesis (signoff-change-1), the multipliers under
 ``[[retimed]]`` (signoff-release-7) and the synthesis that follows release 1.3's operator choices
-(signoff-equiv-1, signoff-change-2) all left the same 220 undecided. The item stands in ``signoff/pending``.
+(signoff-equiv-1, signoff-change-2) all left the same 220 undecided. The item stood in ``signoff/pending`` until
+the fourth attempt below.
 
 Figures of signoff-change-2: setup 0.632 ns in ``func_hi``, 3.734 ns in ``func_lo``, 4.018 ns in ``scan_shift``;
 hold 0.146 ns; power 66.47 mW (clock 13.63, sequential 14.70, combinational 16.80); IR drop 0.21%; DRC, LVS,
@@ -207,5 +208,73 @@ alone, because a release run takes no pending row::
 
 Its mutants: 28 of 30 and 20 of 20, with mutant 111 caught; the bench's 12 runs took 35.3 s of simulation.
 
-Not run: ``make signoff`` from a clean checkout through the change (about two and a half hours); the release run
-on release 1.3's configuration, which is unchanged.
+Equivalence, fourth attempt
+---------------------------
+
+The change's ``files.synth`` became the incremental synthesis of ``make change-incremental``: release 1.3's
+synthesis with the eight registers of the register diff and their input logic from the synthesis of the changed
+RTL. On change-5 it took 8 flops and 126 gates from that synthesis, removed the five old flops and 34 gates of
+their old logic, and matched the full synthesis in every register and output on 65,536 patterns::
+
+   change incremental: 8 registers of the diff, 8 flops and 126 gates from build/frame_level/synth/peppermint_rx.v, 39 cells of build/synth/peppermint_rx.v removed, ...
+   change diff: 7767 registers and 117 outputs compared, 0 differ, build/frame_level/incremental/compare.tsv
+
+``make change-incremental-test`` left ``u_apb_regs.irq`` out of the diff and the comparison failed on it::
+
+   ok   the diff without u_apb_regs.irq: comparison exit 1, expected 1
+        differs  u_apb_regs.irq  next state, in 2.28% of the patterns
+   incremental partial: PASS
+
+A first ``--only equiv`` run stopped with an error before any proof: the writer of the incremental netlist dropped
+the space that ends an escaped name before a semicolon, and the netlist did not parse. With that mended,
+signoff-equiv-2 (``--only equiv``) proved every item in 24 s and failed only on the pending row, under which
+nothing failed any more; the row and the ``[[retimed]]`` entry were removed::
+
+   FAIL  equiv        6 of 7 items passed, 24 s
+           fail pending/registers: nothing fails under the pending row peppermint_rx-frame_level:equiv:registers: remove the row
+
+``make change THREADS=8`` then rebuilt change-5 with the new stages, to the same DEF and netlist SHA-256.
+
+signoff-change-3 (full run with ``--record``, -j 8) on change-5, with the pending list empty::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+           registers: 7781 of 7781 registers' next states proved equal to the synthesised netlist
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 414 of 23800 compare points rest on 20000 random cycles (...)
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF PASS peppermint_rx-frame_level: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures: frozen 0, 0, 0, 0 cells and 53 nets rerouted; setup 0.632 ns in ``func_hi``, 3.734 ns in
+``func_lo``, 4.018 ns in ``scan_shift``; hold 0.146 ns; power 66.47 mW; IR drop 0.21%; DRC, LVS and antennas
+clean; coverage 98.6% of lines and 97.5% of branches; mutants 28 of 30 and 20 of 20; bench 31.5 s of
+simulation; gatesim 24 of 24. Of the record, only ``synth_cells`` moved (35,202 to 35,626, the incremental
+synthesis' count).
+
+signoff-release-9 (``--release``, -j 8) on change-5 ended in SIGNOFF PASS::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS peppermint_rx-frame_level: 31 passed; not applicable: rebuilt, levels, faults
+
+Its figures are signoff-change-3's; its bench's 12 runs took 37.3 s of simulation.
+
+signoff-clean-6 is ``make signoff`` in a fresh clone of d6e37d4, run alongside signoff-change-3 and
+signoff-release-9. It rebuilt route-37 with the same routed netlist SHA-256 (f421eb6e...), passed release 1.3's
+sign-off with its record matched in 17 of 17 items, the clock check and the own checks, and then rebuilt the
+change: the incremental synthesis, the DEF (0db0bb6f...) and the netlist (b2ab5132...) came out as in the
+working build. The change's sign-off ended in SIGNOFF PASS with 30 checks passed, and its own checks followed::
+
+   SIGNOFF PASS peppermint_rx: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS peppermint_rx-frame_level: 30 passed; not applicable: lock, rebuilt, levels, faults
+   scan shift: PASS, 7754 of 7754 scan flops on 8 chains, 1122 shift cycles, 94 spare flops off the chains (3 in use), ...
+   reset xcheck netlist: pass, no unknown output, 191 reads, 734 ADC samples, 53.3 us, 0 failures, 6 s
+   switch test: PASS, 10 s
+   PASS: every strap and via within its limit
+   HANDOFF PASS: 0 problems
+   signal pins 273, reached 273
+
+The four planted netlist faults were each caught, the grid's worst fraction was 0.112 (via4), the hand-off test
+caught 9 of 9 broken views and the pin-access test 3 of 3 broken trials. The lock check had nothing to compare in
+the clone (N/A). The whole run took 2 hours 17 minutes.

@@ -710,3 +710,26 @@ Sign-off runs
      - SIGNOFF FAIL on equiv alone (no pending row in a release run); 30 checks passed, record matched; mutants 28
        of 30 and 20 of 20
      - ``change.rst``, ``mutants.rst``
+   * - signoff-equiv-2
+     - change-5, incremental synthesis as ``files.synth``
+     - ``--only equiv``
+     - all 7,781 registers, 109 outputs and 384 macro inputs proved in 24 s; failed only on the pending row, then
+       removed (a run before it stopped on a netlist that did not parse)
+     - ``change.rst``
+   * - signoff-change-3
+     - change-5 (release 1.4)
+     - all, with ``--record``
+     - SIGNOFF PASS: 30 checks passed, pending list empty; equiv 7,781 of 7,781 registers; frozen 0 cells and 53
+       nets rerouted; mutants 28 of 30 and 20 of 20
+     - ``change.rst``
+   * - signoff-release-9
+     - change-5 (release 1.4)
+     - all, with ``--release``
+     - SIGNOFF PASS: 31 checks passed, record of signoff-change-3 matched in 17 of 17 items
+     - ``change.rst``
+   * - signoff-clean-6
+     - route-37 and change-5, rebuilt in a fresh clone of d6e37d4
+     - ``make signoff``
+     - SIGNOFF PASS on both configurations, release 1.3's record matched; route-37's netlist, change-5's DEF and
+       netlist and the incremental synthesis at the same SHA-256; clock checks and every own check passed; 2 h 17 min
+     - ``change.rst``
