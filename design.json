@@ -87,7 +87,8 @@
       "+test=overflow",
       "+test=burst",
       "+test=canceller",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=frame_level"
     ]
   },
   "spec": "doc/plan.rst",

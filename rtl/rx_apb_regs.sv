@@ -132,6 +132,7 @@ module rx_apb_regs (
   logic [4:1]  irq_flags;
   logic [4:0]  irq_status;
   logic [4:0]  irq_enable;
+  logic [2:0]  frame_level;
 
   // address decode
   assign sys_space       = apb_paddr[11:5] == 7'd0;
@@ -163,7 +164,7 @@ module rx_apb_regs (
   assign write_commit = apb_psel && apb_penable && apb_pready && apb_pwrite;
 
   // clk_sys registers
-  assign irq_status = {irq_flags, frame_pending != 4'd0};
+  assign irq_status = {irq_flags, frame_pending > {1'b0, frame_level}};
 
   always_comb begin
     case (apb_paddr[4:2])
@@ -171,7 +172,7 @@ module rx_apb_regs (
       3'd1: sys_read_data = {31'd0, rate_sel};
       3'd2: sys_read_data = {28'd0, pending, !sys_core_rst_n, rate_lo, rate_hi};
       3'd3: sys_read_data = {27'd0, irq_status};
-      3'd4: sys_read_data = {27'd0, irq_enable};
+      3'd4: sys_read_data = {21'd0, frame_level, 3'd0, irq_enable};
       3'd5: sys_read_data = {17'd0, frame_head, frame_pending, frame_rd_count, frame_wr_count};
       default: sys_read_data = 32'd0;
     endcase
@@ -213,9 +214,10 @@ module rx_apb_regs (
   // a flag set in the cycle of its write-one-to-clear stays set
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
-      irq_flags  <= '0;
-      irq_enable <= '0;
-      irq        <= 1'b0;
+      irq_flags   <= '0;
+      irq_enable  <= '0;
+      frame_level <= '0;
+      irq         <= 1'b0;
     end else begin
       for (int flag = 1; flag <= 4; flag++) begin
         if (write_commit && irq_status_hit && apb_pwdata[flag]) begin
@@ -235,7 +237,8 @@ module rx_apb_regs (
         irq_flags[4] <= 1'b1;
       end
       if (write_commit && irq_enable_hit) begin
-        irq_enable <= apb_pwdata[4:0];
+        irq_enable  <= apb_pwdata[4:0];
+        frame_level <= apb_pwdata[10:8];
       end
       irq <= |(irq_status & irq_enable);
     end
