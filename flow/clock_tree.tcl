@@ -287,6 +287,16 @@ proc branch_feed {driver} {
 # A port gate or a spare leaf takes its clock where the nearest register leaf does, at the input of that leaf.
 # Beyond the reach it gets a copy of the leaf's driver beside that driver to carry the long wire, fed one level
 # higher. Returns the copy, or an empty string.
+# the macro clock pin that a port gate drives
+proc macro_pin_of {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return $iterm
+        }
+    }
+    error "[$gate getName] drives no macro"
+}
+
 proc hang_on_tree {iterm leaves reach} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]

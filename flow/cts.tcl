@@ -22,6 +22,7 @@ set roots [lmap {cell pin} $clock_roots {
 # SRAM port gates and spare flops leave the roots, since the builder would balance the registers against them.
 set banks {}
 set port_gates {}
+set tree_port_gates {}
 set spare_flops {}
 foreach root $roots {
     set free {}
@@ -31,6 +32,12 @@ foreach root $roots {
             error "[$inst getName] takes its clock from the root and not from a port gate"
         } elseif {[is_clock_gate $sink]} {
             if {[drives_macro $inst]} {
+                if {[[driver_of $root] getName] in $clock_tree_port_roots} {
+                    $inst setLocation {*}[location_of [macro_pin_of $inst]]
+                    $inst setPlacementStatus PLACED
+                    lappend tree_port_gates $inst $root
+                    continue
+                }
                 lappend port_gates $sink $root
                 move_iterm $sink NULL
                 continue
@@ -210,12 +217,7 @@ set hung {}
 # may get a buffer of the tree's kind ahead of it, sized with it.
 foreach {gate root} $port_gates {
     set inst [$gate getInst]
-    set macro_pin ""
-    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
-            set macro_pin $iterm
-        }
-    }
+    set macro_pin [macro_pin_of $inst]
     $inst setLocation {*}[location_of $macro_pin]
     $inst setPlacementStatus PLACED
     set trunk [hang_on_tree $gate $root_leaves([$root getName]) $clock_leaf_reach]
@@ -226,6 +228,15 @@ foreach {gate root} $port_gates {
     set pin [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]
     size_with_buffer $pin $inst $port_gate_drives $others $clock_root_buffer $feed_drives $register_mean([$root getName])
     lappend hung $pin [concat [list $inst $port_gate_drives] [branch_feed_of $inst $feed_drives] $others] $root
+}
+
+# A port gate that the builder balanced drives one pin and switches sooner than a register leaf, so it is sized
+# toward the registers' mean with the rest.
+foreach {inst root} $tree_port_gates {
+    set macro_pin [macro_pin_of $inst]
+    set pin [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]
+    size_to_target $pin [list $inst $port_gate_drives] $register_mean([$root getName])
+    lappend hung $pin [list $inst $port_gate_drives] $root
 }
 
 # spare flops on a leaf of their own

@@ -82,7 +82,7 @@ if {$setup < 0 || $hold < $eco_hold_floor || $electrical || $both_corners} {
     }
 
     repair_with_test_mode -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
-    repair_timing -setup
+    repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     buffer_bare_ports $port_buffer
     repair_with_test_mode -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin

@@ -71,7 +71,7 @@ $(BUILD)/synth/units/unit_cells.txt: $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $
 # floorplan, power grid and scan flops
 floorplan: $(FLOORPLAN)
 
-$(FLOORPLAN): $(NETLIST) $(FLOW_SCRIPTS) $(SDC_FILES) signoff/frozen/$(TOP).pins.def
+$(FLOORPLAN): $(NETLIST) $(FLOW_SCRIPTS) $(SDC_FILES) flow/pins_release_1_2.def
 	mkdir -p $(@D)
 	NETLIST=$(NETLIST) FLOW_SDC=constraints/func_hi.sdc OUT=$(@D) \
 	  $(PNR_RUN) $(@D)/floorplan.log flow/floorplan.tcl > /dev/null
@@ -133,10 +133,13 @@ $(BUILD)/global/check_%.rpt: $(GLOBAL) constraints/%.sdc
 	! grep -E "$(PNR_UNMATCHED)" $(@D)/check_$*.log
 	mv $(@D)/timing_$*.rpt $@
 
-# the floorplan check must reject a macro turned by 90 degrees and a die grown by one site
+# the floorplan check must reject a macro turned by 90 degrees, a die grown by one site, two pins out of release
+# 1.2's order and a row left in a narrow channel
 floorplan-test: $(GLOBAL)
 	python3 tests/floorplan/run_rotated_macro.py --def $(BUILD)/global/$(TOP).def -- $(FLOORPLAN_CHECK)
 	python3 tests/floorplan/run_grown_die.py --def $(BUILD)/global/$(TOP).def -- $(FLOORPLAN_CHECK)
+	python3 tests/floorplan/run_pin_order.py --def $(BUILD)/global/$(TOP).def -- $(FLOORPLAN_CHECK)
+	python3 tests/floorplan/run_narrow_row.py --def $(BUILD)/global/$(TOP).def -- $(FLOORPLAN_CHECK)
 
 # equivalence of the CI flow's last netlist with the RTL
 equivalence: $(BUILD)/equivalence/result.txt

@@ -31,7 +31,7 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 global_route -start_incremental
 repair_with_test_mode -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 buffer_bare_ports $port_buffer
 # Timing repair sizes cells down and hold repair adds weak delay cells, which can break slew limits again.

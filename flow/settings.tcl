@@ -1,11 +1,12 @@
 # floorplan
-# The outline was fixed at RTL freeze, when the cells filled 46% of the core at 1.42:1. The core is the die less
-# the margin, on the site and row grid.
-set die_width 2622.92
-set die_height 1849.60
-set utilization 0.46
-set aspect_ratio 1.40
-set aspect_ratio_limit 1.45
+# The slot of the second chip: a die of at most 2,000 um by 1,800 um. The core is the die less the margin, on the
+# site and row grid. The utilization is that of the cells, with flops at their scan size, and the macros over the
+# core at the floorplan.
+set die_width 2000.0
+set die_height 1800.0
+set utilization 0.61
+set aspect_ratio 1.11
+set aspect_ratio_limit 1.12
 set die_margin 10.0
 set site unithd
 
@@ -24,10 +25,35 @@ set kept_cells [concat {u_clock_ctrl.u_core_mux.* u_clock_ctrl.u_core_test_mux u
 set clock_roots {u_clock_ctrl.u_core_clock_inv Y u_clock_ctrl.u_sys_clock_inv Y}
 
 # macros
-set macro_rows {north {u_energy_ram u_ring0 u_ring1 u_frame_ram} south {u_coef_ram u_ring2 u_ring3}}
-set macro_channel 60.0
-set macro_gap 60.0
+# Each row runs west to east: channels in um between the macros' edges or a macro's edge and the core's, counted
+# in whole sites, with '*' for what the core leaves; a channel written NAME:WIDTH is a pin window. The north row
+# takes the energy RAM and two ring banks with the ADC window between the first two; the south row the other two
+# ring banks beside the APB window. Channel widths follow the wires that pass them (runs/floorplan.rst).
+set macro_rows {
+    north {12.42 u_energy_ram adc:62.1 u_ring0 * u_ring1 12.42}
+    south {24.38 u_ring2 40.02 u_ring3 apb:*}
+}
+# Macros of the middle band: the core edge that each stands by, the channel to it and the top edge. The
+# coefficient RAM stands by the canceller, the frame RAM by the APB logic, both above the DMA band.
+set band_macros {
+    u_coef_ram {west 20.24 1235.9}
+    u_frame_ram {east 20.24 1242.8}
+}
+# the pin windows of the north and south edges, and the DMA band of the west and east pins, its centre and half
+# height
+set pin_windows_north adc
+set pin_windows_south apb
+set dma_band_y 720.0
+set dma_band_half 70.0
+# Room between the north macros' top edge and the core's, and the south macros' bottom edge and the core's. The
+# north strip keeps its rows, where repair buffers the energy RAM's system read port, whose pins face the edge
+# and whose nets break the SRAM's 0.028 pF output limit along the strip; at 40 um both supplies' met5 straps cross
+# the strip's met4 straps. The south strip carries only the ring banks' write inputs and loses its rows.
+set macro_channel 40.0
+set cut_strips {south}
 set macro_halo 10.0
+# channels narrower than this get a soft blockage from the placer
+set channel_open_width 100.0
 # Each macro's top edge stands 0.8 um above a multiple of 6.9 um, where the SRAMs' top pins have been seen to
 # route on sky130hd.
 set macro_top_pitch 6.9
@@ -35,8 +61,9 @@ set macro_top_offset 0.8
 set macro_orientations {R0 MX}
 
 # pins
-# the shapes and places of release 1.2, held by sign-off's frozen check
-set pin_placement signoff/frozen/peppermint_rx.pins.def
+# The signal pins keep the edges, layers, shapes and order along each edge of release 1.2, from its pin file; the
+# floorplan moves each edge's pins into their window.
+set pin_placement flow/pins_release_1_2.def
 set pin_sides {
     top {clk_hi clk_lo adc_*}
     bottom {clk_sys clk_scan rst_* apb_* irq test_mode scan_*}
@@ -86,6 +113,9 @@ set spare_tie sky130_fd_sc_hd__conb_1
 set spare_share 0.015
 set spare_reach 150.0
 set spare_bin 25.0
+# groups whose flops take clk_sys, beside the APB registers and the frame logic, ahead of the groups by density
+set spare_sys_groups 4
+set spare_sys_registers {u_apb_regs.* u_frame_ctrl.*}
 
 # scan
 set scan_chains 8
@@ -108,7 +138,9 @@ set clock_max_skew 0.15
 # spread the leaves' delays; 0.20 ns at ss kept the edges sharper and the tree no deeper.
 set clock_max_slew 0.20
 set clock_cluster_size 30
-set clock_cluster_diameter 120
+# Over the slot's core, clusters 120 um across gave the core tree nine levels and 3.73 ns at ss once routed, and
+# 300 um six levels and 3.09 ns (runs/clock_tree.rst).
+set clock_cluster_diameter 300
 # Every register leaf is a clock gate, a bank's clone or one held open. Into 0.045 pF a sdlclkp_4 takes 0.47 ns
 # at ss and its loads see 147 ps of slew at tt. Leaves are planned at 0.036 pF, estimated from the clock pins and
 # their box by a fit to the tree stage's estimates of 1,000 leaves (0.003 pF rms, 0.012 pF at worst). Planned so,
@@ -134,6 +166,9 @@ set clock_leaf_target 0.75
 # reach, sized to the registers' mean arrival. A gate nearer than the reach hangs on the leaf's own net, whose
 # leaves its wire slows: at 400 um, a port gate 393 um away set the core tree's latest leaves.
 set clock_leaf_reach 150.0
+# The clk_sys tree reaches the west only through the macros' system ports, the coefficient RAM's 500 um from the
+# nearest register leaf, so the builder balances these port gates with the leaves instead.
+set clock_tree_port_roots {u_clock_ctrl.u_sys_clock_inv}
 set port_gate_drives {1 2 4}
 set port_trunk_drives {4 8 16}
 set spare_leaf_drives {1 2 4}
@@ -167,3 +202,6 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 
 # eco
 set eco_hold_floor 0.0
+# The canceller's worst path moved between 0.04 and 0.77 ns of slack at ss from one routed layout to the next,
+# with the skew of its registers, so repair after routing keeps this much in hand.
+set setup_margin 0.15

@@ -75,22 +75,6 @@ foreach inst [$block getInsts] {
 set group_size [expr {[llength $spare_group] + 1}]
 set groups [expr {int(round($spare_share * $logic_cells / $group_size))}]
 
-set bin [expr {int($spare_bin * $dbu)}]
-set bins [register_bins $block $bin]
-set low 0.0
-set high [expr {2.0 * $spare_reach / $spare_bin}]
-for {set step 0} {$step < 12} {incr step} {
-    set middle [expr {($low + $high) / 2}]
-    if {[llength [cover_bins $bins $middle]] > $groups} {
-        set low $middle
-    } else {
-        set high $middle
-    }
-}
-set centres [cover_bins $bins $high]
-puts [format "spares: %d groups of %d cells for %d logic cells, reach %.0f um" \
-    [llength $centres] $group_size $logic_cells [expr {$high * $spare_bin}]]
-
 # clock roots
 # A spare flop hangs on the root of its nearest register's tree, behind any clock gate, so that a later change
 # uses it without touching the tree.
@@ -116,22 +100,74 @@ foreach inst [$block getInsts] {
         set net [$gate_clock getNet]
     }
     if {$net in $root_nets} {
-        lappend registers [$inst getLocation] $net
+        lappend registers [$inst getLocation] $net [$inst getName]
     }
 }
+
+# reach for a count of groups over the bins, by halving
+proc cover_reach {bins groups} {
+    set low 0.0
+    set high [expr {2.0 * $::spare_reach / $::spare_bin}]
+    for {set step 0} {$step < 12} {incr step} {
+        set middle [expr {($low + $high) / 2}]
+        if {[llength [cover_bins $bins $middle]] > $groups} {
+            set low $middle
+        } else {
+            set high $middle
+        }
+    }
+    return $high
+}
+
+# clk_sys groups
+# The APB registers and the frame logic get groups of their own on clk_sys, whose flops the cover by register
+# density leaves to the core clock.
+set bin [expr {int($spare_bin * $dbu)}]
+set sys_root [[[$block findInst [lindex $clock_roots 2]] findITerm [lindex $clock_roots 3]] getNet]
+set sys_bins [dict create]
+set sys_registers {}
+foreach {location net name} $registers {
+    if {$net ne $sys_root} continue
+    set served 0
+    foreach pattern $spare_sys_registers {
+        if {[string match $pattern $name]} {
+            set served 1
+        }
+    }
+    if {!$served} continue
+    lappend sys_registers $location $net $name
+    dict incr sys_bins [list [expr {[lindex $location 0] / $bin}] [expr {[lindex $location 1] / $bin}]]
+}
+# The cover may need fewer groups than planned at the reach found, so the reach is shrunk until it needs at least
+# the planned number, and the groups that cover the most registers are kept.
+set sys_reach [cover_reach $sys_bins $spare_sys_groups]
+while {[llength [cover_bins $sys_bins $sys_reach]] < $spare_sys_groups && $sys_reach > 0.5} {
+    set sys_reach [expr {$sys_reach - 0.25}]
+}
+set sys_centres [lrange [cover_bins $sys_bins $sys_reach] 0 [expr {$spare_sys_groups - 1}]]
+puts [format "spares: %d groups on clk_sys for %d registers, reach %.0f um" \
+    [llength $sys_centres] [expr {[llength $sys_registers] / 3}] [expr {$sys_reach * $spare_bin}]]
+
+# groups by register density
+set bins [register_bins $block $bin]
+set high [cover_reach $bins [expr {$groups - [llength $sys_centres]}]]
+set centres [cover_bins $bins $high]
+puts [format "spares: %d groups of %d cells for %d logic cells, reach %.0f um" \
+    [llength $centres] $group_size $logic_cells [expr {$high * $spare_bin}]]
 
 # groups
 set row_height [[$db findMaster sky130_fd_sc_hd__fill_1] getHeight]
 set index 0
-foreach centre $centres {
+foreach centre [concat $sys_centres $centres] {
     set x [expr {([lindex $centre 0] * $bin) + $bin / 2}]
     set y [expr {([lindex $centre 1] * $bin) + $bin / 2}]
     set prefix [format "spare_%02d" $index]
+    set candidates [expr {$index < [llength $sys_centres] ? $sys_registers : $registers}]
     incr index
 
     set nearest ""
     set nearest_distance inf
-    foreach {location net} $registers {
+    foreach {location net name} $candidates {
         set distance [expr {hypot([lindex $location 0] - $x, [lindex $location 1] - $y)}]
         if {$distance < $nearest_distance} {
             set nearest $net

@@ -92,6 +92,18 @@ foreach line $open_ends {
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 > $::env(OUT)/paths_$tag.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 >> $::env(OUT)/paths_$tag.rpt
 
+# sram reads
+puts $report "\nSRAM read data, worst setup slack:"
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set paths [find_timing_paths -from [get_pins [$inst getName]/dout*] -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        puts $report [format "  %-22s no timed path" [$inst getName]]
+        continue
+    }
+    puts $report [format "  %-22s %7.3f" [$inst getName] [get_property [lindex $paths 0] slack]]
+}
+
 # clock arrival at the sinks
 if {$clock_tree} {
     source [file join [file dirname [info script]] clock_report.tcl]

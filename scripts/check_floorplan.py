@@ -1,12 +1,11 @@
 #!/usr/bin/env python3
 """Holds a placed DEF and the flow's settings to the floorplan and scan targets of the specification.
 
-Checks utilization and outline, macro rows, channels, keep-outs and orientation, the side of every pin, the
-scan chains (count, clock tree, last flop) and the routing layers. Exits 1 on any violation and 2 when an
-input can't be read.
+Exits 1 on any violation and 2 when an input can't be read.
 """
 import argparse
 import fnmatch
+import math
 import re
 import sys
 from collections import defaultdict
@@ -16,6 +15,8 @@ ORIENT = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "E": "R270", "W": "R90
 SCAN_CHAINS = 8
 SYS_CHAIN = 7
 TOLERANCE = 0.02
+GRID = 0.005
+EDGE_NAMES = {"top": "north", "bottom": "south", "left": "west", "right": "east"}
 
 
 class Unreadable(Exception):
@@ -85,10 +86,18 @@ def read_def(path):
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) / units for v in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
     rows = []
-    for match in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
-        x, y, _, count_x, count_y, step_x, step_y = match.groups()
+    row_names = []
+    steps = set()
+    for match in re.finditer(r"^ROW (\S+) \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
+        name, x, y, _, count_x, count_y, step_x, step_y = match.groups()
         x, y = int(x) / units, int(y) / units
         rows.append((x, y, x + int(count_x) * int(step_x) / units, y + max(int(count_y) * int(step_y), 2720) / units))
+        row_names.append(name)
+        steps.add(int(step_x))
+    if len(rows) != len(re.findall(r"^ROW ", text, re.M)):
+        raise Unreadable(f"{path}: a ROW statement that can't be read")
+    if len(steps) > 1:
+        raise Unreadable(f"{path}: rows of different sites")
 
     def section(name):
         found = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
@@ -105,10 +114,11 @@ def read_def(path):
     for entry in section("PINS").split(";"):
         name = re.search(r"-\s+(\S+)", entry)
         placed = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", entry)
-        layer = re.search(r"\+ LAYER (\S+)", entry)
+        layer = re.search(r"\+ LAYER (\S+)(?: \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \))?", entry)
         if name:
+            shape = tuple(int(v) / units for v in layer.groups()[1:]) if layer and layer.group(2) else (0, 0, 0, 0)
             pins[name.group(1)] = ((int(placed.group(1)) / units, int(placed.group(2)) / units) if placed else None,
-                                   layer.group(1) if layer else None)
+                                   layer.group(1) if layer else None, shape)
     nets = {}
     for entry in section("NETS").split(";"):
         name = re.search(r"-\s+(\S+)", entry)
@@ -121,7 +131,8 @@ def read_def(path):
         if name:
             for x, y, via in re.findall(r"\( (-?\d+) (-?\d+) \) (\S+)", entry):
                 supply_vias[name.group(1), cuts.get(via, via)].append((int(x) / units, int(y) / units))
-    return {"units": units, "die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
+    return {"units": units, "die": die, "rows": rows, "row_names": row_names,
+            "site": steps.pop() / units if steps else None, "components": components, "pins": pins, "nets": nets,
             "supply_vias": supply_vias}
 
 
@@ -159,6 +170,20 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def signal_pins(design):
+    """{side: [pin]} of the placed signal pins, each side's pins in order along the edge."""
+    die_x1, die_y1, die_x2, die_y2 = design["die"]
+    edges = defaultdict(list)
+    for pin, (where, _, _) in design["pins"].items():
+        if re.match(r"VDD|VSS", pin) or where is None:
+            continue
+        x, y = where
+        side = min((abs(y - die_y2), "top"), (abs(y - die_y1), "bottom"), (abs(x - die_x1), "left"),
+                   (abs(x - die_x2), "right"))[1]
+        edges[side].append((x if side in ("top", "bottom") else y, pin.replace("\\", "")))
+    return {side: [pin for _, pin in sorted(members)] for side, members in edges.items()}
+
+
 class Checker:
     def __init__(self, design, lef, settings, legal):
         self.design, self.lef, self.settings, self.legal = design, lef, settings, legal
@@ -170,9 +195,13 @@ class Checker:
         rows = design["rows"]
         if not rows:
             raise Unreadable("the DEF has no rows")
+        self.site = design["site"]
         self.core = (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows))
         self.macros = {name: (master, where, orient) for name, (master, where, orient) in design["components"].items()
                        if self.lef.get(master, {}).get("class") == "BLOCK"}
+        self.named = {name.split(".")[0]: name for name in self.macros}
+        self.boxes = {}
+        self.windows = {}
 
     def fault(self, text):
         self.faults.append(text)
@@ -180,18 +209,20 @@ class Checker:
     def number(self, name):
         return float(self.settings[name])
 
+    def sites(self, value):
+        return math.ceil(value / self.site - 1e-6) * self.site
+
+    def width_in_sites(self, name):
+        return self.sites(self.lef[self.macros[name][0]]["size"][0])
+
     def used(self, inst, pin):
         net = self.connections[inst].get(pin)
         return net is not None and (len(self.design["nets"].get(net, [])) > 1)
 
-    def box(self, inst):
-        master, where, orient = self.design["components"][inst]
-        return box_of(where, self.lef[master]["size"], orient)
-
     def outline(self, floorplan):
         die_x1, die_y1, die_x2, die_y2 = self.design["die"]
         fixed = (self.number("die_width"), self.number("die_height"))
-        if abs(die_x2 - die_x1 - fixed[0]) > 0.005 or abs(die_y2 - die_y1 - fixed[1]) > 0.005:
+        if abs(die_x2 - die_x1 - fixed[0]) > GRID or abs(die_y2 - die_y1 - fixed[1]) > GRID:
             self.fault(f"outline: die {die_x2 - die_x1:.2f} x {die_y2 - die_y1:.2f} um, fixed at "
                        f"{fixed[0]:.2f} x {fixed[1]:.2f} um")
         x1, y1, x2, y2 = self.core
@@ -219,17 +250,10 @@ class Checker:
         if abs(utilization - target) > TOLERANCE:
             self.fault(f"utilization: {utilization:.3f} at the floorplan, target {target:.2f} within {TOLERANCE}")
 
-    def macro_rows(self):
-        rows = tcl_dict(self.settings["macro_rows"])
-        channel, gap, halo = self.number("macro_channel"), self.number("macro_gap"), self.number("macro_halo")
+    def placed_macros(self):
         allowed = tcl_list(self.settings["macro_orientations"])
-        named = {name.split(".")[0]: name for name in self.macros}
-        listed = [member for members in rows.values() for member in members]
-        for name in named:
-            if name not in listed:
-                self.fault(f"macro {named[name]} belongs to no row")
+        pitch, offset = self.number("macro_top_pitch"), self.number("macro_top_offset")
         core_x1, core_y1, core_x2, core_y2 = self.core
-        boxes = {}
         for name, (master, where, orient) in self.macros.items():
             if where is None:
                 self.fault(f"macro {name} is not placed")
@@ -237,42 +261,152 @@ class Checker:
             if ORIENT.get(orient) not in allowed:
                 self.fault(f"macro {name} is rotated or flipped to {ORIENT.get(orient, orient)}, allowed {' '.join(allowed)}")
                 continue
-            boxes[name] = box_of(where, self.lef[master]["size"], orient)
-            x1, y1, x2, y2 = boxes[name]
+            self.boxes[name] = box_of(where, self.lef[master]["size"], orient)
+            x1, y1, x2, y2 = self.boxes[name]
             if any(round(value * 1000) % 5 for value in where):
                 self.fault(f"macro {name} at ({where[0]}, {where[1]}) is off the 5 nm manufacturing grid")
             if x1 < core_x1 or y1 < core_y1 or x2 > core_x2 or y2 > core_y2:
                 self.fault(f"macro {name} lies outside the core")
-        for a in boxes:
-            for b in boxes:
-                if a < b and overlaps(boxes[a], boxes[b]):
+            steps = (y2 - offset) / pitch
+            if abs(steps - round(steps)) * pitch > GRID:
+                self.fault(f"macro {name}: top edge at {y2:.3f} um, not {offset:g} um above a multiple of {pitch:g} um")
+        for a in self.boxes:
+            for b in self.boxes:
+                if a < b and overlaps(self.boxes[a], self.boxes[b]):
                     self.fault(f"macros {a} and {b} overlap")
-        for row, members in rows.items():
-            placed = [named[m] for m in members if m in named and named[m] in boxes]
+
+    def membership(self):
+        rows = tcl_dict(self.settings["macro_rows"])
+        listed = [item for items in rows.values() for item in items if item.startswith("u_")]
+        listed += list(tcl_dict(self.settings["band_macros"]))
+        for member in sorted(set(listed)):
+            if listed.count(member) > 1:
+                self.fault(f"{member} is planned in {listed.count(member)} places")
+            if member not in self.named:
+                self.fault(f"{member} of the settings is no macro of the design")
+        for member, name in sorted(self.named.items()):
+            if member not in listed:
+                self.fault(f"macro {name} belongs to no row and is no band macro")
+
+    def macro_rows(self):
+        rows = tcl_dict(self.settings["macro_rows"])
+        channel, halo = self.number("macro_channel"), self.number("macro_halo")
+        core_x1, core_y1, core_x2, core_y2 = self.core
+        for row, items in rows.items():
+            if row not in ("north", "south"):
+                self.fault(f"macro row {row}: planned north or south")
+                continue
+            members = [item for item in items if item.startswith("u_")]
+            if any(member not in self.named for member in members):
+                continue
+
+            # planned channels, in whole sites
+            widths = []
+            for item in items:
+                if item.startswith("u_"):
+                    widths.append(self.width_in_sites(self.named[item]))
+                else:
+                    width = item.split(":")[-1]
+                    widths.append(None if width == "*" else self.sites(float(width)))
+            if widths.count(None) != 1:
+                self.fault(f"{row} row: {widths.count(None)} channels '*', planned one")
+                continue
+            fixed = sum(width for width in widths if width is not None)
+            rest = math.floor((core_x2 - core_x1 - fixed) / self.site + 1e-6) * self.site
+            widths = [rest if width is None else width for width in widths]
+            position = core_x1
+            for item, width in zip(items, widths):
+                if ":" in item:
+                    self.windows[item.split(":")[0]] = (row, round(position, 4), round(position + width, 4))
+                position += width
+
+            placed = [self.named[m] for m in members if self.named[m] in self.boxes]
             if len(placed) != len(members):
                 self.fault(f"{row} row: {len(placed)} of {len(members)} macros placed")
                 continue
-            order = sorted(placed, key=lambda name: boxes[name][0])
+            order = sorted(placed, key=lambda name: self.boxes[name][0])
             if order != placed:
                 self.fault(f"{row} row: order {' '.join(n.split('.')[0] for n in order)}, planned {' '.join(members)}")
-            spans = [(core_x1, core_x1)] + [(boxes[n][0], boxes[n][2]) for n in order] + [(core_x2, core_x2)]
-            for left, right in zip(spans, spans[1:]):
-                if right[0] - left[1] < gap - 0.005:
-                    self.fault(f"{row} row: a gap of {right[0] - left[1]:.1f} um, at least {gap:g}")
+            else:
+                # A macro takes its width in whole sites, so a channel starts at the site edge beyond it.
+                start, planned = ("the core edge", core_x1), 0.0
+                for item, width in zip(items, widths):
+                    if not item.startswith("u_"):
+                        planned += width
+                        continue
+                    x1 = self.boxes[self.named[item]][0]
+                    if abs(x1 - start[1] - planned) > GRID:
+                        self.fault(f"{row} row: the channel from {start[0]} to {item} is {x1 - start[1]:.2f} um, "
+                                   f"planned {planned:.2f} um")
+                    start, planned = (item, x1 + width), 0.0
+                if abs(core_x2 - start[1] - planned) > GRID:
+                    self.fault(f"{row} row: the channel from {start[0]} to the core edge is "
+                               f"{core_x2 - start[1]:.2f} um, planned {planned:.2f} um")
+
             for name in placed:
-                x1, y1, x2, y2 = boxes[name]
+                x1, y1, x2, y2 = self.boxes[name]
                 outer = core_y2 - y2 if row == "north" else y1 - core_y1
                 if outer < channel - 0.01:
                     self.fault(f"macro {name}: {outer:.1f} um to the {row} core edge, at least {channel:g}")
-                self.facing(name, row, boxes[name])
-                self.keep_out(name, boxes[name], halo, row)
-                self.supply_drops(name, boxes[name])
+                self.facing(name, "bottom" if row == "north" else "top")
+                bare = tcl_list(self.settings.get("cut_strips", ""))
+                self.keep_out(name, halo, bare_edge=("top" if row == "north" else "bottom") if row in bare else None)
+                self.supply_drops(name)
 
-    def facing(self, name, row, box):
+    def window_regions(self):
+        """Each pin window from its core edge to a halo beyond the row's macros."""
+        halo = self.number("macro_halo")
+        core_x1, core_y1, core_x2, core_y2 = self.core
+        rows = tcl_dict(self.settings["macro_rows"])
+        regions = {}
+        for window, (row, x1, x2) in self.windows.items():
+            boxes = [self.boxes[self.named[m]] for m in rows[row] if m in self.named and self.named[m] in self.boxes]
+            if row == "north":
+                regions[window] = (x1, min([box[1] for box in boxes] + [core_y2]) - halo, x2, core_y2)
+            else:
+                regions[window] = (x1, core_y1, x2, max([box[3] for box in boxes] + [core_y1]) + halo)
+        return regions
+
+    def band_macros(self):
+        band = tcl_dict(self.settings["band_macros"])
+        halo = self.number("macro_halo")
+        pitch, offset = self.number("macro_top_pitch"), self.number("macro_top_offset")
+        middle, half = self.number("dma_band_y"), self.number("dma_band_half")
+        core_x1, _, core_x2, _ = self.core
+        regions = self.window_regions()
+        for window in (self.settings["pin_windows_north"], self.settings["pin_windows_south"]):
+            if window not in regions:
+                self.fault(f"pin window {window} is in no macro row")
+        for member, spec in band.items():
+            if len(spec) != 3 or spec[0] not in ("west", "east"):
+                self.fault(f"band macro {member}: '{' '.join(spec)}', planned a west or east edge, a channel and a "
+                           f"top edge")
+                continue
+            name = self.named.get(member)
+            if name not in self.boxes:
+                continue
+            edge, channel, top = spec[0], self.sites(float(spec[1])), float(spec[2])
+            x1, y1, x2, y2 = self.boxes[name]
+            room = x1 - core_x1 if edge == "west" else core_x2 - x1 - self.width_in_sites(name)
+            if abs(room - channel) > GRID:
+                self.fault(f"macro {name}: {room:.2f} um to the {edge} core edge, planned {channel:.2f} um")
+            planned_top = math.floor((top - offset) / pitch + 1e-6) * pitch + offset
+            if abs(y2 - planned_top) > GRID:
+                self.fault(f"macro {name}: top edge at {y2:.2f} um, planned {planned_top:.2f} um")
+            if y1 < middle + half and y2 > middle - half:
+                self.fault(f"macro {name} from {y1:.2f} to {y2:.2f} um reaches into the DMA band, "
+                           f"{middle - half:.2f} to {middle + half:.2f} um")
+            for window, (a1, b1, a2, b2) in sorted(regions.items()):
+                if overlaps(self.boxes[name], (a1 + GRID, b1 + GRID, a2 - GRID, b2 - GRID)):
+                    self.fault(f"macro {name} stands in the {window} pin window")
+            self.facing(name, "bottom" if (y1 + y2) / 2 > middle else "top")
+            self.keep_out(name, halo)
+            self.supply_drops(name)
+
+    def facing(self, name, band_edge):
         """The read port that the data flow favours faces the band."""
         master, _, orient = self.macros[name]
         view = self.lef[master]
-        band_edge = "bottom" if row == "north" else "top"
         core_clock = self.core_clock_net()
         ports = []
         for port in (0, 1):
@@ -288,9 +422,9 @@ class Checker:
         if band_edge not in edges:
             self.fault(f"macro {name}: port {port} reads on the {' '.join(sorted(edges))} edge, not toward the band")
 
-    def supply_drops(self, name, box):
+    def supply_drops(self, name):
         """met5 straps cross the macro and drop onto its met4 supply rings by at least two via4 per net."""
-        x1, y1, x2, y2 = box
+        x1, y1, x2, y2 = self.boxes[name]
         for net in ("VDD", "VSS"):
             count = sum(1 for x, y in self.design["supply_vias"].get((net, "via4"), []) if x1 <= x <= x2 and y1 <= y <= y2)
             if count < 2:
@@ -306,24 +440,43 @@ class Checker:
                 return pins.get("CLK")
         return net
 
-    def keep_out(self, name, box, halo, row):
+    def room(self, name, edge, halo):
+        """The width of rows that the keep-outs leave beyond a macro's edge, up to the next macro or the core edge."""
+        x1, y1, x2, y2 = self.boxes[name]
+        core_x1, core_y1, core_x2, core_y2 = self.core
+        room = {"left": x1 - core_x1, "right": core_x2 - x2, "bottom": y1 - core_y1, "top": core_y2 - y2}[edge] - halo
+        for other, (a1, b1, a2, b2) in self.boxes.items():
+            if other == name:
+                continue
+            across = b1 < y2 and b2 > y1 if edge in ("left", "right") else a1 < x2 and a2 > x1
+            gap = {"left": x1 - a2, "right": a1 - x2, "bottom": y1 - b2, "top": b1 - y2}[edge]
+            if across and gap >= 0:
+                room = min(room, gap - 2 * halo)
+        return room
+
+    def keep_out(self, name, halo, bare_edge=None):
         master, _, orient = self.macros[name]
         view = self.lef[master]
         used_edges = set()
         for pin, (direction, _) in view["pins"].items():
             if direction not in ("POWER", "GROUND") and self.used(name, pin):
                 used_edges |= pin_edges(view, pin, orient)
-        x1, y1, x2, y2 = box
+        x1, y1, x2, y2 = self.boxes[name]
         margins = {"bottom": (x1, y1 - halo, x2, y1), "top": (x1, y2, x2, y2 + halo),
                    "left": (x1 - halo, y1, x1, y2), "right": (x2, y1, x2 + halo, y2)}
         channels = {"bottom": (x1, y1 - 2 * halo - 5, x2, y1 - halo), "top": (x1, y2 + halo, x2, y2 + 2 * halo + 5),
                     "left": (x1 - 2 * halo - 5, y1, x1 - halo, y2), "right": (x2 + halo, y1, x2 + 2 * halo + 5, y2)}
+        # A channel that leaves less than a met4 strap pitch beyond the keep-outs carries wires only, so rows are
+        # asked for only beyond a pin edge that faces a wider one.
+        least = self.number("met4_pitch")
         for edge in sorted(used_edges):
             shrunk = (margins[edge][0] + 0.01, margins[edge][1] + 0.01, margins[edge][2] - 0.01, margins[edge][3] - 0.01)
             inside = [r for r in self.design["rows"] if overlaps(r, shrunk)]
             if inside:
                 self.fault(f"macro {name}: rows within {halo:g} um of its {edge} edge, where pins are in use")
-            if not any(overlaps(r, channels[edge]) for r in self.design["rows"]):
+            beyond = any(overlaps(r, channels[edge]) for r in self.design["rows"])
+            # the strip beyond a row's outer edge carries wires alone where the settings cut its rows
+            if edge != bare_edge and self.room(name, edge, halo) >= least and not beyond:
                 self.fault(f"macro {name}: no channel of rows beyond the keep-out at its {edge} edge")
         if not self.legal:
             return
@@ -334,10 +487,27 @@ class Checker:
                     self.fault(f"macro {name}: cell {inst} inside the keep-out")
                     break
 
+    def narrow_rows(self):
+        pitch = self.number("met4_pitch")
+        narrow = [(name, row) for name, row in zip(self.design["row_names"], self.design["rows"])
+                  if row[2] - row[0] < pitch - GRID]
+        if narrow:
+            name, (x1, y1, x2, _) = narrow[0]
+            self.fault(f"rows narrower than the met4 strap pitch of {pitch:g} um: {len(narrow)}, the first {name} at "
+                       f"({x1:.2f}, {y1:.2f}), {x2 - x1:.2f} um wide")
+
     def pin_sides(self):
         sides = tcl_dict(self.settings["pin_sides"])
         die_x1, die_y1, die_x2, die_y2 = self.design["die"]
-        for pin, (where, layer) in self.design["pins"].items():
+        middle, half = self.number("dma_band_y"), self.number("dma_band_half")
+        band = ("DMA band", middle - half, middle + half)
+        windows = {"left": band, "right": band}
+        for side, setting in (("top", "pin_windows_north"), ("bottom", "pin_windows_south")):
+            if self.settings[setting] in self.windows:
+                _, low, high = self.windows[self.settings[setting]]
+                windows[side] = (f"{self.settings[setting]} pin window", low, high)
+        lowest, highest = (int(n) for n in re.findall(r"met(\d)", self.settings["signal_layers"]))
+        for pin, (where, layer, shape) in self.design["pins"].items():
             if pin in ("VDD", "VSS") or re.match(r"VDD|VSS", pin):
                 continue
             base = pin.replace("\\", "")
@@ -353,9 +523,30 @@ class Checker:
                        (abs(x - die_x2), "right"))[1]
             if side not in wanted:
                 self.fault(f"pin {pin} on the {side} edge, planned {' or '.join(wanted)}")
-            lowest, highest = (int(n) for n in re.findall(r"met(\d)", self.settings["signal_layers"]))
+            label, low, high = windows.get(side, ("", -math.inf, math.inf))
+            span = (x + shape[0], x + shape[2]) if side in ("top", "bottom") else (y + shape[1], y + shape[3])
+            if span[0] < low - 0.0005 or span[1] > high + 0.0005:
+                self.fault(f"pin {pin} from {span[0]:.3f} to {span[1]:.3f} um lies outside the {label}, "
+                           f"{low:.2f} to {high:.2f} um")
             if layer and not lowest <= int(re.sub(r"\D", "", layer) or 0) <= highest:
                 self.fault(f"pin {pin} on {layer}, outside {self.settings['signal_layers']}")
+
+    def pin_order(self, reference):
+        planned = signal_pins(reference)
+        placed = signal_pins(self.design)
+        for side in ("top", "bottom", "left", "right"):
+            old, new = planned.get(side, []), placed.get(side, [])
+            missing, extra = sorted(set(old) - set(new)), sorted(set(new) - set(old))
+            if missing or extra:
+                change = [f"{word} {' '.join(pins[:3])}{f' and {len(pins) - 3} more' if len(pins) > 3 else ''}"
+                          for word, pins in (("missing", missing), ("added", extra)) if pins]
+                self.fault(f"pins of the {EDGE_NAMES[side]} edge differ from release 1.2's: {', '.join(change)}")
+                continue
+            for place, (was, now) in enumerate(zip(old, new)):
+                if was != now:
+                    self.fault(f"pins of the {EDGE_NAMES[side]} edge leave release 1.2's order at place {place + 1}: "
+                               f"{now} where release 1.2 has {was}")
+                    break
 
     def layers(self):
         if self.settings.get("signal_layers") != "met1-met4":
@@ -480,10 +671,16 @@ def main():
         design = read_def(args.placed)
         design["text"] = Path(args.placed).read_text()
         floorplan = read_def(args.floorplan) if args.floorplan else None
+        reference = read_def(settings["pin_placement"])
         checker = Checker(design, lef, settings, args.legal)
         checker.outline(floorplan)
+        checker.placed_macros()
+        checker.membership()
         checker.macro_rows()
+        checker.band_macros()
+        checker.narrow_rows()
         checker.pin_sides()
+        checker.pin_order(reference)
         checker.layers()
         checker.scan()
     except (OSError, KeyError, AttributeError, ValueError, Unreadable) as error:

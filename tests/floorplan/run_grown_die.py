@@ -2,10 +2,10 @@
 """Widens the die of a placed DEF by one site and checks that the floorplan check rejects the outline."""
 import argparse
 import re
-import subprocess
 import sys
-import tempfile
 from pathlib import Path
+
+from edited_copy import check_command, rejected
 
 SITE = 460
 
@@ -15,9 +15,7 @@ def main():
     parser.add_argument("--def", dest="design", required=True, help="a placed DEF that passes the check")
     parser.add_argument("check", nargs=argparse.REMAINDER, help="-- and the floorplan check's command")
     args = parser.parse_args()
-    command = [word for word in args.check if word != "--"]
-    if not command:
-        sys.exit("no check command given")
+    command = check_command(args.check)
 
     text = Path(args.design).read_text()
     edited, count = re.subn(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)",
@@ -25,16 +23,8 @@ def main():
     if count != 1:
         sys.exit(f"no DIEAREA in {args.design}")
 
-    with tempfile.TemporaryDirectory() as folder:
-        bad = Path(folder) / "grown.def"
-        bad.write_text(edited)
-        result = subprocess.run(command + ["--def", str(bad)], capture_output=True, text=True)
-    output = result.stdout + result.stderr
-    rejected = result.returncode == 1 and re.search(r"outline: die [\d.]+ x [\d.]+ um, fixed at", output)
-    print("on the widened copy: " + (output.strip().splitlines()[-1] if output.strip() else "no output"))
-    print(f"die one site wider: {'rejected' if rejected else 'NOT rejected (exit %d)' % result.returncode}")
-    print(f"{1 if rejected else 0} passed, {0 if rejected else 1} failed")
-    return 0 if rejected else 1
+    return rejected(command, lambda path: ["--def", path or args.design], edited,
+                    r"outline: die [\d.]+ x [\d.]+ um, fixed at", "die one site wider")
 
 
 if __name__ == "__main__":

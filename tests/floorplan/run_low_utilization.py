@@ -3,10 +3,10 @@
 utilization that is left."""
 import argparse
 import re
-import subprocess
 import sys
-import tempfile
 from pathlib import Path
+
+from edited_copy import check_command, rejected
 
 
 def main():
@@ -15,9 +15,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="the DEF at the floorplan")
     parser.add_argument("check", nargs=argparse.REMAINDER, help="-- and the floorplan check's command")
     args = parser.parse_args()
-    command = [word for word in args.check if word != "--"]
-    if not command:
-        sys.exit("no check command given")
+    command = check_command(args.check)
 
     text = Path(args.floorplan).read_text()
     edited, count = re.subn(r"^\s*- \S+ sky130_sram_\S+ .*\n", "", text, flags=re.M)
@@ -26,17 +24,8 @@ def main():
     edited = re.sub(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) - count} ;", edited,
                     flags=re.M)
 
-    with tempfile.TemporaryDirectory() as folder:
-        bad = Path(folder) / "no_macros.def"
-        bad.write_text(edited)
-        result = subprocess.run(command + ["--def", args.design, "--floorplan", str(bad)], capture_output=True,
-                                text=True)
-    output = result.stdout + result.stderr
-    rejected = result.returncode == 1 and re.search(r"FAIL utilization: 0\.\d+ at the floorplan", output)
-    print("on the copy without macros: " + (output.strip().splitlines()[-1] if output.strip() else "no output"))
-    print(f"utilization without macros: {'rejected' if rejected else 'NOT rejected (exit %d)' % result.returncode}")
-    print(f"{1 if rejected else 0} passed, {0 if rejected else 1} failed")
-    return 0 if rejected else 1
+    return rejected(command, lambda path: ["--def", args.design, "--floorplan", path or args.floorplan], edited,
+                    r"utilization: 0\.\d+ at the floorplan", "utilization without macros")
 
 
 if __name__ == "__main__":
