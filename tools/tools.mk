@@ -2,7 +2,7 @@ SYNTH   ?= gatesyn
 PNR     ?= laypnr
 SIM     ?= poppy
 EQUIV   ?= eqcheck
-THREADS ?= 4
+THREADS ?= 8
 
 # synthesis
 SYNTH_SCRIPT  = tools/synth.tcl
