@@ -3,17 +3,27 @@ TAPS  ?= 16
 BUILD ?= build
 SIGNOFF_CORES ?= 12
 
+# sign-off configuration of the compact derivative, and the feed points that it includes
+SIGNOFF_CONFIG = signoff/$(TOP)-compact.toml
+SIGNOFF_SOURCES = $(SIGNOFF_CONFIG:.toml=.sources.toml)
+
 include tools/tools.mk
 include flow/flow.mk
-include flow/change.mk
 
-.PHONY: all ci test lock bench cases model signoff early-check clean unit scan-test reset-test switch-test netsim-faults \
-        netlist-checks own-checks
+.PHONY: all ci ci-bench ci-checks test lock bench cases model signoff early-check clean unit model-test scan-test reset-test switch-test \
+        netsim-faults netlist-checks own-checks
 
 all: place
 
-# checks that every landing runs, then the unit tests and the own netlist checks on the CI flow's netlist
-ci: lock bench flow-check floorplan-test early-check equivalence script-tests unit netlist-checks change-ci
+# checks that every landing runs, then the unit and model tests and the own netlist checks on the CI flow's netlist
+# The bench runs beside the rest, which waits for nothing of it.
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-bench ci-checks
+
+ci-bench: bench
+
+ci-checks:
+	$(MAKE) lock flow-check floorplan-test early-check equivalence script-tests unit model-test netlist-checks
 
 test: ci
 
@@ -21,27 +31,30 @@ lock:
 	signoff lock
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/bench
 
 cases:
 	python3 model/gen_cases.py
 
 early-check: early
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/early
 
-# the whole sign-off from a clean checkout, then the project's own checks; then release 1.4's change on the same
-# layout, its sign-off and its own checks
+# the whole sign-off from a clean checkout, then the project's own checks on the routed layout
 signoff: gds
 	$(MAKE) power-sources
-	signoff run signoff/$(TOP).toml -j 8 --out $(BUILD)/signoff/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(BUILD)/signoff/$(TOP)
 	$(MAKE) clock-check own-checks SIM_NETLIST=$(BUILD)/final/$(TOP).v
-	$(MAKE) change
-	signoff run signoff/$(TOP)-$(CHANGE).toml -j 8 --out $(CHANGE_SIGNOFF)
-	$(MAKE) change-checks
+	$(MAKE) handoff handoff-test
+	$(MAKE) pin-access pin-access-test
 
 # unit tests of the RTL against the reference model
 unit:
-	@for runner in tests/unit/run_rx_*.sh; do bash $$runner || exit 1; done
+	@failed=""; for runner in tests/unit/run_rx_*.sh; do bash $$runner || failed="$$failed $$(basename $$runner .sh)"; done; \
+	  if [ -n "$$failed" ]; then echo "unit tests failed:$$failed"; exit 1; fi
+
+# the interrupt model against the rules of FRAME_LEVEL, and with faults that it must catch
+model-test:
+	python3 tests/model/run_interrupt.py
 
 # the project's own netlist checks
 SIM_NETLIST ?= $(BUILD)/global/$(TOP).v
@@ -71,26 +84,28 @@ clean:
 
 # feed points of the IR analysis, checked against the routed layout
 SOURCES_DEF ?= $(BUILD)/final/$(TOP).def
-SOURCES_FRESH ?= $(BUILD)/power/$(TOP).sources.toml
+SOURCES_FRESH ?= $(BUILD)/power/$(TOP)-compact.sources.toml
 
 .PHONY: power-sources power-sources-test
 power-sources:
 	@mkdir -p $(dir $(SOURCES_FRESH))
 	python3 scripts/power_sources.py $(SOURCES_DEF) -o $(SOURCES_FRESH)
-	@diff -u signoff/$(TOP).sources.toml $(SOURCES_FRESH) || \
-	    { echo "signoff/$(TOP).sources.toml differs from the layout: copy $(SOURCES_FRESH) over it"; exit 1; }
+	@diff -u $(SIGNOFF_SOURCES) $(SOURCES_FRESH) || \
+	    { echo "$(SIGNOFF_SOURCES) differs from the layout: copy $(SOURCES_FRESH) over it"; exit 1; }
 
 power-sources-test:
 	python3 tests/power/run_bad_straps.py --def $(SOURCES_DEF) --build $(BUILD)/power/faults
 
-# start of the frozen check, regenerated from the final layout, which must be route-23
-FROZEN_LAYOUT ?= route-23
+# start of the frozen check, regenerated from the final layout, which must be the one named by FROZEN_LAYOUT
+FROZEN_LAYOUT ?=
 FROZEN_DEF ?= $(BUILD)/final/$(TOP).def
-FROZEN_FRESH ?= $(BUILD)/frozen/$(TOP).pins.def
+FROZEN_START = signoff/frozen/$(TOP)-compact.pins.def
+FROZEN_FRESH ?= $(BUILD)/frozen/$(TOP)-compact.pins.def
 
 .PHONY: frozen-start
 frozen-start:
+	@test -n "$(FROZEN_LAYOUT)" || { echo "FROZEN_LAYOUT must name the layout that $(FROZEN_DEF) holds"; exit 1; }
 	@mkdir -p $(dir $(FROZEN_FRESH))
 	python3 scripts/frozen_pins.py --def $(FROZEN_DEF) --layout $(FROZEN_LAYOUT) --cell u_coef_ram.u_macro -o $(FROZEN_FRESH)
-	@diff -u signoff/frozen/$(TOP).pins.def $(FROZEN_FRESH) || \
-	    { echo "signoff/frozen/$(TOP).pins.def differs from $(FROZEN_DEF), which must be the layout $(FROZEN_LAYOUT)"; exit 1; }
+	@diff -u $(FROZEN_START) $(FROZEN_FRESH) || \
+	    { echo "$(FROZEN_START) differs from $(FROZEN_DEF), which must be the layout $(FROZEN_LAYOUT)"; exit 1; }

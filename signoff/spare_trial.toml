@@ -1,7 +1,7 @@
 # a metal-only change on the spares, judged against the release layout: make spare-trial
 # the main configuration is not included, because its own [frozen] table would clash with this one; the trial runs
 # the frozen check alone, which needs only the limits, the layout and the macro views
-include = ["signoff/peppermint_rx.limits.toml"]
+include = ["signoff/peppermint_rx-compact.limits.toml"]
 design = "design.json"
 
 [vars]
