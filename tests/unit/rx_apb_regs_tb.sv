@@ -580,7 +580,8 @@ module rx_apb_regs_tb;
     for (int round = 0; round < 4; round++) begin
       value = $urandom;
       apb_write(IRQ_ENABLE, value);
-      expect_read(IRQ_ENABLE, value & 32'h1F);
+      // the five enables and FRAME_LEVEL in bits 10:8
+      expect_read(IRQ_ENABLE, value & 32'h71F);
       value = $urandom;
       apb_write(SEARCH, value);
       expect_read(SEARCH, value & 32'h03FF_03FF);
