@@ -421,6 +421,54 @@ proc tree_levels {net} {
     return $levels
 }
 
+# the longest delay of the leaf gates whose outputs are given, from clock input to output
+proc worst_leaf_delay {outputs} {
+    set worst 0.0
+    foreach output $outputs {
+        set clock [get_pins [string range [get_full_name $output] 0 end-4]CLK]
+        set worst [expr {max($worst, [get_property $output arrival_max_rise] - [get_property $clock arrival_max_rise])}]
+    }
+    return $worst
+}
+# Each tree cell just above the leaves whose loads see a slower edge than the limit is upsized, a drive at a time,
+# until they no longer do. Returns the cells resized.
+proc repair_leaf_slews {root drives slew_limit} {
+    set resized {}
+    foreach inst [lindex [tree_levels $root] 0] {
+        set output [get_pins [$inst getName]/[[[output_of $inst] getMTerm] getName]]
+        if {[worst_load_slew [list $output]] <= $slew_limit} continue
+        set start [$inst getMaster]
+        set best $start
+        set best_slew [worst_load_slew [list $output]]
+        foreach drive $drives {
+            set master [with_drive $start $drive]
+            if {$master eq "NULL" || [$master getWidth] <= [$best getWidth]} continue
+            swap_kept $inst $master
+            set slew [worst_load_slew [list $output]]
+            if {$slew < $best_slew} {
+                set best $master
+                set best_slew $slew
+            }
+            if {$slew <= $slew_limit} break
+        }
+        swap_kept $inst $best
+        if {$best ne $start} {
+            lappend resized $inst
+        }
+    }
+    if {$::clock_estimate} {
+        estimate_parasitics -placement
+    }
+    return $resized
+}
+# a leaf gate's own delay at the slow corner, from its clock input to its output; zero for a tree cell
+proc leaf_delay {inst} {
+    if {![is_gate_cell $inst]} {
+        return 0.0
+    }
+    expr {[get_property [get_pins [$inst getName]/GCLK] arrival_max_rise]
+        - [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}
+}
 proc worst_load_slew {outputs} {
     set slew 0.0
     foreach output $outputs {
@@ -441,12 +489,17 @@ proc size_toward {cells drives target slew_limit {bounds {}}} {
         $inst setDoNotTouch 0
         set best $start
         set best_gap [output_gap $outputs $target $bounds]
+        set start_delay [worst_leaf_delay $outputs]
         foreach drive $drives {
             set master [with_drive $start $drive]
             if {$master eq "NULL" || $master eq $start} continue
             $inst swapMaster $master
             set gap [output_gap $outputs $target $bounds]
-            if {$gap < $best_gap - 0.005 && [worst_load_slew $outputs] <= $slew_limit} {
+            set delay [worst_leaf_delay $outputs]
+            # a leaf is slowed toward the target, by its own size or its driver's edge, only within the sizing
+            # delay, which leaves room below the leaves' budget for the steps after
+            set slow [expr {$delay > $::clock_leaf_split_delay && $delay > $start_delay}]
+            if {$gap < $best_gap - 0.005 && [worst_load_slew $outputs] <= $slew_limit && !$slow} {
                 set best $master
                 set best_gap $gap
             }

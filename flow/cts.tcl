@@ -142,12 +142,14 @@ report_worst_slack -min -digits 3
 
 # heavy leaves split
 # The estimate misses some leaves by up to 0.012 pF, so a leaf whose net reads more than the limit with the
-# tree's parasitics is split in two, the new half on the same leaf driver.
+# tree's parasitics is split in two, the new half on the same leaf driver. So is a leaf at the strongest drive
+# that takes longer than the split delay, as held clk_sys leaves of 0.034 pF did behind the tree's slower edges.
 estimate_parasitics -placement
 set split 0
 foreach {leaf gate root} $made {
     set net [[$leaf findITerm GCLK] getNet]
-    if {[leaf_net_load $net] <= $clock_leaf_limit} continue
+    set slow [expr {[leaf_delay $leaf] > $clock_leaf_split_delay && [string match *_4 [[$leaf getMaster] getName]]}]
+    if {[leaf_net_load $net] <= $clock_leaf_limit && !$slow} continue
     set registers [clock_sinks $net]
     set half [expr {int(ceil([llength $registers] / 2.0))}]
     lassign [leaf_groups $registers $half inf inf] kept moved
@@ -230,13 +232,14 @@ foreach {gate root} $port_gates {
     lappend hung $pin [concat [list $inst $port_gate_drives] [branch_feed_of $inst $feed_drives] $others] $root
 }
 
-# A port gate that the builder balanced drives one pin and switches sooner than a register leaf, so it is sized
-# toward the registers' mean with the rest.
+# A port gate that the builder balanced drives one pin and switches some 0.2 ns sooner than a register leaf, so
+# it is sized toward the registers' mean with the rest, with a buffer of the tree's kind ahead of it if that
+# comes nearer.
 foreach {inst root} $tree_port_gates {
     set macro_pin [macro_pin_of $inst]
     set pin [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]
-    size_to_target $pin [list $inst $port_gate_drives] $register_mean([$root getName])
-    lappend hung $pin [list $inst $port_gate_drives] $root
+    size_with_buffer $pin $inst $port_gate_drives {} $clock_root_buffer $feed_drives $register_mean([$root getName])
+    lappend hung $pin [concat [list $inst $port_gate_drives] [branch_feed_of $inst $feed_drives]] $root
 }
 
 # spare flops on a leaf of their own
@@ -285,6 +288,14 @@ foreach root $roots {
 }
 foreach {pin cells root} $hung {
     size_to_target $pin $cells $register_mean([$root getName])
+}
+
+# leaf edges
+# The splits, the port gates and the spare leaves hang on the leaf drivers' nets, and one clk_sys driver came to
+# 34 loads and 0.43 ns of edge at its leaves, which took 0.52 ns each; such a driver is upsized.
+foreach root $roots {
+    set resized [repair_leaf_slews $root $leaf_driver_drives $clock_max_slew]
+    puts "clock tree: [llength $resized] leaf drivers of [$root getName] upsized for their leaves' edges"
 }
 detailed_placement
 estimate_parasitics -placement

@@ -423,8 +423,8 @@ GRID_CURRENT = python3 scripts/grid_current.py --def $(GRID_DEF) --out $(GRID_OU
 grid-current: $(MACRO_LEFS) $(MACRO_LIBS)
 	mkdir -p $(GRID_OUT)
 	cd $(GRID_OUT) && rm -f *.current.csv *.vsrc *.unconnected.rpt powers.tsv prepared.json straps.tsv vias.tsv report.txt
-	$(GRID_CURRENT) prepare --sources signoff/$(TOP).sources.toml --power $(GRID_POWER) \
-	  --limits signoff/$(TOP).limits.toml --supply $(GRID_SUPPLY) --nets "$(GRID_NETS)"
+	$(GRID_CURRENT) prepare --sources $(SIGNOFF_SOURCES) --power $(GRID_POWER) \
+	  --limits $(SIGNOFF_CONFIG:.toml=.limits.toml) --supply $(GRID_SUPPLY) --nets "$(GRID_NETS)"
 	GRID_DB=$(GRID_DB) GRID_DEF=$(GRID_DEF) GRID_NETS="$(GRID_NETS)" GRID_SUPPLY=$(GRID_SUPPLY) OUT=$(GRID_OUT) \
 	  $(PNR_REPORT) $(GRID_OUT)/grid.log flow/grid_current.tcl > /dev/null || (tail -5 $(GRID_OUT)/grid.log; exit 1)
 	$(GRID_CURRENT) check $(MACRO_LEFS:%=--lef %) --slow-corner $(firstword $(CORNERS))
@@ -458,6 +458,7 @@ script-tests: $(GLOBAL)
 .PHONY: spare-map
 spare-map: $(FINAL_DEF) scripts/spare_map.py
 	python3 scripts/spare_map.py --def $(FINAL_DEF) --lef $(CELL_LEF) $(MACRO_LEFS:%=--lef %) --lib $(TYPICAL_LIB) \
+	  --root core=u_clock_ctrl.u_core_clock_inv --root clk_sys=u_clock_ctrl.u_sys_clock_inv \
 	  --out runs/spares.png --table $(BUILD)/final/spare_groups.rst
 
 # a metal-only change on one spare inverter, checked by sign-off's frozen check against the final layout

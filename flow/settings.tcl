@@ -28,16 +28,17 @@ set clock_roots {u_clock_ctrl.u_core_clock_inv Y u_clock_ctrl.u_sys_clock_inv Y}
 # Each row runs west to east: channels in um between the macros' edges or a macro's edge and the core's, counted
 # in whole sites, with '*' for what the core leaves; a channel written NAME:WIDTH is a pin window. The north row
 # takes the energy RAM and two ring banks with the ADC window between the first two; the south row the other two
-# ring banks beside the APB window. Channel widths follow the wires that pass them (runs/floorplan.rst).
+# ring banks beside the APB window. Channel widths follow the wires that pass them (runs/floorplan.rst), and a
+# channel that a macro's clock pin faces keeps rows for its port gate: 48.3 um less two halos is one strap pitch.
 set macro_rows {
-    north {12.42 u_energy_ram adc:62.1 u_ring0 * u_ring1 12.42}
-    south {24.38 u_ring2 40.02 u_ring3 apb:*}
+    north {12.42 u_energy_ram adc:60.26 u_ring0 * u_ring1 11.5}
+    south {48.3 u_ring2 48.3 u_ring3 apb:*}
 }
 # Macros of the middle band: the core edge that each stands by, the channel to it and the top edge. The
 # coefficient RAM stands by the canceller, the frame RAM by the APB logic, both above the DMA band.
 set band_macros {
     u_coef_ram {west 20.24 1235.9}
-    u_frame_ram {east 20.24 1242.8}
+    u_frame_ram {east 48.3 1242.8}
 }
 # the pin windows of the north and south edges, and the DMA band of the west and east pins, its centre and half
 # height
@@ -45,12 +46,12 @@ set pin_windows_north adc
 set pin_windows_south apb
 set dma_band_y 720.0
 set dma_band_half 70.0
-# Room between the north macros' top edge and the core's, and the south macros' bottom edge and the core's. The
-# north strip keeps its rows, where repair buffers the energy RAM's system read port, whose pins face the edge
-# and whose nets break the SRAM's 0.028 pF output limit along the strip; at 40 um both supplies' met5 straps cross
-# the strip's met4 straps. The south strip carries only the ring banks' write inputs and loses its rows.
+# Room between the north macros' top edge and the core's, and the south macros' bottom edge and the core's. Both
+# strips keep their rows: repair buffers the energy RAM's system read port there, whose nets break the SRAM's
+# 0.028 pF output limit along the strip, and the port gates of the south ring banks stand there near their clock
+# pins. At 40 um both supplies' met5 straps cross the strips' met4 straps.
 set macro_channel 40.0
-set cut_strips {south}
+set cut_strips {}
 set macro_halo 10.0
 # channels narrower than this get a soft blockage from the placer
 set channel_open_width 100.0
@@ -159,6 +160,10 @@ set clock_leaf_span 60.0
 set leaf_drives {1 2 4}
 set leaf_driver_drives {4 8 16}
 set clock_leaf_slew 0.21
+# The leaves' budget at ss, which the tree stage's leaf check holds, is 0.50 ns. Sizing slows no leaf gate past
+# the split delay, and a leaf at the strongest drive that takes longer is split in two, since the later sizing of
+# its driver and legalisation added up to 0.03 ns.
+set clock_leaf_split_delay 0.47
 set clock_size_rounds 1
 # the share of the leaves whose outputs come before the target
 set clock_leaf_target 0.75

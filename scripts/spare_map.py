@@ -31,6 +31,40 @@ def write_png(path, image, generator="scripts/spare_map.py"):
                            + chunk(b"IEND", b""))
 
 
+def group_clocks(text, roots):
+    """The clock whose root drives each group's first flop, traced up the clock nets of the DEF."""
+    roots = dict(reversed(root.split("=", 1)) for root in roots)
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    net_of, pins_of = {}, {}
+    for body in section.split(";"):
+        found = re.match(r"\s*- (\S+)", body)
+        if not found:
+            continue
+        pins = re.findall(r"\( (\S+) (\S+) \)", body)
+        pins_of[found.group(1)] = pins
+        for pin in pins:
+            net_of[pin] = found.group(1)
+    clocks = {}
+    for inst, pin in net_of:
+        found = re.match(r"spare_(\d+)_sdfrtp_1$", inst)
+        if not found or pin != "CLK":
+            continue
+        net = net_of[(inst, pin)]
+        for _ in range(40):
+            drivers = [(cell, out) for cell, out in pins_of.get(net, []) if out in ("GCLK", "Y", "X")]
+            if not drivers:
+                break
+            cell = drivers[0][0]
+            if cell in roots:
+                clocks[found.group(1)] = roots[cell]
+                break
+            inputs = [pin for cell_name, pin in net_of if cell_name == cell and pin in ("CLK", "A")]
+            if not inputs:
+                break
+            net = net_of[(cell, inputs[0])]
+    return clocks
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
@@ -40,6 +74,8 @@ def main():
     parser.add_argument("--lib", required=True, help="Liberty file for the cells' leakage")
     parser.add_argument("--reach", type=float, default=150.0, help="furthest a register may stand from a group, um")
     parser.add_argument("--width", type=int, default=700)
+    parser.add_argument("--root", action="append", default=[], metavar="CLOCK=INSTANCE",
+                        help="a clock tree's root cell, to name the clock of each group's flops in the table")
     args = parser.parse_args()
 
     sizes = {}
@@ -121,11 +157,17 @@ def main():
         print(f"spare map: FAIL, a register stands {reach[worst]:.0f} um from the nearest group, over {args.reach:.0f}")
         return 1
     if args.table:
+        clocks = group_clocks(text, args.root)
         lines = [".. list-table:: Spare groups", "   :header-rows: 1", "",
-                 "   * - Group", "     - Centre x, y (um)", "     - Registers nearest", "     - Furthest (um)"]
+                 "   * - Group", "     - Centre x, y (um)", "     - Registers nearest", "     - Furthest (um)",
+                 "     - Clock of the flops"]
         for name, (x, y) in zip(names, points):
+            clock = clocks.get(name)
+            if clock is None:
+                print(f"spare map: FAIL, the flops of spare_{name} reach none of the roots given")
+                return 1
             lines += [f"   * - ``spare_{name}``", f"     - {x:.0f}, {y:.0f}", f"     - {served[name]}",
-                      f"     - {reach[name]:.0f}"]
+                      f"     - {reach[name]:.0f}", f"     - ``{clock}``"]
         Path(args.table).write_text("\n".join(lines) + "\n")
     return 0
 
