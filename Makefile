@@ -97,7 +97,7 @@ power-sources-test:
 	python3 tests/power/run_bad_straps.py --def $(SOURCES_DEF) --build $(BUILD)/power/faults
 
 # start of the frozen check, regenerated from the final layout, which must be the one named by FROZEN_LAYOUT
-FROZEN_LAYOUT ?=
+FROZEN_LAYOUT ?= compact-19
 FROZEN_DEF ?= $(BUILD)/final/$(TOP).def
 FROZEN_START = signoff/frozen/$(TOP)-compact.pins.def
 FROZEN_FRESH ?= $(BUILD)/frozen/$(TOP)-compact.pins.def

@@ -11,6 +11,13 @@ synth = "$build/synth/peppermint_rx.v"
 def = "$build/final/peppermint_rx.def"
 gds = "$build/final/peppermint_rx.gds"
 
+# The die, rows and pins of compact-19, the layout of release 2.0, which passed the pin-access trial (make
+# frozen-start). Compact-9 passed it first; the south channels then widened and the APB pins moved 44 um east.
+[frozen]
+start = "signoff/frozen/peppermint_rx-compact.pins.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the next chip places its floorplan against the slot's pins, their order along each edge and the die and core of compact-19, which release 2.0 keeps from here on"
+
 [[mode]]
 name = "func_hi"
 sdc = ["constraints/func_hi.sdc"]
