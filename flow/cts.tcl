@@ -232,14 +232,14 @@ foreach {gate root} $port_gates {
     lappend hung $pin [concat [list $inst $port_gate_drives] [branch_feed_of $inst $feed_drives] $others] $root
 }
 
-# A port gate that the builder balanced drives one pin and switches some 0.2 ns sooner than a register leaf, so
-# it is sized toward the registers' mean with the rest, with a buffer of the tree's kind ahead of it if that
-# comes nearer.
+# A port gate that the builder balanced drives one pin and switches some 0.1 ns sooner than a register leaf, so
+# it is sized toward the registers' mean with the rest. A buffer ahead of it, as a hung gate may take, brought the
+# coefficient RAM's gate 0.2 ns after the registers by the end of the tree stage.
 foreach {inst root} $tree_port_gates {
     set macro_pin [macro_pin_of $inst]
     set pin [[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]
-    size_with_buffer $pin $inst $port_gate_drives {} $clock_root_buffer $feed_drives $register_mean([$root getName])
-    lappend hung $pin [concat [list $inst $port_gate_drives] [branch_feed_of $inst $feed_drives]] $root
+    size_to_target $pin [list $inst $port_gate_drives] $register_mean([$root getName])
+    lappend hung $pin [list $inst $port_gate_drives] $root
 }
 
 # spare flops on a leaf of their own
@@ -276,6 +276,15 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
+# leaf edges
+# The splits, the port gates and the spare leaves hang on the leaf drivers' nets, and one clk_sys driver came to
+# 34 loads and 0.43 ns of edge at its leaves, which took 0.52 ns each; such a driver is upsized before the last
+# balance, which then sizes the port gates and spare branches against the leaves as they stand.
+foreach root $roots {
+    set resized [repair_leaf_slews $root $leaf_driver_drives $clock_max_slew]
+    puts "clock tree: [llength $resized] leaf drivers of [$root getName] upsized for their leaves' edges"
+}
+
 # last balance
 # Legalising the cells added above moves some leaves and branches by up to 0.1 ns, so the leaves are resized once
 # more toward the same share of their outputs, and each port gate and spare branch toward the registers' mean.
@@ -290,13 +299,6 @@ foreach {pin cells root} $hung {
     size_to_target $pin $cells $register_mean([$root getName])
 }
 
-# leaf edges
-# The splits, the port gates and the spare leaves hang on the leaf drivers' nets, and one clk_sys driver came to
-# 34 loads and 0.43 ns of edge at its leaves, which took 0.52 ns each; such a driver is upsized.
-foreach root $roots {
-    set resized [repair_leaf_slews $root $leaf_driver_drives $clock_max_slew]
-    puts "clock tree: [llength $resized] leaf drivers of [$root getName] upsized for their leaves' edges"
-}
 detailed_placement
 estimate_parasitics -placement
 

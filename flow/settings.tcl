@@ -144,14 +144,16 @@ set clock_cluster_size 30
 set clock_cluster_diameter 300
 # Every register leaf is a clock gate, a bank's clone or one held open. Into 0.045 pF a sdlclkp_4 takes 0.47 ns
 # at ss and its loads see 147 ps of slew at tt. Leaves are planned at 0.036 pF, estimated from the clock pins and
-# their box by a fit to the tree stage's estimates of 1,000 leaves (0.003 pF rms, 0.012 pF at worst). Planned so,
-# some reached 0.052 pF and 165 ps once routed, so those that read over 0.038 pF at placement are split.
+# their box by a fit to the tree stage's estimates of 1,000 leaves (0.003 pF rms, 0.012 pF at worst). Release 1.x
+# planned them at 0.036 pF and split those over 0.038 pF; in the slot, the full canceller leaves then set the late
+# end of the core tree at 0.50 ns, and leaves planned at 0.032 pF and split over 0.034 pF took its skew from 0.589
+# to 0.545 ns (runs/clock_tree.rst).
 set clock_leaf_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_tie_cell sky130_fd_sc_hd__conb_1
 set clock_leaf_registers 12
-set clock_leaf_load 0.036
+set clock_leaf_load 0.032
 # a leaf that reads more than this with the placement's parasitics is split in two
-set clock_leaf_limit 0.038
+set clock_leaf_limit 0.034
 set clock_leaf_pin_cap 0.0021
 set clock_leaf_wire_cap 0.00021
 set clock_leaf_span 60.0

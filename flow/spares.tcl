@@ -121,7 +121,7 @@ proc cover_reach {bins groups} {
 
 # clk_sys groups
 # The APB registers and the frame logic get groups of their own on clk_sys, whose flops the cover by register
-# density leaves to the core clock.
+# density leaves to the core clock. They come on top of the groups by density.
 set bin [expr {int($spare_bin * $dbu)}]
 set sys_root [[[$block findInst [lindex $clock_roots 2]] findITerm [lindex $clock_roots 3]] getNet]
 set sys_bins [dict create]
@@ -150,7 +150,7 @@ puts [format "spares: %d groups on clk_sys for %d registers, reach %.0f um" \
 
 # groups by register density
 set bins [register_bins $block $bin]
-set high [cover_reach $bins [expr {$groups - [llength $sys_centres]}]]
+set high [cover_reach $bins $groups]
 set centres [cover_bins $bins $high]
 puts [format "spares: %d groups of %d cells for %d logic cells, reach %.0f um" \
     [llength $centres] $group_size $logic_cells [expr {$high * $spare_bin}]]
