@@ -579,9 +579,10 @@ Floorplan
 =========
 
 Utilization is standard-cell area at the floorplan, scan flops included, plus macro area, over core area. The
-seven macros take 1,722,852 um2 and the cells 463,351 um2, so 46% needs a core of 4.75 mm2. The north row of four
-macros with 60 um gaps and row ends is 2,602 um long, which sets the core width. The core is therefore
-2,602.7 um by 1,827.8 um (1.42:1) inside a 10 um margin, and the die is 2,622.9 um by 1,849.6 um.
+seven macros take 1,722,852 um2 and the cells 463,351 um2, so in release 1.x 46% needed a core of 4.75 mm2. The
+north row of four macros with 60 um gaps and row ends is 2,602 um long, which set the core width. The core of
+release 1.x is therefore 2,602.7 um by 1,827.8 um (1.42:1) inside a 10 um margin, and its die 2,622.9 um by
+1,849.6 um.
 
 .. list-table:: Macro rows
    :header-rows: 1
@@ -604,6 +605,32 @@ runs west to east between the rows, with both pass-through stages near its centr
 
 The grid uses met1 rails, met4 straps that stop at the macro halos and met5 straps that cross the macros and drop
 onto their met4 supply stripes. Signals use met1 to met4.
+
+Release 2.0 places the same block in a die of 2,000 um by 1,800 um, the slot of a second chip, with every interface
+on its edge in release 1.2's order. The core is 1,979.38 um by 1,776.16 um, and the floorplan starts at 0.615
+utilization, cells at their scan size and macros over the core.
+
+.. list-table:: Macros of the compact slot
+   :header-rows: 1
+
+   * - Place
+     - Macros, west to east
+     - Facing the logic
+   * - north row
+     - ``u_energy_ram``, ADC and clock window (60.26 um), ``u_ring0``, ``u_ring1``
+     - port 0 of ``u_energy_ram``, port 1 of the ring banks
+   * - south row
+     - ``u_ring2``, ``u_ring3``, APB window (516.96 um)
+     - port 1
+   * - middle band, above the DMA band at y = 720 um
+     - ``u_coef_ram`` on the west edge, ``u_frame_ram`` on the east edge
+     - port 1
+
+The rows stand 40 um inside the core edge, with rows of cells in that strip. Each channel between macros is sized
+from the wires that must pass it, the side-edge and outer-edge macro pins and the window's pins, counted from the
+synthesized netlist. A channel that leaves less than the met4 strap pitch between the halos holds no rows, and one
+that a macro's clock pin faces is 48.3 um or more, so that the port gate stands beside its pin. The pass-through
+band runs west to east at the height of the DMA pins.
 
 Clock budgets
 =============
