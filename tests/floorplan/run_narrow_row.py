@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Puts a placement row back into the channel between two ring banks of a placed DEF, where the channel is
-narrower than a met4 strap pitch, and checks that the floorplan check rejects it."""
+"""Puts a placement row back into the channel between the core's west edge and the energy RAM of a placed DEF,
+where the channel is narrower than a met4 strap pitch, and checks that the floorplan check rejects it."""
 import argparse
 import math
 import re
@@ -9,7 +9,7 @@ from pathlib import Path
 
 from edited_copy import check_command, option, rejected
 
-MACROS = ("u_ring0.u_macro", "u_ring1.u_macro")
+MACRO = "u_energy_ram.u_macro"
 
 
 def main():
@@ -30,29 +30,26 @@ def main():
 
     text = Path(args.design).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
-    boxes = []
-    for instance in MACROS:
-        found = re.search(rf"- {re.escape(instance)} (\S+) \+ \w+ \( (-?\d+) (-?\d+) \) (\w+)", text)
-        if not found or found[1] not in sizes or found[4] not in ("N", "FS"):
-            sys.exit(f"{instance} is not placed upright in {args.design}, or its LEF is not given")
-        x, y = int(found[2]) / units, int(found[3]) / units
-        boxes.append((x, y, x + sizes[found[1]][0], y + sizes[found[1]][1]))
+    found = re.search(rf"- {re.escape(MACRO)} (\S+) \+ \w+ \( (-?\d+) (-?\d+) \) (\w+)", text)
+    if not found or found[1] not in sizes or found[4] not in ("N", "FS"):
+        sys.exit(f"{MACRO} is not placed upright in {args.design}, or its LEF is not given")
+    x, y = int(found[2]) / units, int(found[3]) / units
+    box = (x, y, x + sizes[found[1]][0], y + sizes[found[1]][1])
     rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO \d+ BY 1 STEP (\d+) 0 ;", text, re.M)
     if not rows:
         sys.exit(f"no rows in {args.design}")
 
-    # one site row within both macros' height, a halo clear of each
+    # one site row within the macro's height, from the core edge to a halo clear of the macro
     site, core_x = int(rows[0][4]), min(int(row[1]) for row in rows)
-    low, high = max(box[1] for box in boxes) * units, min(box[3] for box in boxes) * units
+    low, high = box[1] * units, box[3] * units
     heights = sorted({(int(row[2]), row[3]) for row in rows if low <= int(row[2]) <= high - 2720})
     if not heights:
-        sys.exit("no row height between the macros")
+        sys.exit(f"no row height beside {MACRO}")
     y, orientation = heights[len(heights) // 2]
-    start = core_x + math.ceil((round((boxes[0][2] + halo) * units) - core_x) / site) * site
-    count = (round((boxes[1][0] - halo) * units) - start) // site
+    start = core_x
+    count = (round((box[0] - halo) * units) - start) // site
     if count < 1 or count * site >= pitch * units:
-        sys.exit(f"the channel between {' and '.join(MACROS)} leaves {count * site / units:.2f} um for rows, "
-                 f"not a narrow channel")
+        sys.exit(f"the channel west of {MACRO} leaves {count * site / units:.2f} um for rows, not a narrow channel")
     row = f"ROW ROW_channel {rows[0][0]} {start} {y} {orientation} DO {count} BY 1 STEP {site} 0 ;\n"
     last = list(re.finditer(r"^ROW .*\n", text, re.M))[-1]
     edited = text[:last.end()] + row + text[last.end():]
