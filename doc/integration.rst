@@ -3,18 +3,28 @@ Integration notes
 =================
 
 ``peppermint_rx`` is delivered to the chip top as one flat hard block on sky130hd, with its seven SRAM macros
-inside. This page gives what the top needs to place, supply, clock, reset, connect and time it. The ports and
-registers are specified in *Peppermint-RX interface*, and the design in *Peppermint-RX design*. The block is not
-signed off yet, for the reason given in *Peppermint-RX*, section Status.
+inside. This page gives what the top needs to place, supply, clock, reset, connect and time it. It describes
+release 2.0, the compact derivative for the next chip's slot, whose routed layout is compact-29. Every figure below
+is compact-29's unless another layout is named. The block of the first chip, release 1.4, is described under
+"Releases 1.x". The ports and registers are specified in *Peppermint-RX interface*, and the design in
+*Peppermint-RX design*. The sign-off results of release 2.0, its sign-off timing, power and IR drop among them,
+are given in the table of *Peppermint-RX*, section "Release 2.0".
 
 Outline and pins
 ================
 
-The die is 2,622.92 um wide and 1,849.60 um tall, with its origin at the lower left corner. The outline was fixed
-at RTL freeze and does not move with later changes. The core is 2,602.7 um by 1,827.8 um inside a 10 um margin.
+The die is 2,000 um wide and 1,800 um tall, with its origin at the lower left corner. The core is the bounding box
+of the rows, x = 10.12 to 1,989.50 um and y = 10.88 to 1,787.04 um (1,979.38 um by 1,776.16 um). The outline and
+the pins are frozen from compact-19 for the rest of release 2.0, as described below.
 
-Every signal pin sits on the edge that *Peppermint-RX interface* gives for its port. The position, layer and
-mode budgets of each pin are listed in *Peppermint-RX pin order*, which ``make handoff`` generates from the routed
+``u_energy_ram``, ``u_ring0`` and ``u_ring1`` stand in the north row, with the ADC and core clock pins in the gap
+between the first two. ``u_ring2`` and ``u_ring3`` stand in the south row, and the south pins lie in the window
+east of ``u_ring3``. ``u_coef_ram`` (west edge) and ``u_frame_ram`` (east edge) stand in the middle band above the
+pass-through, whose pins lie at about y = 720 um. The floorplan is derived in *Floorplan of the compact slot*.
+
+Every signal pin sits on the edge that *Peppermint-RX interface* gives for its port, on the layer and in the order
+along its edge of releases 1.2 to 1.4. Only the positions moved with the slot. The position, layer and mode
+budgets of each pin are listed in *Peppermint-RX pin order*, which ``make handoff`` generates from the routed
 layout.
 
 .. list-table::
@@ -26,22 +36,22 @@ layout.
      - Ports
    * - north
      - met2
-     - x = 577.53 to 599.61
+     - x = 521.41 to 543.49
      - ``clk_hi``, ``clk_lo``, ``adc_clk``, ``adc_rate``, ``adc_i[9:0]``, ``adc_q[9:0]``, ``adc_valid`` (25 pins),
        in the gap between ``u_energy_ram`` and ``u_ring0``
    * - south
      - met2
-     - x = 1,304.33 to 1,390.81, with ``apb_paddr[1:0]`` at 1,837.93 and 1,838.85 and ``scan_in[7:0]`` at
-       1,852.65 to 1,859.09
+     - x = 1,482.81 to 1,578.49, with ``apb_paddr[1:0]`` at 1,957.53 and 1,958.45 and ``scan_in[7:0]`` at
+       1,972.25 to 1,978.69
      - ``clk_sys``, ``clk_scan``, ``rst_core_n``, ``rst_sys_n``, the APB ports, ``irq``, ``test_mode``,
        ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` (104 pins)
    * - west
      - met3
-     - y = 789.14 to 952.34
+     - y = 661.30 to 778.26
      - ``dma_in_data[63:0]``, ``dma_in_ctrl[7:0]`` (72 pins)
    * - east
      - met3
-     - y = 789.14 to 950.98
+     - y = 661.30 to 778.26
      - ``dma_out_data[63:0]``, ``dma_out_ctrl[7:0]`` (72 pins)
 
 Signals inside the block are routed on met1 to met4, with clock nets on met3 and met4. The power grid uses met1
@@ -49,18 +59,21 @@ rails, met4 straps and met5 straps. The abstract obstructs li1 and met1 to met5 
 routes nothing across the block. The sensor hub's DMA bus therefore goes through the block's own pass-through,
 which enters on the west edge and leaves on the east edge at the same height.
 
-Every input pin has a ``sky130_fd_sc_hd__diode_2`` on its net beside the pin, and the abstract gives each input
-pin that diffusion area (0.4347 um2). The top's wire to an input can then be about 270 um of met3 before it
-reaches the antenna limit, where one gate alone allowed about 40 um. Outputs are driven by a buffer and need no
-diode.
+Every input pin has a ``sky130_fd_sc_hd__diode_2`` on its net beside the pin, and the abstract gives each of the
+156 input pins that diffusion area (0.4347 um2). The top's wire to an input can then be about 270 um of met3
+before it reaches the antenna limit, where one gate alone allowed about 40 um. Outputs are driven by a buffer and
+need no diode.
 
 Frozen pins and outline
 -----------------------
 
-Release 1.3 rebuilds the clock tree and the clock mux, and keeps the pins, their order and the outline of release
-1.2 (layout route-23), so that a top placed against release 1.2 stays valid. Sign-off's frozen check compares
-every later layout with ``signoff/frozen/peppermint_rx.pins.def``. That file holds the header, the die, the rows,
-the macro ``u_coef_ram.u_macro`` and the pins of the routed DEF of route-23, and nothing else.
+Release 2.0 keeps the pins, their order along each edge and the outline of compact-19 for the rest of the
+release, so that a top placed against compact-19's abstract stays valid for every later layout of release 2.0.
+Compact-19 passed the pin-access trial and the hand-off check. The floorplan has not changed since, so compact-29
+has exactly the same pins, pin order, rows and outline. The ``[frozen]`` table of
+``signoff/peppermint_rx-compact.toml`` compares every later layout with
+``signoff/frozen/peppermint_rx-compact.pins.def``. That file holds the header, the die, the rows, the macro
+``u_coef_ram.u_macro`` and the pins of the routed DEF of compact-19, and nothing else.
 
 .. list-table::
    :header-rows: 1
@@ -82,27 +95,28 @@ nets are missing from the start, the check's figures count nearly all of them as
 meaning here.
 
 ``make frozen-start`` regenerates the file from ``build/final/peppermint_rx.def`` with ``scripts/frozen_pins.py``
-into ``build/frozen/`` and fails when the result differs from the committed file. It must be run on a build of
-route-23 (commit f6d39c7). A file regenerated from a later layout would freeze that layout instead of release 1.2.
-On route-23 the check passed all three items (*Frozen pins and outline against route-23*), and on route-37 it
-passed in signoff-full-15.
+into ``build/frozen/`` and fails when the result differs from the committed file. ``FROZEN_LAYOUT`` names the
+layout in the file's header, compact-19 unless it is given, and the target fails when it is empty. Because the
+file keeps only the die, the rows, one macro and the pins, a later layout with the same floorplan regenerates it
+unchanged, and a layout with another floorplan gives another file and fails. On the build of compact-29,
+``make frozen-start FROZEN_LAYOUT=compact-19`` passes, and the regenerated file equals the committed one.
 
 Power
 =====
 
 The block has one supply pair, ``VDD`` and ``VSS``, which feeds the cells' ``VPWR``, ``VPB``, ``VGND`` and ``VNB``
 and the macros' ``vccd1`` and ``vssd1``. The top supply layer is met5, with horizontal straps 1.6 um wide that run
-from the west edge to the east edge, 67 for each net at a pitch of 27.2 um. The ``VDD`` straps lie between
-y = 38.08 um and 1,833.28 um and the ``VSS`` straps between y = 24.48 um and 1,819.68 um, at their centres. The
+from the west edge to the east edge, 65 for each net at a pitch of 27.2 um. The ``VDD`` straps lie between
+y = 38.08 um and 1,778.88 um and the ``VSS`` straps between y = 24.48 um and 1,765.28 um, at their centres. The
 chip grid must join every strap at both ends, on the west and the east edge.
 
-Static IR drop was analysed with each net held at its supply at both ends of every strap, 134 feed points per
-net on the straps' centre lines at the two edges, and nowhere else. At the workload's 109.1 mW at tt_025C_1v80,
-with 3 mW added to each SRAM macro, run signoff-full-8 on layout route-15 gave a worst drop of 5.54 mV (0.31%) on
-``VDD`` and 5.50 mV (0.31%) on ``VSS``, both near x = 956 um, y = 749 um. The block therefore uses about a
-tenth of its 3% per rail (10.3%). The figures are estimates, because the SRAM power comes from their typical
-Liberty and the added 3 mW. The limit of 3% is the block's own share, and the drop in the top's grid and package
-comes on top of it. The run is described in *Static IR drop at the strap end feeds*.
+Static IR drop is analysed with each net held at its supply at both ends of every met5 strap, 130 feed points per
+net on the straps' centre lines at x = 0 and x = 2,000 um, and nowhere else, with 3 mW added to each SRAM macro.
+The feed points are listed in ``signoff/peppermint_rx-compact.sources.toml``, which ``make power-sources``
+regenerates from the routed DEF and compares. On compact-29 the regenerated list equals the committed one. The
+drop of compact-29 and the block's power are given in the table of *Peppermint-RX*, section "Release 2.0". They
+are estimates, because the SRAM power comes from their typical Liberty and the added 3 mW. The limit of 3% is the
+block's own share, and the drop in the top's grid and package comes on top of it.
 
 Clocks
 ======
@@ -146,8 +160,12 @@ registers; the ungated registers hang on the same gate cell held open. The clock
 gates, and each test mux is an inverting cell followed by a ``clkinv_16``, the root of its tree. The ports, the
 clocks that the top sees and their relation to ``adc_clk`` are those of release 1.2.
 
-The trees were measured by ``make clock-check`` on route-37, the layout of release 1.3, as recorded in *Clock tree
-and its delay*. Every limit is met:
+Release 2.0 keeps that structure over the smaller slot. Its leaves are planned at 0.032 pF and split when they
+read more than 0.034 pF, sizing slows no leaf gate past 0.47 ns at ss, and a leaf gate that is slower at full
+drive is split. A leaf driver whose leaves see an edge slower than 0.20 ns is upsized. The ``clk_sys`` gates of the
+SRAM ports are balanced with the leaves by the tree builder and sized toward the registers' mean arrival, with no
+buffer ahead of them (*Clock tree and its delay*, section "Release 2.0: the compact slot"). The trees of
+compact-29 were measured by ``make clock-check``, and every limit is met:
 
 .. list-table::
    :header-rows: 1
@@ -156,22 +174,23 @@ and its delay*. Every limit is met:
      - Latest register after the pin
      - Skew
    * - core
-     - 3.095 ns from ``clk_hi`` and 3.127 ns from ``clk_lo`` at ss_100C_1v60, 1.71 ns at tt_025C_1v80, 1.15 ns at
-       ff_n40C_1v95
-     - 0.571 ns from ``clk_hi`` and 0.574 ns from ``clk_lo`` at ss, 0.334 ns at tt, 0.236 ns at ff
+     - 3.324 ns from ``clk_hi`` and 3.343 ns from ``clk_lo`` at ss_100C_1v60, 1.801 ns and 1.813 ns at
+       tt_025C_1v80, 1.192 ns and 1.201 ns at ff_n40C_1v95
+     - 0.537 ns from ``clk_hi`` and 0.538 ns from ``clk_lo`` at ss, 0.294 ns and 0.295 ns at tt, 0.203 ns at ff
    * - ``clk_sys``
-     - 2.015 ns at ss_100C_1v60, 0.714 ns at ff_n40C_1v95
-     - 0.395 ns at ss, 0.155 ns at ff
+     - 2.403 ns at ss_100C_1v60, 1.293 ns at tt_025C_1v80, 0.862 ns at ff_n40C_1v95
+     - 0.362 ns at ss, 0.194 ns at tt, 0.139 ns at ff
    * - core in scan shift, from ``clk_scan``
-     - 5.845 ns at ss_100C_1v60, 2.060 ns at ff_n40C_1v95
-     - 0.832 ns at ss, 0.324 ns at ff (no limit applies)
+     - 5.381 ns at ss_100C_1v60, 2.900 ns at tt_025C_1v80, 1.905 ns at ff_n40C_1v95
+     - 0.732 ns at ss, 0.398 ns at tt, 0.270 ns at ff (no limit applies)
 
 Starting and stopping the core clocks
 -------------------------------------
 
 After ``rst_core_n`` is released the core runs on ``clk_lo``, so ``clk_lo`` must be running at that time. The core
 clock starts within 4 ``clk_lo`` periods (125 ns) of the release and the core logic leaves reset 2 core cycles
-later. The rate-switch test measured a restart of 74.8 ns on the routed netlist (*Rate-switch test*).
+later. The rate-switch test measured a restart of 74.8 ns on the routed netlist of compact-29, as on release
+1.x's (*Rate-switch test*).
 
 Firmware moves the core between the two clocks by writing ``RATE_SEL``. The write holds ``apb_pready`` low until
 ``STATUS`` shows the selected clock running. The core clock, and with it ``adc_clk``, then stops low from the last
@@ -230,17 +249,19 @@ core cycle wide. It samples ``adc_rate`` on the rising edge of ``adc_clk``. ``ad
 edge after a rate switch, and the ADC sends nothing while ``adc_clk`` is stopped.
 
 The ADC inputs must arrive within 45% of the core period, and the wire to the ADC and its setup time on
-``adc_rate`` may take 40% of it. Both are counted from the mean clock arrival at the block's port registers, whose
-skew was 0.292 ns at ss in signoff-full-12 (0.099 ns in release 1.0). The constraints make ``adc_clk`` a generated clock on its port in every mode.
+``adc_rate`` may take 40% of it. Both are counted from the mean clock arrival at the block's port registers. At
+ss_100C_1v60 in ``func_hi`` the earliest early arrival at the 21 ADC port registers lies 0.337 ns before the
+latest late one in the flow's timing of compact-29. The constraints make ``adc_clk`` a generated clock on its port
+in every mode.
 
 System ports
 ============
 
 The pass-through has two ``clk_sys`` flop stages, which are the two stages that the top-level pipeline plan puts on
-the sensor hub's bus. Both stand near the centre of the band between the macro rows. ``dma_out_data`` and
-``dma_out_ctrl`` equal ``dma_in_data`` and ``dma_in_ctrl`` two ``clk_sys`` rising edges earlier. Neither stage has
-a reset, so the bus keeps forwarding through both resets, and its outputs are unknown after power-up until two
-``clk_sys`` edges have passed.
+the sensor hub's bus. Both stand at the east end of the DMA band (x = 1,762 to 1,876 um, y = 645 to 781 um),
+above the APB window. ``dma_out_data`` and ``dma_out_ctrl`` equal ``dma_in_data`` and ``dma_in_ctrl`` two
+``clk_sys`` rising edges earlier. Neither stage has a reset, so the bus keeps forwarding through both resets, and
+its outputs are unknown after power-up until two ``clk_sys`` edges have passed.
 
 The APB3 slave runs on ``clk_sys`` and has variable wait states. ``irq`` is a level, registered on ``clk_sys``,
 and takes the budget of the APB read data. ``apb_paddr[1:0]`` are ignored.
@@ -306,9 +327,9 @@ the shift paths keep their hold repair. ``scan_out`` is driven low outside test 
 Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` at 25 MHz. Chains 0 to 6 are on the core tree and chain 7
 is on the ``clk_sys`` tree, so no chain crosses between the trees. The flops of the glitch-free clock mux are on no
 chain. The chains are stitched by location, so the split between chains 0 to 6 can move by one flop when the
-layout is built again. The 94 spare flops are on no chain. ``scripts/scan_shift.py`` traced and shifted every
-chain of the routed netlist of route-37, through the gate copies (``make own-checks``), and passed, with 7,754 of
-7,754 scan flops on chains:
+layout is built again. The 100 spare flops are on no chain. ``scripts/scan_shift.py`` (``make scan-test``) traced
+and shifted every chain of the routed netlist of compact-29, through the gate copies, and passed, with 7,757 of
+7,757 scan flops on chains:
 
 .. list-table::
    :header-rows: 1
@@ -324,10 +345,10 @@ chain of the routed netlist of route-37, through the gate copies (``make own-che
      - 1,058
    * - 7
      - ``clk_sys``
-     - 353
+     - 356
 
-The tester drives every input and strobes every output 12 ns after the scan clock. Only scan shift is timed
-(``scan_en`` held at 1), so scan capture has no constraints.
+The three flops of ``FRAME_LEVEL`` are on chain 7. The tester drives every input and strobes every output 12 ns
+after the scan clock. Only scan shift is timed (``scan_en`` held at 1), so scan capture has no constraints.
 
 Hand-off views
 ==============
@@ -371,12 +392,25 @@ OpenROAD reads the DEF. The GDS also carries every pin shape of the top cell on 
 that wires of the top meet them. The abstract has the pin shapes of the signal ports and the met5 straps of ``VDD``
 and ``VSS`` as pins, and obstructs li1 and met1 to met5 over the whole outline. A top can reach each signal pin
 only on the pin's own layer from outside the outline. ``make pin-access`` places the abstract in a trial top
-50 um larger on each side and routes one net from the top's edge to every signal pin. On release 1.1 (run
-pin-access-2), on release 1.2 (pin-access-3, route-23) and on release 1.3 (pin-access-4, route-37) the router
-reached all 273 pins with no violation and no net over the antenna limits (*Pin access of the abstract*). The
-pins of release 1.2 keep their edges and layers, but their order along each edge differs from release 1.1's;
-release 1.3 keeps release 1.2's pins and order. The pins are the minimum area of their layer, and the met2 pins
-are 0.485 um deep, so a top's pin placement by centre can leave them off the 5 nm grid.
+50 um larger on each side and routes one net from the top's edge to every signal pin. On compact-29 the router
+reached all 273 pins with no violation and no net over the antenna limits, as it did on the released layouts of
+releases 1.1 to 1.3 (*Pin access of the abstract*):
+
+.. code-block:: text
+
+   side   layer  pins  reached
+   east   met3     72       72
+   north  met2     25       25
+   south  met2    104      104
+   west   met3     72       72
+   signal pins 273, reached 273
+   router violations 0
+
+``make pin-access-test`` breaks the trial in three ways (two pins 0.09 um apart, a wire taken out, a wire that stops
+1 um short of the block), and on compact-29 the check failed on each.
+
+The pins are the minimum area of their layer, and the met2 pins are 0.485 um deep, so a top's pin placement by
+centre can leave them off the 5 nm grid.
 
 ``peppermint_rx.v`` lists the fill and tap cells without connections. ``peppermint_rx_supply.v`` is the netlist
 for chip LVS, written in the same session from the routed database. It has the signal ports of ``peppermint_rx.v``
@@ -385,16 +419,16 @@ pins in its LEF. The physical-only cells are therefore included: tap cells, fill
 diodes. The spare cells are in both netlists, with their inputs on their tie cells and their outputs open
 (*Changes with the spare cells*). Every standard cell has ``VPWR`` and ``VPB`` on ``VDD`` and ``VGND`` and
 ``VNB`` on ``VSS`` (a tap cell has ``VPWR`` and ``VGND`` only), and every SRAM macro has ``vccd1`` on ``VDD`` and
-``vssd1`` on ``VSS``. For route-37 it holds 294,376 instances: 46,259 logic, spare and clock cells, 196,305 decaps, 167
-antenna diodes, 38,482 tap cells, 13,156 fill cells and the 7 macros.
+``vssd1`` on ``VSS``. For compact-29 it holds 184,112 instances: 45,902 logic, spare and clock cells, 86,146
+decaps, 173 antenna diodes, 22,107 tap cells, 29,777 fill cells and the 7 macros.
 
 Timing views
 ------------
 
 Each Liberty view is a library named like its file, such as ``peppermint_rx_func_hi_ss_100C_1v60``, with one
 cell, ``peppermint_rx``. Each was written in a session of its own with only its corner loaded, from the hand-off
-constraints of its mode and corner without the driving cells and with the corner's SPEF. The views differ from the block's own
-constraints as follows:
+constraints of its mode and corner without the driving cells and with the corner's SPEF. The views differ from the
+block's own constraints as follows:
 
 - The ``func_hi`` views hold ``test_mode`` at 0 and the clock mux on ``clk_hi``, and time the ADC ports against
   ``clk_hi``. The ``func_lo`` views do the same with ``clk_lo``. There is no view of scan shift.
@@ -443,38 +477,9 @@ sign-off's. The comparison is made on sign-off's parasitics because the flow's e
 (see Known limits). The check then fails if that timing is missing. ``make handoff-test`` breaks the views on
 purpose and expects the check to fail on each.
 
-Release 1.4
-===========
-
-Release 1.4 adds ``FRAME_LEVEL`` in ``IRQ_ENABLE`` bits 10:8 (*Peppermint-RX interface*, section "Frames and
-interrupt"). At its reset value the block behaves as release 1.3 in every cycle, so firmware of release 1.3 runs
-unchanged. The change is made in the metal and via layers of route-37 alone, on the spare cells: the base layers,
-the pins, their order along each edge and the outline are those of release 1.3, so a top placed against release
-1.3 keeps its floorplan, and only the masks below are new.
-
-.. list-table:: Masks of release 1.4 against release 1.3
-   :header-rows: 1
-
-   * - Layers
-     - Change
-   * - li1, mcon
-     - the access vias of the reconnected pins
-   * - met1, via, met2, via2, met3, via3, met4
-     - the wiring of the 53 nets of the change list
-   * - via4, met5, every base layer and cell, the pin shapes
-     - none
-
-The comparison is made on the two GDS files by ``make change-masks``, and on the DEF files by ``make
-change-compare``, which also shows that no other net, clock nets included, moved. The abstract, the pin order and
-the supply netlist are those of release 1.3; the netlist, the SPEF and the timing views of release 1.4 are written
-from the patched layout by ``make change-handoff``.
-
-The three flops of the field are on no scan chain, so the chains, their lengths and the test patterns of release
-1.3 are unchanged, and the field's logic has no scan coverage. The spares that the change used and those left for
-the next change are listed in *Changes with the spare cells*, section "Release 1.4". Of the 47 groups, 7 were
-touched and 40 are whole. ``spare_22``, the group beside the APB registers, has no cell left, and ``spare_01`` holds
-the last free ``clk_sys`` flop, so a further change to the APB registers would have to reach them from groups 140 um
-or more away.
+On compact-29 ``make handoff`` ended in HANDOFF PASS, and ``make handoff-test`` saw the check fail on each of its
+nine broken views. No sign-off report of compact-29 existed at that time, so the comparison on sign-off's
+parasitics was not made.
 
 Known limits
 ============
@@ -485,38 +490,16 @@ Known limits
 - The macros' Liberty sets a 0.04 ns slew limit on their address and mask pins that no cell meets. The flow reads
   a copy without that limit and holds the whole block to 0.75 ns instead. A flat top-level timing run with the
   kit's own macro views would report those pins.
-- The SPEF files and the timing views come from the flow's extraction, which differs from sign-off's. On
-  route-23 at ss_100C_1v60 the flow's SPEF holds 494.3 pF of wire and coupling capacitance and sign-off's
-  456.2 pF, while sign-off's has 4% more wire resistance. On the flow's parasitics the slack of single endpoints
-  at ss_100C_1v60 lies between 0.44 ns below and 0.25 ns above sign-off's in the functional modes and up to
-  0.64 ns below it in scan shift. At tt_025C_1v80 and ff_n40C_1v95 it lies within 0.31 ns. The views are
-  therefore mostly pessimistic against sign-off, but at ss a hold slack can read up to 0.25 ns better and a
-  setup slack 0.14 ns better, and at ff a hold slack 0.06 ns better. The largest difference on a mode's worst
-  path was the enable of ``u_frame_ram``'s port 1 clock gate from ``apb_psel``, in ``func_lo`` at
-  ss_100C_1v60:
-
-  .. list-table::
-     :header-rows: 1
-
-     * - Layout
-       - Setup slack, flow (ns)
-       - Setup slack, sign-off (ns)
-       - ``apb_psel`` setup arc, view (ns)
-       - The same arc from sign-off's path (ns)
-     * - route-22
-       - 3.355
-       - 3.677
-       - 3.970
-       - 3.611
-     * - route-23
-       - 4.471
-       - 4.535
-       - 2.816
-       - 2.746
-
-  The arc is read at the clock and data slews of sign-off's path. Of the 0.32 ns on route-22, 0.28 ns is the
-  extraction and 0.04 ns the reference register of the APB budgets. On route-23 the two parts are about
-  0.04 ns and 0.02 ns.
+- The SPEF files and the timing views come from the flow's extraction, which differs from sign-off's. The two
+  have not yet been compared on compact-29. On release 1.x's route-23 at ss_100C_1v60 the flow's SPEF held
+  494.3 pF of wire and coupling capacitance and sign-off's 456.2 pF, while sign-off's had 4% more wire
+  resistance. On the flow's parasitics the slack of single endpoints at ss_100C_1v60 lay between 0.44 ns below
+  and 0.25 ns above sign-off's in the functional modes and up to 0.64 ns below it in scan shift. At tt_025C_1v80
+  and ff_n40C_1v95 it lay within 0.31 ns. The views are therefore mostly pessimistic against sign-off, but at ss a
+  hold slack can read up to 0.25 ns better and a setup slack 0.14 ns better, and at ff a hold slack 0.06 ns
+  better. The largest difference on a mode's worst path, 0.32 ns on route-22 at the enable of ``u_frame_ram``'s
+  port 1 clock gate from ``apb_psel``, was 0.28 ns of extraction and 0.04 ns of the APB budgets' reference
+  register.
 - The reference register of each port budget is chosen when the constraints are read, before the parasitics,
   so it can differ from the register that sign-off chooses. On route-22 the APB budgets started 0.044 ns later
   at sign-off.
@@ -526,12 +509,20 @@ Known limits
 - The block carries no metal fill, so the kit's density rules were not checked.
 - The rate-switch test ran on the routed netlist with zero cell and wire delay and no jitter on either source.
   The glitches and delays of the clock mux are left to timing analysis.
-- At the slow corner on route-37 the core tree has 0.026 ns of skew margin and 0.373 ns of insertion margin, and
-  the ``clk_sys`` tree 0.105 ns of skew margin.
-- Release 1.4's equivalence check proves the patched layout against an incremental synthesis: release 1.3's
-  synthesis with the eight changed registers and their input logic from the synthesis of the changed RTL. The
-  canceller's multipliers in the layout are release 1.3's, and their equality with the differently mapped
-  multipliers of the full synthesis of the changed RTL is not proved; the rtl check compares the patched layout
-  with the changed RTL and runs those points on random cycles.
-- Release 1.4's ``clk_sys`` tree keeps route-37's skew, 0.395 ns at ss against a bar of 0.3955 ns, and the
-  change's worst slew at ss is 0.706 ns on the field's reset net, on the flow's parasitics.
+- At the slow corner on compact-29 the core tree has 0.062 ns of skew margin and 0.157 ns of insertion margin
+  (from ``clk_lo``), and the ``clk_sys`` tree 0.138 ns of skew margin.
+
+Releases 1.x
+============
+
+The first chip carries release 1.4, layout change-5 (route-37 with the metal-only change of ``FRAME_LEVEL``).
+That block keeps its own outline, 2,622.92 um by 1,849.60 um, its pins and their order (frozen from route-23), and
+its own views. They are built from release 1.4's commit, 7d863ff, in a fresh clone, as *Peppermint-RX*, section
+Releases, describes, and a further change to the first chip's block starts from that commit. No view of release
+2.0 fits the first chip's slot, and no view of release 1.x fits the new one.
+
+Release 2.0 has the function of release 1.4, with ``FRAME_LEVEL`` in ``IRQ_ENABLE`` bits 10:8 (*Peppermint-RX
+interface*, section "Frames and interrupt") at the same reset value, so firmware written for release 1.3 or 1.4
+runs unchanged. In release 1.4 the field was built on spare cells, and its three flops were on no scan chain.
+Release 2.0 synthesizes it from the RTL with the rest of the block, so its flops are on chain 7 and every layer of
+the layout is new.
