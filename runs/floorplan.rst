@@ -31,12 +31,14 @@ the DMA band at y = 720 um, and the pins of every edge in release 1.2's order.
 Channels
 ========
 
-``make`` runs no rule for the count: ``scripts/channel_wires.py`` reads a floorplan DEF, the SRAM LEFs and
+No make rule runs the count: ``scripts/channel_wires.py`` reads a floorplan DEF, the SRAM LEFs and
 ``flow/settings.tcl``. A macro pin counts when its net reaches another pin. Each channel of a row is charged with
 the side-edge pins of the macros that face it, the outer-edge pins of the macros beside it (each to the nearer
 channel, since its wire runs along the outer strip and turns there) and the block pins in it. Tracks are the met2
 and met4 tracks across the channel. An outer strip is charged with the most outer-edge wires that run side by side
-at any point along it, against its met3 tracks.
+at any point along it, against its met3 tracks. The script stops with an error when the settings name a macro that
+the layout lacks; with ``u_ring1`` renamed ``u_ring9`` in a copy of the settings it gave
+``channel_wires: macro u_ring9 of the settings is not in build/floorplan/peppermint_rx.def`` and exit 1.
 
 Candidate A, as built in compact-19 and kept to compact-29, the layout of release 2.0:
 
