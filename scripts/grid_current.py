@@ -529,9 +529,15 @@ def check():
                     continue
 
                 # a via array
-                if (x0, y0) != (x1, y1):
+                # The analysis can put the two ends of a via onto nodes up to some tens of nanometres apart, where a
+                # strap meets a macro's ring off the strap's centre line; the via stands at one of them.
+                if max(abs(x0 - x1), abs(y0 - y1)) > units // 10:
                     fail(f"{path}:{number}: a joint between layers at two places")
                 arrays = [via for via in layout.vias.get((net, x0, y0), ()) if {via[1], via[3]} == {layer0, layer1}]
+                if not arrays and (x0, y0) != (x1, y1):
+                    arrays = [via for via in layout.vias.get((net, x1, y1), ()) if {via[1], via[3]} == {layer0, layer1}]
+                    if arrays:
+                        x0, y0 = x1, y1
                 if not arrays:
                     owners = [{shape[4] for shape in macro_shapes.get((net, layer), ())
                                if shape[0] <= x0 <= shape[2] and shape[1] <= y0 <= shape[3]} for layer in (layer0, layer1)]
