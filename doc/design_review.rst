@@ -565,3 +565,71 @@ the register block before the change was made. Rows W12 onward are weaknesses fo
        rtl check proves the patched layout against the changed RTL where it can and runs the rest, the
        multipliers among them, on random cycles.
      - ``make change-incremental change-incremental-test``; signoff-change-3's rtl
+
+Release 2.0 review
+==================
+
+The plan of the compact derivative was read against the requirements, the locked compact limits, the SRAM views,
+release 1.x's floorplan records and the flow's settings before the floorplan was built. Rows W21 onward are
+weaknesses found while the slot was closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A full south row would leave the 104 APB, scan, ``clk_sys`` and ``irq`` pins no window: their wires, the
+       macros' outer-edge pins (74 on ``u_coef_ram``, 40 on each ring bank) and their side-edge pins would share
+       about 134 um of gaps, some 300 wires for about 430 tracks.
+     - serious
+     - Only ``u_ring2`` and ``u_ring3`` stand in the south row, beside an APB window of release 1.x's width;
+       ``u_coef_ram`` and ``u_frame_ram`` stand in the middle band. Channels are sized from the wires that pass
+       them, side-edge pins included. The second candidate, ``u_frame_ram`` in the south row, was built too.
+     - ``scripts/channel_wires.py`` and the trial layouts in ``runs/floorplan.rst``: every channel of the chosen
+       floorplan within 0.64 of its tracks, no overflow at any global route; candidate B's two ring channels at
+       1.20 and 1.08
+   * - D2
+     - A slot that cannot be closed would leave the next chip nothing to hand off, since the route stage stops
+       on overflow.
+     - serious
+     - After three floorplans the best is still routed to GDS, signed off with each miss in the pending list
+       and handed off with its views, marked not signed off.
+     - not needed: the first floorplan closed; the README's release row says so
+   * - D3
+     - Release 1.x cannot pass the lock comparison from its commit, since the lock now holds the folded bench
+       and the compact limits.
+     - serious
+     - A 1.x release is rebuilt in a fresh clone outside the project's folder, where sign-off finds no lock to
+       compare, against the 1.x limits of its own commit, which are unchanged. A further change to the first
+       chip's block starts from release 1.4's commit.
+     - none in this release; release 1.4's rebuild was signoff-clean-6
+   * - W21
+     - The skew of either tree moved by up to 0.15 ns from one layout to the next with changes that touched
+       neither its root nor its leaves' plan, since the builder's clusters and levels follow the placement; the
+       canceller's worst setup path moved between 0.04 and 0.78 ns with it.
+     - moderate
+     - Repair after routing keeps 0.15 ns of setup in hand; leaves are sized within 0.47 ns and split beyond;
+       leaf drivers are upsized where their leaves' edges exceed 0.20 ns; leaves are planned at 0.032 pF. The
+       figures of a layout repeat exactly at the pinned thread count, but a small change of the floorplan or the
+       netlist can move the trees by that much again.
+     - ``make clock-check`` and ``make cts`` on every layout; ``runs/clock_tree.rst`` lists compact-1 to the
+       release layout
+   * - W22
+     - ``scripts/channel_wires.py`` sends each outer-edge wire to the nearer channel and counts a strip by the
+       most wires side by side; the router may take another way, and the count is a record, not a check.
+     - minor
+     - The global route of every trial and of the release layout showed no overflow at the channels; the count
+       sized the channels and is in the floorplan record.
+     - the trial layouts in ``runs/floorplan.rst``
+   * - W23
+     - The coefficient RAM's system port gate stands 519 um from the nearest ``clk_sys`` register leaf, and the
+       energy RAM's in the north row; hung on the register tree as in release 1.x it arrived 0.25 ns late.
+     - minor
+     - The tree builder balances the three system port gates with the register leaves, and each is sized
+       toward the registers' mean with a tree buffer ahead where that comes nearer.
+     - ``make clock-check`` (compact-2 against compact-3 in ``runs/clock_tree.rst``)
