@@ -1,0 +1,72 @@
+====================================
+Sign-off of the compact slot
+====================================
+
+Each run was ``signoff run signoff/peppermint_rx-compact.toml -D build=FOLDER -j 8`` on a copy of the build
+folder (``synth``, ``final`` and ``views``) that the flow had left for the layout named, so that the flow could go
+on in the build folder meanwhile.
+
+Signoff-compact-1 (compact-9)
+=============================
+
+28 checks passed, and one failed on a net of the ring banks' write data that ran along the south strip, which then
+had no rows for repair to buffer it:
+
+.. code-block:: text
+
+   FAIL  electrical   25 of 28 items passed, 1042 s
+           fail slew/func_hi/ss_100C_1v60: 1 pins over; worst u_ring2.u_macro/din0[23] 0.7684 ns (at most 0.75)
+
+The strips kept their rows from compact-10 on. Signoff-compact-2 on compact-19 passed electrical, 28 of 28, and
+26 other checks before it was stopped.
+
+Signoff-compact-3 (compact-29, release 2.0)
+===========================================
+
+The run, with ``--record``, took 56 minutes.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 38 s
+   PASS  frozen       3 of 3 items passed, 125 s
+   PASS  antenna      1 of 1 items passed, 869 s
+   PASS  crossings    9 of 9 items passed, 967 s
+   PASS  parasitics   3 of 3 items passed, 998 s
+   PASS  electrical   28 of 28 items passed, 998 s
+   PASS  slack        75 of 75 items passed, 1000 s
+   PASS  corners      15 of 15 items passed, 1000 s
+   PASS  routing      6 of 6 items passed, 1711 s
+   PASS  equiv        6 of 6 items passed, 1712 s
+   PASS  power        6 of 6 items passed, 2255 s
+   PASS  placement    4 of 4 items passed, 2260 s
+   PASS  coverage     3 of 3 items passed, 2474 s
+   PASS  bench        18 of 18 items passed, 2496 s
+   PASS  drc          3 of 3 items passed, 2516 s
+   PASS  grid         7 of 7 items passed, 2535 s
+   PASS  macros       15 of 15 items passed, 2663 s
+   PASS  lvs          12 of 12 items passed, 2674 s
+   PASS  ir           2 of 2 items passed, 2678 s
+           note: static, with ideal supplies: VDD at the 130 points of power.sources; VSS at the 130 points of powe
+   PASS  clocks       24 of 24 items passed, 2776 s
+   PASS  constrained  26 of 26 items passed, 2776 s
+   PASS  exceptions   3 of 3 items passed, 2777 s
+   PASS  sdc          32 of 32 items passed, 2777 s
+   PASS  rtl          7 of 7 items passed, 2841 s
+           note: not a full proof: 411 of 23800 compare points rest on 20000 random cycles (u_canceller.group_im[24
+   PASS  gatesim      24 of 24 items passed, 3281 s
+   PASS  mutants      2 of 2 items passed, 3347 s
+           note: survivor 6 (all): rtl/rx_canceller.sv:150: u_canceller.waiting_q[0] inverted in 'waiting_valid ? w
+           note: survivor 10 (all): rtl/rx_sync.sv:13: u_apb_regs.u_acknowledge_sync.last_stage is never reset
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS peppermint_rx-compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures written to ``runs/signoff.csv``: power 66.44 mW, setup 0.494 ns, hold 0.139 ns, 35,268 cells at
+synthesis, cell area 536,137 um2, 2.41 m of wire. The report also gives an IR drop of 0.20% (3.58 mV) and lines and
+branches covered at 98.6% and 97.5%. The two surviving mutants are those of release 1.x.
