@@ -2,7 +2,8 @@
 Runs
 ====
 
-Each run of the layout flow that decided something, in order. Setup WNS and TNS are at ss_100C_1v60 in
+Each run of the layout flow that decided something, in order. Release 2.0's layout runs, compact-1 to compact-30,
+are recorded in ``floorplan.rst`` and ``clock_tree.rst``; its sign-off runs close the last table. Setup WNS and TNS are at ss_100C_1v60 in
 ``func_hi``. Hold is the worst over the modes and corners that the run timed: the slow corner alone up to cts-3,
 every mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 from route-3 on. Runs up to cts-3 use placement
 parasitics, later ones the SPEF of their corner. Overflow counts the gcell edges over capacity after global
@@ -733,3 +734,26 @@ Sign-off runs
      - SIGNOFF PASS on both configurations, release 1.3's record matched; route-37's netlist, change-5's DEF and
        netlist and the incremental synthesis at the same SHA-256; clock checks and every own check passed; 2 h 17 min
      - ``change.rst``
+   * - signoff-compact-1
+     - compact-9 (release 2.0 trial)
+     - all, with ``--record``
+     - SIGNOFF FAIL on electrical alone: ``u_ring2.u_macro/din0[23]`` at 0.768 ns of edge at ss against 0.75 ns,
+       on a net along the bare south strip; 28 checks passed; power 65.79 mW
+     - ``floorplan.rst``
+   * - signoff-compact-2
+     - compact-19 (release 2.0 trial)
+     - all, with ``--record``
+     - stopped by hand once compact-29 replaced it, after 27 checks had passed, electrical 28 of 28, DRC and LVS
+       among them; gatesim and mutants not reached
+     - ``floorplan.rst``
+   * - signoff-compact-3
+     - compact-29 (release 2.0)
+     - all, with ``--record``
+     - SIGNOFF PASS: 30 checks passed, pending list empty; setup 0.494 ns, hold 0.139 ns, power 66.44 mW, IR drop
+       0.20%; mutants 28 of 30 and 20 of 20
+     - ``signoff.csv``
+   * - signoff-release-10
+     - compact-29 (release 2.0)
+     - all, with ``--release``
+     - SIGNOFF PASS: 31 checks passed, record of signoff-compact-3 matched in 17 of 17 items
+     - ``signoff.csv``

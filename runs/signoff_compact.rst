@@ -70,3 +70,13 @@ The run, with ``--record``, took 56 minutes.
 Figures written to ``runs/signoff.csv``: power 66.44 mW, setup 0.494 ns, hold 0.139 ns, 35,268 cells at
 synthesis, cell area 536,137 um2, 2.41 m of wire. The report also gives an IR drop of 0.20% (3.58 mV) and lines and
 branches covered at 98.6% and 97.5%. The two surviving mutants are those of release 1.x.
+
+Signoff-release-10 (compact-29, release 2.0)
+============================================
+
+The release run, with ``--release``, on the same copy:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS peppermint_rx-compact: 31 passed; not applicable: rebuilt, levels, faults
