@@ -3,12 +3,12 @@ Runs
 ====
 
 Each run of the layout flow that decided something, in order. Release 2.0's layout runs, compact-1 to compact-30,
-are recorded in ``floorplan.rst`` and ``clock_tree.rst``; its sign-off runs close the last table. Setup WNS and TNS are at ss_100C_1v60 in
-``func_hi``. Hold is the worst over the modes and corners that the run timed: the slow corner alone up to cts-3,
-every mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 from route-3 on. Runs up to cts-3 use placement
-parasitics, later ones the SPEF of their corner. Overflow counts the gcell edges over capacity after global
-routing, and DRC the detailed router's violations. Area is the standard-cell area without taps and fill. A dash
-marks a figure that the run did not reach, and n.r. one that was not recorded.
+are recorded in ``floorplan.rst`` and ``clock_tree.rst``; its sign-off runs close the last table. Setup WNS and TNS
+are at ss_100C_1v60 in ``func_hi``. Hold is the worst over the modes and corners that the run timed: the slow corner
+alone up to cts-3, every mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 from route-3 on. Runs up to cts-3 use
+placement parasitics, later ones the SPEF of their corner. Overflow counts the gcell edges over capacity after
+global routing, and DRC the detailed router's violations. Area is the standard-cell area without taps and fill. A
+dash marks a figure that the run did not reach, and n.r. one that was not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -757,3 +757,10 @@ Sign-off runs
      - all, with ``--release``
      - SIGNOFF PASS: 31 checks passed, record of signoff-compact-3 matched in 17 of 17 items
      - ``signoff.csv``
+   * - signoff-clean-7
+     - compact-29, rebuilt in a fresh clone of afcd8b0
+     - ``make signoff``
+     - SIGNOFF PASS, 30 checks (no lock outside the project's folder); compact-29's DEF and netlist at the same
+       SHA-256; clock check, scan, reset, switch test, four faults, grid current, hand-off within 0.25 ns of
+       sign-off and pin access passed; 67 min
+     - ``signoff_compact.rst``

@@ -80,3 +80,18 @@ The release run, with ``--release``, on the same copy:
 
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS peppermint_rx-compact: 31 passed; not applicable: rebuilt, levels, faults
+
+Signoff-clean-7 (compact-29 from a fresh clone)
+===============================================
+
+``make signoff`` in a fresh clone of afcd8b0, with its build folder outside the project's, took 67 minutes. It
+rebuilt compact-29's DEF and netlist to the same SHA-256 and ended in SIGNOFF PASS with 30 checks; with no lock
+outside the project's folder, the lock check did not apply. The hand-off check then found its views within 0.25
+ns of sign-off on sign-off's own parasitics:
+
+.. code-block:: text
+
+   SIGNOFF PASS peppermint_rx-compact: 30 passed; not applicable: lock, rebuilt, levels, faults
+   reference: build/signoff/peppermint_rx/report.json on this layout, within 0.25 ns on its own parasitics, and the flow's reports
+   func_hi     ss_100C_1v60     0.329    0.329    0.493    0.494      0.566    0.566    0.543    0.543
+   HANDOFF PASS: 0 problems
