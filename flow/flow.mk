@@ -10,6 +10,7 @@ MODES     = func_hi func_lo scan_shift
 
 PDK_ROOT  ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT FLOW_HOME
 PLATFORM   = $(FLOW_HOME)/platforms/sky130hd
 SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
