@@ -764,3 +764,9 @@ Sign-off runs
        SHA-256; clock check, scan, reset, switch test, four faults, grid current, hand-off within 0.25 ns of
        sign-off and pin access passed; 67 min
      - ``signoff_compact.rst``
+   * - signoff-clean-8
+     - compact-29, rebuilt in a fresh clone of 33bd810 on a newly started machine
+     - ``make signoff``
+     - SIGNOFF PASS, 30 checks (no lock outside the project's folder); compact-29's DEF and netlist at the same
+       SHA-256; every own check passed with signoff-clean-7's figures; 69 min, ``.ci/run`` beside it
+     - ``signoff_compact.rst``

@@ -95,3 +95,22 @@ ns of sign-off on sign-off's own parasitics:
    reference: build/signoff/peppermint_rx/report.json on this layout, within 0.25 ns on its own parasitics, and the flow's reports
    func_hi     ss_100C_1v60     0.329    0.329    0.493    0.494      0.566    0.566    0.543    0.543
    HANDOFF PASS: 0 problems
+
+Signoff-clean-8 (compact-29 from a fresh clone on a replaced machine)
+=====================================================================
+
+``make signoff`` in a fresh clone of 33bd810, on a newly started machine with an empty build cache, and with
+its build folder outside the project's, took 69 minutes (4,157 s), while ``.ci/run`` ran beside it for its first
+14. It rebuilt compact-29's DEF and netlist to the same SHA-256 (8cec4006..., 8e328627...), ended in SIGNOFF PASS
+with 30 checks (no lock outside the project's folder), and the clock check, scan through every chain, the reset
+X-check, the switch test with its four planted faults, the grid current check, the hand-off check with its broken
+views and the pin-access trial with its broken trials passed, each with the figures of signoff-clean-7:
+
+.. code-block:: text
+
+   SIGNOFF PASS peppermint_rx-compact: 30 passed; not applicable: lock, rebuilt, levels, faults
+   latency_func_hi_ss_100C_1v60.tsv     clk_hi      7496     2.787    3.324   0.537   0.60      3.324   3.50
+   latency_func_hi_ss_100C_1v60.tsv     clk_sys      375     2.041    2.403   0.362   0.50      2.403   3.00
+   func_hi     ss_100C_1v60     0.329    0.329    0.493    0.494      0.566    0.566    0.543    0.543
+   HANDOFF PASS: 0 problems
+   signal pins 273, reached 273
