@@ -306,7 +306,7 @@ Register map
      - not cleared
      - ``clk_sys``
 
-Every other address is unmapped.
+Every other address is unmapped. Bits not listed read 0 and ignore writes. ``FRAME_POP`` and ``CMD`` read 0.
 
 Fields
 ------
@@ -350,7 +350,7 @@ Fields
    * - 
      - 2
      - ``SWITCH``
-     - a ``RATE_SEL`` write completed its switch
+     - a ``RATE_SEL`` write ended without error after its switch
    * - 
      - 3
      - ``CONVERGED``
@@ -383,7 +383,8 @@ Fields
    * - ``FRAME_POP``
      - 0
      - ``POP``
-     - writing 1 releases the head slot; ignored when nothing is waiting
+     - writing 1 releases the head slot; ignored when nothing is waiting at the ``clk_sys`` edge that ends the
+       write
    * - ``CTRL``
      - 0
      - ``RX_EN``
@@ -471,11 +472,13 @@ Fields
    * - ``CORE_STATUS``
      - 0
      - ``CONVERGED``
-     - convergence was signalled since the last load
+     - convergence was signalled since the last load; cleared when the first schedule of a load has made its
+       error
    * - 
      - 1
      - ``LOADING``
-     - a coefficient load is in progress
+     - a coefficient load is in progress: from ``CMD.LOAD``, a channel change, or the arrival at the canceller of a
+       rate change's first half-band output, until the load's last schedule
    * - 
      - 2
      - ``RESEARCH``
@@ -483,7 +486,8 @@ Fields
    * - 
      - 3
      - ``LOCKED``
-     - the live context is locked on a preamble or frame
+     - the live context, or a re-search that has taken over at the live position, is locked on a preamble or
+       frame
    * - 
      - 4
      - ``RATE``
@@ -550,10 +554,12 @@ A write to ``RATE_SEL`` sets ``SEL`` at once. If the selected clock already runs
 sets ``IRQ_STATUS.SWITCH``. A second write cannot reach ``RATE_SEL`` while the first is held. If the core reset is
 asserted while the write waits, or when it arrives, the access ends with ``PSLVERR`` and ``SEL`` is 0. If 256
 ``clk_sys`` cycles pass first, the access ends with ``PSLVERR``, ``SEL`` keeps the written value and the switch
-completes when that clock starts. Firmware stops the PLL only after ``STATUS.LO`` is 1.
+completes when that clock starts. ``IRQ_STATUS.SWITCH`` and ``IRQ_STATUS.TIMEOUT`` are set at the ``clk_sys`` edge
+that raises ``apb_pready``. A ``RATE_SEL`` write cut off by ``rst_sys_n`` has set ``SEL`` if its setup phase had
+ended, and the switch then completes. Firmware stops the PLL only after ``STATUS.LO`` is 1.
 
-The core clock stops, low, from the last rising edge of the old clock until the new side is enabled: at most
-4 periods of the old clock and 4 of the new. No high or low phase of the core clock is shorter than half a period
+The core clock stops, low, from the last rising edge of the old clock to the first of the new: at most 4 periods
+of the old clock and 4.5 of the new. No high or low phase of the core clock is shorter than half a period
 of ``clk_hi`` (6.25 ns). After the switch the canceller reloads the
 coefficients of ``CTRL.CHANNEL`` and the filters restart at the new rate. No accepted ADC sample and no register
 write is lost across a switch.
@@ -624,14 +630,14 @@ Collisions
    * - APB read of an energy word in the cycle in which ring control writes it
      - unknown value for that read
    * - ``FRAME_POP`` in the cycle in which a frame is published
-     - both take effect
+     - both take effect; with nothing waiting before that edge, the pop is ignored
    * - ``IRQ_STATUS`` write-one-to-clear in the cycle in which the event sets the bit
      - the bit stays set
    * - ``IRQ_ENABLE`` write that ends at the ``clk_sys`` edge at which ``PENDING`` changes (from release 1.4)
      - both take effect, and ``IRQ_STATUS.FRAME`` compares the new ``PENDING`` with the new level from that edge
    * - ``CMD.LOAD`` or a channel change during a load
      - the load restarts from its first schedule
-   * - A frame that completes when all eight slots are full
+   * - A frame whose PHR is decided while all eight slots hold frames not yet popped
      - dropped, ``DROP_COUNT`` and ``IRQ_STATUS.DROP`` updated; no stored frame changes
    * - Channel change while either context is in a frame
      - that frame is abandoned and its slot released unpublished

@@ -9,7 +9,7 @@ flat sky130hd block, ``peppermint_rx``, with seven 1RW+1R SRAM macros. It closes
 (``func_hi``), at 32 MHz in low-rate mode (``func_lo``) and at 25 MHz in scan shift (``scan_shift``).
 
 This document is the specification. Ports, registers and the behaviour seen from outside are in
-*Peppermint-RX interface* (doc/interface.rst), which is written to verify from. The reference model in
+*Peppermint-RX interface*, which is written to verify from. The reference model in
 ``model/`` follows this document bit for bit.
 
 Data path
@@ -102,18 +102,19 @@ stall the one before it.
 Rate changes
 ------------
 
-A rate change takes effect at a sample boundary. The running rate (``adc_rate``) changes on the first core edge
-of the new clock, and the first ADC sample that the port registers capture at or after that edge is the first
-sample of the new rate. A strobe captured before that edge belongs to the old rate, even when it is accepted
-after it. The ADC interface tags the first new-rate sample, and the tag travels with the stream together with the
-rate of its run: the half-band passes both on with its first output made only from new-rate samples, and the
+A rate change takes effect at a sample boundary. The running rate (``adc_rate``) changes on the first core edge of
+the new clock, and the first ADC sample that the port registers capture at or after that edge is the first sample
+of the new rate. A strobe captured before that edge belongs to the old rate, even when it is accepted after it. The
+ADC interface tags the first new-rate sample that is accepted, and the tag travels with the stream together with
+the rate of its run: the half-band passes both on with its first output made only from new-rate samples, and the
 canceller with the error of that output. Each unit clears its state when the tagged sample reaches it. The
 half-band and the channel filter take it as input 0 with earlier inputs read as 0, the canceller's reference delay
 line reads zero and a coefficient load starts with its schedule, and the channel filter takes the rate that came
-with the tag. The running rate is not used past the ADC interface, because a second switch can land while the
-first run's tagged sample is still on its way. Samples accepted before the change are
-still processed at the old rate, and every output made only from them comes out. An output that would need a
-new-rate input as well is dropped. The ring write count, the energy history and the despreader's state are kept.
+with the tag. The running rate is not used past the ADC interface, because a second switch can land while the first
+run's tagged sample is still on its way. Samples accepted before the change are still processed at the old rate,
+and every output made only from them comes out, except a monitor record (see Wideband monitor). An output that
+would need a new-rate input as well is dropped. The ring write count, the energy history and the despreader's state
+are kept.
 
 Half-band decimator
 -------------------
@@ -178,6 +179,9 @@ least 8 cycles apart and a schedule never waits for the previous one. The buffer
 sample only when the strobes come closer than the interface allows. It is kept for that case, and no test
 within the interface can fill it.
 
+The updates of a schedule use the ``ADAPT`` setting and blocker flag taken when its half-band output reaches the
+canceller, and the ``MU_SHIFT`` in force in its cycle 3.
+
 Coefficient load
 ~~~~~~~~~~~~~~~~
 
@@ -196,7 +200,9 @@ Two magnitude averages follow the input and the error. With ``mag(v) = max(|re v
 
    A(n) = A(n-1) + mag(v(n)) - (A(n-1) >> 4)        (17 bits, cleared by a load)
 
-``count`` is the number of samples since the load ended, saturating at 4095. The canceller signals
+``count`` is the number of samples since the load ended, saturating at 4095. The first sample after the load's
+last schedule has count 1. The load's own samples never count, and ``A_x`` and ``A_e`` are held at 0 through the
+load. The canceller signals
 convergence once per load, on the first sample for which ``count >= CONV.MIN`` and either
 ``A_e <= (A_x >> CONV.SHIFT)`` or ``count = 4095``.
 
@@ -268,7 +274,8 @@ A record is a burst candidate when ``max(E_1 .. E_7) >= MON.BURST``. It is writt
 and the record before it are both candidates. When a record confirms a burst in this way and the record before it
 was written without the flag, the monitor asks ring control to rewrite that record with the flag set. The first
 record is ready after 56 samples (``c = 55``), which is the monitor's refill time. The blocker flag of the last
-record drives the canceller's automatic adaptation.
+record drives the canceller's automatic adaptation. A record not yet delivered when the first low-rate sample
+arrives is lost, and its slot gets the neutral record.
 
 Despreader
 ----------
@@ -308,39 +315,46 @@ Live search
 ~~~~~~~~~~~
 
 An idle context computes ``R_0(n)`` at each sample. When it reaches ``SEARCH.LIVE_THRESHOLD`` the context locks,
-with the symbol end at ``n``. For the next two samples it moves the symbol end to any sample with a larger
-``R_0``. From then on a symbol ends every 64 samples and is decided as the ``s`` with the largest ``R_s``, the
-lowest ``s`` on a tie. The preamble is a run of symbol 0 and ends with the start-of-frame delimiter, symbols 7
-then 10. A symbol other than 0 or 7 in the preamble, a 7 not followed by 10, or more than 12 preamble symbols
-returns the context to idle. After the delimiter, two symbols give the PHR (low nibble first) and the frame length
-``L = PHR[6:0]``. A length of 0 returns the context to idle. Then ``2L`` symbols give the PSDU bytes, low nibble
-first. For every symbol from the PHR on, the winning ``R_s`` lowers the frame's quality to the smallest seen, and
-chips with weight 0 add to its erasure count. The FCS is checked with the ITU-T CRC-16 of IEEE 802.15.4 over the
-PSDU.
+with the symbol end at ``n``. For the next two samples it moves the symbol end to any sample with a larger ``R_0``.
+From then on a symbol ends every 64 samples and is decided as the ``s`` with the largest ``R_s``, the lowest ``s``
+on a tie. The preamble is a run of symbol 0 and ends with the start-of-frame delimiter, symbols 7 then 10. A symbol
+other than 0 or 7 in the preamble, a 7 not followed by 10, or more than 12 preamble symbols, counting the one
+locked on, returns the context to idle. After the delimiter, two symbols give the PHR (low nibble first) and the
+frame length ``L = PHR[6:0]``. A length of 0 returns the context to idle. Then ``2L`` symbols give the PSDU bytes,
+low nibble first. For every symbol from the PHR on, the winning ``R_s`` lowers the frame's quality to the smallest
+seen, and chips with weight 0 add to its erasure count. The FCS is checked with the ITU-T CRC-16 of IEEE 802.15.4
+over the PSDU.
 
 Re-search
 ~~~~~~~~~
 
-A coefficient load makes the ring's earlier samples look different from the ones the live search saw. The
-re-search runs once for each convergence signal of the canceller while ``CTRL.RESEARCH_EN`` is set, and on
-``CMD.RESEARCH``. It waits until the live context is idle, then covers the samples from
+The ring holds the channel filter's output of its time, so the re-search reads the samples that the live search
+read. It differs only in its evidence (``SEARCH.RE_THRESHOLD`` and ``SEARCH2.RE_SUM``) and in energy records
+rewritten since. The re-search runs once for each convergence signal of the canceller while ``CTRL.RESEARCH_EN`` is
+set, and on ``CMD.RESEARCH``. It waits until the live context is idle, then covers the samples from
 
 * the oldest sample still in the ring plus 32 (0 before the ring is full),
 * the sample after the end of the last stored frame, and
 * the first sample after the last channel change that came wholly from the new channel (the write position at
   the change plus 16),
 
-whichever is latest, up to the live position. It differs from the live search only in the evidence it uses. It
-locks at the lower ``SEARCH.RE_THRESHOLD``, adds up ``R_0`` over every preamble symbol, and accepts the delimiter
-only when that sum reaches ``SEARCH.RE_SUM``. It reads the energy records as they are then, after any burst
-rewrite. When it reaches the live position while locked, it goes on at the live rate in the live context's
-reserved cycles, and the live context resumes at the sample after the re-search's frame ends. When it reaches the
-live position while idle, it stops. While the live context is locked, the re-search ends instead at the first
-sample of the symbol on which the live context locked (that symbol's end minus 63), where it stops if it is idle
-and goes on if it is locked, in which case the live context drops its lock. A frame found by the re-search is
-stored once and marked as such.
+whichever is latest, up to the live position. Only frames that got a slot count as stored. A re-search with nothing
+to cover ends at once. It locks at the lower ``SEARCH.RE_THRESHOLD``, adds up ``R_0`` over every preamble symbol,
+and accepts the delimiter only when that sum reaches ``SEARCH.RE_SUM``. It reads the energy records as they are
+then, after any burst rewrite. When it reaches the live position while locked, it goes on at the live rate in the
+live context's reserved cycles, and the live context resumes at the sample after the re-search's frame ends. When
+it reaches the live position while idle, it stops. While the live context is locked, the re-search ends instead at
+the first sample of the symbol on which the live context locked (that symbol's end minus 63), where it stops if it
+is idle and goes on if it is locked, in which case the live context drops its lock. A frame found by the re-search
+is stored once and marked as such. After a takeover the re-search context becomes the live context, with its chip
+history.
 
-A channel change (a write that changes ``CTRL.CHANNEL``) abandons any frame in progress in either context.
+A channel change (a write that changes ``CTRL.CHANNEL``) abandons any frame in progress in either context. Counting
+from the first core cycle in which ``CTRL`` holds the new channel, each context abandons its frame in that cycle
+together with the sample that it issued 9 cycles before, which is in its update stage. The samples that it issued
+1 to 8 cycles before reach it afterwards and are searched again from the idle state, the one issued 8 cycles before
+first. A re-search that runs at a channel change goes on with its chip history and may store frames of the samples
+before the change.
 
 The progress of both contexts is fixed to the core cycle, and so is the cycle in which a frame is published. Cycles
 are counted here from the edge that captures ADC sample 0 of a stream whose strobes follow each other at the rate's
@@ -371,20 +385,19 @@ after it starts, and from then on one sample in every cycle except:
 * a cycle in which the energy record of the sample's slot has not arrived.
 
 The last case arises when a live record read or a record write holds the energy port as the re-search enters a new
-slot, and these waits are left out of the figures that verification compares. At the high rate they are rare, and
-verification allows a re-search frame to be published up to 4 cycles later than the other rules give. At the low
-rate they are frequent, and the rules give only the earliest cycle. After a takeover the re-search issues in the
-live context's cycles. In either context a symbol is decided 12 cycles after its last sample is issued, and a frame
-is published, with its write pointer advanced, 13 cycles after its last sample is issued.
+slot, and these waits are left out of the figures that verification compares. At either rate the rules therefore
+give only the earliest cycle in which a re-search frame can be published. After a takeover the re-search issues in
+the live context's cycles. In either context a symbol is decided 12 cycles after its last sample is issued, and a
+frame is published, with its write pointer advanced, 13 cycles after its last sample is issued.
 
 Frames
 ------
 
-Each frame goes to one of eight 128-byte slots in the frame memory, byte ``i`` of slot ``t`` at address
-``128t + i``. The despreader claims the next free slot when the PHR is decided. If all eight slots are full, the
-frame is decoded and dropped, and ``DROP_COUNT`` counts it. When the last byte is written, the slot's descriptor
-is set and the slot is published to ``clk_sys`` through the frame write pointer. An abandoned frame releases its
-slot unpublished.
+Each frame goes to one of eight 128-byte slots in the frame memory, byte ``i`` of slot ``t`` at address ``128t +
+i``. The despreader claims slot ``WR_COUNT`` mod 8 when the PHR is decided. If all eight slots are full, the frame
+is decoded and dropped, and ``DROP_COUNT`` counts it. When the last byte is written, the slot's descriptor is set
+and the slot is published to ``clk_sys`` through the frame write pointer. An abandoned frame releases its slot
+unpublished.
 
 On the ``clk_sys`` side, ``PENDING`` is the number of published frames not yet popped, 0 to 8. From release 1.4,
 ``IRQ_STATUS.FRAME`` is set while ``PENDING`` is greater than ``IRQ_ENABLE.FRAME_LEVEL`` (0 to 7), so the MAC's
@@ -407,9 +420,10 @@ The RTL fixes the following orders, and the reference model follows them.
 * The slot interface holds one claim at a time, and a frame whose PHR is decided while the other context holds a
   claim is decoded and counted as dropped.
 * ``FCS_OK`` needs a length of at least 2.
-* A monitor record and its blocker flag take effect 20 core cycles after the ADC sample that completes the
-  record, so in high-rate mode the canceller schedule of the first half-band output after that sample still uses
-  the previous flag and the schedule of the second uses the new one.
+* A monitor record and its blocker flag take effect 24 core cycles after the ADC sample that completes the
+  record, counted as in the table of the re-search, so a record whose slot ends between those two cycles goes to
+  the next slot. In high-rate mode the canceller schedule of the first half-band output made from a later ADC
+  sample still uses the previous flag, and that of the second uses the new one.
 
 Memories
 ========
