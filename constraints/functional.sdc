@@ -10,12 +10,13 @@ source /opt/signoff/sdc.tcl
 set core_period [get_property [get_clocks $core_clock] period]
 
 # adc interface
+# The ADC launches its inputs on adc_clk and samples adc_rate on it, so both count from adc_clk at its pin. The
+# pin leaves the tree ahead of the port registers, so the inputs' hold check covers that difference.
 set adc_inputs [get_ports {adc_i[*] adc_q[*] adc_valid}]
-set_input_delay -max [expr {0.45 * $core_period}] {*}[at_mean_arrival $core_clock] $adc_inputs
-set_input_delay -min 0 {*}[at_mean_arrival $core_clock] $adc_inputs
-# the ADC samples adc_rate on adc_clk and is given 40% of the period for it
-set_output_delay -max [expr {0.40 * $core_period}] {*}[at_mean_arrival $core_clock] [get_ports adc_rate]
-set_output_delay -min 0 {*}[at_mean_arrival $core_clock] [get_ports adc_rate]
+set_input_delay -max [expr {0.45 * $core_period}] -clock adc_clk $adc_inputs
+set_input_delay -min 0 -clock adc_clk $adc_inputs
+set_output_delay -max [expr {0.40 * $core_period}] -clock adc_clk [get_ports adc_rate]
+set_output_delay -min 0 -clock adc_clk [get_ports adc_rate]
 
 # apb
 set apb_inputs [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
@@ -59,10 +60,12 @@ set_false_path -hold -from [get_ports {rst_core_n rst_sys_n}]
 
 # clock crossings
 # The core clock, clk_sys and the stopped clock's side of the mux are asynchronous. Every path between them
-# ends in a synchronizer or a handshake, and is bounded at the capturing clock's period without hold checks.
-set_max_delay 20.833 -ignore_clock_latency -from [get_clocks $core_clock] -to [get_clocks clk_sys]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_sys] -to [get_clocks $core_clock]
-set_max_delay [get_property [get_clocks $stopped_clock] period] -ignore_clock_latency -from [get_clocks clk_sys] -to [get_clocks $stopped_clock]
-set_false_path -hold -from [get_clocks $core_clock] -to [get_clocks clk_sys]
-set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks $core_clock]
-set_false_path -hold -from [get_clocks clk_sys] -to [get_clocks $stopped_clock]
+# ends in a synchronizer or a handshake, or, from the high-side enable to the core's running rate, changes only
+# while the core clock is stopped. Each is bounded at the capturing clock's period without hold checks.
+set stopped_period [get_property [get_clocks $stopped_clock] period]
+set_max_delay 20.833 -ignore_clock_latency -from [get_clocks [list $core_clock $stopped_clock]] -to [get_clocks clk_sys]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks [list clk_sys $stopped_clock]] -to [get_clocks $core_clock]
+set_max_delay $stopped_period -ignore_clock_latency -from [get_clocks [list clk_sys $core_clock]] -to [get_clocks $stopped_clock]
+set_false_path -hold -from [get_clocks [list $core_clock $stopped_clock]] -to [get_clocks clk_sys]
+set_false_path -hold -from [get_clocks [list clk_sys $stopped_clock]] -to [get_clocks $core_clock]
+set_false_path -hold -from [get_clocks [list clk_sys $core_clock]] -to [get_clocks $stopped_clock]

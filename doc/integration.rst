@@ -249,10 +249,10 @@ core cycle wide. It samples ``adc_rate`` on the rising edge of ``adc_clk``. ``ad
 edge after a rate switch, and the ADC sends nothing while ``adc_clk`` is stopped.
 
 The ADC inputs must arrive within 45% of the core period, and the wire to the ADC and its setup time on
-``adc_rate`` may take 40% of it. Both are counted from the mean clock arrival at the block's port registers. At
-ss_100C_1v60 in ``func_hi`` the earliest early arrival at the 21 ADC port registers lies 0.337 ns before the
-latest late one in the flow's timing of compact-29. The constraints make ``adc_clk`` a generated clock on its port
-in every mode.
+``adc_rate`` may take 40% of it. Both are counted from the rising edge of ``adc_clk`` at its pin, and each input
+may change as early as that edge. ``adc_clk`` leaves the tree ahead of the port registers, so the inputs carry
+enough delay inside the block to hold past the registers' later edge. The constraints make ``adc_clk`` a generated
+clock on its port in every mode and refer the ADC ports to it.
 
 System ports
 ============
@@ -269,8 +269,9 @@ and takes the budget of the APB read data. ``apb_paddr[1:0]`` are ignored.
 Port budgets
 ============
 
-Every budget below is the external delay that the constraints set with ``-max``, counted from the mean clock
-arrival at the port registers. Every minimum external delay is 0.
+Every budget below is the external delay that the constraints set with ``-max``. The ADC ports count from
+``adc_clk`` at its pin, and the others from the mean clock arrival at their port registers. Every minimum external
+delay is 0.
 
 .. list-table::
    :header-rows: 1
@@ -280,11 +281,11 @@ arrival at the port registers. Every minimum external delay is 0.
      - Input
      - Output
    * - ``adc_i``, ``adc_q``, ``adc_valid``
-     - core
+     - ``adc_clk``
      - 45% of the period (5.625 ns at 80 MHz, 14.0625 ns at 32 MHz)
      -
    * - ``adc_rate``
-     - core
+     - ``adc_clk``
      -
      - 40% of the period (5 ns at 80 MHz, 12.5 ns at 32 MHz)
    * - ``apb_paddr``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_pwdata``

@@ -144,17 +144,18 @@ Ports
      - ``clk_sys``
      - the same bus two ``clk_sys`` cycles later
 
-``adc_*`` inputs are sampled on the rising edge of the core clock. The ADC launches from ``adc_clk`` and must meet
-45% of the core period at the block's port registers. ``scan_out`` is driven low outside scan mode.
+``adc_*`` inputs are sampled on the rising edge of the core clock. The ADC launches them on the rising edge of
+``adc_clk`` and must meet 45% of the core period, counted from that edge at the ``adc_clk`` pin. ``scan_out`` is
+driven low outside scan mode.
 
 ADC interface
 =============
 
 A sample is taken on each core cycle with ``adc_valid`` high. The ADC sends one strobe every 5 ``adc_clk`` cycles
 while ``adc_rate`` is 1 and every 4 while it is 0. ``adc_rate`` changes only on the first ``adc_clk`` edge after a
-rate switch. During a switch ``adc_clk`` stops, low, for up to 4 periods of the old clock plus 4 of the new, and
-the ADC sends nothing in that gap. Strobes are ignored while ``CTRL.RX_EN`` is 0 and while the core domain is in
-reset. ``ADC_COUNT`` counts every accepted strobe.
+rate switch. During a switch ``adc_clk`` stops, low, from the last rising edge of the old clock to the first of the
+new: at most 4 periods of the old clock and 4.5 of the new. The ADC sends nothing in that gap. Strobes are ignored
+while ``CTRL.RX_EN`` is 0 and while the core domain is in reset. ``ADC_COUNT`` counts every accepted strobe.
 
 Pass-through
 ============

@@ -506,18 +506,19 @@ The SDC names every clock after its port. Each mode is a separate SDC.
      - Case analysis
      - Core clock
    * - ``func_hi``
-     - ``test_mode`` 0, low-side enable 0, high-side enable 1
+     - ``test_mode`` 0, low-side gate's enable input 0, high-side gate's enable input 1
      - ``clk_hi``
    * - ``func_lo``
-     - ``test_mode`` 0, high-side enable 0, low-side enable 1
+     - ``test_mode`` 0, high-side gate's enable input 0, low-side gate's enable input 1
      - ``clk_lo``
    * - ``scan_shift``
      - ``test_mode`` 1, ``scan_en`` 1
      - ``clk_scan``, also on ``sys_clk``
 
-Clock uncertainty is 3% of the period for setup and 50 ps for hold. Crossings between the core clock, ``clk_sys``
-and the mux's own flops are asynchronous. They are bounded by ``set_max_delay -ignore_clock_latency`` at the
-destination period with ``set_false_path -hold``, never by a clock group.
+The case analysis stands on the gates' enable inputs, not on the enable flops, so that the enables' own paths stay
+timed. Clock uncertainty is 3% of the period for setup and 50 ps for hold. Crossings between the core clock,
+``clk_sys`` and the mux's own flops are asynchronous. They are bounded by ``set_max_delay -ignore_clock_latency``
+at the destination period with ``set_false_path -hold``, never by a clock group.
 
 Resets
 ------
@@ -679,10 +680,10 @@ the gated clock to the capture register, and a gate's enable must be set up at t
 macro.
 
 Three clocks are generated in the SDC, all on a single source. ``adc_clk`` is a generated clock on its output port
-in every mode, because the timer otherwise treats it as an unconstrained output. In ``scan_shift`` the clocks
-``scan_core`` and ``scan_sys`` stand at the two root inverters' outputs. ``clk_scan`` reaches the core tree at the north
-pins and the ``clk_sys`` tree at the south, about 2 ns apart, and the two generated clocks let each tree be timed
-from its own root.
+in every mode, because the timer otherwise treats it as an unconstrained output, and the ADC ports are timed
+against it at that pin. In ``scan_shift`` the clocks ``scan_core`` and ``scan_sys`` stand at the two root
+inverters' outputs. ``clk_scan`` reaches the core tree at the north pins and the ``clk_sys`` tree at the south,
+about 2 ns apart, and the two generated clocks let each tree be timed from its own root.
 
 RTL freeze
 ==========
