@@ -328,9 +328,9 @@ class Despreader:
     def finish(self, frame):
         if frame.slot >= 0:
             self.store.publish(frame.slot)
+            self.last_frame_end = max(self.last_frame_end, frame.end)
         else:
             self.store.drop_count = min(self.store.drop_count + 1, 0xFFFF)
-        self.last_frame_end = frame.end
         self.frames.append(frame)
         if frame.research and self.passes:
             self.passes[-1]["frames"].append((len(self.passes[-1]["samples"]), frame))

@@ -114,6 +114,9 @@ module rx_despreader (
   logic         floor_valid;
   logic [12:0]  floor_relative;
   logic         floor_held;
+  logic         frame_stored;
+  logic [12:0]  frame_end;
+  logic         floor_raise;
   logic [12:0]  oldest_relative;
   logic [12:0]  start_relative;
 
@@ -506,14 +509,21 @@ module rx_despreader (
     end
   end
 
-  // re-search start: 32 after the oldest ring sample, or later where the last frame ended or the channel
-  // changed since, and the later of those two events overwrites the earlier, so one position is kept
+  // re-search start: the latest of 32 after the oldest ring sample, the end of the last stored frame and 16
+  // after the last channel change. One position keeps the later of the last two bounds. A change lies after
+  // every frame end, but a re-search can store a frame from before the change after it, so a stored frame
+  // replaces the position only where it ends later.
   assign floor_relative  = floor_position - write_position;
   assign floor_held      = floor_valid & floor_relative[12:11] != 2'b10;
   assign oldest_relative = ring_full ? -13'd2016 : -write_position;
   assign start_relative  = floor_held & $signed(floor_relative) > $signed(oldest_relative)
                          ? floor_relative : oldest_relative;
   assign start_sample    = write_position + start_relative;
+
+  // while the position is held both lie within 2048 samples of the write position, so the sign orders them
+  assign frame_stored = |(finish & claim_held);
+  assign frame_end    = finish_position[decide_context_12];
+  assign floor_raise  = frame_stored & (~floor_held | $signed(13'(frame_end - floor_position)) >= 13'sd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -522,8 +532,8 @@ module rx_despreader (
     end else if (channel_change) begin
       floor_position <= write_position + 13'd16;
       floor_valid    <= 1'b1;
-    end else if (|finish) begin
-      floor_position <= finish_position[decide_context_12];
+    end else if (floor_raise) begin
+      floor_position <= frame_end;
       floor_valid    <= 1'b1;
     end else if (!floor_held) begin
       floor_valid <= 1'b0;
