@@ -632,8 +632,10 @@ module rx_monitor (
     end
   end
 
-  // the window reads of one bin take four cycles, so samples must be at least four cycles apart
-  sample_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  // the window reads of one bin take four cycles, so samples must be at least four cycles apart. The check
+  // is clocked on the core clock because the monitor's own clock stops while it is off, and past samples
+  // taken on it would then reach back across the stop.
+  sample_spacing : assert property (@(posedge root_clk) disable iff (!rst_n)
     ($past(accept & running, 1) | $past(accept & running, 2) | $past(accept & running, 3))
     |-> !(accept & running));
 
