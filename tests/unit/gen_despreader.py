@@ -5,12 +5,15 @@ Each run is a stream of 16-bit ring samples, written every 8 core cycles as in l
 every 20 as in high-rate mode, (the channel filter's output at 4 Msps) with O-QPSK
 frames built from the IEEE 802.15.4 chip table, half-sine pulses at two samples per chip, and
 Gaussian noise. Energy records, re-search commands and channel changes are placed after given
-samples. The expected frames come from the reference model's Despreader (model/despreader.py),
-run over the same stream with the same events; the frame store holds a given number of frames
-and is never popped.
+samples, and so are writes of SEARCH2.RE_SUM and pops of every waiting frame. The expected frames
+come from the reference model's Despreader (model/despreader.py), run over the same stream with the
+same events; the frame store holds a given number of frames until they are popped. The first sample
+of each re-search is checked against the rule of *Peppermint-RX design*, Re-search, worked out here
+from the write count, the stored frames and the channel changes.
 """
 
 import argparse
+import dataclasses
 import math
 import pathlib
 import random
@@ -28,6 +31,8 @@ RECORD_BLOCKER = 0x0400_0000
 FLAG_RECORD = 1
 FLAG_RESEARCH = 2
 FLAG_CHANNEL = 4
+FLAG_RE_SUM = 8
+FLAG_POP = 16
 
 
 class LimitedStore(FrameStore):
@@ -39,6 +44,10 @@ class LimitedStore(FrameStore):
         if self.published >= self.capacity or "claimed" in self.state:
             return -1
         return super().claim()
+
+    def pop_all(self):
+        self.capacity = self.published + 8
+        self.state = ["free" if state == "published" else state for state in self.state]
 
 
 def psdu_with_fcs(payload, good=True):
@@ -63,6 +72,7 @@ class Stream:
         self.noise = noise
         self.samples = []
         self.events = {}
+        self.re_sums = {}
 
     def gap(self, count):
         for _ in range(count):
@@ -113,6 +123,10 @@ class Stream:
     def event(self, sample, flag):
         self.events[sample] = self.events.get(sample, 0) | flag
 
+    def re_sum(self, sample, value):
+        self.event(sample, FLAG_RE_SUM)
+        self.re_sums[sample] = value
+
 
 class LoggedDespreader(Despreader):
     def __init__(self, *arguments, **keywords):
@@ -133,21 +147,42 @@ class LoggedDespreader(Despreader):
         self.starts.append(self.research_next)
 
 
+def research_bound(ring, stored, change):
+    """The latest of the oldest ring sample plus 32, the sample after the last stored frame and the write
+    position at the last channel change plus 16."""
+    oldest = ring.write_count - 2048 + 32 if ring.full else 0
+    after_frame = stored[-1].end + 1 if stored else 0
+    return max(oldest, after_frame, change)
+
+
 def run_model(stream, registers, capacity, records, spacing):
     ring = Ring()
-    despreader = LoggedDespreader(registers, ring, high_rate=spacing >= 20)
+    despreader = LoggedDespreader(dataclasses.replace(registers), ring, high_rate=spacing >= 20)
     despreader.store = LimitedStore(capacity)
+    despreader.bounds = []
+    change = 0
     for p, sample in enumerate(stream.samples):
         ring.write(sample)
         flags = stream.events.get(p, 0)
         if flags & FLAG_RECORD:
             ring.energy[(p >> 3) & 255] = records[p >> 3]
             ring.slot_written = True
+        if flags & FLAG_RE_SUM:
+            despreader.registers.re_sum = stream.re_sums[p]
+        if flags & FLAG_POP:
+            despreader.store.pop_all()
         if flags & FLAG_CHANNEL:
             despreader.channel_change()
+            change = ring.write_count + 16
         if flags & FLAG_RESEARCH:
             despreader.request_research()
+
+        # a re-search starts, if at all, before this sample's frames finish
+        started = len(despreader.starts)
+        stored = [frame for frame in despreader.frames if not frame.dropped]
         despreader.written()
+        if len(despreader.starts) > started:
+            despreader.bounds.append(research_bound(ring, stored, change))
     return despreader.frames, despreader
 
 
@@ -249,26 +284,76 @@ def overlap_run(rng):
     return stream, Registers(), 8, records, 8
 
 
-RUNS = {"live": live_run, "research": research_run, "overlap": overlap_run}
+def change_run(rng, spacing=20):
+    """A re-search starts 2,000 samples back and passes a channel change far behind the live position. It then
+    stores F, from before the change, and rejects G by its preamble sum. After RE_SUM is lowered, the next
+    re-search starts at the change's bound, after G, and stores nothing."""
+    stream = Stream(rng, 300)
+    stream.gap(2100)
+    stream.frame(symbols_of(psdu_with_fcs([0x6B]), preamble=4), 9000)
+    stream.gap(40)
+    stream.frame(symbols_of(psdu_with_fcs([0xD2]), preamble=2), 9000)
+    stream.gap(rng.randint(80, 160))
+    stream.event(len(stream.samples) - 1, FLAG_RESEARCH)
+
+    # the change follows the command by 0.3 to 0.9 us, and the low rate's re-search takes longer
+    stream.gap(rng.randint(1, 3))
+    stream.event(len(stream.samples) - 1, FLAG_CHANNEL)
+    stream.gap(400 if spacing == 20 else 800)
+    stream.re_sum(len(stream.samples) - 1, 200)
+    stream.gap(2)
+    stream.event(len(stream.samples) - 1, FLAG_RESEARCH)
+    stream.gap(400)
+    return stream, Registers(live_threshold=1023), 8, None, spacing
+
+
+def change_low_run(rng):
+    return change_run(rng, spacing=8)
+
+
+def dropped_run(rng):
+    """Eight live frames fill the store and the ninth is dropped. Every frame is popped, and a re-search from
+    after the eighth, some 1,100 samples behind the live position, stores the dropped frame."""
+    stream = Stream(rng, 300)
+    stream.gap(300)
+    for index in range(9):
+        if index:
+            stream.gap(200)
+        stream.frame(symbols_of(psdu_with_fcs([0x90 + index]), preamble=4), 9000)
+    stream.gap(40)
+    stream.event(len(stream.samples) - 1, FLAG_POP)
+    stream.gap(160)
+    stream.event(len(stream.samples) - 1, FLAG_RESEARCH)
+    stream.gap(500)
+    return stream, Registers(), 8, None, 20
+
+
+RUNS = {"live": live_run, "research": research_run, "overlap": overlap_run, "change": change_run,
+        "dropped": dropped_run, "change_low": change_low_run}
 
 
 def write_run(out, name, seed, stream, registers, capacity, records, spacing):
     frames, despreader = run_model(stream, registers, capacity, records, spacing)
+    if despreader.starts != despreader.bounds:
+        raise SystemExit(f"{name} run: the model's re-searches start at {despreader.starts}, the rule gives "
+                         f"{despreader.bounds}")
     header = (f"// generated by tests/unit/gen_despreader.py --seed {seed} with model/despreader.py "
               f"({name} run); do not edit\n")
     with open(out / f"despreader_{name}_stimulus.hex", "w") as stimulus:
         stimulus.write(header)
         stimulus.write("// line 0: spacing[71:64] live_threshold[63:54] re_threshold[53:44] re_sum[43:31]"
                        " sample_shift[30:27] chip_shift[26:23] capacity[22:19]\n")
-        stimulus.write("// then one line a sample: last[71] flags[67:64] record[63:32] q[31:16] i[15:0],"
-                       " flags 1 record, 2 re-search, 4 channel change\n")
+        stimulus.write("// then one line a sample: last[71] flags[68:64] record[63:32] q[31:16] i[15:0],"
+                       " flags 1 record, 2 re-search, 4 channel change, 8 RE_SUM from record[12:0],"
+                       " 16 every frame popped\n")
         config = ((spacing << 64) | (registers.live_threshold << 54) | (registers.re_threshold << 44)
                   | (registers.re_sum << 31) | (registers.sample_shift << 27) | (registers.chip_shift << 23)
                   | (capacity << 19))
         stimulus.write(f"{config:018x}\n")
         for p, (i, q) in enumerate(stream.samples):
             flags = stream.events.get(p, 0)
-            record = records[p >> 3] if flags & FLAG_RECORD else 0
+            assert not (flags & FLAG_RECORD and flags & FLAG_RE_SUM)
+            record = records[p >> 3] if flags & FLAG_RECORD else stream.re_sums.get(p, 0)
             word = (flags << 64) | (record << 32) | ((q & 0xFFFF) << 16) | (i & 0xFFFF)
             stimulus.write(f"{word:018x}\n")
         stimulus.write(f"{1 << 71:018x}\n")
@@ -312,6 +397,17 @@ def main():
         if name == "overlap" and ([frame.research for frame in frames] != [False, True]
                                   or despreader.yields == 0):
             raise SystemExit("overlap run: the frames are not stored once each by the intended context")
+        outcome = [(frame.research, frame.dropped) for frame in frames]
+        if name.startswith("change"):
+            # without the change the second re-search would store G, so the run can tell the bounds apart
+            stream.events = {p: flags & ~FLAG_CHANNEL for p, flags in stream.events.items()}
+            unchanged, _ = run_model(stream, registers, capacity, records, spacing)
+            if outcome != [(True, False)] or [frame.research for frame in unchanged] != [True, True]:
+                raise SystemExit("change run: the re-searches do not store F alone, or would not store G "
+                                 "without the change")
+        if name == "dropped" and (outcome != [(False, False)] * 8 + [(False, True), (True, False)]
+                                  or frames[-1].data != frames[-2].data or frames[-1].end != frames[-2].end):
+            raise SystemExit("dropped run: the re-search does not store the dropped frame")
 
 
 if __name__ == "__main__":

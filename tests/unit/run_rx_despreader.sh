@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Usage: tests/unit/run_rx_despreader.sh
-# Runs the despreader's unit test, the live, the re-search and the overlap run, in the four-state simulator
-# ($FOUR_STATE_SIM, set by tools/tools.mk) and in Verilator. A run failing, or not running at all,
-# fails the script.
+# Runs the despreader's unit test, the live, re-search, overlap, channel change (at both rates) and dropped frame
+# runs, in the four-state simulator ($FOUR_STATE_SIM, set by tools/tools.mk) and in Verilator. A run failing, or not
+# running at all, fails the script.
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -28,8 +28,9 @@ passed() {
 rm -rf "$build"
 mkdir -p "$build"
 status=0
+runs=(live research overlap change change_low dropped)
 
-for run in live research overlap; do
+for run in "${runs[@]}"; do
   if timeout 300 $FOUR_STATE_SIM "${sources[@]}" --top "$bench" "+run=$run" \
        > "$build/four_state_$run.log" 2>&1 && passed "$build/four_state_$run.log" "$run"; then
     echo "rx_despreader $run four-state: pass"
@@ -44,7 +45,7 @@ if ! timeout 300 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-styl
   echo "rx_despreader verilator: FAIL to build (see $build/verilator_build.log)"
   exit 1
 fi
-for run in live research overlap; do
+for run in "${runs[@]}"; do
   if timeout 300 "$build/verilator/V$bench" "+run=$run" > "$build/verilator_$run.log" 2>&1 \
      && passed "$build/verilator_$run.log" "$run"; then
     echo "rx_despreader $run verilator: pass"

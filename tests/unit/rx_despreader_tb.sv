@@ -164,7 +164,7 @@ module rx_despreader_tb;
     end
   end
 
-  // frame store: one claimed slot at a time, slots in order, never popped
+  // frame store: one claimed slot at a time, slots in order, every waiting frame popped at once
   assign slot_free  = !claimed && published < capacity;
   assign slot_index = 3'(published);
 
@@ -250,8 +250,8 @@ module rx_despreader_tb;
       if (dut.start) begin
         if (starts[start_index][24] !== 1'b1 || dut.start_sample !== starts[start_index][12:0]) begin
           errors++;
-          $display("%s: re-search %0d starts at %0d, expected %h", run, start_index, dut.start_sample,
-                   starts[start_index]);
+          $display("%s: re-search %0d starts at sample %0d modulo 8192, expected %0d", run, start_index,
+                   dut.start_sample, starts[start_index][24] ? int'(starts[start_index][12:0]) : -1);
         end
         start_index++;
       end
@@ -316,8 +316,8 @@ module rx_despreader_tb;
     rst_n = 1'b1;
     idle(3);
 
-    // a sample every spacing cycles, its record and a re-search command in the next cycle, a channel change
-    // four cycles after the write
+    // a sample every spacing cycles, its record, a re-search command, a RE_SUM write and a pop in the next
+    // cycle, a channel change four cycles after the write
     index = 1;
     while (!stimulus[index][71]) begin
       line       = stimulus[index];
@@ -328,6 +328,12 @@ module rx_despreader_tb;
       record_valid = line[64];
       record_data  = line[63:32];
       research_cmd = line[65];
+      if (line[67]) begin
+        re_sum = line[44:32];
+      end
+      if (line[68]) begin
+        capacity = published + 8;
+      end
       idle(1);
       record_valid = 1'b0;
       research_cmd = 1'b0;
