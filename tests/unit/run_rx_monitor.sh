@@ -5,20 +5,25 @@ cd "$(dirname "$0")/../.."
 module=rx_monitor
 mode=${1:-all}
 build=build/unit/$module
+runs=(records restart)
 mkdir -p "$build"
 
 # the committed vectors must be what the generator writes
 python3 tests/unit/gen_monitor.py --out "$build/cases" > /dev/null
-for file in monitor_stimulus.hex monitor_expected.hex monitor_magnitudes.hex; do
-  if ! cmp -s "$build/cases/$file" "tests/cases/unit/$file"; then
-    echo "tests/cases/unit/$file differs from tests/unit/gen_monitor.py; rerun the generator"
-    exit 1
-  fi
+for run in "${runs[@]}"; do
+  for kind in stimulus expected magnitudes; do
+    file=monitor_${run}_$kind.hex
+    if ! cmp -s "$build/cases/$file" "tests/cases/unit/$file"; then
+      echo "tests/cases/unit/$file differs from tests/unit/gen_monitor.py; rerun the generator"
+      exit 1
+    fi
+  done
 done
 
+# a failed assertion fails the run even where the simulator goes on after it
 check() {
   local log=$1
-  grep -E '^[0-9]+ passed, 0 failed$' "$log" > /dev/null
+  grep -E '^[0-9]+ passed, 0 failed$' "$log" > /dev/null && ! grep -i -E 'error|assert' "$log" > /dev/null
 }
 
 status=0
@@ -47,13 +52,16 @@ if [ "$mode" = verilator ] || [ "$mode" = all ]; then
   verilator --binary --timing --assert --build-jobs 4 -Wno-fatal \
     "${sources[@]}" --top-module "${module}_tb" -Mdir "$build/verilator" -o sim \
     > "$build/verilator.build.log" 2>&1 || { tail -20 "$build/verilator.build.log"; exit 1; }
-  if timeout 300 "$build/verilator/sim" > "$build/verilator.log" 2>&1 && check "$build/verilator.log"; then
-    echo "$module verilator: $(grep -E '^[0-9]+ passed' "$build/verilator.log")"
-  else
-    echo "$module verilator: FAIL"
-    tail -20 "$build/verilator.log"
-    status=1
-  fi
+  for run in "${runs[@]}"; do
+    log=$build/verilator_$run.log
+    if timeout 300 "$build/verilator/sim" "+run=$run" > "$log" 2>&1 && check "$log"; then
+      echo "$module $run verilator: $(grep -E '^[0-9]+ passed' "$log")"
+    else
+      echo "$module $run verilator: FAIL"
+      tail -20 "$log"
+      status=1
+    fi
+  done
 fi
 
 if [ "$mode" = fourstate ] || [ "$mode" = all ]; then
@@ -62,14 +70,17 @@ if [ "$mode" = fourstate ] || [ "$mode" = all ]; then
     echo "$module fourstate: FAIL, FOUR_STATE_SIM is not set"
     exit 1
   fi
-  if timeout 300 $FOUR_STATE_SIM "${sources[@]}" --top "${module}_tb" \
-       > "$build/fourstate.log" 2>&1 && check "$build/fourstate.log"; then
-    echo "$module fourstate: $(grep -E '^[0-9]+ passed' "$build/fourstate.log")"
-  else
-    echo "$module fourstate: FAIL"
-    tail -20 "$build/fourstate.log"
-    status=1
-  fi
+  for run in "${runs[@]}"; do
+    log=$build/fourstate_$run.log
+    if timeout 300 $FOUR_STATE_SIM "${sources[@]}" --top "${module}_tb" "+run=$run" > "$log" 2>&1 \
+         && check "$log"; then
+      echo "$module $run fourstate: $(grep -E '^[0-9]+ passed' "$log")"
+    else
+      echo "$module $run fourstate: FAIL"
+      tail -20 "$log"
+      status=1
+    fi
+  done
 fi
 
 exit $status

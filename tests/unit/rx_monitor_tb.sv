@@ -21,7 +21,7 @@ module rx_monitor_tb;
   logic [31:0] record_data;
   logic        blocker;
 
-  logic [31:0] stimulus [MAX_SAMPLES];
+  logic [35:0] stimulus [MAX_SAMPLES];
   logic [33:0] expected [MAX_RECORDS];
   logic [31:0] magnitudes [MAX_MAGNITUDES];
   int          run_base;
@@ -30,6 +30,7 @@ module rx_monitor_tb;
   int          odd_seen;
   int          magnitude_errors;
   string       cases;
+  string       run;
   int          records_seen;
   int          passed;
   int          failed;
@@ -46,7 +47,7 @@ module rx_monitor_tb;
     .rst_n          (rst_n),
     .root_clk       (clk),
     .scan_en        (1'b0),
-    .clock_enable   (1'b1),
+    .clock_enable   (active | running),
     .active         (active),
     .running        (running),
     .sample_valid   (sample_valid),
@@ -79,7 +80,7 @@ module rx_monitor_tb;
   // cycle count, and the end of each record's last frame as the monitor accepts it
   always @(posedge clk) begin
     cycle++;
-    if (rst_n && sample_valid && active && running) begin
+    if (rst_n && sample_valid && active) begin
       if (run_sample >= 55 && run_sample % 32 == 23) begin
         record_end_cycle.push_back(cycle);
       end
@@ -173,15 +174,33 @@ module rx_monitor_tb;
     #1;
   endtask
 
+  task automatic change_active(input int index);
+    if (stimulus[index][31] != active) begin
+      active = stimulus[index][31];
+      if (!active) begin
+        end_run();
+      end else begin
+        begin_run();
+        burst_level  = stimulus[index][30:28];
+        margin       = stimulus[index][27:25];
+        last_blocker = 1'b0;
+        run_sample   = 0;
+      end
+    end
+  endtask
+
   initial begin
     int   index;
     int   expected_count;
     int   gap;
-    logic in_run;
-    logic new_run;
+    int   lead;
+    logic back_to_back;
 
     if (!$value$plusargs("cases=%s", cases)) begin
       cases = "tests/cases/unit";
+    end
+    if (!$value$plusargs("run=%s", run)) begin
+      run = "records";
     end
     for (int k = 0; k < MAX_SAMPLES; k++) begin
       stimulus[k] = '1;
@@ -189,12 +208,12 @@ module rx_monitor_tb;
     for (int k = 0; k < MAX_RECORDS; k++) begin
       expected[k] = '0;
     end
-    $readmemh({cases, "/monitor_stimulus.hex"}, stimulus);
-    $readmemh({cases, "/monitor_expected.hex"}, expected);
+    $readmemh({cases, "/monitor_", run, "_stimulus.hex"}, stimulus);
+    $readmemh({cases, "/monitor_", run, "_expected.hex"}, expected);
     for (int k = 0; k < MAX_MAGNITUDES; k++) begin
       magnitudes[k] = '1;
     end
-    $readmemh({cases, "/monitor_magnitudes.hex"}, magnitudes);
+    $readmemh({cases, "/monitor_", run, "_magnitudes.hex"}, magnitudes);
     expected_count = 0;
     while (expected_count < MAX_RECORDS && expected[expected_count][33] === 1'b1) begin
       expected_count++;
@@ -233,30 +252,27 @@ module rx_monitor_tb;
 
     index = 0;
     while (stimulus[index] != '1) begin
-      in_run  = stimulus[index][31];
-      new_run = stimulus[index][24];
-      gap     = int'(stimulus[index][23:20]);
+      back_to_back = stimulus[index][24] && active;
+      gap          = int'(stimulus[index][23:20]);
+      lead         = int'(stimulus[index][34:32]);
+      if (lead >= gap) begin
+        $fatal(1, "stimulus line %0d: the enable leads the sample by %0d of %0d cycles", index, lead, gap);
+      end
 
-      // active changes two cycles before the sample, so the start or stop edge comes first;
-      // a new run right after another drops active for one cycle before that
+      // active changes lead cycles before the sample, or with it, so the start or stop edge comes first or
+      // meets the sample; a new run right after another drops active for one cycle before that
       for (int k = 0; k < gap - 1; k++) begin
-        if (k == gap - 4 && new_run && active) begin
+        if (k == gap - 4 && back_to_back) begin
           active = 1'b0;
           end_run();
         end
-        if (k == gap - 3 && in_run != active) begin
-          active = in_run;
-          if (!in_run) begin
-            end_run();
-          end else begin
-            begin_run();
-            burst_level  = stimulus[index][30:28];
-            margin       = stimulus[index][27:25];
-            last_blocker = 1'b0;
-            run_sample   = 0;
-          end
+        if (k == gap - 1 - lead) begin
+          change_active(index);
         end
         step();
+      end
+      if (lead == 0) begin
+        change_active(index);
       end
       sample_valid = 1'b1;
       sample_i     = stimulus[index][19:10];
@@ -268,8 +284,10 @@ module rx_monitor_tb;
       index++;
     end
     repeat (100) step();
-    active = 1'b0;
-    end_run();
+    if (active) begin
+      active = 1'b0;
+      end_run();
+    end
     repeat (10) step();
 
     if (records_seen != expected_count) begin
