@@ -2,12 +2,15 @@
 set_case_analysis 0 [get_ports test_mode]
 
 # forwarded core clock
-# adc_clk carries the core clock to the ADC, so it is a generated clock on its port and no unconstrained output.
+# adc_clk carries the core clock to the ADC, so it is a generated clock on its port and no unconstrained output,
+# with the core clock's uncertainty.
 create_generated_clock -name adc_clk -source [get_ports $core_clock] -master_clock $core_clock -divide_by 1 [get_ports adc_clk]
+set core_period [get_property [get_clocks $core_clock] period]
+set_clock_uncertainty -setup [expr {0.03 * $core_period}] [get_clocks adc_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks adc_clk]
 
 source [file join [file dirname [info script]] environment.sdc]
 source /opt/signoff/sdc.tcl
-set core_period [get_property [get_clocks $core_clock] period]
 
 # adc interface
 # The ADC launches its inputs on adc_clk and samples adc_rate on it, so both count from adc_clk at its pin. The

@@ -45,6 +45,19 @@ name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
+# adc_clk forwards the core clock, and the ADC ports are timed against it with the core clock's uncertainty
+[[timing.clock]]
+name = "adc_clk"
+modes = ["func_hi"]
+period_ns = 12.5
+uncertainty_ns = [0.05, 0.375]
+
+[[timing.clock]]
+name = "adc_clk"
+modes = ["func_lo"]
+period_ns = 31.25
+uncertainty_ns = [0.05, 0.9375]
+
 # project budgets beside the specification's
 # irq goes to the fabric that reads the APB data and takes the same 9.4 ns
 [[timing.port]]
