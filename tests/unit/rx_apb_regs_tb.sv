@@ -3,9 +3,10 @@ module rx_apb_regs_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam realtime HI_HALF  = 6.25;
-  localparam realtime LO_HALF  = 15.625;
-  localparam realtime SYS_HALF = 10.4165;
+  localparam realtime HI_HALF    = 6.25;
+  localparam realtime LO_HALF    = 15.625;
+  localparam realtime SYS_HALF   = 10.4165;
+  localparam realtime SYS_PERIOD = 2.0 * SYS_HALF;
 
   localparam logic [11:0] ID           = 12'h000;
   localparam logic [11:0] RATE_SEL     = 12'h004;
@@ -137,6 +138,10 @@ module rx_apb_regs_tb;
   logic [31:0] read_value;
   logic        error;
   logic [31:0] expected_ctrl;
+  logic        cut;
+  logic        completed;
+  realtime     cut_time;
+  realtime     closing_edge;
 
   rx_clock_ctrl u_clock_ctrl (
     .clk_hi         (clk_hi),
@@ -392,6 +397,20 @@ module rx_apb_regs_tb;
     check(waits <= max_waits, $sformatf("failed access of 0x%03h took %0d waits", address, waits));
   endtask
 
+  task automatic read_frame_status(output logic [31:0] status);
+    apb_access(FRAME_STATUS, 1'b0, 32'h0, status, error, waits);
+    check(error === 1'b0, "PSLVERR reading FRAME_STATUS");
+  endtask
+
+  // the core reset at its shortest, asserted the given tenths of a period after the next falling clk_sys edge
+  task automatic pulse_core_reset(input int tenths);
+    @(negedge clk_sys);
+    #(tenths * SYS_PERIOD / 10.0);
+    rst_core_n = 1'b0;
+    #(62.5);
+    rst_core_n = 1'b1;
+  endtask
+
   task automatic sys_cycles(input int count);
     repeat (count) @(negedge clk_sys);
   endtask
@@ -509,7 +528,11 @@ module rx_apb_regs_tb;
   initial begin
     logic [31:0] value;
     logic [31:0] mask;
+    logic [31:0] old_status;
+    logic [31:0] new_status;
     int          pulses_before;
+    int          taken;
+    int          free_slots;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
@@ -859,41 +882,47 @@ module rx_apb_regs_tb;
     apb_write(IRQ_STATUS, 32'h1F);
     apb_write(IRQ_ENABLE, 32'h0);
 
-    // a core reset while an access or a switch waits
+    // a core reset at every tenth of a period as an access or a switch arrives, and later while it waits
     lo_running = 1'b0;
-    fork
-      begin
-        apb_access(SEARCH, 1'b1, 32'h0, read_value, error, waits);
-        check(error === 1'b1 && waits < 255, "waiting core access not ended by the core reset");
+    for (int tenth = 0; tenth < 40; tenth++) begin
+      for (int write = 0; write < 2; write++) begin
+        fork
+          begin
+            apb_access(write == 1 ? SEARCH : CTRL, 1'(write), 32'h0155_0133, read_value, error, waits);
+            check(error === 1'b1 && waits < 255 && (write == 1 || read_value === 32'h0),
+                  $sformatf("core access cut by a core reset at %0d tenths: PSLVERR %b after %0d waits, read 0x%08h",
+                            tenth, error, waits, read_value));
+          end
+          pulse_core_reset(tenth < 30 ? tenth : 370 + tenth);
+        join
+        lo_running = 1'b1;
+        wait (core_rst_sys_n === 1'b1);
+        sys_cycles(20);
+        expect_read(SEARCH, 32'h0064_0082);
+        expect_read(STATUS, 32'h2);
+        expect_read(IRQ_STATUS, 32'h0);
+        lo_running = 1'b0;
       end
-      begin
-        sys_cycles(40);
-        rst_core_n = 1'b0;
-        #(62.5);
-        rst_core_n = 1'b1;
-      end
-    join
+    end
     lo_running = 1'b1;
-    sys_cycles(20);
-    expect_read(SEARCH, 32'h0064_0082);
-    expect_read(STATUS, 32'h2);
     hi_running = 1'b0;
-    fork
-      begin
-        apb_access(RATE_SEL, 1'b1, 32'h1, read_value, error, waits);
-        check(error === 1'b1 && waits < 255, "waiting switch not ended by the core reset");
-      end
-      begin
-        sys_cycles(40);
-        rst_core_n = 1'b0;
-        #(62.5);
-        rst_core_n = 1'b1;
-      end
-    join
+    for (int tenth = 0; tenth < 40; tenth++) begin
+      fork
+        begin
+          apb_access(RATE_SEL, 1'b1, 32'h1, read_value, error, waits);
+          check(error === 1'b1 && waits < 255,
+                $sformatf("switch cut by a core reset at %0d tenths: PSLVERR %b after %0d waits", tenth, error, waits));
+        end
+        pulse_core_reset(tenth < 30 ? tenth : 370 + tenth);
+      join
+      expect_read(RATE_SEL, 32'h0);
+      wait (core_rst_sys_n === 1'b1);
+      sys_cycles(20);
+      expect_read(RATE_SEL, 32'h0);
+      expect_read(STATUS, 32'h2);
+      expect_read(IRQ_STATUS, 32'h0);
+    end
     hi_running = 1'b1;
-    expect_read(RATE_SEL, 32'h0);
-    sys_cycles(20);
-    expect_read(STATUS, 32'h2);
     apb_write(IRQ_STATUS, 32'h1F);
 
     // clk_sys reset alone
@@ -979,6 +1008,97 @@ module rx_apb_regs_tb;
       apb_write(SEARCH, 32'h0064_0082);
     end
     switch_rate(1'b0);
+
+    // a clk_sys reset at every tenth of a period across a FRAME_POP write with frames waiting
+    $display("FRAME_POP cut by a clk_sys reset");
+    taken = 0;
+    for (int tenth = 0; tenth < 25; tenth++) begin
+      read_frame_status(old_status);
+      while (old_status[11:8] < 4'd2) begin
+        publish(32'h0000_0A00 + tenth, 8'h80);
+        sys_cycles(4);
+        read_frame_status(old_status);
+      end
+      cut       = 1'b0;
+      completed = 1'b0;
+      fork
+        begin
+          @(negedge clk_sys);
+          apb_paddr   = FRAME_POP;
+          apb_pwrite  = 1'b1;
+          apb_pwdata  = 32'h1;
+          apb_psel    = 1'b1;
+          apb_penable = 1'b0;
+          @(negedge clk_sys);
+          if (!cut) begin
+            apb_penable = 1'b1;
+            while (!cut && apb_pready !== 1'b1) begin
+              @(negedge clk_sys);
+            end
+            if (!cut) begin
+              @(posedge clk_sys);
+              closing_edge = $realtime;
+              @(negedge clk_sys);
+              completed = 1'b1;
+            end
+          end
+          // the master leaves the bus idle before the reset is released
+          apb_psel    = 1'b0;
+          apb_penable = 1'b0;
+        end
+        begin
+          @(negedge clk_sys);
+          #(tenth * SYS_PERIOD / 10.0);
+          rst_sys_n = 1'b0;
+          cut       = 1'b1;
+          cut_time  = $realtime;
+          #(41.7);
+          rst_sys_n = 1'b1;
+        end
+      join
+      wait (sys_rst_n === 1'b1);
+      read_frame_status(new_status);
+      check(new_status[3:0] === old_status[3:0], "WR_COUNT changed by a cut FRAME_POP");
+      // a transfer that ended before the reset has popped, one that the reset cut may have
+      completed = completed && cut_time > closing_edge;
+      check(new_status[7:4] === old_status[7:4] + 4'd1 || (!completed && new_status[7:4] === old_status[7:4]),
+            $sformatf("RD_COUNT %0d after a FRAME_POP %s at %0d tenths, %0d before", new_status[7:4],
+                      completed ? "ended before the reset" : "cut by the reset", tenth, old_status[7:4]));
+      check(new_status[11:8] === new_status[3:0] - new_status[7:4] && new_status[14:12] === new_status[6:4],
+            $sformatf("FRAME_STATUS 0x%04h after a FRAME_POP cut at %0d tenths", new_status, tenth));
+      if (new_status[7:4] !== old_status[7:4]) begin
+        taken++;
+      end
+
+      // the core's copy of the read pointer agrees: one more frame, one pop, then every free slot
+      publish(32'h0000_0B00 + tenth, 8'hA0);
+      sys_cycles(4);
+      read_frame_status(old_status);
+      check(old_status === {1'b0, new_status[14:12], new_status[11:8] + 4'd1, new_status[7:4],
+                            new_status[3:0] + 4'd1},
+            $sformatf("FRAME_STATUS 0x%04h after a publication, 0x%04h before", old_status, new_status));
+      apb_write(FRAME_POP, 32'h1);
+      read_frame_status(new_status);
+      check(new_status === {1'b0, old_status[6:4] + 3'd1, old_status[11:8] - 4'd1, old_status[7:4] + 4'd1,
+                            old_status[3:0]},
+            $sformatf("FRAME_STATUS 0x%04h after a pop, 0x%04h before", new_status, old_status));
+      core_cycles(8);
+      free_slots = 0;
+      while (slot_free === 1'b1 && free_slots < 9) begin
+        publish(32'h0000_0C00 + tenth, 8'hC0);
+        free_slots++;
+      end
+      check(free_slots == 8 - int'(new_status[11:8]),
+            $sformatf("core found %0d free slots with PENDING %0d", free_slots, new_status[11:8]));
+      sys_cycles(4);
+      expect_read(FRAME_STATUS, {17'd0, new_status[6:4], 4'd8, new_status[7:4], new_status[7:4] + 4'd8});
+      // two or three frames left, so that successive transfers see both parities of the pop count
+      repeat (5 + tenth % 2) begin
+        apb_write(FRAME_POP, 32'h1);
+      end
+    end
+    $display("FRAME_POP taken at %0d of 25 reset times", taken);
+    check(taken > 0 && taken < 25, "the reset times do not straddle the pop");
 
     if (failures == 0) begin
       $display("BENCH PASS");
