@@ -13,11 +13,21 @@ ROOT = Path(__file__).resolve().parent.parent
 MACRO_MODELS = sorted((ROOT / "tb" / "models").glob("sky130_sram_*.v"))
 ALLOWED = Path(__file__).resolve().with_name("reset_domains_allowed.txt")
 
-# standard cells: combinational inputs, or clock, data, asynchronous and output pins of a storage element
-COMBINATIONAL_CELLS = {
-    "and2": ["A", "B"], "and2b": ["A_N", "B"], "or2": ["A", "B"], "nand2": ["A", "B"], "nor2": ["A", "B"],
-    "xor2": ["A", "B"], "inv": ["A"], "clkinv": ["A"], "buf": ["A"], "clkbuf": ["A"],
+# gate functions, with the pins of each standard cell mapped onto them
+FUNCTIONS = {
+    "AND": lambda a, b: a & b, "OR": lambda a, b: a | b, "XOR": lambda a, b: a ^ b, "XNOR": lambda a, b: 1 - (a ^ b),
+    "NAND": lambda a, b: 1 - (a & b), "NOR": lambda a, b: 1 - (a | b), "ANDNOT": lambda a, b: a & (1 - b),
+    "ORNOT": lambda a, b: a | (1 - b), "NOT": lambda a: 1 - a, "BUF": lambda a: a,
 }
+COMBINATIONAL_CELLS = {
+    "and2": ("AND", {"A": "A", "B": "B"}), "and2b": ("ANDNOT", {"A": "B", "B": "A_N"}),
+    "or2": ("OR", {"A": "A", "B": "B"}), "nand2": ("NAND", {"A": "A", "B": "B"}),
+    "nor2": ("NOR", {"A": "A", "B": "B"}), "xor2": ("XOR", {"A": "A", "B": "B"}), "inv": ("NOT", {"A": "A"}),
+    "clkinv": ("NOT", {"A": "A"}), "buf": ("BUF", {"A": "A"}), "clkbuf": ("BUF", {"A": "A"}),
+    "mux2i": ("NMUX", {"A": "A0", "B": "A1", "S": "S"}),
+}
+
+# clock, data, asynchronous and output pins of the standard cells that store
 STORAGE_CELLS = {
     "dfrtp": ("CLK", ["D"], ["RESET_B"], "Q"),
     "dfrtn": ("CLK_N", ["D"], ["RESET_B"], "Q"),
@@ -72,6 +82,7 @@ def elaborate(sources, top, test_mode, build):
         f"select -set registers {flops} " + "%u " * (flops.count(" ")),
         "select -set register_wires @registers %co1:+[Q] w:* %i",
         "setattr -set register_wire 1 @register_wires",
+        "setattr -set keep 1 t:sky130_*",
         f"connect -set {test_mode} 1'b0",
         "opt_expr",
         "opt_clean",
@@ -96,6 +107,7 @@ def elaborate(sources, top, test_mode, build):
 
 class Element:
     def __init__(self, name, bus, kind, clock, data, asynchronous, source=""):
+        self.write_enable = []
         self.name = name
         self.bus = bus
         self.kind = kind
@@ -129,6 +141,7 @@ class Design:
         self.names.update(registers)
 
         # drivers: each output bit names the gate or storage element behind it
+        self.values = {}
         self.gates = {}
         self.elements = []
         self.element_of = {}
@@ -173,20 +186,17 @@ class Design:
             return
 
         if kind.startswith("$_"):
-            if kind not in ("$_AND_", "$_OR_", "$_XOR_", "$_XNOR_", "$_NAND_", "$_NOR_", "$_ANDNOT_", "$_ORNOT_",
-                            "$_NOT_", "$_BUF_", "$_MUX_", "$_NMUX_"):
+            function = kind[2:-1]
+            if function not in FUNCTIONS and function not in ("MUX", "NMUX"):
                 fail(f"no dependency model for {kind} ({name})")
-            inputs = [pin for pin in pins if pin not in ("Y",)]
-            self.gates[pins["Y"][0]] = (kind, {pin: pins[pin][0] for pin in inputs})
+            self.gates[pins["Y"][0]] = (function, {pin: bits[0] for pin, bits in pins.items() if pin != "Y"})
             return
 
         match = re.fullmatch(r"sky130_fd_sc_hd__([a-z0-9]+?)_\d+", kind)
         if match and match.group(1) in COMBINATIONAL_CELLS:
+            function, mapping = COMBINATIONAL_CELLS[match.group(1)]
             output = next(pin for pin, direction in cell["port_directions"].items() if direction == "output")
-            self.gates[pins[output][0]] = ("cell", {pin: pins[pin][0] for pin in COMBINATIONAL_CELLS[match.group(1)]})
-            return
-        if match and match.group(1) == "mux2i":
-            self.gates[pins["Y"][0]] = ("$_MUX_", {"A": pins["A0"][0], "B": pins["A1"][0], "S": pins["S"][0]})
+            self.gates[pins[output][0]] = (function, {pin: pins[cell_pin][0] for pin, cell_pin in mapping.items()})
             return
         if match and match.group(1) in STORAGE_CELLS:
             clock, data, asynchronous, output = STORAGE_CELLS[match.group(1)]
@@ -198,30 +208,70 @@ class Design:
         # memory macros: each port is a storage element clocked by its own pin
         if kind.startswith("sky130_sram_"):
             for port in ("0", "1"):
-                inputs = [bit for pin, bits in pins.items() if re.fullmatch(rf"(csb|web|wmask|addr|din){port}", pin)
+                inputs = [bit for pin, bits in pins.items() if re.fullmatch(rf"(csb|wmask|addr|din){port}", pin)
                           for bit in bits]
-                writes = f"web{port}" in pins
+                write_enable = pins.get(f"web{port}", [])
                 label = f"{name} port {port}"
-                element = Element(label, label, "write port" if writes else "read port", pins[f"clk{port}"][0],
+                element = Element(label, label, "write port" if write_enable else "read port", pins[f"clk{port}"][0],
                                   inputs, [], kind)
+                element.write_enable = write_enable
                 self.add_element(element, pins.get(f"dout{port}", []))
             return
 
         fail(f"no model for cell {kind} ({name})")
 
-    def inputs_of(self, bit):
-        # gate inputs that can change the output, with constant selects resolved
-        kind, pins = self.gates[bit]
-        if kind in ("$_MUX_", "$_NMUX_") and not isinstance(pins["S"], int):
-            return [pins["B"] if pins["S"] == "1" else pins["A"]]
-        return list(pins.values())
+    def value(self, bit, assumed):
+        # constant value of a bit, given constants assumed on some bits, or None
+        if isinstance(bit, str):
+            return int(bit) if bit in ("0", "1") else None
+        if bit in assumed:
+            return assumed[bit]
+        if bit not in self.gates:
+            return None
+        cache = self.values.setdefault(tuple(sorted(assumed.items())), {})
+        if bit in cache:
+            return cache[bit]
+        cache[bit] = None
+        function, pins = self.gates[bit]
+        if function in ("MUX", "NMUX"):
+            select = self.value(pins["S"], assumed)
+            choices = [self.value(pins["A"], assumed), self.value(pins["B"], assumed)]
+            result = choices[select] if select is not None else (choices[0] if choices[0] == choices[1] else None)
+            if result is not None and function == "NMUX":
+                result = 1 - result
+        else:
+            inputs = [self.value(pins[pin], assumed) for pin in sorted(pins)]
+            result = None
+            if None not in inputs:
+                result = FUNCTIONS[function](*inputs)
+            elif function in ("AND", "NAND") and 0 in inputs:
+                result = 0 if function == "AND" else 1
+            elif function in ("OR", "NOR") and 1 in inputs:
+                result = 1 if function == "OR" else 0
+            elif function == "ANDNOT" and (inputs[0] == 0 or inputs[1] == 1):
+                result = 0
+            elif function == "ORNOT" and (inputs[0] == 1 or inputs[1] == 0):
+                result = 1
+        cache[bit] = result
+        return result
 
-    def cone(self, bits):
+    def inputs_of(self, bit, assumed=None):
+        # gate inputs that can change the output, with constant selects resolved
+        assumed = assumed or {}
+        function, pins = self.gates[bit]
+        if function in ("MUX", "NMUX"):
+            select = self.value(pins["S"], assumed)
+            if select is not None:
+                return [pins["B"] if select else pins["A"]]
+        return [input_bit for input_bit in pins.values() if self.value(input_bit, assumed) is None]
+
+    def cone(self, bits, assumed=None):
         # storage elements and input ports that reach the given bits through gates alone
+        assumed = assumed or {}
         found = set()
         ports = set()
         seen = set()
-        stack = [bit for bit in bits if isinstance(bit, int)]
+        stack = [bit for bit in bits if self.value(bit, assumed) is None]
         while stack:
             bit = stack.pop()
             if bit in seen:
@@ -230,10 +280,23 @@ class Design:
             if bit in self.element_of:
                 found.add(self.element_of[bit])
             elif bit in self.gates:
-                stack.extend(b for b in self.inputs_of(bit) if isinstance(b, int))
+                stack.extend(self.inputs_of(bit, assumed))
             elif bit in self.ports:
                 ports.add(self.ports[bit])
         return found, ports
+
+    def writing(self, element):
+        # Constants under which a memory port writes: its active-low write enable traced back through buffers and
+        # inverters to one driver, which is set to the value that enables the write. Anything else gives none.
+        if len(element.write_enable) != 1:
+            return {}
+        bit = element.write_enable[0]
+        level = 0
+        while bit in self.gates and self.gates[bit][0] in ("NOT", "BUF"):
+            function, pins = self.gates[bit]
+            level = 1 - level if function == "NOT" else level
+            bit = pins["A"]
+        return {bit: level} if isinstance(bit, int) else {}
 
 
 def analyse(design, clock_port):
@@ -301,6 +364,21 @@ def analyse(design, clock_port):
     checked = [element for element in domain
                if element.kind != "read port" and (not is_clock_gate(element) or element in gates)]
 
+    clocked = defaultdict(list)
+    for element in checked:
+        for gate in gates_cache[element]:
+            clocked[gate].append(element)
+
+    # A memory port's contents change only while it writes, so its other pins, and the clock gate of a port that
+    # is the gate's only load, are traced under the port's write condition. The write enable is traced as it is.
+    def condition(element):
+        if element.kind == "write port":
+            return design.writing(element)
+        loads = clocked.get(element, [])
+        if is_clock_gate(element) and len(loads) == 1 and loads[0].kind == "write port":
+            return design.writing(loads[0])
+        return {}
+
     crossings = defaultdict(set)
     first_stages = 0
     for element in checked:
@@ -308,7 +386,10 @@ def analyse(design, clock_port):
             first_stages += 1
             continue
         kept = origins(element)
-        sources, ports = design.cone(element.data)
+        sources, ports = design.cone(element.data, condition(element))
+        enable_sources, enable_ports = design.cone(element.write_enable)
+        sources |= enable_sources
+        ports |= enable_ports
         for source in sources:
             for reset in origins(source) - kept:
                 crossings[(element.bus, reset)].add(source.bus)
@@ -316,7 +397,8 @@ def analyse(design, clock_port):
             if port not in kept:
                 crossings[(element.bus, port)].add(port)
 
-    buses = {element.bus: origins(element) for element in design.elements}
+    buses = {element.bus: (origins(element), bool(design.cone(element.asynchronous)[0]))
+             for element in design.elements}
     counts = (f"{len(checked)} {clock_port} storage elements checked, {first_stages} of them synchronizer first "
               f"stages, {len(domain) - len(checked)} read ports and their clock gates left out")
     return crossings, buses, errors, counts
@@ -357,8 +439,10 @@ def main():
         print(f"reset domains: {error}")
 
     def cleared_by(bus):
-        resets = sorted(buses.get(bus, ()))
-        return f"cleared by {', '.join(resets)}" if resets else "no reset"
+        resets, cleared = buses.get(bus, ((), False))
+        if resets:
+            return f"cleared by {', '.join(sorted(resets))}"
+        return f"reset asserted on {arguments.clock}" if cleared else "no reset"
 
     failed = []
     used = set()

@@ -71,6 +71,21 @@ module reset_domain_crossing (
 
   assign both_rst_n = sys_rst_n && core_rst_n;
 
+  // crossing: a memory that neither reset clears is written while the clk_sys reset's flop is set
+  rx_sram_256x32 u_table (
+    .scan_en (1'b0),
+    .clk0    (clk_sys),
+    .en0     (busy),
+    .we0     (1'b1),
+    .addr0   (8'd0),
+    .wdata0  ({28'd0, count}),
+    .rdata0  (),
+    .clk1    (clk_sys),
+    .en1     (1'b0),
+    .addr1   (8'd0),
+    .rdata1  ()
+  );
+
   always_ff @(posedge clk_sys or negedge both_rst_n) begin
     if (!both_rst_n) begin
       both <= 1'b0;
