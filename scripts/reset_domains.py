@@ -405,15 +405,21 @@ def analyse(design, clock_port):
 
 
 def read_allowed(path):
+    # register, then optionally "from" and the sources it may take, comma-separated, then the reason
     allowed = {}
     for number, line in enumerate(path.read_text().splitlines(), 1):
         line = line.strip()
         if not line or line.startswith("#"):
             continue
         fields = line.split(None, 1)
+        sources = None
+        if len(fields) == 2 and fields[1].startswith("from "):
+            _, listed, *reason = fields[1].split(None, 2)
+            sources = set(listed.split(","))
+            fields = [fields[0]] + reason
         if len(fields) < 2:
             fail(f"{path}:{number} gives no reason for {fields[0]}")
-        allowed[fields[0]] = fields[1]
+        allowed[fields[0]] = (sources, fields[1])
     return allowed
 
 
@@ -447,15 +453,17 @@ def main():
     failed = []
     used = set()
     for (bus, reset), sources in sorted(crossings.items()):
-        line = f"{bus} ({cleared_by(bus)}) takes registers that {reset} clears: {', '.join(sorted(sources))}"
-        if bus in allowed:
+        permitted, reason = allowed.get(bus, (set(), ""))
+        passed = sources if permitted is None else sources & permitted
+        line = f"{bus} ({cleared_by(bus)}) takes registers that {reset} clears: "
+        if passed:
             used.add(bus)
-            print(f"  allowed: {line}\n    because {allowed[bus]}")
-        else:
+            print(f"  allowed: {line}{', '.join(sorted(passed))}\n    because {reason}")
+        if sources - passed:
             failed.append((bus, reset))
-            print(f"  crossing: {line}")
+            print(f"  crossing: {line}{', '.join(sorted(sources - passed))}")
     for name in sorted(set(allowed) - used):
-        print(f"reset domains: {name} is allowed but takes no register of another reset")
+        print(f"reset domains: {name} is allowed but takes none of the registers listed for it")
         errors.append(name)
 
     registers = len({bus for bus, _ in failed})
