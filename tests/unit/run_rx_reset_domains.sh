@@ -8,8 +8,8 @@ status=0
 
 # the fixture holds crossings in both directions, into a memory, and one allowed capture stage
 python3 scripts/reset_domains.py --top reset_domain_crossing \
-  --allowed tests/cases/unit/reset_domain_crossing_allowed.txt --build "$build/fixture" \
-  tests/cases/unit/reset_domain_crossing.sv rtl/rx_reset_sync.sv rtl/rx_sram_256x32.sv rtl/rx_clock_gate.sv \
+  --allowed tests/reset_domains/crossing_allowed.txt --build "$build/fixture" \
+  tests/reset_domains/crossing.sv rtl/rx_reset_sync.sv rtl/rx_sram_256x32.sv rtl/rx_clock_gate.sv \
   > "$build/fixture.log" 2>&1
 fixture=$?
 expected=(
