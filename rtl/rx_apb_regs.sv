@@ -2,6 +2,7 @@ module rx_apb_regs (
   input  logic        sys_clk,
   input  logic        sys_rst_n,
   input  logic        sys_core_rst_n,
+  input  logic        core_rst_early_n,
   input  logic [11:0] apb_paddr,
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -92,6 +93,10 @@ module rx_apb_regs (
   logic        read_start;
   logic        write_start;
   logic        write_commit;
+  logic [31:0] read_data;
+  logic        coef_write;
+  logic [7:0]  coef_write_address;
+  logic [31:0] coef_write_data;
 
   logic        sys_space;
   logic        sys_hit;
@@ -118,6 +123,7 @@ module rx_apb_regs (
   logic        core_abort;
   logic        core_timeout;
   logic        core_refused;
+  logic        core_reset_seen;
 
   logic        rate_running;
   logic        rate_requested;
@@ -244,13 +250,31 @@ module rx_apb_regs (
     end
   end
 
-  assign frame_pop = write_commit && frame_pop_hit && apb_pwdata[0];
+  // The pop is taken into one flop at the end of the setup phase and moves the pointers at the end of the access
+  // phase, so that a clk_sys reset moves every pointer bit or none.
+  always_ff @(posedge sys_clk or negedge sys_core_rst_n) begin
+    if (!sys_core_rst_n) begin
+      frame_pop <= 1'b0;
+    end else begin
+      frame_pop <= write_start && frame_pop_hit && apb_pwdata[0];
+    end
+  end
+
+  // coefficient writes
+  // A write is decided at the end of the setup phase and made at the end of the access phase, with the address and
+  // data of the setup phase, so that a clk_sys reset lets it through whole or stops it. The window is served
+  // through both resets, so these flops have none.
+  always_ff @(posedge sys_clk) begin
+    coef_write         <= write_start && coefficient_hit;
+    coef_write_address <= apb_paddr[9:2];
+    coef_write_data    <= apb_pwdata;
+  end
 
   // memory windows
-  assign coef_en     = start && coefficient_hit;
-  assign coef_we     = apb_pwrite;
-  assign coef_addr   = apb_paddr[9:2];
-  assign coef_wdata  = apb_pwdata;
+  assign coef_en     = (read_start && coefficient_hit) || coef_write;
+  assign coef_we     = coef_write;
+  assign coef_addr   = coef_write ? coef_write_address : apb_paddr[9:2];
+  assign coef_wdata  = coef_write_data;
   assign energy_en   = read_start && energy_hit;
   assign energy_addr = apb_paddr[9:2];
 
@@ -271,6 +295,11 @@ module rx_apb_regs (
   assign core_done       = state == CORE_ACCESS && request && acknowledge_sys;
   assign core_abort      = state == CORE_ACCESS && !sys_core_rst_n;
   assign core_timeout    = state == CORE_ACCESS && sys_core_rst_n && !core_done && timer == 8'hff;
+
+  // An access to the core or RATE_SEL that ends after the core reset has fallen ends with PSLVERR. The early
+  // copy of the reset reaches only apb_pslverr, which the master reads a cycle later, so the capture has a whole
+  // clk_sys cycle to settle.
+  assign core_reset_seen = !(sys_core_rst_n && core_rst_early_n);
 
   // held while the request is raised, so a clk_sys reset alone cannot change them under the core
   always_ff @(posedge sys_clk or negedge sys_core_rst_n) begin
@@ -352,6 +381,9 @@ module rx_apb_regs (
     .converged_toggle (converged_toggle)
   );
 
+  // a failed access reads 0 whatever the held word
+  assign apb_prdata = apb_pslverr ? 32'd0 : read_data;
+
   // transfer control
   always_ff @(posedge sys_clk or negedge sys_rst_n) begin
     if (!sys_rst_n) begin
@@ -362,7 +394,7 @@ module rx_apb_regs (
       window_word <= '0;
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata  <= '0;
+      read_data   <= '0;
     end else begin
       apb_pready  <= 1'b0;
       apb_pslverr <= 1'b0;
@@ -374,18 +406,16 @@ module rx_apb_regs (
           timer       <= '0;
           window_word <= apb_paddr[9:2];
           if (start) begin
-            apb_prdata <= '0;
+            read_data <= '0;
             if (sys_hit && !(rate_hit && apb_pwrite)) begin
               apb_pready <= 1'b1;
               if (!apb_pwrite) begin
-                apb_prdata <= sys_read_data;
+                read_data <= sys_read_data;
               end
             end else if (rate_hit) begin
-              if (!sys_core_rst_n) begin
+              if (!sys_core_rst_n || rate_requested) begin
                 apb_pready  <= 1'b1;
-                apb_pslverr <= 1'b1;
-              end else if (rate_requested) begin
-                apb_pready <= 1'b1;
+                apb_pslverr <= core_reset_seen;
               end else begin
                 state <= RATE_SWITCH;
               end
@@ -419,14 +449,14 @@ module rx_apb_regs (
         WINDOW: begin
           if (window == FRAME) begin
             if (step != 3'd0) begin
-              apb_prdata <= {frame_rdata, apb_prdata[31:8]};
+              read_data <= {frame_rdata, read_data[31:8]};
             end
             if (step == 3'd4) begin
               apb_pready <= 1'b1;
               state      <= IDLE;
             end
           end else if (step == 3'd1) begin
-            apb_prdata <= window == COEFFICIENT ? coef_rdata : energy_rdata;
+            read_data  <= window == COEFFICIENT ? coef_rdata : energy_rdata;
             apb_pready <= 1'b1;
             state      <= IDLE;
           end
@@ -434,10 +464,11 @@ module rx_apb_regs (
 
         CORE_ACCESS: begin
           if (core_done) begin
-            apb_pready <= 1'b1;
-            state      <= IDLE;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= core_reset_seen;
+            state       <= IDLE;
             if (!core_write) begin
-              apb_prdata <= core_read_data;
+              read_data <= core_read_data;
             end
           end else if (core_abort || core_timeout) begin
             apb_pready  <= 1'b1;
@@ -448,8 +479,9 @@ module rx_apb_regs (
 
         RATE_SWITCH: begin
           if (switch_done) begin
-            apb_pready <= 1'b1;
-            state      <= IDLE;
+            apb_pready  <= 1'b1;
+            apb_pslverr <= core_reset_seen;
+            state       <= IDLE;
           end else if (switch_abort || switch_timeout) begin
             apb_pready  <= 1'b1;
             apb_pslverr <= 1'b1;

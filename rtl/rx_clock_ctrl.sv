@@ -12,6 +12,7 @@ module rx_clock_ctrl (
   output logic core_rst_n,
   output logic sys_rst_n,
   output logic core_rst_sys_n,
+  output logic core_rst_early_n,
   output logic rate_hi_sys,
   output logic rate_lo_sys,
   output logic running_rate,
@@ -77,11 +78,22 @@ module rx_clock_ctrl (
     .sync_rst_n (sys_rst_n)
   );
 
-  rx_reset_sync u_core_reset_sys_sync (
+  // The clk_sys side of the core reset is asserted on a clk_sys edge, because the APB slave that it does not
+  // clear reads the registers that it does. The early copy falls at once and only ends an access with PSLVERR.
+  rx_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset_sys_sync (
     .clk        (sys_clk),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
     .sync_rst_n (core_rst_sys_n)
+  );
+
+  rx_reset_sync u_core_reset_early_sync (
+    .clk        (sys_clk),
+    .rst_n      (rst_core_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (core_rst_early_n)
   );
 
   // running clock seen from clk_sys

@@ -188,10 +188,10 @@ module rx_core_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_data <= 32'd0;
-    end else if (access && !write) begin
+  // The held word has no reset, so that a core reset cannot change it while clk_sys takes it after an
+  // acknowledge that was already on its way.
+  always_ff @(posedge clk) begin
+    if (access && !write) begin
       read_data <= register_value;
     end
   end

@@ -1,4 +1,6 @@
-module rx_reset_sync (
+module rx_reset_sync #(
+  parameter bit SYNC_ASSERT = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
@@ -8,13 +10,22 @@ module rx_reset_sync (
   logic first_stage;
   logic last_stage;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_stage <= 1'b0;
-      last_stage  <= 1'b0;
-    end else begin
-      first_stage <= 1'b1;
+  // A synchronously asserted reset changes only just after a clock edge, so the registers that it clears change
+  // on the same edges as those that it keeps. The clock must run during the reset.
+  if (SYNC_ASSERT) begin : sampled
+    always_ff @(posedge clk) begin
+      first_stage <= rst_n;
       last_stage  <= first_stage;
+    end
+  end else begin : cleared
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        first_stage <= 1'b0;
+        last_stage  <= 1'b0;
+      end else begin
+        first_stage <= 1'b1;
+        last_stage  <= first_stage;
+      end
     end
   end
 
