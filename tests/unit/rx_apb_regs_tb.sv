@@ -59,6 +59,7 @@ module rx_apb_regs_tb;
   logic        core_rst_n;
   logic        sys_rst_n;
   logic        core_rst_sys_n;
+  logic        core_rst_early_n;
   logic        rate_sel;
   logic        rate_hi_sys;
   logic        rate_lo_sys;
@@ -139,29 +140,31 @@ module rx_apb_regs_tb;
   logic [31:0] expected_ctrl;
 
   rx_clock_ctrl u_clock_ctrl (
-    .clk_hi         (clk_hi),
-    .clk_lo         (clk_lo),
-    .clk_sys        (clk_sys),
-    .clk_scan       (1'b0),
-    .test_mode      (1'b0),
-    .rst_core_n     (rst_core_n),
-    .rst_sys_n      (rst_sys_n),
-    .rate_sel       (rate_sel),
-    .core_clk       (core_clk),
-    .sys_clk        (sys_clk),
-    .core_rst_n     (core_rst_n),
-    .sys_rst_n      (sys_rst_n),
-    .core_rst_sys_n (core_rst_sys_n),
-    .rate_hi_sys    (rate_hi_sys),
-    .rate_lo_sys    (rate_lo_sys),
-    .running_rate   (running_rate),
-    .rate_change    (rate_change)
+    .clk_hi           (clk_hi),
+    .clk_lo           (clk_lo),
+    .clk_sys          (clk_sys),
+    .clk_scan         (1'b0),
+    .test_mode        (1'b0),
+    .rst_core_n       (rst_core_n),
+    .rst_sys_n        (rst_sys_n),
+    .rate_sel         (rate_sel),
+    .core_clk         (core_clk),
+    .sys_clk          (sys_clk),
+    .core_rst_n       (core_rst_n),
+    .sys_rst_n        (sys_rst_n),
+    .core_rst_sys_n   (core_rst_sys_n),
+    .core_rst_early_n (core_rst_early_n),
+    .rate_hi_sys      (rate_hi_sys),
+    .rate_lo_sys      (rate_lo_sys),
+    .running_rate     (running_rate),
+    .rate_change      (rate_change)
   );
 
   rx_apb_regs dut (
     .sys_clk          (sys_clk),
     .sys_rst_n        (sys_rst_n),
     .sys_core_rst_n   (core_rst_sys_n),
+    .core_rst_early_n (core_rst_early_n),
     .apb_paddr        (apb_paddr),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),

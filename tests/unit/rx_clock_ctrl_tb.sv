@@ -25,6 +25,7 @@ module rx_clock_ctrl_tb;
   logic core_rst_n;
   logic sys_rst_n;
   logic core_rst_sys_n;
+  logic core_rst_early_n;
   logic rate_hi_sys;
   logic rate_lo_sys;
   logic running_rate;
@@ -45,23 +46,24 @@ module rx_clock_ctrl_tb;
   int      seed;
 
   rx_clock_ctrl dut (
-    .clk_hi         (clk_hi),
-    .clk_lo         (clk_lo),
-    .clk_sys        (clk_sys),
-    .clk_scan       (clk_scan),
-    .test_mode      (test_mode),
-    .rst_core_n     (rst_core_n),
-    .rst_sys_n      (rst_sys_n),
-    .rate_sel       (rate_sel),
-    .core_clk       (core_clk),
-    .sys_clk        (sys_clk),
-    .core_rst_n     (core_rst_n),
-    .sys_rst_n      (sys_rst_n),
-    .core_rst_sys_n (core_rst_sys_n),
-    .rate_hi_sys    (rate_hi_sys),
-    .rate_lo_sys    (rate_lo_sys),
-    .running_rate   (running_rate),
-    .rate_change    (rate_change)
+    .clk_hi           (clk_hi),
+    .clk_lo           (clk_lo),
+    .clk_sys          (clk_sys),
+    .clk_scan         (clk_scan),
+    .test_mode        (test_mode),
+    .rst_core_n       (rst_core_n),
+    .rst_sys_n        (rst_sys_n),
+    .rate_sel         (rate_sel),
+    .core_clk         (core_clk),
+    .sys_clk          (sys_clk),
+    .core_rst_n       (core_rst_n),
+    .sys_rst_n        (sys_rst_n),
+    .core_rst_sys_n   (core_rst_sys_n),
+    .core_rst_early_n (core_rst_early_n),
+    .rate_hi_sys      (rate_hi_sys),
+    .rate_lo_sys      (rate_lo_sys),
+    .running_rate     (running_rate),
+    .rate_change      (rate_change)
   );
 
   // sources with slightly detuned periods, so the phases drift
@@ -259,7 +261,14 @@ module rx_clock_ctrl_tb;
     rate_sel   = 1'b0;
     #(1.0);
     check(core_clk === 1'b0, "core clock held high through the core reset");
-    check(core_rst_n === 1'b0 && core_rst_sys_n === 1'b0, "core reset not asserted at once");
+    check(core_rst_n === 1'b0 && core_rst_early_n === 1'b0, "core reset not asserted at once");
+    fork
+      begin
+        repeat (2) @(posedge clk_sys);
+        #(0.1);
+        check(core_rst_sys_n === 1'b0, "clk_sys side of the core reset not asserted on the second clk_sys edge");
+      end
+    join_none
     #(61.5);
     released = $realtime;
     rst_core_n = 1'b1;
