@@ -212,7 +212,9 @@ Resets
 ======
 
 Both resets are active low, may be asserted at any time, and are released through a two-flop synchronizer on
-every clock that they feed. Each may be used alone.
+every clock that they feed. Each may be used alone. ``rst_core_n`` reaches the ``clk_sys`` side of the core through a
+synchronizer that asserts it too, at the second ``clk_sys`` rising edge, so ``clk_sys`` must run while
+``rst_core_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -222,7 +224,7 @@ every clock that they feed. Each may be used alone.
      - Alone, it clears
      - Alone, it keeps
    * - ``rst_core_n``
-     - 62.5 ns (two ``clk_lo`` periods)
+     - 62.5 ns (two ``clk_lo`` periods, three ``clk_sys`` periods)
      - the core domain, the clock mux, ``RATE_SEL``, both frame pointers (every stored frame is dropped), the
        ``clk_sys`` side of the core handshakes
      - ``IRQ_STATUS``, ``IRQ_ENABLE``, the memory contents, the pass-through
@@ -232,8 +234,8 @@ every clock that they feed. Each may be used alone.
      - ``RATE_SEL``, the frame pointers, the core domain and its reception, the pass-through
 
 While the ``clk_sys`` domain is in reset ``apb_pready`` stays low, and an access in the first cycle after the
-release is served. While the core is in reset a core register access ends at once with ``PSLVERR`` and reads 0,
-while the memory windows are still served. In test mode the synchronizers are bypassed and both reset ports reach
+release is served. While the core is in reset a core register access ends with ``PSLVERR`` and reads 0, while
+the memory windows are still served. In test mode the synchronizers are bypassed and both reset ports reach
 the flops directly.
 
 The constraints bound each reset from its port to every clock that it reaches at that clock's period, without a

@@ -333,7 +333,7 @@ Fields
    * - 
      - 2
      - ``CORE_RESET``
-     - the core domain is in reset
+     - the ``clk_sys`` side of the core reset is asserted
    * - 
      - 3
      - ``PENDING``
@@ -523,8 +523,9 @@ Windows
 Coefficient word ``n`` (0x400 + 4n) is word ``n`` of the coefficient memory. Tap ``k`` of channel ``c`` is word
 ``16c + k``, real part in bits 15:0, imaginary in 31:16, Q2.14. Energy word ``n`` (0x800 + 4n) is the record of
 ring slot ``n``. Frame word ``n`` (0xC00 + 4n) returns frame memory bytes ``4n`` to ``4n+3``, byte ``4n`` in bits
-7:0, so slot ``t`` is words ``32t`` to ``32t+31``. The windows run on ``clk_sys`` and are served during a core
-reset. Memory contents are never cleared by a reset and are unknown after power-up.
+7:0, so slot ``t`` is words ``32t`` to ``32t+31``. A coefficient write reaches the memory at the ``clk_sys`` edge that
+ends its access phase, with the address and data of its setup phase. The windows run on ``clk_sys`` and are served
+during a core reset. Memory contents are never cleared by a reset and are unknown after power-up.
 
 Core register access
 --------------------
@@ -533,8 +534,8 @@ Core registers cross by a four-phase request and acknowledge handshake. The ``cl
 with the address and data held, the core side performs the access and raises the acknowledge with the read data
 held, and both return low before the next access. ``apb_pready`` stays low until the acknowledge is seen.
 
-* During a core reset an access ends at once with ``PSLVERR``, has no effect and reads 0. So does an access that is
-  waiting when the core reset asserts.
+* During a core reset an access ends with ``PSLVERR``, has no effect and reads 0. So does an access that is waiting
+  when the core reset asserts. The times are given under Resets.
 * A write made while the core clock is switching waits and is never lost, because a switch ends well inside the
   time limit.
 * If no acknowledge arrives within 256 ``clk_sys`` cycles, the access ends with ``PSLVERR`` and ``IRQ_STATUS.TIMEOUT``
@@ -592,7 +593,7 @@ Resets
      - Clears
      - Keeps
    * - ``rst_core_n``
-     - 62.5 ns (two ``clk_lo`` periods)
+     - 62.5 ns (two ``clk_lo`` periods, three ``clk_sys`` periods)
      - the core domain, the clock mux (restarts on ``clk_lo``), ``RATE_SEL``, both frame pointers, the ``clk_sys`` side
        of core handshakes, ``STATUS.PENDING``
      - ``IRQ_STATUS``, ``IRQ_ENABLE`` (with ``FRAME_LEVEL`` from release 1.4), memory contents, the pass-through
@@ -602,11 +603,21 @@ Resets
        a core access in flight
      - ``RATE_SEL``, the frame pointers, the core domain, the pass-through
 
-Both resets are asserted asynchronously and released on each clock by a two-flop synchronizer. After
-``rst_core_n`` rises the core clock starts on ``clk_lo`` within 4 ``clk_lo`` periods and the core logic leaves reset
-2 core cycles later. A reset of ``clk_sys`` alone never changes the core clock, and the core keeps receiving. A core
-access cut off by ``rst_sys_n`` may or may not have taken effect. A reset of the core alone drops every stored frame,
-because both frame pointers return to 0.
+Each reset is released on each clock by a two-flop synchronizer. ``rst_sys_n`` is asserted asynchronously, and so is
+``rst_core_n`` in the core domain and the clock mux. After ``rst_core_n`` rises the core clock starts on ``clk_lo``
+within 4 ``clk_lo`` periods and the core logic leaves reset 2 core cycles later.
+
+The ``clk_sys`` side of ``rst_core_n`` (``RATE_SEL``, the frame pointers, the ``clk_sys`` side of the handshakes and
+``STATUS.CORE_RESET``) is asserted by a synchronizer too, at the second ``clk_sys`` rising edge after the port falls,
+so ``clk_sys`` must run during a core reset. From that edge a core access or ``RATE_SEL`` write is refused at once.
+A core access or ``RATE_SEL`` write whose ``apb_pready`` rises at a ``clk_sys`` edge after ``rst_core_n`` falls ends
+with ``PSLVERR`` and reads 0, and one that is waiting has ``apb_pready`` high by the fourth ``clk_sys`` rising edge
+after the fall. ``SEL`` is 0 once such a write has ended. A switch that ``STATUS`` showed complete before the
+``clk_sys`` side took effect still sets ``IRQ_STATUS.SWITCH``.
+
+A reset of ``clk_sys`` alone never changes the core clock, and the core keeps receiving. A write that ``rst_sys_n``
+cuts off, to a core register, ``RATE_SEL``, ``FRAME_POP`` or the coefficient window, takes effect whole or not at all.
+A reset of the core alone drops every stored frame, because both frame pointers return to 0.
 
 Collisions
 ==========
