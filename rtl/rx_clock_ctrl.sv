@@ -78,22 +78,23 @@ module rx_clock_ctrl (
     .sync_rst_n (sys_rst_n)
   );
 
-  // The clk_sys side of the core reset is asserted on a clk_sys edge, because the APB slave that it does not
-  // clear reads the registers that it does. The early copy falls at once and only ends an access with PSLVERR.
-  rx_reset_sync #(
-    .SYNC_ASSERT (1'b1)
-  ) u_core_reset_sys_sync (
-    .clk        (sys_clk),
-    .rst_n      (rst_core_n),
-    .test_mode  (test_mode),
-    .sync_rst_n (core_rst_sys_n)
-  );
-
+  // The clk_sys side of the core reset samples the early copy, so it falls on the second clk_sys edge after the
+  // port and never between edges: the APB slave, which it does not clear, reads the registers that it does. The
+  // early copy falls at once and only ends an access with PSLVERR.
   rx_reset_sync u_core_reset_early_sync (
     .clk        (sys_clk),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
     .sync_rst_n (core_rst_early_n)
+  );
+
+  rx_reset_sync #(
+    .SYNC_ASSERT (1'b1)
+  ) u_core_reset_sys_sync (
+    .clk        (sys_clk),
+    .rst_n      (core_rst_early_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (core_rst_sys_n)
   );
 
   // running clock seen from clk_sys

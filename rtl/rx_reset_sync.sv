@@ -11,10 +11,11 @@ module rx_reset_sync #(
   logic last_stage;
 
   // A synchronously asserted reset changes only just after a clock edge, so the registers that it clears change
-  // on the same edges as those that it keeps. The clock must run during the reset.
+  // on the same edges as those that it keeps. The clock must run during the reset. Test mode, which bypasses the
+  // flops, holds their input at 1 so that no path runs from the reset port to a data pin.
   if (SYNC_ASSERT) begin : sampled
     always_ff @(posedge clk) begin
-      first_stage <= rst_n;
+      first_stage <= rst_n || test_mode;
       last_stage  <= first_stage;
     end
   end else begin : cleared
