@@ -609,7 +609,7 @@ within 4 ``clk_lo`` periods and the core logic leaves reset 2 core cycles later.
 
 The ``clk_sys`` side of ``rst_core_n`` (``RATE_SEL``, the frame pointers, the ``clk_sys`` side of the handshakes and
 ``STATUS.CORE_RESET``) is asserted by a synchronizer too, at the second ``clk_sys`` rising edge after the port falls,
-so ``clk_sys`` must run during a core reset. From that edge a core access or ``RATE_SEL`` write is refused at once.
+and released at the fourth after it rises, so ``clk_sys`` must run during a core reset. From that edge a core access or ``RATE_SEL`` write is refused at once.
 A core access or ``RATE_SEL`` write whose ``apb_pready`` rises at a ``clk_sys`` edge after ``rst_core_n`` falls ends
 with ``PSLVERR`` and reads 0, and one that is waiting has ``apb_pready`` high by the fourth ``clk_sys`` rising edge
 after the fall. ``SEL`` is 0 once such a write has ended. A switch that ``STATUS`` showed complete before the

@@ -512,20 +512,20 @@ Resets
 ``rst_core_n`` clears the core domain, the clock mux, ``RATE_SEL`` and the ``clk_sys`` side of every core handshake.
 ``rst_sys_n`` clears the rest of the ``clk_sys`` domain. The pass-through has no reset. The core reset releases the
 mux first, which restarts on ``clk_lo``, and then the ``core_clk`` logic. In test mode the synchronizers are
-bypassed, so the reset ports reach the flops directly.
+bypassed, so the reset ports reach the flops directly. Minimum lengths and the effect of each reset alone are in the
+interface document. ``IRQ_ENABLE``, with ``FRAME_LEVEL`` from release 1.4, is cleared by ``rst_sys_n`` and kept
+through a core reset.
 
 Each reset is asserted asynchronously except on the ``clk_sys`` side of the core reset, whose synchronizer samples
-``rst_core_n`` like data. The two ``clk_sys`` reset groups read each other's registers, and a reset edge inside a
-setup window would leave the group that it does not clear in a state that no cycle leads to. With the core side
-asserted on a ``clk_sys`` edge, every path between the groups is an ordinary timed path. A second, asynchronously
-asserted copy of the core reset reaches only ``apb_pslverr``, so that a core or ``RATE_SEL`` access that ends after
-the port falls ends with an error. In the other direction, a decision that ``rst_sys_n`` could cut is taken in one
-flop that it does not clear and read a full ``clk_sys`` cycle later: the pop of ``FRAME_POP`` and the coefficient
-write. The core payload can be disturbed only while no request is raised, and the next access loads it again
-before it raises one. ``RATE_SEL`` is read only by the mux's synchronizers and by logic that the reset still
-holds. Minimum lengths and the effect of each
-reset alone are in the interface document. ``IRQ_ENABLE``, with ``FRAME_LEVEL`` from release 1.4, is cleared by
-``rst_sys_n`` and kept through a core reset.
+an asynchronously asserted copy of ``rst_core_n`` like data. The two ``clk_sys`` reset groups read each other's
+registers, and a reset edge inside a setup window would leave the group that it does not clear in a state that no
+cycle leads to. With the core side asserted on a ``clk_sys`` edge, every path between the groups is an ordinary
+timed path. Besides that synchronizer, the asynchronous copy reaches only ``apb_pslverr``, so that a core or
+``RATE_SEL`` access that ends after the port falls ends with an error. In the other direction, a decision that
+``rst_sys_n`` could cut is taken in one flop that it does not clear and read a full ``clk_sys`` cycle later: the pop
+of ``FRAME_POP`` and the coefficient write. The core payload can be disturbed only while no request is raised, and
+the next access loads it again before it raises one. ``RATE_SEL`` is read only by the mux's synchronizers and by
+logic that the reset still holds.
 
 Scan
 ====
