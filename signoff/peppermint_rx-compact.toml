@@ -65,12 +65,12 @@ name = "irq"
 modes = ["func_hi", "func_lo"]
 output_ns = [0, 9.4]
 
-# the ADC captures adc_rate on adc_clk with 40% of the core period, counted from adc_clk at its pin
+# the ADC captures adc_rate on adc_clk with 40% of the core period, counted from adc_clk at its pin as the
+# specification's ADC entry sets
 [[timing.port]]
 name = "adc_rate"
 modes = ["func_hi", "func_lo"]
 output_pct = [0, 40]
-against = "pin"
 
 # static in functional modes, still timed at 4 ns
 [[timing.port]]

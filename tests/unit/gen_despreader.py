@@ -343,9 +343,14 @@ def write_run(out, name, seed, stream, registers, capacity, records, spacing):
         stimulus.write(header)
         stimulus.write("// line 0: spacing[71:64] live_threshold[63:54] re_threshold[53:44] re_sum[43:31]"
                        " sample_shift[30:27] chip_shift[26:23] capacity[22:19]\n")
-        stimulus.write("// then one line a sample: last[71] flags[68:64] record[63:32] q[31:16] i[15:0],"
-                       " flags 1 record, 2 re-search, 4 channel change, 8 RE_SUM from record[12:0],"
-                       " 16 every frame popped\n")
+        # the runs of the first unit test keep their committed header, which names flags up to 4
+        if max(stream.events.values(), default=0) < 8:
+            stimulus.write("// then one line a sample: last[71] flags[67:64] record[63:32] q[31:16] i[15:0],"
+                           " flags 1 record, 2 re-search, 4 channel change\n")
+        else:
+            stimulus.write("// then one line a sample: last[71] flags[68:64] record[63:32] q[31:16] i[15:0],"
+                           " flags 1 record, 2 re-search, 4 channel change, 8 RE_SUM from record[12:0],"
+                           " 16 every frame popped\n")
         config = ((spacing << 64) | (registers.live_threshold << 54) | (registers.re_threshold << 44)
                   | (registers.re_sum << 31) | (registers.sample_shift << 27) | (registers.chip_shift << 23)
                   | (capacity << 19))

@@ -20,6 +20,13 @@ for run in "${runs[@]}"; do
   done
 done
 
+# the first unit test's vectors, without the enable's lead, must still be the records run's
+cmp -s tests/cases/unit/monitor_expected.hex tests/cases/unit/monitor_records_expected.hex \
+  && cmp -s tests/cases/unit/monitor_magnitudes.hex tests/cases/unit/monitor_records_magnitudes.hex \
+  && cmp -s <(grep -v '^//' tests/cases/unit/monitor_stimulus.hex) \
+            <(grep -v '^//' tests/cases/unit/monitor_records_stimulus.hex | sed 's/^.//') \
+  || { echo "tests/cases/unit/monitor_*.hex no longer match the records run"; exit 1; }
+
 # a failed assertion fails the run even where the simulator goes on after it
 check() {
   local log=$1
