@@ -23,7 +23,7 @@ ci:
 ci-bench: bench
 
 ci-checks:
-	$(MAKE) lock flow-check floorplan-test early-check equivalence script-tests unit model-test netlist-checks
+	$(MAKE) lock flow-check floorplan-test enable-case-test early-check equivalence script-tests unit model-test netlist-checks
 
 test: ci
 

@@ -42,7 +42,7 @@ export MACRO_LIBS MACRO_LEFS
 export DONT_USE_CELLS = $(DONT_USE)
 
 .PHONY: synth synth-units floorplan global place cts_trial ci-flow flow-check floorplan-test equivalence early timing-place \
-        cts route eco final gds handoff clock-check timing-final picture script-tests
+        cts route eco final gds handoff clock-check timing-final picture script-tests enable-case-test
 
 # run-time macro views
 $(BUILD)/views/%.lib: $(SRAM_VIEWS)/lib/%_TT_1p8V_25C.lib flow/macro_views.py
@@ -141,6 +141,16 @@ floorplan-test: $(GLOBAL)
 	python3 tests/floorplan/run_grown_die.py --def $(BUILD)/global/$(TOP).def -- $(FLOORPLAN_CHECK)
 	python3 tests/floorplan/run_pin_order.py --def $(BUILD)/global/$(TOP).def -- $(FLOORPLAN_CHECK)
 	python3 tests/floorplan/run_narrow_row.py --def $(BUILD)/global/$(TOP).def -- $(FLOORPLAN_CHECK)
+
+# the timing check must reject a mode that picks the core clock by constants on the mux's enable flops
+enable-case-test: $(GLOBAL)
+	mkdir -p $(BUILD)/global/enable_case
+	if IN_DB=$(GLOBAL) FLOW_SDC=tests/constraints/enable_case.sdc OUT=$(BUILD)/global/enable_case MODE=enable_case \
+	  CHECK=1 $(PNR_REPORT) $(BUILD)/global/enable_case/check.log flow/timing.tcl > /dev/null; then \
+	  echo "enable case: FAIL, the timing check passed enables held by case analysis"; exit 1; fi
+	grep -q "_enable  *no timed path" $(BUILD)/global/enable_case/timing_enable_case.rpt \
+	  || { echo "enable case: FAIL, the timing check stopped for another reason"; exit 1; }
+	@echo "enable case: pass, the timing check rejected enables held by case analysis"
 
 # equivalence of the CI flow's last netlist with the RTL
 equivalence: $(BUILD)/equivalence/result.txt

@@ -104,6 +104,21 @@ foreach inst [[ord::get_db_block] getInsts] {
     puts $report [format "  %-22s %7.3f" [$inst getName] [get_property [lindex $paths 0] slack]]
 }
 
+# clock mux enables
+# The case analysis that picks the core clock must leave the enable flops' own paths timed.
+puts $report "\nclock mux enables, worst setup slack:"
+set untimed_enables {}
+foreach pin [get_pins u_clock_ctrl.u_core_mux.u_*_enable/CLK_N] {
+    set name [get_full_name [get_property $pin instance]]
+    set paths [find_timing_paths -from $pin -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        puts $report [format "  %-36s no timed path" $name]
+        lappend untimed_enables $name
+        continue
+    }
+    puts $report [format "  %-36s %7.3f" $name [get_property [lindex $paths 0] slack]]
+}
+
 # clock arrival at the sinks
 if {$clock_tree} {
     source [file join [file dirname [info script]] clock_report.tcl]
@@ -112,5 +127,9 @@ close $report
 
 if {[info exists ::env(CHECK)] && $::env(CHECK) && [llength $open_ends]} {
     puts stderr "timing check failed in $mode: unconstrained endpoints or unclocked registers, see $::env(OUT)/timing_$tag.rpt"
+    exit 1
+}
+if {[info exists ::env(CHECK)] && $::env(CHECK) && [llength $untimed_enables]} {
+    puts stderr "timing check failed in $mode: no timed path from $untimed_enables, see $::env(OUT)/timing_$tag.rpt"
     exit 1
 }
