@@ -633,3 +633,127 @@ weaknesses found while the slot was closed.
      - The tree builder balances the three system port gates with the register leaves, and each is sized
        toward the registers' mean with a tree buffer ahead where that comes nearer.
      - ``make clock-check`` (compact-2 against compact-3 in ``runs/clock_tree.rst``)
+
+Release 2.1 repairs
+===================
+
+Verification of release 2.0 against the requirements and the specification found the faults F1 to F6. Each was
+mended where the same pattern occurs, and each has a test or check that failed on release 2.0's sources and passes
+on release 2.1's. Rows W24 onward are weaknesses found while they were mended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A reset asserted in the last cycle of a transfer reached, as data, registers that it does not clear. A
+       ``FRAME_POP`` cut by ``rst_sys_n`` could leave ``read_pointer`` and ``read_gray`` each settled on its own,
+       and a ``RATE_SEL`` write or core access waiting when ``rst_core_n`` fell could end with ``apb_pready`` and no
+       ``PSLVERR``, because the ``clk_sys`` view of the core reset fell asynchronously into the APB slave.
+     - serious
+     - The ``clk_sys`` side of the core reset is asserted by a synchronizer on the second ``clk_sys`` edge, from a
+       copy of the port that is asserted at once (``u_core_reset_early_sync``), so every register that it clears
+       changes just after a clock edge. The early copy reaches only ``apb_pslverr``, so an access that ends after
+       the core reset falls ends with an error, and ``apb_prdata`` reads 0 with it. Each decision that
+       ``rst_sys_n`` can cut is taken in one flop that it does not clear (``frame_pop``, ``coef_write`` with its
+       address and data), and its readers take it a full cycle later. The core's held read word has no reset.
+     - ``make unit``: ``scripts/reset_domains.py`` (14 crossings on release 2.0's RTL, none on 2.1's with seven
+       capture stages listed, and its fixture every run), the APB register bench's reset sweeps; the structural
+       argument below
+   * - F2
+     - A frame that a re-search running at a channel change stored afterwards, from samples before the change,
+       moved the next re-search's start back before the change.
+     - serious
+     - The despreader keeps the latest of the change's bound and the stored frames' ends: a stored frame
+       replaces the held position only where it ends later.
+     - ``rx_despreader`` runs ``change`` and ``change_low`` (release 2.0 started the second re-search at 2,997
+       instead of 3,946 and 3,923, and stored frame G)
+   * - F3
+     - A frame dropped for want of a slot bounded the next re-search as if it had been stored, so the re-search
+       skipped it once slots were free.
+     - moderate
+     - Only frames that got a slot set the bound, in the RTL and in the reference model.
+     - ``rx_despreader`` run ``dropped`` (release 2.0 started at 1,789 instead of 8,883 and never stored the
+       frame)
+   * - F4
+     - The monitor's ``sample_spacing`` assertion was clocked on the monitor's gated clock, so after a restart its
+       past terms reached across the stop and it fired on legal input.
+     - minor
+     - The assertion counts core cycles on the free-running core clock.
+     - ``rx_monitor`` run ``restart``, 30 restarts at every strobe phase (release 2.0's assertion fired at
+       47.715 us)
+   * - F5
+     - The functional modes held the clock mux by case analysis on the enable flops' outputs, which removed every
+       path that those flops launch: to ``running_rate`` and the new rate's tag, and to the ``STATUS``
+       synchronizers.
+     - moderate
+     - The case analysis stands on the gates' enable inputs; the crossings from the stopped side of the mux to
+       the core clock and ``clk_sys`` are bounded at the capturing period.
+     - the flow's timing check lists the enables' slack and fails where one has no timed path (it failed on
+       release 2.0's constraints in both modes); ``make enable-case-test``
+   * - F6
+     - The ADC inputs and ``adc_rate`` were timed from the core clock's mean arrival at the port registers, an
+       edge that the ADC cannot see, so the inputs' hold check missed data launched on ``adc_clk`` and
+       ``adc_rate`` was given the tree's latency beyond its pin.
+     - moderate
+     - Both are timed against ``adc_clk`` at its pin, with the core clock's uncertainty; the integration notes
+       give the budgets from ``adc_clk``.
+     - sign-off's sdc check against the locked ADC limit, which fails release 2.0's constraints; slack at every
+       corner of compact-32
+   * - W24
+     - The core domain keeps F1's pattern against its memories: the ring, energy and frame RAMs' write enables
+       and port gates come from registers that ``rst_core_n`` clears asynchronously, so a core reset inside their
+       setup window can garble the one word being written. Coefficient, energy and frame window reads from the
+       APB take their port enables from the APB state, so a cut read can clock a read port with a runt pulse.
+     - minor
+     - Not mended. A core reset drops every stored frame and restarts the ring, which rewrites its words before
+       use; an energy record garbled so stays wrong in the window until the ring reaches its slot again. The
+       window ports that a cut read reaches hold their write enable high.
+     - none
+   * - W25
+     - The one-flop capture stages of F1 and the synchronizers' first stages rely on a full ``clk_sys`` cycle,
+       less the timed path, to settle; their failure rate is argued, not computed from a characterized
+       resolution constant. The paths through the clear arcs of the ``clk_sys`` side of the core reset are not
+       timed by the flow's reports or by sign-off.
+     - minor
+     - The capture flops' readers have at least 16 ns of the 20.833 ns cycle (``apb_pslverr`` 6.5 ns at the port),
+       and the clear arcs' paths had 10.7 ns of slack in a query with those arcs enabled at global placement.
+     - the structural argument below
+   * - W26
+     - The reset-domain check traces ``clk_sys`` registers, clock gates and memory write ports only. It resolves
+       constant selects but no other blocking logic, and matches its list of capture stages by name.
+     - minor
+     - Each listed stage names the registers that it may take, and any other is still reported.
+     - the check's fixture, run every time
+   * - W27
+     - The despreader's runner builds Verilator without assertions, so the assertions in the despreader, its
+       contexts and ring control run in the four-state simulator alone. Its new runs read the re-search's start
+       through the despreader's internal signal names.
+     - minor
+     - Not changed in this release.
+     - ``make unit`` (four-state simulator)
+   * - W28
+     - The ``clk_sys`` side of a core reset needs ``clk_sys`` to run while ``rst_core_n`` is low; a core reset
+       seen with ``clk_sys`` stopped reaches the ``clk_sys`` registers only if it is still low when the clock runs.
+     - minor
+     - The interface and integration notes ask for ``clk_sys`` to run during a core reset.
+     - none
+
+The structural argument for F1 stands beside its tests because a zero-delay simulation cannot place a reset edge
+inside a setup window: there every register takes the old or the new value with the others, and no flop goes
+metastable, so the bench sweeps pass on both releases. The ``clk_sys`` domain holds two reset groups that read
+each other's registers: the APB slave, which only ``rst_sys_n`` clears, and the ``clk_sys`` side of the core
+(``RATE_SEL``, the frame pointers, the handshake and its synchronizers), which only ``rst_core_n`` clears. Since the
+``clk_sys`` side of the core reset is now asserted on a clock edge, every path from it, or from a register that it
+clears, is an ordinary path timed within one ``clk_sys`` cycle. The early copy reaches only ``apb_pslverr``, whose
+only reader is the APB master a cycle later. In the other direction each decision that ``rst_sys_n`` can cut is
+taken in exactly one flop that it does not clear, and every register that depends on it reads that flop's output a
+full cycle later, so a multi-bit update is made whole or not at all. ``RATE_SEL`` is such a flop already: the mux's
+two-flop synchronizers read it, and otherwise only registers that ``rst_sys_n`` holds for two more edges. The core
+payload can be disturbed only while no request is raised, and is loaded again at the setup phase of the next core
+access, before that access raises its request.
