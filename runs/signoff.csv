@@ -16,19 +16,19 @@ peppermint_rx,timed_endpoints,77614
 peppermint_rx,wire_length_um,2.43702e+06
 peppermint_rx-compact,bench_canceller_msps,8
 peppermint_rx-compact,bench_canceller_msps_lo,4
-peppermint_rx-compact,cell_area_um2,536137
+peppermint_rx-compact,cell_area_um2,530730
 peppermint_rx-compact,core_area_um2,3.5157e+06
 peppermint_rx-compact,die_area_um2,3.6e+06
-peppermint_rx-compact,excepted_endpoints,7152
+peppermint_rx-compact,excepted_endpoints,7478
 peppermint_rx-compact,exceptions,29
-peppermint_rx-compact,hold_slack_ns,0.139356
+peppermint_rx-compact,hold_slack_ns,0.141311
 peppermint_rx-compact,max_delays_ns,104.583
 peppermint_rx-compact,period_ns,12.5
-peppermint_rx-compact,power_mw,66.4435
-peppermint_rx-compact,setup_slack_ns,0.493723
-peppermint_rx-compact,synth_cells,35268
-peppermint_rx-compact,timed_endpoints,77837
-peppermint_rx-compact,wire_length_um,2.41348e+06
+peppermint_rx-compact,power_mw,65.3781
+peppermint_rx-compact,setup_slack_ns,0.350059
+peppermint_rx-compact,synth_cells,35236
+peppermint_rx-compact,timed_endpoints,78186
+peppermint_rx-compact,wire_length_um,2.40421e+06
 peppermint_rx-frame_level,bench_canceller_msps,8
 peppermint_rx-frame_level,bench_canceller_msps_lo,4
 peppermint_rx-frame_level,cell_area_um2,540522
