@@ -3,12 +3,13 @@ Runs
 ====
 
 Each run of the layout flow that decided something, in order. Release 2.0's layout runs, compact-1 to compact-30,
-are recorded in ``floorplan.rst`` and ``clock_tree.rst``; its sign-off runs close the last table. Setup WNS and TNS
-are at ss_100C_1v60 in ``func_hi``. Hold is the worst over the modes and corners that the run timed: the slow corner
-alone up to cts-3, every mode at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 from route-3 on. Runs up to cts-3 use
-placement parasitics, later ones the SPEF of their corner. Overflow counts the gcell edges over capacity after
-global routing, and DRC the detailed router's violations. Area is the standard-cell area without taps and fill. A
-dash marks a figure that the run did not reach, and n.r. one that was not recorded.
+and release 2.1's, compact-31 and compact-32, are recorded in ``floorplan.rst`` and ``clock_tree.rst``; their
+sign-off runs close the last table. Setup WNS and TNS are at ss_100C_1v60 in ``func_hi``. Hold is the worst over
+the modes and corners that the run timed: the slow corner alone up to cts-3, every mode at ss_100C_1v60,
+tt_025C_1v80 and ff_n40C_1v95 from route-3 on. Runs up to cts-3 use placement parasitics, later ones the SPEF of
+their corner. Overflow counts the gcell edges over capacity after global routing, and DRC the detailed router's
+violations. Area is the standard-cell area without taps and fill. A dash marks a figure that the run did not reach,
+and n.r. one that was not recorded.
 
 .. list-table::
    :header-rows: 1
@@ -770,3 +771,28 @@ Sign-off runs
      - SIGNOFF PASS, 30 checks (no lock outside the project's folder); compact-29's DEF and netlist at the same
        SHA-256; every own check passed with signoff-clean-7's figures; 69 min, ``.ci/run`` beside it
      - ``signoff_compact.rst``
+   * - signoff-timing-1
+     - compact-31 (release 2.1 trial: release 2.0's RTL, new constraints)
+     - ``--only`` corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, crossings
+     - failed on sdc alone: ``adc_clk`` had no uncertainty once the ADC ports were timed against it; setup 0.490
+       ns, hold 0.148 ns
+     - ``clock_tree.rst``
+   * - signoff-sdc-1
+     - compact-31, with ``adc_clk``'s uncertainty
+     - ``--only sdc,slack``
+     - passed, sdc 32 of 32 items
+     - ``clock_tree.rst``
+   * - signoff-sdc-2
+     - compact-31, with release 2.0's constraints
+     - ``--only sdc``
+     - failed as expected: the ADC inputs and ``adc_rate`` are not timed from ``adc_clk`` at its pin (28 of 32
+       items)
+     - ``signoff_compact.rst``
+   * - signoff-compact-4
+     - compact-32 (release 2.1)
+     - all, with ``--record``
+     - SIGNOFF PASS: 30 checks passed, pending list empty; setup 0.350 ns, hold 0.141 ns, power 65.38 mW, IR drop
+       0.19%; mutants 28 of 30 and 20 of 20. A first start stopped on the lock check, which found changed locked
+       unit vectors and a port entry that set ``against`` again; both were put right before this run
+     - ``signoff.csv``, ``signoff_compact.rst``
+

@@ -114,3 +114,68 @@ views and the pin-access trial with its broken trials passed, each with the figu
    func_hi     ss_100C_1v60     0.329    0.329    0.493    0.494      0.566    0.566    0.543    0.543
    HANDOFF PASS: 0 problems
    signal pins 273, reached 273
+
+Signoff-sdc-2 (compact-31 with release 2.0's constraints)
+=========================================================
+
+Release 2.1's trial layout was judged with release 2.0's SDC files and the locked limits, which count the ADC
+budget from ``adc_clk`` at its pin. The check fails as it should:
+
+.. code-block:: text
+
+   FAIL  sdc          28 of 32 items passed, 668 s
+           fail input_delay/func_hi: adc_i[0], adc_i[1], adc_i[2] and 18 more: [3.165, 8.79] ns against the pin edge at ss_100C_1v60 (min at most 0, max 
+           fail output_delay/func_hi: adc_rate: [-3.165, 1.835] ns against the pin edge at ss_100C_1v60 (min at most 0, max at least 5)
+           fail input_delay/func_lo: adc_i[0], adc_i[1], adc_i[2] and 18 more: [3.174, 17.24] ns against the pin edge at ss_100C_1v60 (min at most 0, max
+           fail output_delay/func_lo: adc_rate: [-3.174, 9.326] ns against the pin edge at ss_100C_1v60 (min at most 0, max at least 12.5)
+
+Signoff-compact-4 (compact-32, release 2.1)
+===========================================
+
+The run, with ``--record``, read the build folder itself and took 49 minutes at eight cores, beside ``.ci/run`` and
+the hand-off views.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 9 s
+   PASS  structure    7 of 7 items passed, 29 s
+   PASS  frozen       3 of 3 items passed, 111 s
+   PASS  equiv        6 of 6 items passed, 597 s
+   PASS  crossings    9 of 9 items passed, 706 s
+   PASS  placement    4 of 4 items passed, 719 s
+   PASS  lvs          12 of 12 items passed, 925 s
+   PASS  grid         7 of 7 items passed, 1322 s
+   PASS  bench        18 of 18 items passed, 1350 s
+   PASS  parasitics   3 of 3 items passed, 1410 s
+   PASS  electrical   28 of 28 items passed, 1410 s
+   PASS  antenna      1 of 1 items passed, 1411 s
+   PASS  slack        75 of 75 items passed, 1412 s
+   PASS  corners      15 of 15 items passed, 1414 s
+   PASS  routing      6 of 6 items passed, 1429 s
+   PASS  drc          3 of 3 items passed, 2015 s
+   PASS  coverage     3 of 3 items passed, 2116 s
+   PASS  macros       15 of 15 items passed, 2160 s
+   PASS  power        6 of 6 items passed, 2194 s
+   PASS  constrained  26 of 26 items passed, 2195 s
+   PASS  clocks       24 of 24 items passed, 2195 s
+   PASS  exceptions   3 of 3 items passed, 2196 s
+   PASS  sdc          32 of 32 items passed, 2196 s
+   PASS  ir           2 of 2 items passed, 2476 s
+   PASS  rtl          7 of 7 items passed, 2519 s
+           note: not a full proof: 411 of 23932 compare points rest on 20000 random cycles (u_canceller.unit[0].u_cmul
+   PASS  gatesim      24 of 24 items passed, 2859 s
+   PASS  mutants      2 of 2 items passed, 2909 s
+           note: survivor 6 (all): rtl/rx_canceller.sv:150: u_canceller.waiting_q[0] inverted in 'waiting_valid ? wait
+           note: survivor 10 (all): rtl/rx_sync.sv:13: u_apb_regs.u_acknowledge_sync.last_stage is never reset
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS peppermint_rx-compact: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Figures written to ``runs/signoff.csv``: power 65.38 mW, setup 0.350 ns, hold 0.141 ns, 35,236 cells at
+synthesis, cell area 530,730 um2, 2.40 m of wire. The report also gives an IR drop of 0.19% (3.48 mV) and lines and
+branches covered at 98.6% and 97.6%. The two surviving mutants are those of release 2.0.
