@@ -614,13 +614,14 @@ Each reset is released on each clock by a two-flop synchronizer. ``rst_sys_n`` i
 ``rst_core_n`` in the core domain and the clock mux. After ``rst_core_n`` rises the core clock starts on ``clk_lo``
 within 4 ``clk_lo`` periods and the core logic leaves reset 2 core cycles later.
 
-The ``clk_sys`` side of ``rst_core_n`` (``RATE_SEL``, the frame pointers, the ``clk_sys`` side of the handshakes and
-``STATUS.CORE_RESET``) is asserted by a synchronizer too, at the second ``clk_sys`` rising edge after the port falls,
-and released at the fourth after it rises, so ``clk_sys`` must run during a core reset. From that edge a core access or ``RATE_SEL`` write is refused at once.
-A core access or ``RATE_SEL`` write whose ``apb_pready`` rises at a ``clk_sys`` edge after ``rst_core_n`` falls ends
-with ``PSLVERR`` and reads 0, and one that is waiting has ``apb_pready`` high by the fourth ``clk_sys`` rising edge
-after the fall. ``SEL`` is 0 once such a write has ended. A switch that ``STATUS`` showed complete before the
-``clk_sys`` side took effect still sets ``IRQ_STATUS.SWITCH``.
+The ``clk_sys`` side of ``rst_core_n`` (``RATE_SEL``, the frame pointers, the ``clk_sys`` side of the handshakes
+and ``STATUS.CORE_RESET``) is asserted by a synchronizer too, at the second ``clk_sys`` rising edge after the port
+falls, and released at the fourth after it rises, so ``clk_sys`` must run during a core reset. From that edge a
+core access or ``RATE_SEL`` write is refused at once. A core access or ``RATE_SEL`` write whose ``apb_pready``
+rises at a ``clk_sys`` edge after ``rst_core_n`` falls ends with ``PSLVERR`` and reads 0, and one that is waiting
+has ``apb_pready`` high by the fourth ``clk_sys`` rising edge after the fall. ``SEL`` is 0 once such a write has
+ended. A switch that ``STATUS`` showed complete before the ``clk_sys`` side took effect still sets
+``IRQ_STATUS.SWITCH``.
 
 A reset of ``clk_sys`` alone never changes the core clock, and the core keeps receiving. A write that ``rst_sys_n``
 cuts off, to a core register, ``RATE_SEL``, ``FRAME_POP`` or the coefficient window, takes effect whole or not at all.
