@@ -795,4 +795,16 @@ Sign-off runs
        0.19%; mutants 28 of 30 and 20 of 20. A first start stopped on the lock check, which found changed locked
        unit vectors and a port entry that set ``against`` again; both were put right before this run
      - ``signoff.csv``, ``signoff_compact.rst``
+   * - signoff-release-11
+     - compact-32 (release 2.1)
+     - all, with ``--release``
+     - SIGNOFF PASS: 31 checks passed, record of signoff-compact-4 matched in 17 of 17 items
+     - ``signoff_compact.rst``
+   * - signoff-clean-9
+     - compact-32, rebuilt in a fresh clone of 31b746e
+     - ``make signoff``
+     - SIGNOFF PASS, 30 checks (no lock outside the project's folder); compact-32's DEF and netlist at the same
+       SHA-256; clock check, scan, reset, switch test, four faults, grid current, hand-off and pin access passed;
+       56 min
+     - ``signoff_compact.rst``
 

@@ -179,3 +179,31 @@ the hand-off views.
 Figures written to ``runs/signoff.csv``: power 65.38 mW, setup 0.350 ns, hold 0.141 ns, 35,236 cells at
 synthesis, cell area 530,730 um2, 2.40 m of wire. The report also gives an IR drop of 0.19% (3.48 mV) and lines and
 branches covered at 98.6% and 97.6%. The two surviving mutants are those of release 2.0.
+
+Signoff-release-11 (compact-32, release 2.1)
+============================================
+
+The release run, with ``--release``, on the same build folder, at seven cores beside signoff-clean-9:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS peppermint_rx-compact: 31 passed; not applicable: rebuilt, levels, faults
+
+Signoff-clean-9 (compact-32 from a fresh clone)
+===============================================
+
+``make signoff`` in a fresh clone of 31b746e, with its build folder outside the project's, took 56 minutes beside
+signoff-release-11. It rebuilt compact-32's DEF and netlist to the same SHA-256 (20f05066..., b755264a...), ended in
+SIGNOFF PASS with 30 checks (no lock outside the project's folder), and the clock check, scan through every chain,
+the reset X-check, the switch test with its four planted faults, the grid current check, the hand-off check with its
+broken views and the pin-access trial with its broken trials passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS peppermint_rx-compact: 30 passed; not applicable: lock, rebuilt, levels, faults
+   latency_func_hi_ss_100C_1v60.tsv     clk_sys      417     2.014    2.444   0.430   0.50      2.444   3.00
+   scan shift: PASS, 7801 of 7801 scan flops on 8 chains, 1122 shift cycles, 98 spare flops off the chains
+   HANDOFF PASS: 0 problems
+   signal pins 273, reached 273
+
