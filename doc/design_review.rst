@@ -703,8 +703,9 @@ on release 2.1's. Rows W24 onward are weaknesses found while they were mended.
      - moderate
      - Both are timed against ``adc_clk`` at its pin, with the core clock's uncertainty; the integration notes
        give the budgets from ``adc_clk``.
-     - sign-off's sdc check against the locked ADC limit, which fails release 2.0's constraints; slack at every
-       corner of compact-32
+     - sign-off's sdc check against the locked ADC limit, which failed release 2.0's constraints on the trial
+       layout compact-31 (signoff-sdc-2); slack at every corner of compact-32 (signoff-compact-4). The project has
+       no check of its own for this, since sign-off's is the one
    * - W24
      - The core domain keeps F1's pattern against its memories: the ring, energy and frame RAMs' write enables
        and port gates come from registers that ``rst_core_n`` clears asynchronously, so a core reset inside their
