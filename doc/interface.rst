@@ -351,7 +351,7 @@ Fields
    * - 
      - 2
      - ``SWITCH``
-     - a ``RATE_SEL`` write ended without error after its switch
+     - a ``RATE_SEL`` write saw ``STATUS`` show its selected clock running while it waited
    * - 
      - 3
      - ``CONVERGED``
@@ -552,13 +552,14 @@ Rate switch
 -----------
 
 A write to ``RATE_SEL`` sets ``SEL`` at once. If the selected clock already runs, the access ends. Otherwise
-``apb_pready`` stays low until ``STATUS`` shows the selected clock running, then the access ends without error and
-sets ``IRQ_STATUS.SWITCH``. A second write cannot reach ``RATE_SEL`` while the first is held. If the core reset is
-asserted while the write waits, or when it arrives, the access ends with ``PSLVERR`` and ``SEL`` is 0. If 256
-``clk_sys`` cycles pass first, the access ends with ``PSLVERR``, ``SEL`` keeps the written value and the switch
-completes when that clock starts. ``IRQ_STATUS.SWITCH`` and ``IRQ_STATUS.TIMEOUT`` are set at the ``clk_sys`` edge
-that raises ``apb_pready``. A ``RATE_SEL`` write cut off by ``rst_sys_n`` has set ``SEL`` if its setup phase had
-ended, and the switch then completes. Firmware stops the PLL only after ``STATUS.LO`` is 1.
+``apb_pready`` stays low until ``STATUS`` shows the selected clock running, then the access ends, without error
+unless the core reset has fallen (see Resets), and sets ``IRQ_STATUS.SWITCH``. A second write cannot reach
+``RATE_SEL`` while the first is held. If the core reset is asserted while the write waits, or when it arrives, the
+access ends with ``PSLVERR`` and ``SEL`` is 0. If 256 ``clk_sys`` cycles pass first, the access ends with
+``PSLVERR``, ``SEL`` keeps the written value and the switch completes when that clock starts. ``IRQ_STATUS.SWITCH``
+and ``IRQ_STATUS.TIMEOUT`` are set at the ``clk_sys`` edge that raises ``apb_pready``. A ``RATE_SEL`` write cut off
+by ``rst_sys_n`` has set ``SEL`` if its setup phase had ended, and the switch then completes. Firmware stops the PLL
+only after ``STATUS.LO`` is 1.
 
 The core clock stops, low, from the last rising edge of the old clock to the first of the new: at most 4 periods
 of the old clock and 4.5 of the new. No high or low phase of the core clock is shorter than half a period
